@@ -1,0 +1,453 @@
+Sandfly-BDM specification
+=========================
+
+Sandfly-BDM is the upstream burst demodulator for 16 SC-QAM channels of the
+headend receiver. The channelizer delivers one symbol-spaced sample per channel
+every 195.3 ns (5.12 Msym/s), which the block parks in a circular buffer per
+channel. A shared engine of four complex multiply-accumulate lanes processes
+the buffered samples one span at a time. On idle spans it adapts an ingress
+prediction filter and measures the ingress spectrum as autocorrelation lags. On
+bursts it whitens the samples with that filter, equalizes, subtracts the
+residual interference predicted from past slicer errors and slices. Decisions
+leave on the east edge towards the burst framer.
+
+The block runs at 1.0 GHz (``core_clk``) with a 500 MHz configuration clock
+(``ctl_clk``), and is closed flat on ASAP7 at the SS corner. The ports and the
+register map are in :doc:`interface`. This document is the reference for the
+RTL, the reference model (``model/``) and the testbench. Where it gives a rule
+bit for bit or cycle for cycle, all three follow it exactly.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - Sample writer
+     - ``u_writer``
+     - Registers the sample port, packs five symbols per 128-bit word and
+       channel, writes the four sample RAMs, opens and closes spans, enforces
+       the protected region
+   * - Scheduler
+     - ``u_sched``
+     - Span queues, span selection, slot sequencer, engine state
+   * - Sample reader
+     - ``u_reader``
+     - Reads sample words, unpacks symbols, supplies history before a span
+   * - Engine
+     - ``u_engine``
+     - Register file, tap bank, four lanes, lane sum, LMS update path,
+       predictor first tap and slicer, lag bank
+   * - Decision output
+     - ``u_dec_out``
+     - Output FIFO and registered valid/ready skid buffer at the east edge
+   * - Configuration
+     - ``u_cfg``
+     - AXI4-Lite slave on ``ctl_clk``, control and status registers, windows
+       onto the filter-state and lag RAMs
+   * - Reset synchronizers
+     - ``u_core_rst_sync``, ``u_ctl_rst_sync``
+     - Two-flop synchronizers, asynchronous assert and synchronous release
+
+Number formats
+--------------
+
+Samples, whitened samples, slicer inputs, decisions and errors are complex
+12-bit two's-complement values (I and Q each in -2048..2047). Taps are complex
+16-bit values with 13 fractional bits, so 1.0 is 8192. Products are formed at
+full width and accumulated in 32-bit two's-complement registers that wrap.
+
+Three helper functions are used below. All shifts of signed values are
+arithmetic.
+
+* ``rnd13(a)`` is ``(a + 4096) >> 13``, computed without overflow. This rounds
+  half up.
+* ``sat12(a)`` clamps to -2048..2047, and ``sat16(a)`` to -32768..32767.
+* ``sat32(a)`` clamps to -2^31..2^31-1.
+
+A complex product ``p * q`` is ``(pI*qI - pQ*qQ) + j(pI*qQ + pQ*qI)`` and
+``conj(q)`` negates ``qQ``. Every function applies to I and Q separately unless
+it is a product.
+
+Sample and decision words
+-------------------------
+
+The sample word on ``smp_data`` and the decision word on ``dec_data`` are given
+bit by bit in :doc:`interface`. The kind field of a sample is 0 for a gap, 1 for
+idle, 2 for preamble and 3 for payload.
+
+Spans
+-----
+
+A span is a run of symbols of one channel that the engine processes as a unit.
+A *burst* is opened by a symbol of kind preamble or payload with ``first`` set
+and ends with the symbol that has ``last`` set. Its preamble symbols come before
+its payload symbols. An *idle span* is opened by an idle symbol with ``first``
+set and ends with the idle symbol that has ``last`` set. Gap symbols, and
+symbols that arrive while no span is open, are stored as history only.
+
+The writer cuts spans into *pieces* of at most 128 symbols. The 128th symbol of
+a piece closes it, and the next written symbol of the same span opens the next
+piece. The pieces of one burst share taps and delay lines. Each idle piece is
+processed as an idle span of its own.
+
+A span also closes when, while it is open:
+
+* a gap symbol arrives (an idle span closes normally, a burst is aborted),
+* a symbol with ``first`` set arrives (the open idle span closes normally, an
+  open burst is aborted), and the new symbol opens its own span.
+
+The last symbol of a piece, whichever rule closes it, is the last symbol
+written to it.
+
+A closed piece becomes a *span record* in its channel's queue: channel, start
+position, length (1 to 128), burst or idle, first piece, last piece, aborted,
+and the number of valid history symbols (below). The queue holds at most four
+records of a channel, counting the record of the open piece and the one in
+progress. When a record of channel *c* is queued, every idle record of *c* that
+is still waiting is removed and counted as skipped (``SKIPPED``). A channel's
+queue therefore holds at most one idle record, at its tail.
+
+Sample buffer
+-------------
+
+Each channel owns a circular region of 320 symbol positions, 64 words of five
+symbols. Its write pointer starts at 0 after the core reset and advances by one
+for each symbol written. Channel *c* uses sample RAM *c*/4, words
+``64*(c mod 4)`` to ``64*(c mod 4)+63``. Position *p* is word ``p/5``, slot
+``p mod 5``.
+
+.. list-table:: Sample RAM word (128 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``24*i+11 .. 24*i``
+     - symbol *i* (0 to 4), I
+   * - ``24*i+23 .. 24*i+12``
+     - symbol *i*, Q
+   * - ``120+i``
+     - symbol *i*, bit 0 of its kind (1 for idle and payload, 0 for gap and
+       preamble)
+   * - 127..125
+     - written as 0
+
+The writer writes a channel's packing word when its fifth symbol arrives, and
+also whenever a piece of that channel closes, so that a closed piece is wholly
+in the RAM before its record is queued. A partial word is written again,
+complete, when its fifth symbol arrives. Slots that have not been filled yet
+are written as zero.
+
+**Valid history.** Each channel counts the symbols written since the core reset,
+saturating at 20. When a piece opens, the count before its first symbol is
+stored in its record as *h*. Positions ``s-1`` down to ``s-h`` (start position
+*s*, modulo 320) are valid history. The engine uses zero for every history
+position before ``s-h``, so no span reads a RAM word that was written before
+the reset.
+
+**Protected region.** A channel's *unfinished* records are the open piece, the
+waiting records and the record in progress. The protected region of a channel
+with unfinished records runs from 20 positions before the start of its oldest
+unfinished record up to its write pointer. When the region already covers all
+320 positions, a new symbol of that channel is discarded, never written, and
+counted (``DISCARDED``). With write pointer *wp* and oldest unfinished start
+*s0*, that is the case when ``(wp - s0 + 20) mod 320`` is 0. A record stops being
+unfinished at the edge that ends its last slot.
+
+A symbol is also discarded and counted when it would open a new piece while its
+channel already holds four unfinished records.
+
+**Aborted bursts.** When a symbol of an open burst, or a symbol that would open
+a burst or its next piece, is discarded, the burst is cut there:
+
+* the open piece, if it holds symbols, is closed with the aborted flag set,
+* otherwise a record of length 0 with the aborted flag set is queued,
+* the later symbols of that burst (up to its ``last`` symbol) are not written.
+  Each time one of them would have opened a piece, ``DROPPED`` counts one piece.
+* ``ABORTED`` counts the burst.
+
+If the queue is full when a length-0 aborted record is needed, the record is
+held and queued as soon as an entry frees. While it is held, every symbol of
+that channel that would open a span is discarded and counted, and a burst that
+starts so is dropped without any decision word (``DROPPED`` counts its pieces).
+
+A burst that ends without ``last`` (a gap or a ``first`` symbol arrives) is
+closed as aborted in the same way, with no symbol discarded.
+
+After the engine processes an aborted record it sends one more decision word
+with ``aborted`` and ``last`` set (and ``first`` set if the burst had sent no
+word yet), symbol bits zero. A burst with no payload symbol sends no decision
+word unless it is aborted.
+
+Scheduler and engine timing
+---------------------------
+
+Cycle numbers count rising edges of ``core_clk``. A symbol *arrives* at edge *k*
+when ``smp_valid`` is sampled high at edge *k* into the port register. The
+record of a piece closed by a symbol that arrives at edge *k* can be picked by
+the scheduler from edge *k*\ +3 on. A record closed by a gap or ``first``
+symbol arriving at edge *k* is also available from edge *k*\ +3.
+
+The engine is *free* or *busy*. While it is free and ``ENABLE`` is set, the
+scheduler picks at every edge, in this order of preference:
+
+1. A burst record at the head of a channel's queue, or a held aborted record,
+   taking channels in round-robin order starting after the channel picked last.
+2. Otherwise an idle record, in the same round-robin order.
+
+A record picked at edge *t* starts its first slot at edge *t*\ +48. A slot lasts
+8 cycles, or 16 for a preamble symbol. When the last slot ends at edge *E* the
+engine is free again from edge *E* on, so the next record can be picked at *E*.
+A span change therefore costs 48 cycles. Inside the engine the end of one record
+(its last tap updates, write-back and lag addition) overlaps the start of the
+next (tap load, history prefill and whitening).
+The engine samples ``MODULATION``, ``MU`` and the adaptation enables of
+``CTRL`` when it picks a record and holds them for that record.
+
+**Direct continuation.** When the last slot of a burst piece ends at edge *E*
+and the next piece of the same burst is already available at edge *E*, that
+piece starts its first slot at edge *E* with no span change. Its taps, delay
+lines and pending tap updates carry over as if it were the same piece.
+
+**Idle preemption.** At each slot boundary *S* inside an idle span, if any burst
+record is waiting, the idle span ends there (*E* = *S*). Its unprocessed
+symbols are dropped, and ``SKIPPED`` counts the span once.
+
+**Output backpressure.** A payload slot starts only if the output has a free
+credit. The block holds eight credits. A payload slot takes one when it starts
+and an aborted word takes one when it is sent, and each credit returns at the
+edge where its word is transferred at the port. The last slot of an aborted
+piece needs two free credits. If no credit is free at the slot boundary *S*,
+the slot waits, and the check is repeated at every later edge. Other slots are
+never held.
+
+**Length-0 aborted record.** It is picked like a burst record, its word reaches
+the output register at edge ``max(t+4, T)`` (*T* as below), and the engine is
+free again from edge *t*\ +8. It reads and writes no RAM, and the engine's end
+of the record before it goes on undisturbed.
+
+**Decision timing.** The decision word of a payload slot that starts at edge *S*
+is loaded into the output register at edge ``max(S+11, T)``, where *T* is the
+edge at which the previous word was transferred. The aborted word of a piece
+whose last slot ends at edge *E* is loaded at ``max(E+4, T)``. A word is
+transferred at the first edge after its load at which ``dec_ready`` is high.
+
+Signal processing
+-----------------
+
+The delay lines below are indexed by symbol: ``x[n-k]`` is the sample *k*
+symbols before symbol *n* of the same channel, in buffer order.
+
+Taps
+^^^^
+
+Each channel has 24 complex taps, stored in its 16 filter-state words (see
+:doc:`interface`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Filter
+     - Words
+   * - ``a1`` .. ``a8``
+     - ingress prediction filter
+     - 0 to 3
+   * - ``w0`` .. ``w11``
+     - equalizer
+     - 4 to 9
+   * - ``b1`` .. ``b4``
+     - noise predictor
+     - 10 and 11
+
+A record loads all 24 taps when it starts and writes them back when it ends.
+Tap updates of symbol *n* take effect from symbol *n*\ +2 on. Symbol *n*\ +1
+still uses the taps that symbol *n* used, plus the updates of symbol *n*\ -1.
+When a record ends without a direct continuation, all pending updates are
+applied before the write-back.
+
+Ingress filter
+^^^^^^^^^^^^^^
+
+For every symbol of an idle span or a burst::
+
+   I[n] = sum(k=1..8) a_k * x[n-k]          (32-bit accumulation)
+   u[n] = sat12(rnd13((x[n] << 13) - I[n]))
+
+Idle spans
+^^^^^^^^^^
+
+For each idle symbol, when ``ADAPT_INGRESS`` is set::
+
+   a_k += (u[n] * conj(x[n-k])) >> mu_a      k = 1..8, then sat16
+
+and the lag bank adds ``x[n] * conj(x[n-k])`` to lag *k* for k = 0..15, in
+32-bit registers. When the span ends, each lag word of the channel becomes
+``sat32(lag word + bank)`` for I and Q, and the channel's idle count (word 14)
+grows by the number of symbols processed, saturating at 2^32-1. The bank holds
+up to 128 symbols of 2^23, so it never wraps.
+
+Bursts
+^^^^^^
+
+For every burst symbol::
+
+   Y[n] = sum(k=0..11)  w_k * u[n-k]        (32-bit accumulation)
+   P[n] = sum(k=1..4)   b_k * v[n-k]        (32-bit accumulation)
+   z[n] = sat12(rnd13(Y[n] - P[n]))         (difference at 33 bits)
+
+For a preamble symbol the decision ``d[n]`` is the training symbol. The training
+sequence comes from a 7-bit LFSR, loaded with 0x7F at the first symbol of a
+burst. Each step shifts ``s = {s[5:0], s[6] ^ s[5]}`` and outputs the new bit.
+A preamble symbol takes two steps, the first for I and the second for Q, and a
+bit of 0 gives +1024 and a bit of 1 gives -1024. When ``ADAPT_EQ`` is set::
+
+   e_w[n] = sat12(d[n] - rnd13(Y[n]))
+   w_k   += (e_w[n] * conj(u[n-k])) >> mu_w    k = 0..11, then sat16
+
+For a payload symbol ``d[n]`` is the slicer's decision on ``z[n]``, and a
+decision word is sent. When ``ADAPT_PRED`` is set::
+
+   e_b[n] = sat12(z[n] - d[n])
+   b_k   += (e_b[n] * conj(v[n-k])) >> mu_b    k = 1..4, then sat16
+
+In both cases the noise estimate ``v[n] = sat12(rnd13(Y[n]) - d[n])`` then
+enters the noise delay line. Note that the ``b4`` update needs ``v[n-4]``, the
+entry that ``v[n]`` replaces.
+
+The slicer works on each of ``zI`` and ``zQ`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MODULATION``
+     - Index
+     - Level
+     - Symbol bits
+   * - 0 (QPSK)
+     - ``(z + 2048) >> 11``, 0..1
+     - ``2048*idx - 1024``
+     - bit 0 I, bit 1 Q
+   * - 1 (16-QAM)
+     - ``(z + 2048) >> 10``, 0..3
+     - ``1024*idx - 1536``
+     - bits 1..0 I, bits 3..2 Q
+   * - 2 or 3 (64-QAM)
+     - ``(z + 2048) >> 9``, 0..7
+     - ``512*idx - 1792``
+     - bits 2..0 I, bits 5..3 Q
+
+Unused symbol bits are zero.
+
+History and span state
+^^^^^^^^^^^^^^^^^^^^^^
+
+A piece that starts at position *s* without a direct continuation reads 20
+history positions ``s-20`` .. ``s-1`` (zero before ``s-h``). For a burst, the
+whitened history ``u[s-12]`` .. ``u[s-1]`` is computed from them with the
+loaded ``a`` taps, exactly as for a burst symbol. An idle span uses ``x`` history
+for its ingress filter and lags. The noise history ``v[s-4]`` .. ``v[s-1]``, the
+LFSR are zero and 0x7F for the first piece of a burst, and are restored from
+words 12, 13 and 15 for a later piece. The scheduler keeps a flag per channel
+that the current burst has sent a word, for the ``first`` bit. Because the ``a`` taps do not change during a burst, the recomputed
+whitened history equals the values the previous piece used.
+
+Slot schedule
+-------------
+
+.. list-table:: Work per symbol
+   :header-rows: 1
+
+   * - Span kind
+     - Lane multiplies
+     - LMS updates
+     - Slots
+   * - idle
+     - 8 ingress, 16 lags
+     - 8 ingress taps
+     - 1
+   * - preamble
+     - 8 ingress, 12 equalizer, 3 predictor
+     - 12 equalizer taps
+     - 2
+   * - payload
+     - 8 ingress, 12 equalizer, 3 predictor (``b2`` .. ``b4``)
+     - 4 predictor taps
+     - 1
+
+The register file holds only rounded 12-bit values: 8 raw samples, 12 whitened
+samples and 4 noise estimates for a burst, or 16 raw samples for an idle span,
+in entries 0 to 23. Entries from 24 up hold the next record's prefetched raw
+history. Sums, ``Y[n]``, ``P[n]`` and the LMS error stay in full-width
+registers. Delay lines rotate by pointer.
+
+The decision loop closes in one slot. With ``z[n]`` registered at edge *E*, the
+slicer decision is registered at *E*\ +1, the noise estimate ``v[n]`` is written
+through write port W2 at *E*\ +2 with the R6 read address registered at the same
+edge, the operand is registered at *E*\ +3, three multiply stages end at *E*\ +6,
+the sum with the ``b2`` .. ``b4`` partial at *E*\ +7, and ``z[n+1]`` at *E*\ +8.
+There is no bypass around the register file.
+
+Admissible schedule and throughput
+----------------------------------
+
+Arrivals average 12.2 cycles per symbol over the 16 channels. A burst symbol
+costs ``8 + 8f + 48/L`` cycles for preamble share *f* and mean span length *L*,
+so the engine keeps up while preamble symbols are at most a quarter of burst
+symbols and spans average 24 symbols or more (8 + 2 + 2 = 12 cycles).
+
+In the worst admissible case all 16 channels close a 128-symbol piece that is
+all preamble while an idle span runs. The last channel waits
+``15 * (48 + 128*16) + 64`` = 31,504 cycles, gains 162 symbols meanwhile, and
+holds 20 + 128 + 162 = 310 of its 320 positions, so no sample is discarded.
+
+The throughput figure ``payload_msps`` is ``1000 * (N - 1)`` divided by the
+number of cycles between the first and the last of *N* decisions of one
+uninterrupted payload run of a buffered burst with ``dec_ready`` high. A burst
+is buffered when all its pieces are queued before its first slot. With an
+8-cycle slot the figure is exactly 125.0.
+
+Clocks and resets
+-----------------
+
+``ctl_clk`` is ``core_clk`` divided by two in the chip's clock unit and arrives
+edge-aligned, so every path between the two clocks is timed as synchronous. The
+configuration block reads core-domain status directly, and window accesses
+cross by a request and acknowledge toggle pair.
+
+Each reset enters a two-flop synchronizer in its own domain. Counting the first
+rising edge at which the reset port is sampled high as edge 1, the domain leaves
+reset at edge 3. Samples presented at edges 1 and 2 after ``core_rst_n`` rises
+are lost, and the sample presented at edge 3 is accepted. Likewise the AXI4-Lite
+port accepts its first transfer at ``ctl_clk`` edge 3 after ``ctl_rst_n`` rises.
+
+While the core domain is in reset, samples are discarded, ``dec_valid`` is low,
+window accesses end with SLVERR and the counters read zero. While the control
+domain is in reset, the AXI4-Lite port accepts nothing and the registers return
+to their defaults, which clear ``ENABLE`` so that the engine finishes the record
+in progress and picks no other.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``core_clk`` 1.0 ns, ``ctl_clk`` 2.0 ns
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - both 10 ns
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+
+Every flop but the four synchronizer flops has a synchronous reset, so it maps
+to a scan flop. ``scan_mode`` selects the reset port in place of the
+synchronizer output. The clock gates take ``scan_en`` on their test enable.
+There are eight chains, each inside one clock domain and of about equal length,
+stitched by placement.
