@@ -1,0 +1,21 @@
+# The tools behind each step, their options and the messages that stop the flow.
+# The Makefile at the root names none of them; it uses the variables below.
+
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# placement and routing (takes OpenROAD's Tcl)
+PNR_TOOL := laypnr
+PNR_RUN = $(PNR_TOOL) -exit
+
+# equivalence of the placed netlist with the RTL
+EQUIV_TOOL := eqcheck
+EQUIV_REF = $(SYNTH_TOOL) ref
+EQUIV_RUN = $(EQUIV_TOOL) --config
+
+# messages in a stage log that fail the stage: constraints that match nothing (OpenSTA's
+# not-found and does-nothing warnings, and the synthesis tool's dropped SDC commands)
+LOG_CHECK = tools/hooks/check_log.sh
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIV_TOOL) --version; poppy --version
