@@ -1,0 +1,160 @@
+# Sandfly-BDM build: synthesis, floorplan, power grid, scan, placement, checks and pictures.
+# Each stage redoes when the content of its inputs changes: a stamp file holds their hashes and is
+# rewritten only when these differ.
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+THREADS ?= 8
+SYNTH_VTS ?= LVT
+FLOW_VTS ?= LVT SLVT
+
+# RF_ENTRIES=N overrides the RTL's register-file size, for experiments only.
+RF_ENTRIES ?=
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+
+# design
+json = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); v=d.get("$(1)") or ""; print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
+TOP := $(call json,top)
+RTL_FILES := $(call json,files)
+RTL_INCLUDES := $(call json,inc)
+RTL_PARAMS := $(if $(RF_ENTRIES),RF_ENTRIES=$(RF_ENTRIES))
+
+SDC_FUNC := constraints/bdm_func.sdc
+SDC_FILES := $(wildcard constraints/bdm_*.sdc)
+FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+PLACED := $(BUILD)/6_detail_place
+
+.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place early eqcheck \
+        check-floorplan check-floorplan-fails ci-flow picture versions clean FORCE
+all: place
+
+# stamps
+# $(call stamp,FILES,SETTINGS) writes the hashes of FILES and the SETTINGS line to $@, if they changed.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# $(call pnr_stage,SCRIPT,INPUT) runs one layout stage from INPUT to $@ and checks its log.
+define pnr_stage
+@mkdir -p $(BUILD)/reports
+@echo "stage $(1)"
+@env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) \
+    FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(BUILD)/reports \
+    $(PNR_RUN) flow/$(1).tcl > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
+@$(LOG_CHECK) $(basename $@).log
+endef
+
+# synthesis
+synth: $(BUILD)/synth/bdm.v
+
+$(BUILD)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	@test -n "$(TOP)" || { echo "$(DESIGN_JSON) is missing or names no top"; exit 1; }
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(TOP) $(RTL_INCLUDES) $(RTL_PARAMS) $(SYNTH_VTS))
+
+$(BUILD)/synth/bdm.v: $(BUILD)/synth.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo "stage synthesis"
+	@env SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_PARAMS="$(RTL_PARAMS)" \
+	    SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_VTS="$(SYNTH_VTS)" \
+	    $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@$(LOG_CHECK) $(@D)/synth.log
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+
+# layout stages, each writing a database and a DEF
+floorplan: $(BUILD)/1_floorplan.odb
+power-grid: $(BUILD)/2_power_grid.odb
+scan-swap: $(BUILD)/3_scan_swap.odb
+global-place: $(BUILD)/4_global_place.odb
+scan-stitch: $(BUILD)/5_scan_stitch.odb
+place: $(PLACED).odb
+
+$(BUILD)/1_floorplan.stamp: $(BUILD)/synth/bdm.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.stamp
+	$(call pnr_stage,floorplan,$(BUILD)/synth/bdm.v)
+
+$(BUILD)/2_power_grid.stamp: $(BUILD)/1_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/2_power_grid.odb: $(BUILD)/2_power_grid.stamp
+	$(call pnr_stage,power_grid,$(BUILD)/1_floorplan.odb)
+
+$(BUILD)/3_scan_swap.stamp: $(BUILD)/2_power_grid.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/3_scan_swap.odb: $(BUILD)/3_scan_swap.stamp
+	$(call pnr_stage,scan_swap,$(BUILD)/2_power_grid.odb)
+
+$(BUILD)/4_global_place.stamp: $(BUILD)/3_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/4_global_place.odb: $(BUILD)/4_global_place.stamp
+	$(call pnr_stage,global_place,$(BUILD)/3_scan_swap.odb)
+
+$(BUILD)/5_scan_stitch.stamp: $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/5_scan_stitch.odb: $(BUILD)/5_scan_stitch.stamp
+	$(call pnr_stage,scan_stitch,$(BUILD)/4_global_place.odb)
+
+$(PLACED).stamp: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(PLACED).odb: $(PLACED).stamp
+	$(call pnr_stage,detail_place,$(BUILD)/5_scan_stitch.odb)
+$(PLACED).def $(PLACED).v: $(PLACED).odb
+
+# equivalence of the placed netlist with the RTL
+eqcheck: $(BUILD)/eqcheck/passed
+
+$(BUILD)/eqcheck.stamp: $(PLACED).v $(RTL_FILES) tools/equiv.sh tools/eqcheck.yaml.in FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(TOP) $(RTL_PARAMS))
+$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck.stamp
+	@echo "stage equivalence"
+	@tools/equiv.sh $(@D) $(PLACED).v $(BUILD)/synth/stages $(TOP) $(THREADS) "$(FLOW_LIBS)" \
+	    "$(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -G ,$(RTL_PARAMS))" $(RTL_FILES) > $(BUILD)/eqcheck.log 2>&1 \
+	    || { tail -30 $(BUILD)/eqcheck.log; exit 1; }
+	@tail -3 $(BUILD)/eqcheck.log
+	@touch $@
+
+# sign-off's early checks on the placed DEF
+early: $(PLACED).def
+	signoff run signoff/bdm.toml --early $(PLACED).def --out build/signoff-early
+
+# floorplan and scan targets
+check-floorplan: $(PLACED).def
+	CHECK_DEF=$(PLACED).def CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The check must fail on a layout whose clock pin has left the north edge.
+check-floorplan-fails: $(PLACED).def
+	@sed -e '/- core_clk + NET/,/;/ s/FIXED ( \([0-9]*\) [0-9]* ) N/FIXED ( \1 42 ) N/' $(PLACED).def > $(BUILD)/moved_pin.def
+	@if CHECK_DEF=$(BUILD)/moved_pin.def CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed a moved pin"; exit 1; else echo "check_floorplan failed on the moved pin, as it must"; fi
+
+# CI: the flow through detailed placement, equivalence, early sign-off checks and the floorplan check
+ci-flow:
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# layout picture
+picture: $(PLACED).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(abspath $(BUILD))/placed.png openroad -exit -no_init flow/picture.tcl
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD) build/signoff-early
+
+# bench targets
+-include tests/bench.mk

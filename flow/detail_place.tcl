@@ -1,0 +1,29 @@
+# Legal placement with the scan chains closed, design rules and setup repaired.
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# scan_en and the reset nets reach every register: repair_design builds their buffer trees, the
+# first under case analysis too.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] report.tcl]
+save_stage
+
+# netlist for the equivalence check, without the taps, which have no function
+set taps {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_WELLTAP"} { lappend taps [$master getName] }
+    }
+}
+write_verilog -remove_cells $taps [file rootname $::env(FLOW_OUT)].v
+run_checks check_constraints check_macros check_supplies

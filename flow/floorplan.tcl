@@ -1,0 +1,101 @@
+# Outline, SRAM columns, pins and taps.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# outline from the synthesized area: 52% of the core at 1.5 to 1, wide east-west
+set site_width 0.054
+set row_height 0.270
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.52
+set aspect 1.5
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+          $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+    -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+# SRAMs
+# The sample RAMs stand on the south edge in two pairs whose pins face each other across a shared
+# channel (S0 C1 S1, S2 C2 S3). The filter-state RAM stacks over the lag RAM against the back of S3,
+# both with their pins to the east, where the engine is.
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+set sample_rams [macros_of fakeram_256x128]
+set small_rams [macros_of fakeram_256x64]
+if {[llength $sample_rams] != 4 || [llength $small_rams] != 2} {
+    error "floorplan: expected four fakeram_256x128 and two fakeram_256x64"
+}
+foreach inst $small_rams {
+    if {[string match *fs_ram* [$inst getName]]} { set filter_ram $inst }
+    if {[string match *lag_ram* [$inst getName]]} { set lag_ram $inst }
+}
+
+set macro_width [ord::dbu_to_microns [[[lindex $sample_rams 0] getMaster] getWidth]]
+set small_height [ord::dbu_to_microns [[$lag_ram getMaster] getHeight]]
+set channel 16.2
+set halo 1.08
+set back_gap [expr {2 * $halo}]
+
+set x 0.0
+foreach inst $sample_rams orient {MY R0 MY R0} gap [list $channel $back_gap $channel $back_gap] {
+    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation $orient
+    set x [snap_up [expr {$x + $macro_width + $gap}] $site_width]
+}
+set column_x $x
+
+# A gap of 12 M4 tracks between the stacked RAMs keeps their supply pins apart and on track.
+place_macro -macro_name [$lag_ram getName] -location [list $column_x 0] -orientation MY
+place_macro -macro_name [$filter_ram getName] -location [list $column_x [expr {$small_height + 0.576}]] -orientation MY
+set macro_east [expr {$column_x + $macro_width}]
+foreach inst [concat $sample_rams $small_rams] { $inst setPlacementStatus FIRM }
+
+# pins
+# Clocks and resets sit on the north edge over the engine, near the middle of its registers.
+set clock_x [expr {0.657 * $core_width}]
+foreach port {core_rst_n core_clk ctl_clk ctl_rst_n} offset {-3 -1 1 3} {
+    place_pin -pin_name $port -layer M5 -location [list [expr {$clock_x + $offset}] $core_height] -force_to_die_boundary
+}
+
+proc ports_like {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    return $names
+}
+set north_band_bottom [expr {2 * $small_height + 0.576 + 2 * $halo}]
+set_io_pin_constraint -pin_names [ports_like smp_*] -region left:[format %.2f $north_band_bottom]-[format %.2f [expr {$core_height - 2}]]
+set_io_pin_constraint -pin_names [ports_like dec_*] -region right:[format %.2f [expr {0.2 * $core_height}]]-[format %.2f [expr {0.8 * $core_height}]]
+set_io_pin_constraint -pin_names [ports_like axil_*] -region top:[format %.2f [expr {$column_x - 40}]]-[format %.2f [expr {$clock_x - 6}]]
+set_io_pin_constraint -pin_names [ports_like scan_*] -region bottom:[format %.2f [expr {$macro_east + 4}]]-[format %.2f [expr {$core_width - 4}]]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# taps
+# Rows stop a halo short of each SRAM; the channels keep rows of 14 um, so every piece gets its taps.
+tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance 20 \
+    -halo_width_x $halo -halo_width_y $halo
+
+report_design_area
+save_stage

@@ -1,0 +1,52 @@
+# Libraries, design and constraints for a stage, and the save at its end.
+# The environment gives PLATFORM_DIR, FLOW_VTS, FLOW_THREADS, FLOW_SDC, FLOW_IN (a netlist or a
+# database), FLOW_TOP, FLOW_OUT (the database to write) and FLOW_REPORTS.
+
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# slow corner, every threshold the flow may use, SRAMs last
+set lef_tags {LVT L RVT R SLVT SL}
+foreach vt $::env(FLOW_VTS) {
+    foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                     OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+if {[file extension $::env(FLOW_IN)] eq ".odb"} {
+    read_db $::env(FLOW_IN)
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $::env(FLOW_VTS) {
+        read_lef $platform/lef/asap7sc7p5t_28_[dict get $lef_tags $vt]_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_verilog $::env(FLOW_IN)
+    link_design $::env(FLOW_TOP)
+}
+
+read_sdc $::env(FLOW_SDC)
+
+# wire values
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The weakest sizes crowd the pins, and plain flops without a scan twin must not come back in repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* DHL* DLL* SDFL*}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc save_stage {} {
+    write_db $::env(FLOW_OUT)
+    write_def [file rootname $::env(FLOW_OUT)].def
+}
+
+# Signals and clocks stay on M2 to M7; M8 and M9 belong to the chip's grid.
+proc set_layers {} { set_routing_layers -signal M2-M7 -clock M4-M7 }
+if {[llength [$block getTrackGrids]]} { set_layers }
