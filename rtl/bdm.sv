@@ -91,6 +91,18 @@ module bdm #(
   logic         rd_grant;
   logic [511:0] smp_ram_rdata;
 
+  // writer and scheduler
+  logic [1:0]   push_valid;
+  logic [1:0]   push_hold;
+  logic [29:0]  push_rec_a;
+  logic [29:0]  push_rec_b;
+  logic         unf_active;
+  logic [3:0]   unf_channel;
+  logic [8:0]   unf_start;
+  logic [47:0]  queue_count;
+  logic [143:0] queue_start;
+  logic [15:0]  queue_held;
+
   // scheduler to engine and reader
   logic        eng_start;
   logic        eng_cont;
@@ -179,6 +191,16 @@ module bdm #(
     .wr_ram        (wr_ram),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
+    .push_valid    (push_valid),
+    .push_hold     (push_hold),
+    .push_rec_a    (push_rec_a),
+    .push_rec_b    (push_rec_b),
+    .unf_active    (unf_active),
+    .unf_channel   (unf_channel),
+    .unf_start     (unf_start),
+    .queue_count   (queue_count),
+    .queue_start   (queue_start),
+    .queue_held    (queue_held),
     .cnt_discarded (cnt_discarded),
     .cnt_dropped   (cnt_dropped),
     .cnt_aborted   (cnt_aborted)
@@ -187,6 +209,16 @@ module bdm #(
   bdm_sched u_sched (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .push_valid        (push_valid),
+    .push_hold         (push_hold),
+    .push_rec_a        (push_rec_a),
+    .push_rec_b        (push_rec_b),
+    .unf_active        (unf_active),
+    .unf_channel       (unf_channel),
+    .unf_start         (unf_start),
+    .queue_count       (queue_count),
+    .queue_start       (queue_start),
+    .queue_held        (queue_held),
     .cfg_enable        (cfg_enable),
     .cfg_adapt_ingress (cfg_adapt_ingress),
     .cfg_adapt_eq      (cfg_adapt_eq),

@@ -2,6 +2,8 @@ rtl/clock_gate.sv
 rtl/reset_sync.sv
 rtl/sram_256x128.sv
 rtl/sram_256x64.sv
+rtl/bdm_writer.sv
+rtl/bdm_sched.sv
 rtl/bdm_engine.sv
 rtl/bdm_reader.sv
 rtl/bdm_dec_out.sv
