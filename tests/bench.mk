@@ -1,0 +1,66 @@
+# Testbench runs of bdm, one per case folder, from the repository root
+
+BENCH_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+BENCH_DIR := build/bench
+BENCH_TOP := bdm_tb
+BENCH_FILES := $(sort $(wildcard tests/bdm_tb*.sv))
+BENCH_MODELS := $(sort $(wildcard tests/models/*.v))
+BENCH_RTL := $(shell cat rtl/files.f 2>/dev/null)
+BENCH_CASES ?= $(sort $(patsubst tests/cases/%/events.hex,%,$(wildcard tests/cases/*/events.hex)))
+BENCH_PERIOD_NS := 1.0
+BENCH_SEED := 1
+BENCH_THREADS := 3
+BENCH_RUN := tests/bench/run_cases.sh
+
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--top-module $(BENCH_TOP) -j $(BENCH_THREADS)
+
+-include tools/sim.mk
+
+.PHONY: bench bench-rf24 bench-rf40 bench-poppy
+
+bench: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP)
+	$(BENCH_RUN) $(BENCH_DIR)/rtl/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" $<
+
+bench-rf24: $(BENCH_DIR)/rf24/obj/V$(BENCH_TOP)
+	$(BENCH_RUN) $(BENCH_DIR)/rf24/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" $<
+
+bench-rf40: $(BENCH_DIR)/rf40/obj/V$(BENCH_TOP)
+	$(BENCH_RUN) $(BENCH_DIR)/rf40/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" $<
+
+# The simulator compiles the sources at the start of every run.
+bench-poppy: $(BENCH_DIR)/poppy/files.f
+	@test -n '$(BENCH_SIM_COMMAND)' || { echo "bench: tools/sim.mk gives no simulator command"; exit 1; }
+	$(BENCH_RUN) $(BENCH_DIR)/poppy/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" \
+		$(call BENCH_SIM_COMMAND,$<,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_DIR)/poppy/cache)
+
+# file lists
+.SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f
+
+$(BENCH_DIR)/rtl/files.f: rtl/files.f
+	mkdir -p $(@D)
+	cp $< $@
+
+# The bench cannot set parameters, so these variants build from a copy of the top with another default.
+$(BENCH_DIR)/rf%/files.f: rtl/files.f rtl/bdm.sv
+	mkdir -p $(@D)
+	test "$$(grep -cE 'RF_ENTRIES[[:space:]]*=[[:space:]]*[0-9]+' rtl/bdm.sv)" = 1 || \
+		{ echo "bench: rtl/bdm.sv must set the RF_ENTRIES default exactly once"; exit 1; }
+	sed -E 's/(RF_ENTRIES[[:space:]]*=[[:space:]]*)[0-9]+/\1$*/' rtl/bdm.sv > $(@D)/bdm.sv
+	grep -qE 'RF_ENTRIES[[:space:]]*=[[:space:]]*$*\b' $(@D)/bdm.sv
+	sed 's#^rtl/bdm\.sv$$#$(@D)/bdm.sv#' $< > $@
+	grep -qx '$(@D)/bdm.sv' $@
+
+$(BENCH_DIR)/poppy/files.f: rtl/files.f $(BENCH_MODELS) $(BENCH_FILES)
+	mkdir -p $(@D)
+	cat rtl/files.f > $@
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_FILES) >> $@
+
+# one build per variant
+$(BENCH_DIR)/%/obj/V$(BENCH_TOP): $(BENCH_DIR)/%/files.f $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	mkdir -p $(@D)
+	$(BENCH_VERILATOR) -Mdir $(@D) -f $< $(BENCH_MODELS) $(BENCH_FILES) > $(@D)/../build.log 2>&1 || \
+		{ tail -n 40 $(@D)/../build.log; exit 1; }
+
+.DEFAULT_GOAL := $(BENCH_SAVED_GOAL)
