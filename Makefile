@@ -35,7 +35,7 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 
 PLACED := $(BUILD)/6_detail_place
 
-.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place early eqcheck \
+.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree early eqcheck \
         check-floorplan check-floorplan-fails ci-flow picture versions clean FORCE
 all: place
 
@@ -47,11 +47,11 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-# $(call pnr_stage,SCRIPT,INPUT) runs one layout stage from INPUT to $@ and checks its log.
+# $(call pnr_stage,SCRIPT,INPUT[,CORNERS]) runs one layout stage from INPUT to $@ and checks its log.
 define pnr_stage
 @mkdir -p $(BUILD)/reports
 @echo "stage $(1)"
-@env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) \
+@env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) FLOW_CORNERS="$(or $(3),slow)" \
     FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(BUILD)/reports \
     $(PNR_RUN) flow/$(1).tcl > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 @$(LOG_CHECK) $(basename $@).log
@@ -111,6 +111,14 @@ $(PLACED).stamp: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl flow/checks.tc
 $(PLACED).odb: $(PLACED).stamp
 	$(call pnr_stage,detail_place,$(BUILD)/5_scan_stitch.odb)
 $(PLACED).def $(PLACED).v: $(PLACED).odb
+
+# clock trees and hold repair, at the slow and fast corners
+clock-tree: $(BUILD)/7_clock_tree.odb
+
+$(BUILD)/7_clock_tree.stamp: $(PLACED).odb flow/clock_tree.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/7_clock_tree.odb: $(BUILD)/7_clock_tree.stamp
+	$(call pnr_stage,clock_tree,$(PLACED).odb,slow fast)
 
 # equivalence of the placed netlist with the RTL
 eqcheck: $(BUILD)/eqcheck/passed

@@ -1,20 +1,29 @@
 # Libraries, design and constraints for a stage, and the save at its end.
 # The environment gives PLATFORM_DIR, FLOW_VTS, FLOW_THREADS, FLOW_SDC, FLOW_IN (a netlist or a
-# database), FLOW_TOP, FLOW_OUT (the database to write) and FLOW_REPORTS.
+# database), FLOW_TOP, FLOW_OUT (the database to write) and FLOW_REPORTS; FLOW_CORNERS optionally
+# adds the fast corner to the slow one.
 
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
-# slow corner, every threshold the flow may use, SRAMs last
+# corners, every threshold the flow may use, SRAMs last
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set corner_tags {slow SS fast FF}
 set lef_tags {LVT L RVT R SLVT SL}
-foreach vt $::env(FLOW_VTS) {
-    foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                     OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $::env(FLOW_VTS) {
+        foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                         OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                         SEQ_${vt}_${tag}_nldm_220123.lib] {
+            read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_$lib
+        }
     }
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x64.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 if {[file extension $::env(FLOW_IN)] eq ".odb"} {
     read_db $::env(FLOW_IN)

@@ -1,0 +1,73 @@
+# Clock trees for core_clk and ctl_clk from the north edge, then hold repair at the fast corner.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The SRAM clock pins leave the clock net while the tree is built, so that the tree builder gives them
+# no macro tree of their own clocked far ahead of the registers. They join the register tree after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin [$pin getNet]
+    $pin disconnect
+}
+
+# Clock wires go on M5, which has a third of the resistance that the platform estimates for clocks.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew 30
+
+# Each SRAM clock pin takes the leaf net of the nearest tree buffer that drives registers of its clock.
+proc tree_leaves {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                set registers 0
+                foreach load [[$out getNet] getITerms] {
+                    if {[string match SDFH* [[[$load getInst] getMaster] getName]]} { incr registers }
+                }
+                if {$registers} { lappend leaves $inst [$out getNet] }
+                lappend nets [$out getNet]
+            }
+        }
+    }
+    return $leaves
+}
+foreach {pin root} $sram_clocks {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach {buffer net} [tree_leaves $root] {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best} { set best $distance; set leaf $net }
+    }
+    if {$best eq ""} { error "clock tree: no register leaf for [[$pin getInst] getName]" }
+    $pin connect $leaf
+    puts "clock tree: [[$pin getInst] getName] on [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away"
+}
+
+# Port budgets count from the registers' mean clock arrival from here on.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+# Hold is repaired at the fast corner with 10 ps in hand, and setup kept at the slow one.
+repair_timing -hold -hold_margin 10
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] report.tcl]
+save_stage
