@@ -57,8 +57,22 @@ foreach {pin root} $sram_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
+
+# The two trees are balanced to each other, as the crossings between them are timed edge to edge.
+# Buffers at the root of the shallower tree make up the difference, one at a time while it is over 10 ps.
+for {set added 0} {$added < 24} {incr added} {
+    set core_arrival [mean_clock_arrival core_clk slow]
+    set ctl_arrival [mean_clock_arrival ctl_clk slow]
+    set gap [expr {$core_arrival - $ctl_arrival}]
+    puts [format "clock tree: mean arrival core_clk %.1f, ctl_clk %.1f" $core_arrival $ctl_arrival]
+    if {abs($gap) <= 10} break
+    set late_port [expr {$gap > 0 ? "ctl_clk" : "core_clk"}]
+    set root [[$block findBTerm $late_port] getNet]
+    insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name ${late_port}_balance -net_name ${late_port}_balance
+    estimate_parasitics -placement
+}
 report_clock_skew
 report_clock_latency -include_internal_latency
 
