@@ -1,0 +1,929 @@
+"""Cycle-stepped model of the bdm block: writer, scheduler, engine, output and configuration."""
+
+import argparse
+import sys
+
+from .arith import pack_sample12, pack_tap, sat32, to_signed, unpack_sample12, unpack_tap
+from .caseio import read_events, read_expected
+from .datapath import BurstRun, IdleRun, Settings, ZERO
+
+GAP, IDLE, PREAMBLE, PAYLOAD = 0, 1, 2, 3
+POSITIONS = 320
+HISTORY = 20
+PIECE = 128
+QUEUE_LIMIT = 4
+CREDITS = 8
+START_DELAY = 48
+LENGTH0_FREE = 8
+NEVER = -(1 << 40)
+
+ID_VALUE = 0x42444D31
+FS_BASE = 0x1000
+LAG_BASE = 0x1800
+COUNTERS = {0x020: "discarded", 0x024: "dropped", 0x028: "aborted", 0x02C: "skipped"}
+
+# core cycles around the engine's own filter-state and lag RAM accesses in which
+# the specification does not fix the order against a window access
+RAM_MARGIN = 64
+
+
+class Ambiguous(Exception):
+    """The case depends on a point that the specification leaves open."""
+
+
+class Options:
+
+    def __init__(self, bus_latency=8, credit_same_edge=False, continuation_needs_enable=False,
+                 strict=True):
+        self.bus_latency = bus_latency
+        self.credit_same_edge = credit_same_edge
+        self.continuation_needs_enable = continuation_needs_enable
+        self.strict = strict
+
+
+class Record:
+
+    def __init__(self, channel, start, burst, first_piece, history, burst_id, opened):
+        self.channel = channel
+        self.start = start
+        self.length = 0
+        self.burst = burst
+        self.first_piece = first_piece
+        self.last_piece = False
+        self.aborted = False
+        self.history = history
+        self.burst_id = burst_id
+        self.opened = opened
+        self.closed = None
+        self.available = None
+        self.picked = None
+        self.ended = None
+        self.serial = 0
+
+    def describe(self):
+        kind = "burst" if self.burst else "idle"
+        flags = "".join(flag for flag, on in (("F", self.first_piece), ("L", self.last_piece),
+                                               ("A", self.aborted)) if on)
+        return "ch%d %s#%d s=%d len=%d h=%d %s" % (self.channel, kind, self.serial, self.start,
+                                                  self.length, self.history, flags or "-")
+
+
+class Channel:
+
+    def __init__(self, index):
+        self.index = index
+        self.buffer = [None] * POSITIONS
+        self.reset()
+
+    def reset(self):
+        self.wp = 0
+        self.written = 0
+        self.span = None
+        self.piece = None
+        self.opened_piece = False
+        self.fill = 0
+        self.dropping = False
+        self.burst_id = None
+        self.unfinished = []
+        self.queue = []
+        self.held = None
+
+
+class Word:
+    __slots__ = ("ready", "value", "load", "sent", "burst")
+
+    def __init__(self, ready, value, burst):
+        self.ready = ready
+        self.value = value
+        self.load = None
+        self.sent = None
+        self.burst = burst
+
+
+class Block:
+
+    def __init__(self, events, options=None):
+        self.options = options or Options()
+        self.timeline = []
+        self.notes = []
+
+        self.samples = {}
+        self.ready_changes = {}
+        self.core_resets = []
+        self.ctl_resets = []
+        self.bus_ops = []
+        self.figures = []
+        last_timed = 0
+        for event in events:
+            if event.op == "SAMPLE":
+                if event.cycle in self.samples:
+                    raise ValueError("two samples at cycle %d" % event.cycle)
+                self.samples[event.cycle] = event.data
+            elif event.op == "READY":
+                self.ready_changes[event.cycle] = event.data & 1
+            elif event.op == "CORE_RESET":
+                self.core_resets.append((event.cycle, event.cycle + event.arg))
+            elif event.op == "CTL_RESET":
+                if event.cycle % 2 or event.arg % 2:
+                    raise ValueError("control reset must line up with ctl_clk")
+                self.ctl_resets.append((event.cycle, event.cycle + event.arg))
+            elif event.op == "FIGURE":
+                self.figures.append((event.arg, event.data))
+            else:
+                self.bus_ops.append(event)
+            if event.op in ("SAMPLE", "READY", "CORE_RESET", "CTL_RESET"):
+                last_timed = max(last_timed, event.cycle + (event.arg if "RESET" in event.op else 0))
+        self.last_timed = last_timed
+
+        # reset windows: the domain leaves reset at the third edge with the port high
+        self.core_reset_edges = [(1, 21 + 2)]
+        for low, high in self.core_resets:
+            self.core_reset_edges.append((low, high + 2))
+        self.ctl_reset_edges = [(1, 22 + 4)]
+        for low, high in self.ctl_resets:
+            self.ctl_reset_edges.append((low, high + 4))
+
+        self.fs_ram = [None] * 256
+        self.lag_ram = [None] * 256
+        self.ram_busy = {}
+        self.channels = [Channel(c) for c in range(16)]
+        self.record_serial = 0
+        self.burst_serial = 0
+
+        self.ctl_defaults()
+        self.core_reset_state()
+        self.ready = 1
+        self.words = []
+        self.transfers = 0
+        self.bus_results = []
+        self.bus_index = 0
+        self.bus_state = None
+        self.bus_prev_end = 0
+        self.read_hold = 0
+        self.write_hold = 0
+        self.max_region = [0] * 16
+        self.finished = []
+        self.end_cycle = None
+
+    # configuration domain
+
+    def ctl_defaults(self):
+        self.ctrl = 0
+        self.mu = 0
+        self.modulation = 0
+        self.ctl_view = (0, 0, 0)
+
+    def enable(self):
+        return self.ctl_view[0] & 1
+
+    def settings(self, channel):
+        ctrl, mu, modulation = self.ctl_view
+        return Settings(modulation=(modulation >> (2 * channel)) & 3,
+                        mu_a=mu & 0xF, mu_w=(mu >> 8) & 0xF, mu_b=(mu >> 16) & 0xF,
+                        adapt_ingress=bool(ctrl & 2), adapt_eq=bool(ctrl & 4),
+                        adapt_pred=bool(ctrl & 8))
+
+    # core domain
+
+    def core_reset_state(self):
+        for channel in self.channels:
+            channel.reset()
+        self.counters = {"discarded": 0, "dropped": 0, "aborted": 0, "skipped": 0}
+        self.engine = None
+        self.engine_free = NEVER
+        self.length0 = None
+        self.last_picked = 15
+        self.after_reset_pick = True
+        self.credits = CREDITS
+        self.credit_returns = 0
+        self.output = []
+        self.last_transfer = NEVER
+        self.pending_arrivals = {}
+        self.lag_clear_pending = 0
+        self.word_sent = set()
+
+    def in_reset(self, windows, cycle):
+        for low, high in windows:
+            if low <= cycle < high:
+                return True
+        return False
+
+    def log(self, cycle, text):
+        self.timeline.append("%7d %s" % (cycle, text))
+
+    def ambiguous(self, cycle, text):
+        message = "cycle %d: %s" % (cycle, text)
+        self.notes.append(message)
+        if self.options.strict:
+            raise Ambiguous(message)
+
+    def count(self, name, amount=1):
+        self.counters[name] = min(0xFFFF, self.counters[name] + amount)
+
+    # writer
+
+    def region_full(self, channel):
+        if not channel.unfinished:
+            return False
+        oldest = channel.unfinished[0].start
+        return (channel.wp - oldest + HISTORY) % POSITIONS == 0
+
+    def write_symbol(self, channel, sample, kind):
+        channel.buffer[channel.wp] = (sample, kind)
+        channel.wp = (channel.wp + 1) % POSITIONS
+        channel.written = min(HISTORY, channel.written + 1)
+        if channel.unfinished:
+            size = (channel.wp - channel.unfinished[0].start + HISTORY) % POSITIONS or POSITIONS
+            self.max_region[channel.index] = max(self.max_region[channel.index], size)
+
+    def new_record(self, channel, burst, first_piece, cycle):
+        self.record_serial += 1
+        record = Record(channel.index, channel.wp, burst, first_piece, channel.written,
+                        channel.burst_id if burst else None, cycle)
+        record.serial = self.record_serial
+        return record
+
+    def close_piece(self, channel, cycle, last=False, aborted=False):
+        record = channel.piece
+        channel.piece = None
+        record.last_piece = last
+        record.aborted = aborted
+        self.queue_later(record, cycle)
+
+    def queue_later(self, record, cycle):
+        record.closed = cycle
+        record.available = cycle + 3
+        self.pending_arrivals.setdefault(cycle + 3, []).append(record)
+
+    def cut_burst(self, channel, cycle, why):
+        self.count("aborted")
+        if channel.piece is not None:
+            self.log(cycle, "abort ch%d %s, piece closed" % (channel.index, why))
+            self.close_piece(channel, cycle, aborted=True)
+            return
+        record = self.new_record(channel, True, not channel.opened_piece, cycle)
+        record.aborted = True
+        if len(channel.unfinished) >= QUEUE_LIMIT:
+            channel.held = record
+            self.log(cycle, "abort ch%d %s, length-0 record held" % (channel.index, why))
+        else:
+            channel.unfinished.append(record)
+            self.queue_later(record, cycle)
+            self.log(cycle, "abort ch%d %s, length-0 record" % (channel.index, why))
+
+    def discard(self, channel, cycle, why):
+        self.count("discarded")
+        self.log(cycle, "discard ch%d %s" % (channel.index, why))
+
+    def writer(self, cycle, data):
+        index = (data >> 24) & 0xF
+        kind = (data >> 28) & 3
+        first = (data >> 30) & 1
+        last = (data >> 31) & 1
+        sample = unpack_sample12(data & 0xFFFFFF)
+        channel = self.channels[index]
+
+        # a gap or a first symbol ends the open span
+        if kind == GAP or first:
+            if channel.span == "idle":
+                if channel.piece is not None:
+                    self.close_piece(channel, cycle, last=True)
+            elif channel.span == "burst" and not channel.dropping:
+                self.cut_burst(channel, cycle, "by %s" % ("gap" if kind == GAP else "first"))
+            channel.span = None
+            channel.dropping = False
+
+        if kind == GAP:
+            self.history_symbol(channel, cycle, sample, kind)
+            return
+
+        if first:
+            channel.span = "burst" if kind in (PREAMBLE, PAYLOAD) else "idle"
+            channel.fill = 0
+            channel.opened_piece = False
+            if channel.span == "burst":
+                self.burst_serial += 1
+                channel.burst_id = self.burst_serial
+            if channel.held is not None:
+                self.discard(channel, cycle, "span start while a length-0 record is held")
+                if channel.span == "burst":
+                    channel.dropping = True
+                    channel.fill = 1
+                    self.count("dropped")
+                    self.ambiguous(cycle, "burst starts while a length-0 record is held")
+                if last:
+                    channel.span = None
+                    channel.dropping = False
+                return
+        elif channel.span is None:
+            self.history_symbol(channel, cycle, sample, kind)
+            return
+        elif (channel.span == "burst") != (kind in (PREAMBLE, PAYLOAD)):
+            self.ambiguous(cycle, "symbol kind does not match the open span on ch%d" % index)
+
+        if channel.dropping:
+            channel.fill += 1
+            if channel.fill > PIECE:
+                channel.fill = 1
+                self.count("dropped")
+                self.log(cycle, "drop ch%d piece" % index)
+            if last:
+                channel.span = None
+                channel.dropping = False
+            return
+
+        opens = channel.piece is None
+        if opens:
+            channel.fill = 0
+        reason = None
+        if self.region_full(channel):
+            reason = "protected region full"
+        elif opens and len(channel.unfinished) >= QUEUE_LIMIT:
+            reason = "four unfinished records"
+        if reason:
+            self.discard(channel, cycle, reason)
+            if channel.span == "burst":
+                self.cut_burst(channel, cycle, "by discard")
+                channel.fill += 1
+                if last:
+                    channel.span = None
+                else:
+                    channel.dropping = True
+            elif last:
+                if channel.piece is not None:
+                    self.close_piece(channel, cycle, last=True)
+                channel.span = None
+            return
+
+        if opens:
+            record = self.new_record(channel, channel.span == "burst",
+                                     not channel.opened_piece, cycle)
+            channel.opened_piece = True
+            channel.piece = record
+            channel.unfinished.append(record)
+            channel.fill = 0
+        self.write_symbol(channel, sample, kind)
+        channel.piece.length += 1
+        channel.fill += 1
+        if last:
+            self.close_piece(channel, cycle, last=True)
+            channel.span = None
+        elif channel.piece.length == PIECE:
+            self.close_piece(channel, cycle)
+
+    def history_symbol(self, channel, cycle, sample, kind):
+        if self.region_full(channel):
+            self.discard(channel, cycle, "protected region full")
+            return
+        self.write_symbol(channel, sample, kind)
+
+    def queue_arrivals(self, cycle):
+        for record in self.pending_arrivals.pop(cycle, ()):
+            if record.ended is not None:
+                continue
+            self.enqueue(record, cycle)
+
+    def enqueue(self, record, cycle):
+        channel = self.channels[record.channel]
+        for waiting in [entry for entry in channel.queue if not entry.burst]:
+            channel.queue.remove(waiting)
+            channel.unfinished.remove(waiting)
+            waiting.ended = cycle
+            self.count("skipped")
+            self.log(cycle, "skip %s" % waiting.describe())
+        channel.queue.append(record)
+
+    def queue_held(self, cycle):
+        for channel in self.channels:
+            if channel.held is not None and len(channel.unfinished) < QUEUE_LIMIT:
+                record = channel.held
+                channel.held = None
+                record.closed = cycle
+                record.available = cycle
+                channel.unfinished.append(record)
+                self.enqueue(record, cycle)
+                self.log(cycle, "queue held %s" % record.describe())
+
+    # scheduler and engine
+
+    def burst_waiting(self):
+        return any(channel.queue and channel.queue[0].burst for channel in self.channels)
+
+    def pick(self, cycle):
+        choice = None
+        candidates = 0
+        for want_burst in (True, False):
+            for step in range(1, 17):
+                channel = self.channels[(self.last_picked + step) % 16]
+                if channel.queue and channel.queue[0].burst == want_burst:
+                    candidates += 1
+                    if choice is None:
+                        choice = channel
+            if choice is not None:
+                break
+        if choice is None:
+            return
+        if self.after_reset_pick and candidates > 1:
+            self.ambiguous(cycle, "first pick after reset depends on the round-robin start")
+        self.after_reset_pick = False
+
+        record = choice.queue.pop(0)
+        self.last_picked = choice.index
+        record.picked = cycle
+        settings = self.settings(choice.index)
+        self.log(cycle, "pick %s" % record.describe())
+
+        if record.length == 0:
+            self.engine_free = cycle + LENGTH0_FREE
+            self.length0 = record
+            self.send_aborted(record, cycle + 4, settings)
+            return
+
+        self.touch_ram(record.channel, cycle)
+        taps = [unpack_tap(self.fs_word(16 * record.channel + i) >> (32 * half))
+                for i in range(12) for half in (0, 1)]
+        history = []
+        for offset in range(HISTORY, 0, -1):
+            if offset > record.history:
+                history.append(ZERO)
+            else:
+                history.append(self.stored(choice, record.start - offset)[0])
+        if record.burst:
+            if record.first_piece:
+                v_line = [ZERO] * 4
+                lfsr = 0x7F
+            else:
+                word12 = self.fs_word(16 * record.channel + 12)
+                word13 = self.fs_word(16 * record.channel + 13)
+                v_line = [unpack_sample12(word12), unpack_sample12(word12 >> 32),
+                          unpack_sample12(word13), unpack_sample12(word13 >> 32)]
+                lfsr = self.fs_word(16 * record.channel + 15) & 0x7F
+            run = BurstRun(taps, history, v_line, lfsr, settings)
+        else:
+            run = IdleRun(taps, history, settings)
+        self.engine = {"record": record, "run": run, "settings": settings, "index": 0,
+                       "boundary": cycle + START_DELAY, "phase": "start"}
+        self.engine_free = None
+
+    def stored(self, channel, position):
+        entry = channel.buffer[position % POSITIONS]
+        if entry is None:
+            raise AssertionError("ch%d position %d read before it was written"
+                                 % (channel.index, position % POSITIONS))
+        return entry
+
+    def fs_word(self, address):
+        value = self.fs_ram[address]
+        if value is None:
+            raise AssertionError("filter-state word %d read before it was written" % address)
+        return value
+
+    def touch_ram(self, channel, cycle):
+        self.ram_busy.setdefault(channel, []).append(cycle)
+
+    def engine_step(self, cycle):
+        if self.length0 is not None and cycle >= self.engine_free:
+            record = self.length0
+            self.length0 = None
+            self.finish_record(record, cycle)
+        engine = self.engine
+        if engine is None:
+            return
+        record = engine["record"]
+        if engine["phase"] in ("start", "slot"):
+            if cycle != engine["boundary"]:
+                return
+            if engine["phase"] == "slot":
+                engine["index"] += 1
+                if engine["index"] == record.length:
+                    self.end_record(cycle)
+                    return
+                if not record.burst and self.burst_waiting():
+                    self.count("skipped")
+                    self.log(cycle, "preempt %s after %d symbols" % (record.describe(), engine["index"]))
+                    self.end_record(cycle)
+                    return
+        self.start_slot(cycle)
+
+    def start_slot(self, cycle):
+        engine = self.engine
+        record = engine["record"]
+        channel = self.channels[record.channel]
+        index = engine["index"]
+        sample, kind = self.stored(channel, record.start + index)
+        last_slot = index == record.length - 1
+        duration = 8
+        payload = False
+        if record.burst:
+            payload = kind in (IDLE, PAYLOAD)
+            if not payload:
+                duration = 16
+            need = 2 if (last_slot and record.aborted) else (1 if payload else 0)
+            if self.credits < need:
+                if engine["phase"] != "hold":
+                    self.log(cycle, "hold ch%d symbol %d for credit" % (record.channel, index))
+                engine["phase"] = "hold"
+                return
+            if engine["phase"] == "hold":
+                self.log(cycle, "resume ch%d symbol %d" % (record.channel, index))
+
+        engine["phase"] = "slot"
+        engine["boundary"] = cycle + duration
+        run = engine["run"]
+        if record.burst:
+            bits = run.step(sample, not payload)
+            if payload:
+                self.credits -= 1
+                key = record.burst_id
+                first = key not in self.word_sent
+                self.word_sent.add(key)
+                value = bits | (engine["settings"].modulation << 6) | (record.channel << 8) \
+                    | (first << 12) | ((record.last_piece and last_slot) << 13)
+                self.push_word(cycle + 11, value, record)
+        else:
+            run.step(sample)
+
+    def end_record(self, cycle):
+        engine = self.engine
+        record = engine["record"]
+        channel = self.channels[record.channel]
+        record_done = record
+        self.finish_record(record, cycle)
+
+        # direct continuation
+        if record.burst and not record.last_piece and not record.aborted and channel.queue:
+            following = channel.queue[0]
+            if following.burst_id == record.burst_id and following.length > 0 and \
+                    (self.enable() or not self.options.continuation_needs_enable):
+                if not self.enable():
+                    self.ambiguous(cycle, "direct continuation while ENABLE is clear")
+                channel.queue.pop(0)
+                following.picked = cycle
+                self.log(cycle, "continue %s" % following.describe())
+                engine["record"] = following
+                engine["index"] = 0
+                engine["phase"] = "start"
+                self.start_slot(cycle)
+                return
+
+        run = engine["run"]
+        taps = run.finish()
+        base = 16 * record.channel
+        for i in range(12):
+            self.fs_ram[base + i] = pack_tap(taps[2 * i]) | (pack_tap(taps[2 * i + 1]) << 32)
+        if record.burst:
+            v_line = run.v_line
+            self.fs_ram[base + 12] = pack_sample12(v_line[0]) | (pack_sample12(v_line[1]) << 32)
+            self.fs_ram[base + 13] = pack_sample12(v_line[2]) | (pack_sample12(v_line[3]) << 32)
+            self.fs_ram[base + 15] = run.lfsr & 0x7F
+        else:
+            for k in range(16):
+                old = self.lag_ram[base + k]
+                if old is None:
+                    raise AssertionError("lag word %d read before it was written" % (base + k))
+                lag_i = sat32(to_signed(old, 32) + run.bank[k][0])
+                lag_q = sat32(to_signed(old >> 32, 32) + run.bank[k][1])
+                self.lag_ram[base + k] = (lag_i & 0xFFFFFFFF) | ((lag_q & 0xFFFFFFFF) << 32)
+            count = self.fs_word(base + 14) & 0xFFFFFFFF
+            self.fs_ram[base + 14] = min(0xFFFFFFFF, count + run.symbols)
+            if self.lag_clear_pending & (1 << record.channel):
+                self.clear_lags(record.channel, cycle)
+        self.touch_ram(record.channel, cycle)
+        self.log(cycle, "end %s after %d symbols" % (record_done.describe(), run.symbols))
+
+        if record.aborted:
+            self.send_aborted(record, cycle + 4, engine["settings"])
+        self.engine = None
+        self.engine_free = cycle
+
+    def finish_record(self, record, cycle):
+        channel = self.channels[record.channel]
+        record.ended = cycle
+        self.finished.append(record)
+        if record in channel.unfinished:
+            channel.unfinished.remove(record)
+
+    def send_aborted(self, record, ready, settings):
+        key = record.burst_id
+        first = key not in self.word_sent
+        self.word_sent.add(key)
+        if self.credits < 1:
+            self.ambiguous(ready, "aborted word of ch%d finds no free credit" % record.channel)
+        self.credits -= 1
+        value = (settings.modulation << 6) | (record.channel << 8) | (first << 12) | (1 << 13) | (1 << 14)
+        self.push_word(ready, value, record)
+
+    # output
+
+    def push_word(self, ready, value, record):
+        word = Word(ready, value, record.burst_id)
+        if self.output and self.output[-1].ready > ready:
+            self.ambiguous(ready, "decision words out of load order")
+        self.output.append(word)
+        if len(self.output) == 1:
+            word.load = max(word.ready, self.last_transfer)
+
+    def transfer(self, cycle):
+        if not self.output:
+            return
+        head = self.output[0]
+        if head.load < cycle and self.ready:
+            head.sent = cycle
+            self.output.pop(0)
+            self.words.append(head)
+            self.transfers += 1
+            self.last_transfer = cycle
+            self.credit_returns += 1
+            if self.output:
+                following = self.output[0]
+                following.load = max(following.ready, cycle)
+
+    # configuration port
+
+    def clear_lags(self, channel, cycle):
+        for k in range(16):
+            self.lag_ram[16 * channel + k] = 0
+        word = self.fs_ram[16 * channel + 14]
+        self.fs_ram[16 * channel + 14] = 0 if word is None else word & ~0xFFFFFFFF
+        self.lag_clear_pending &= ~(1 << channel)
+        self.log(cycle, "lag clear ch%d" % channel)
+
+    def ram_hazard(self, channel, cycle, what):
+        for moment in self.ram_busy.get(channel, ()):
+            if abs(moment - cycle) <= RAM_MARGIN:
+                self.ambiguous(cycle, "%s on ch%d meets the engine's RAM access at %d"
+                               % (what, channel, moment))
+        engine = self.engine
+        if engine is not None and engine["phase"] == "start" and engine["record"].channel == channel:
+            self.ambiguous(cycle, "%s on ch%d during its tap load" % (what, channel))
+
+    def bus_access(self, cycle, op):
+        """Returns (response, read data); response 0 OKAY, 2 SLVERR."""
+        address = op.addr
+        write = op.op in ("WRITE", "WRITE_ERR")
+        strobe = (op.arg & 0xF) if op.op == "WRITE_ERR" else 0xF
+        core_reset = self.in_reset(self.core_reset_edges, cycle)
+        if write and strobe != 0xF:
+            return 2, 0
+        if address & 3:
+            return 2, 0
+        if FS_BASE <= address < 0x2000:
+            if core_reset:
+                return 2, 0
+            lag = address >= LAG_BASE
+            word = (address - (LAG_BASE if lag else FS_BASE)) >> 3
+            high = (address >> 2) & 1
+            ram = self.lag_ram if lag else self.fs_ram
+            channel = word // 16
+            if write:
+                if high:
+                    self.write_hold = op.data
+                else:
+                    self.ram_hazard(channel, cycle, "window write")
+                    ram[word] = op.data | (self.write_hold << 32)
+                return 0, 0
+            if high:
+                return 0, self.read_hold
+            self.ram_hazard(channel, cycle, "window read")
+            value = ram[word]
+            if value is None:
+                raise AssertionError("window read of word %d before it was written" % word)
+            self.read_hold = value >> 32
+            return 0, value & 0xFFFFFFFF
+        if address == 0x000:
+            return (2, 0) if write else (0, ID_VALUE)
+        if address == 0x004:
+            if write:
+                self.ctrl = op.data & 0xF
+            return 0, self.ctrl
+        if address == 0x008:
+            if write:
+                self.mu = op.data & 0x000F0F0F
+            return 0, self.mu
+        if address == 0x00C:
+            if write:
+                self.modulation = op.data
+            return 0, self.modulation
+        if address == 0x010:
+            if write:
+                for channel in range(16):
+                    if op.data & (1 << channel):
+                        self.request_lag_clear(channel, cycle)
+                return 0, 0
+            return 0, self.lag_clear_pending
+        if address == 0x014:
+            if write:
+                return 2, 0
+            if core_reset:
+                return 0, 1
+            busy = self.engine is not None or self.length0 is not None
+            waiting = any(channel.queue for channel in self.channels)
+            return 0, (busy << 1) | (waiting << 2)
+        if address in COUNTERS:
+            if write:
+                return 2, 0
+            return 0, 0 if core_reset else self.counters[COUNTERS[address]]
+        return 2, 0
+
+    def request_lag_clear(self, channel, cycle):
+        self.ram_hazard(channel, cycle, "LAG_CLEAR")
+        engine = self.engine
+        if engine is not None and engine["record"].channel == channel and not engine["record"].burst:
+            self.lag_clear_pending |= 1 << channel
+            self.log(cycle, "lag clear ch%d deferred to the end of its idle span" % channel)
+        else:
+            self.clear_lags(channel, cycle)
+
+    def bus_step(self, cycle):
+        latency = self.options.bus_latency
+        while True:
+            state = self.bus_state
+            if state is None:
+                if self.bus_index >= len(self.bus_ops):
+                    return
+                op = self.bus_ops[self.bus_index]
+                start = max(op.cycle, self.bus_prev_end + 2)
+                start += start % 2
+                state = {"op": op, "start": start, "effect": start + latency // 2,
+                         "end": start + latency, "result": None}
+                self.bus_state = state
+            if cycle < state["effect"] and state["result"] is None:
+                return
+            op = state["op"]
+            if state["result"] is None:
+                if self.in_reset(self.ctl_reset_edges, state["start"]):
+                    self.ambiguous(cycle, "bus operation %r starts while the control port is in reset" % op)
+                if op.op == "WAIT_DEC":
+                    if self.transfers < op.data:
+                        return
+                    state["end"] = cycle + 2 + cycle % 2
+                    state["result"] = (0, 0)
+                else:
+                    response, data = self.bus_access(cycle, op)
+                    if op.op == "POLL" and (response != 0 or (data & op.arg) != op.data):
+                        retry = cycle + latency
+                        state["effect"] = retry + latency // 2
+                        state["end"] = retry + latency
+                        return
+                    state["result"] = (response, data)
+                    self.log(cycle, "bus %s %#x -> %s %#x" % (op.op, op.addr,
+                                                             "OKAY" if response == 0 else "SLVERR", data))
+            if cycle < state["end"]:
+                return
+            self.bus_results.append((op, state["result"], state["start"], state["effect"]))
+            self.bus_prev_end = state["end"]
+            self.bus_state = None
+            self.bus_index += 1
+
+    # main loop
+
+    def idle(self):
+        if self.engine is not None or self.length0 is not None or self.output:
+            return False
+        if self.pending_arrivals:
+            return False
+        for channel in self.channels:
+            if channel.queue or channel.held is not None:
+                return False
+        return True
+
+    def run(self, limit=2000000):
+        for cycle in range(1, limit):
+            self.step(cycle)
+            if cycle > self.last_timed and self.bus_state is None \
+                    and self.bus_index >= len(self.bus_ops) and self.idle():
+                self.end_cycle = cycle
+                return self
+        raise AssertionError("model did not settle within %d cycles" % limit)
+
+    def step(self, cycle):
+        if cycle in self.ready_changes:
+            self.ready = self.ready_changes[cycle]
+
+        # control domain view, as the core sees it at this edge
+        if self.in_reset(self.ctl_reset_edges, cycle - 1):
+            self.ctl_defaults()
+        self.ctl_view = (self.ctrl, self.mu, self.modulation)
+
+        if self.in_reset(self.core_reset_edges, cycle):
+            if not self.in_reset(self.core_reset_edges, cycle - 1):
+                self.enter_core_reset(cycle)
+            if cycle in self.samples:
+                self.log(cycle, "sample lost in core reset")
+            self.bus_step(cycle)
+            return
+
+        self.queue_arrivals(cycle)
+        self.queue_held(cycle)
+        if self.options.credit_same_edge:
+            self.transfer(cycle)
+            self.credits += self.credit_returns
+            self.credit_returns = 0
+        self.engine_step(cycle)
+        self.queue_held(cycle)
+        if self.engine is None and self.length0 is None and self.engine_free is not None \
+                and self.engine_free <= cycle and self.enable():
+            self.pick(cycle)
+        if not self.options.credit_same_edge:
+            self.transfer(cycle)
+        self.credits += self.credit_returns
+        self.credit_returns = 0
+        if cycle in self.samples:
+            self.writer(cycle, self.samples[cycle])
+        self.bus_step(cycle)
+
+    def enter_core_reset(self, cycle):
+        if cycle > 1:
+            if self.output and self.output[0].load is not None and self.output[0].load < cycle + 2:
+                self.ambiguous(cycle, "core reset while a decision word is at the port")
+            for channel in range(16):
+                for moment in self.ram_busy.get(channel, ()):
+                    if 0 <= cycle - moment <= 2 * RAM_MARGIN:
+                        self.ambiguous(cycle, "core reset during the engine's RAM access of ch%d" % channel)
+            for offset in range(1, 5):
+                if cycle - offset in self.samples:
+                    self.ambiguous(cycle, "sample just before the core reset")
+            self.log(cycle, "core reset")
+        self.core_reset_state()
+
+    # results
+
+    def decision_words(self):
+        return [word.value for word in self.words]
+
+    def figure(self, channel, ordinal):
+        bursts = []
+        for word in self.words:
+            if (word.value >> 8) & 0xF == channel and word.value & (1 << 12):
+                bursts.append(word.burst)
+        burst = bursts[ordinal]
+        times = [word.sent for word in self.words if word.burst == burst]
+        values = [word.value for word in self.words if word.burst == burst]
+        if any(value & (1 << 14) for value in values):
+            raise AssertionError("figure burst has an aborted word")
+        gaps = [b - a for a, b in zip(times, times[1:])]
+        return 1000.0 * (len(times) - 1) / (times[-1] - times[0]), max(gaps), len(times)
+
+
+def simulate(events, options=None):
+    return Block(events, options).run()
+
+
+def summary(block):
+    lines = []
+    lines.append("end of activity at cycle %d" % block.end_cycle)
+    lines.append("decision words %d" % len(block.words))
+    per_channel = [0] * 16
+    for word in block.words:
+        per_channel[(word.value >> 8) & 0xF] += 1
+    lines.append("words per channel " + " ".join(str(n) for n in per_channel))
+    lines.append("counters " + " ".join("%s=%d" % item for item in sorted(block.counters.items())))
+    lines.append("largest protected region " + " ".join(str(n) for n in block.max_region))
+    for channel, ordinal in block.figures:
+        msps, gap, count = block.figure(channel, ordinal)
+        lines.append("FIGURE payload_msps %.1f (ch%d burst %d, %d words, largest gap %d)"
+                     % (msps, channel, ordinal, count, gap))
+    return lines
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.bdm")
+    parser.add_argument("--case", required=True, help="case folder with events.hex")
+    parser.add_argument("--bus-latency", type=int, default=8)
+    args = parser.parse_args(argv)
+
+    events = read_events(args.case)
+    block = simulate(events, Options(bus_latency=args.bus_latency, strict=False))
+    for line in summary(block):
+        print(line)
+    status = 0
+    try:
+        expected = read_expected(args.case)
+    except FileNotFoundError:
+        expected = None
+    if expected is not None:
+        if expected == block.decision_words():
+            print("expected.hex matches (%d words)" % len(expected))
+        else:
+            print("expected.hex differs from the model")
+            status = 1
+    for op, (response, data), start, effect in block.bus_results:
+        if op.op == "READ" and (response != 0 or data != op.data):
+            print("read %#x: model %#x, file %#x" % (op.addr, data, op.data))
+            status = 1
+        if op.op in ("READ_ERR", "WRITE_ERR") and response != 2:
+            print("%s %#x answered OKAY in the model" % (op.op, op.addr))
+            status = 1
+        if op.op == "WRITE" and response != 0:
+            print("write %#x answered SLVERR in the model" % op.addr)
+            status = 1
+        if op.op == "READ_MASK" and (response != 0 or (data & op.arg) != op.data):
+            print("masked read %#x: model %#x, file %#x under %#x" % (op.addr, data, op.data, op.arg))
+            status = 1
+    for note in block.notes:
+        print("note: " + note)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

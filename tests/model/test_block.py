@@ -1,0 +1,89 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
+
+from model.arith import pack_sample12, pack_tap
+from model.bdm import Block, Options
+from model.caseio import Event
+
+GAP, IDLE, PREAMBLE, PAYLOAD = 0, 1, 2, 3
+
+
+def sample(cycle, channel, kind, value, first=False, last=False):
+    i, q = value
+    data = (i & 0xFFF) | ((q & 0xFFF) << 12) | (channel << 24) | (kind << 28) \
+        | (int(first) << 30) | (int(last) << 31)
+    return Event(cycle, "SAMPLE", data=data)
+
+
+def block_with(events, ctrl=1, mu=0, modulation=0, w0=8192, lag=0):
+    events = [Event(26, "WRITE", addr=0x008, data=mu), Event(26, "WRITE", addr=0x00C, data=modulation),
+              Event(26, "WRITE", addr=0x004, data=ctrl)] + events
+    block = Block(events, Options(bus_latency=6))
+    for channel in range(16):
+        for index in range(16):
+            block.fs_ram[16 * channel + index] = pack_tap((w0, 0)) if index == 4 else 0
+            block.lag_ram[16 * channel + index] = lag
+    return block.run()
+
+
+def test_three_payload_symbols_qpsk():
+    events = [sample(100, 2, PAYLOAD, (300, -5), first=True),
+              sample(101, 2, PAYLOAD, (-700, 20)),
+              sample(102, 2, PAYLOAD, (0, 0), last=True)]
+    block = block_with(events)
+    # unit taps pass the samples straight to the slicer
+    assert block.decision_words() == [0x1201, 0x0202, 0x2203]
+    # closed at 102, picked at 105, slots from 153, loaded at S+11, sent one edge later
+    assert [word.sent for word in block.words] == [165, 173, 181]
+
+
+def test_equalizer_updates_land_two_symbols_later():
+    events = [sample(100, 5, PREAMBLE, (1024, 0), first=True),
+              sample(101, 5, PREAMBLE, (512, 0)),
+              sample(102, 5, PREAMBLE, (0, 0), last=True)]
+    block = block_with(events, ctrl=1 | 4, mu=13 << 8)
+    assert block.decision_words() == []
+    fs = block.fs_ram
+    # w0 gains (0, 128) from symbol 0 and (32, 64) from symbol 1, w1 and w2 as worked by hand
+    assert fs[16 * 5 + 4] == pack_tap((8224, 192)) | (pack_tap((128, 192)) << 32)
+    assert fs[16 * 5 + 5] == pack_tap((128, 128))
+    # noise line v[n-1] .. v[n-4] and the LFSR after six steps
+    assert fs[16 * 5 + 12] == pack_sample12((-1024, -1024)) | (pack_sample12((-512, -1024)) << 32)
+    assert fs[16 * 5 + 13] == pack_sample12((0, -1024))
+    assert fs[16 * 5 + 15] == 0x40
+
+
+def test_idle_lags_and_count():
+    events = [sample(100, 7, IDLE, (100, 0), first=True),
+              sample(101, 7, IDLE, (0, 100), last=True)]
+    block = block_with(events, lag=5)
+    lags = block.lag_ram[16 * 7:16 * 8]
+    assert lags[0] == 20005
+    assert lags[1] == 5 | (10000 << 32)
+    assert lags[2:] == [5] * 14
+    assert block.fs_ram[16 * 7 + 14] == 2
+
+
+def test_four_record_limit_holds_a_length0_record():
+    # with the engine stopped, a fifth single-symbol burst finds four unfinished records
+    events = [sample(100 + 10 * n, 3, PAYLOAD, (500, 500), first=True, last=True) for n in range(5)]
+    events.append(Event(400, "WRITE", addr=0x004, data=1))
+    block = block_with(events, ctrl=0)
+    assert block.counters["discarded"] == 1
+    assert block.counters["aborted"] == 1
+    words = block.decision_words()
+    assert words[:4] == [0x3303] * 4
+    # the cut burst sent nothing before, so its aborted word is first, last and aborted
+    assert words[4] == 0x7300
+
+
+def test_gap_cuts_a_burst():
+    events = [sample(100, 1, PAYLOAD, (500, -500), first=True),
+              sample(101, 1, PAYLOAD, (-500, 500)),
+              sample(102, 1, GAP, (0, 0))]
+    block = block_with(events)
+    assert block.decision_words() == [0x1101, 0x0102, 0x6100]
+    assert block.counters["aborted"] == 1
+    assert block.counters["discarded"] == 0
