@@ -1,4 +1,8 @@
-// Scheduler: span queues, round-robin pick, slot sequencer, credits and the aborted words
+// Scheduler: span queues, round-robin pick, slot sequencer, output credits and the aborted words.
+// While the engine is free and enabled, a record is picked at every edge from the queue heads,
+// bursts first. A picked record starts its first slot 48 edges later and then runs one slot per
+// symbol, 8 edges for idle and payload symbols and 16 for preamble ones; the edge that ends the
+// last slot frees the engine, directly continues the next piece of the burst, or both ends and picks.
 
 module bdm_sched (
   input  logic         clk,
@@ -65,34 +69,453 @@ module bdm_sched (
   output logic [15:0]  cnt_skipped
 );
 
-  assign unf_active = 1'b0;
-  assign unf_channel = '0;
-  assign unf_start = '0;
-  assign queue_count = '0;
-  assign queue_start = '0;
-  assign queue_held = '0;
-  assign eng_start = 1'b0;
-  assign eng_cont = 1'b0;
-  assign eng_end = 1'b0;
-  assign eng_rec = '0;
-  assign eng_mod = '0;
-  assign eng_mu_a = '0;
-  assign eng_mu_w = '0;
-  assign eng_mu_b = '0;
-  assign eng_adapt_ingress = 1'b0;
-  assign eng_adapt_eq = 1'b0;
-  assign eng_adapt_pred = 1'b0;
-  assign eng_first_pending = 1'b0;
-  assign eng_slot = 1'b0;
-  assign eng_slot_kind = '0;
-  assign eng_slot_last = 1'b0;
-  assign rd_start = 1'b0;
-  assign rd_cont = 1'b0;
-  assign rd_rec = '0;
-  assign out_push = eng_dec_push;
-  assign out_word = eng_dec_word;
-  assign stat_busy = 1'b0;
-  assign stat_waiting = 1'b0;
-  assign cnt_skipped = '0;
+  // record fields
+  localparam int unsigned START = 4;
+  localparam int unsigned LENGTH = 13;
+  localparam int unsigned BURST = 21;
+  localparam int unsigned FIRST = 22;
+  localparam int unsigned LAST = 23;
+  localparam int unsigned ABORTED = 24;
+  localparam int unsigned EMPTY = 30;
+
+  // span change and slot lengths in edges
+  localparam logic [5:0] START_DELAY = 6'd48;
+  localparam logic [5:0] EMPTY_DELAY = 6'd8;
+  localparam logic [5:0] SHORT_SLOT = 6'd8;
+  localparam logic [5:0] LONG_SLOT = 6'd16;
+  localparam logic [3:0] CREDITS = 4'd8;
+
+  // queues
+  logic [26:0] push_body_a;
+  logic [26:0] push_body_b;
+  logic [15:0] push_here;
+  logic [15:0] active_here;
+  logic [15:0] pop;
+  logic [2:0]  count [16];
+  logic [26:0] head_body [16];
+  logic [30:0] head [16];
+  logic [15:0] held;
+  logic [1:0]  removed [16];
+  logic [15:0] nonempty;
+
+  // pick
+  logic [15:0] burst_request;
+  logic [15:0] idle_request;
+  logic [15:0] after_last;
+  logic [15:0] grant;
+  logic        any_burst;
+  logic        any_request;
+  logic [30:0] picked;
+  logic [1:0]  picked_mod;
+  logic [3:0]  picked_channel;
+  logic        picked_sent;
+
+  // engine state
+  logic        busy;
+  logic        empty_run;
+  logic [5:0]  timer;
+  logic [7:0]  remaining;
+  logic        started;
+  logic [3:0]  credits;
+  logic [15:0] sent;
+  logic [3:0]  current_channel;
+
+  // edge decisions
+  logic        boundary;
+  logic        last_done;
+  logic        preempt;
+  logic [30:0] next_piece;
+  logic        cont;
+  logic        empty_done;
+  logic        free;
+  logic        pick;
+  logic        pick_empty;
+  logic        slot_try;
+  logic [7:0]  try_length;
+  logic        try_aborted;
+  logic        try_idle;
+  logic        try_payload;
+  logic        try_last;
+  logic [1:0]  need;
+  logic [4:0]  available;
+  logic        slot_go;
+  logic [5:0]  slot_length;
+  logic [1:0]  take_slot;
+  logic        take_empty;
+  logic        current_sent;
+
+  // aborted words
+  logic [2:0]  abort_stage;
+  logic [15:0] abort_word;
+  logic [2:0]  empty_stage;
+  logic        empty_late;
+  logic [15:0] empty_word;
+  logic        abort_out;
+  logic        empty_out;
+
+  // skipped spans
+  logic [31:0] removed_seen;
+  logic        preempt_seen;
+  logic [5:0]  skip_sum;
+  logic [5:0]  skip_add;
+  logic [16:0] skip_next;
+
+  // queue record bodies carry a length-0 flag on top
+  assign push_body_a = {(push_rec_a[LENGTH +: 8] == 8'd0), push_rec_a[29:4]};
+  assign push_body_b = {(push_rec_b[LENGTH +: 8] == 8'd0), push_rec_b[29:4]};
+
+  for (genvar c = 0; c < 16; c++) begin : g_queue
+    assign push_here[c] = (push_valid != 2'b00) && (push_rec_a[3:0] == 4'(c));
+    assign active_here[c] = busy && (unf_channel == 4'(c));
+
+    bdm_sched_queue u_queue (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .push_here   (push_here[c]),
+      .push_valid  (push_valid),
+      .push_hold   (push_hold),
+      .push_rec_a  (push_body_a),
+      .push_rec_b  (push_body_b),
+      .active_here (active_here[c]),
+      .pop         (pop[c]),
+      .count       (count[c]),
+      .head        (head_body[c]),
+      .held        (held[c]),
+      .removed     (removed[c])
+    );
+
+    assign head[c] = {head_body[c][26], head_body[c][25:0], 4'(c)};
+    assign nonempty[c] = count[c] != 3'd0;
+    assign queue_count[3 * c +: 3] = count[c];
+    assign queue_start[9 * c +: 9] = head_body[c][8:0];
+    assign queue_held[c] = held[c];
+
+    // a length-0 record needs a free credit for its word
+    assign burst_request[c] = nonempty[c] && head[c][BURST] && (!head[c][EMPTY] || (credits != 4'd0) || out_xfer);
+    assign idle_request[c] = nonempty[c] && !head[c][BURST];
+  end
+
+  bdm_sched_pick u_pick (
+    .burst_request (burst_request),
+    .idle_request  (idle_request),
+    .after_last    (after_last),
+    .grant         (grant),
+    .any_burst     (any_burst),
+    .any_request   (any_request)
+  );
+
+  // picked record and its channel's modulation
+  always_comb begin
+    picked = '0;
+    picked_mod = '0;
+    picked_channel = '0;
+    picked_sent = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      if (grant[c]) begin
+        picked = picked | head[c];
+        picked_mod = picked_mod | cfg_mod[2 * c +: 2];
+        picked_channel = picked_channel | 4'(c);
+        picked_sent = picked_sent | sent[c];
+      end
+    end
+  end
+
+  // head of the current channel for a direct continuation
+  always_comb begin
+    next_piece = '0;
+    current_sent = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      if (current_channel == 4'(c)) begin
+        next_piece = nonempty[c] ? head[c] : '0;
+        current_sent = sent[c];
+      end
+    end
+  end
+
+  // edge decisions
+  assign current_channel = eng_rec[3:0];
+  assign boundary = busy && !empty_run && (timer == 6'd1);
+  assign last_done = boundary && (remaining == 8'd0);
+  assign preempt = boundary && !eng_rec[BURST] && started && (remaining != 8'd0) && any_burst;
+  assign cont = last_done && eng_rec[BURST] && !eng_rec[LAST] && !eng_rec[ABORTED] && cfg_enable
+             && next_piece[BURST] && !next_piece[FIRST] && !next_piece[EMPTY];
+  assign empty_done = busy && empty_run && (timer == 6'd1);
+  assign free = !busy || (last_done && !cont) || preempt || empty_done;
+  assign pick = free && cfg_enable && any_request;
+  assign pick_empty = pick && picked[EMPTY];
+
+  // slot start and its credits
+  assign slot_try = (boundary && (remaining != 8'd0) && !preempt) || cont;
+  assign try_length = cont ? next_piece[LENGTH +: 8] : remaining;
+  assign try_aborted = cont ? next_piece[ABORTED] : eng_rec[ABORTED];
+  assign try_idle = !cont && !eng_rec[BURST];
+  assign try_payload = !try_idle && sym_kind;
+  assign try_last = try_length == 8'd1;
+  assign need = (try_aborted && try_last) ? 2'd2 : {1'b0, try_payload};
+  assign available = {1'b0, credits} + {4'd0, out_xfer};
+  assign slot_go = slot_try && (available >= {3'd0, need});
+  assign slot_length = (try_idle || sym_kind) ? SHORT_SLOT : LONG_SLOT;
+  assign take_slot = slot_go ? ({1'b0, try_payload} + {1'b0, try_aborted && try_last}) : 2'd0;
+  assign take_empty = pick_empty;
+
+  for (genvar c = 0; c < 16; c++) begin : g_pop
+    assign pop[c] = (pick && grant[c]) || (cont && (current_channel == 4'(c)));
+  end
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      empty_run <= 1'b0;
+      timer <= '0;
+      remaining <= '0;
+      started <= 1'b0;
+    end else begin
+      if (pick) begin
+        busy <= 1'b1;
+        empty_run <= picked[EMPTY];
+        timer <= picked[EMPTY] ? EMPTY_DELAY : START_DELAY;
+        remaining <= picked[LENGTH +: 8];
+        started <= 1'b0;
+      end else if (cont) begin
+        remaining <= next_piece[LENGTH +: 8] - {7'd0, slot_go};
+        started <= slot_go;
+        timer <= slot_go ? slot_length : 6'd1;
+      end else if (free) begin
+        busy <= 1'b0;
+        empty_run <= 1'b0;
+        timer <= '0;
+      end else if (slot_go) begin
+        remaining <= remaining - 8'd1;
+        started <= 1'b1;
+        timer <= slot_length;
+      end else if (busy && !boundary) begin
+        timer <= timer - 6'd1;
+      end
+    end
+  end
+
+  // record in progress, also a length-0 one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unf_channel <= '0;
+      unf_start <= '0;
+    end else if (pick) begin
+      unf_channel <= picked[3:0];
+      unf_start <= picked[START +: 9];
+    end else if (cont) begin
+      unf_start <= next_piece[START +: 9];
+    end
+  end
+  assign unf_active = busy;
+
+  // engine record and the configuration sampled with it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_rec <= '0;
+      eng_mod <= '0;
+      eng_mu_a <= '0;
+      eng_mu_w <= '0;
+      eng_mu_b <= '0;
+      eng_adapt_ingress <= 1'b0;
+      eng_adapt_eq <= 1'b0;
+      eng_adapt_pred <= 1'b0;
+      eng_first_pending <= 1'b0;
+    end else if (pick && !picked[EMPTY]) begin
+      eng_rec <= picked[29:0];
+      eng_mod <= picked_mod;
+      eng_mu_a <= cfg_mu_a;
+      eng_mu_w <= cfg_mu_w;
+      eng_mu_b <= cfg_mu_b;
+      eng_adapt_ingress <= cfg_adapt_ingress;
+      eng_adapt_eq <= cfg_adapt_eq;
+      eng_adapt_pred <= cfg_adapt_pred;
+      eng_first_pending <= picked[FIRST] || !picked_sent;
+    end else if (cont) begin
+      eng_rec <= next_piece[29:0];
+      eng_first_pending <= !current_sent;
+    end
+  end
+  assign rd_rec = eng_rec;
+
+  // strobes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_start <= 1'b0;
+      eng_cont <= 1'b0;
+      eng_end <= 1'b0;
+      eng_slot <= 1'b0;
+      eng_slot_kind <= '0;
+      eng_slot_last <= 1'b0;
+    end else begin
+      eng_start <= pick && !picked[EMPTY];
+      eng_cont <= cont;
+      eng_end <= (last_done && !cont) || preempt;
+      eng_slot <= slot_go;
+      if (slot_go) begin
+        eng_slot_kind <= try_idle ? 2'd1 : (sym_kind ? 2'd3 : 2'd2);
+        eng_slot_last <= try_last;
+      end
+    end
+  end
+  assign rd_start = eng_start;
+  assign rd_cont = eng_cont;
+
+  // round robin after the channel picked last, channel 0 first after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '0;
+    end else if (pick) begin
+      for (int c = 0; c < 16; c++) begin
+        after_last[c] <= (grant & ((16'd1 << c) - 16'd1)) != 16'd0;
+      end
+    end
+  end
+
+  // credits, returned the edge after the transfer is seen
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDITS;
+    end else begin
+      credits <= 4'(available - {3'd0, take_slot} - {4'd0, take_empty});
+    end
+  end
+
+  // word-sent flags for the first bit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= '0;
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        if (slot_go && try_payload && current_channel == 4'(c)) begin
+          sent[c] <= 1'b1;
+        end else if (pick && grant[c] && picked[BURST] && picked[FIRST]) begin
+          sent[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // aborted word of a piece, loaded by the output three edges after the piece ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_stage <= '0;
+      abort_word <= '0;
+    end else begin
+      abort_stage <= {abort_stage[1:0], last_done && eng_rec[ABORTED]};
+      if (last_done && eng_rec[ABORTED]) begin
+        abort_word <= {1'b0, 1'b1, 1'b1, !current_sent, current_channel, eng_mod, 6'd0};
+      end
+    end
+  end
+
+  // word of a length-0 record, one edge later when an aborted word takes the same edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_stage <= '0;
+      empty_late <= 1'b0;
+      empty_word <= '0;
+    end else begin
+      empty_stage <= {empty_stage[1:0], pick_empty};
+      empty_late <= empty_stage[2] && abort_stage[2];
+      if (pick_empty) begin
+        empty_word <= {1'b0, 1'b1, 1'b1, picked[FIRST] || !picked_sent, picked_channel, picked_mod, 6'd0};
+      end
+    end
+  end
+
+  assign abort_out = abort_stage[2];
+  assign empty_out = (empty_stage[2] && !abort_stage[2]) || empty_late;
+  assign out_push = eng_dec_push || abort_out || empty_out;
+  assign out_word = abort_out ? abort_word : (empty_out ? empty_word : eng_dec_word);
+
+  // status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_busy <= 1'b0;
+      stat_waiting <= 1'b0;
+    end else begin
+      stat_busy <= busy;
+      stat_waiting <= |nonempty;
+    end
+  end
+
+  // skipped spans: removed idle records and preempted idle spans, added two edges later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      removed_seen <= '0;
+      preempt_seen <= 1'b0;
+      skip_add <= '0;
+      cnt_skipped <= '0;
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        removed_seen[2 * c +: 2] <= removed[c];
+      end
+      preempt_seen <= preempt;
+      skip_add <= skip_sum;
+      cnt_skipped <= skip_next[16] ? 16'hffff : skip_next[15:0];
+    end
+  end
+
+  always_comb begin
+    skip_sum = {5'd0, preempt_seen};
+    for (int c = 0; c < 16; c++) begin
+      skip_sum = skip_sum + {4'd0, removed_seen[2 * c +: 2]};
+    end
+  end
+  assign skip_next = {1'b0, cnt_skipped} + {11'd0, skip_add};
+
+  // timing invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!slot_try || sym_ready)
+        else $error("slot boundary without a symbol from the reader");
+      assert (credits <= CREDITS)
+        else $error("more than eight credits");
+      assert (available >= {3'd0, take_slot} + {4'd0, take_empty})
+        else $error("credit taken that is not free");
+      assert (!(eng_dec_push && (abort_out || empty_out)))
+        else $error("decision and aborted word on one edge");
+      assert (!(empty_stage[2] && abort_stage[2] && empty_late))
+        else $error("three words on one edge");
+      assert (!(pick && cont))
+        else $error("pick and continuation on one edge");
+      assert (!(pick && (grant == 16'd0)))
+        else $error("pick without a grant");
+      assert (!(slot_go && free && !cont))
+        else $error("slot start on a free edge");
+    end
+  end
+
+  // first slot 48 edges after the pick, slots of 8 and 16 edges, aborted word three edges after the end
+  property first_slot_boundary;
+    @(posedge clk) disable iff (!rst_n) $past(eng_start, 47) |-> boundary;
+  endproperty
+  assert property (first_slot_boundary)
+    else $error("first slot boundary not 48 edges after the pick");
+
+  property short_slot_boundary;
+    @(posedge clk) disable iff (!rst_n) ($past(eng_slot, 7) && $past(eng_slot_kind, 7) != 2'd2) |-> boundary;
+  endproperty
+  assert property (short_slot_boundary)
+    else $error("8-edge slot did not end on time");
+
+  property long_slot_boundary;
+    @(posedge clk) disable iff (!rst_n) ($past(eng_slot, 15) && $past(eng_slot_kind, 15) == 2'd2) |-> boundary;
+  endproperty
+  assert property (long_slot_boundary)
+    else $error("16-edge slot did not end on time");
+
+  property aborted_word_time;
+    @(posedge clk) disable iff (!rst_n) ($past(last_done, 3) && $past(eng_rec[ABORTED], 3)) |-> abort_out;
+  endproperty
+  assert property (aborted_word_time)
+    else $error("aborted word not at the third edge after the piece ends");
+
+  property empty_free_time;
+    @(posedge clk) disable iff (!rst_n) $past(pick_empty, 8) |-> empty_done;
+  endproperty
+  assert property (empty_free_time)
+    else $error("length-0 record not done 8 edges after its pick");
 
 endmodule

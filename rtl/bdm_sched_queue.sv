@@ -1,0 +1,162 @@
+// Span queue of one channel: four waiting records and one held length-0 aborted record.
+// The writer's push register is folded into the queue combinationally, so the records it holds
+// count as queued from the edge at which the push register takes them, and every reader of the
+// queue sees that view. A pushed record first removes a waiting idle record at the tail. The
+// queue itself takes the view at the next edge, minus the head if the scheduler picks it then.
+
+module bdm_sched_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // writer's push register, already matched to this channel
+  input  logic        push_here,
+  input  logic [1:0]  push_valid,
+  input  logic [1:0]  push_hold,
+  input  logic [26:0] push_rec_a,
+  input  logic [26:0] push_rec_b,
+
+  // the record in progress is of this channel
+  input  logic        active_here,
+
+  // head taken at the next edge
+  input  logic        pop,
+
+  // view of the queue after this edge
+  output logic [2:0]  count,
+  output logic [26:0] head,
+  output logic        held,
+  output logic [1:0]  removed
+);
+
+  // record body bits
+  localparam int unsigned BURST = 17;
+  localparam int unsigned EMPTY = 26;
+
+  logic [26:0] entry [4];
+  logic [2:0]  stored;
+  logic        held_stored;
+  logic [26:0] held_rec;
+
+  logic [26:0] tail;
+  logic        tail_idle;
+  logic        take_a;
+  logic        take_b;
+  logic        take_held;
+  logic        take_any;
+  logic        take_second;
+  logic        remove_tail;
+  logic        remove_a;
+  logic [26:0] first_rec;
+  logic [2:0]  base;
+  logic [26:0] view [4];
+  logic [2:0]  view_count;
+  logic        hold_a;
+  logic        hold_b;
+
+  // tail of the stored records
+  always_comb begin
+    tail = entry[0];
+    case (stored)
+      3'd2: tail = entry[1];
+      3'd3: tail = entry[2];
+      3'd4: tail = entry[3];
+      default: tail = entry[0];
+    endcase
+  end
+  assign tail_idle = (stored != 3'd0) && !tail[BURST];
+
+  // records joining at this edge
+  assign take_a = push_here && push_valid[0] && !push_hold[0];
+  assign take_b = push_here && push_valid[1] && !push_hold[1];
+  assign take_held = held_stored && !push_here && ({1'b0, stored} + {3'd0, active_here} <= 4'd3);
+  assign take_any = take_a || take_b || take_held;
+
+  // an idle record a is removed at once by record b behind it
+  assign remove_a = take_a && take_b && !push_rec_a[BURST];
+  assign take_second = take_a && take_b && push_rec_a[BURST];
+  assign remove_tail = take_any && tail_idle;
+
+  always_comb begin
+    if (take_a && !remove_a) begin
+      first_rec = push_rec_a;
+    end else if (take_b) begin
+      first_rec = push_rec_b;
+    end else begin
+      first_rec = held_rec;
+    end
+  end
+
+  // view in stored positions
+  assign base = stored - {2'd0, remove_tail};
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      view[i] = entry[i];
+      if (take_any && base == 3'(i)) begin
+        view[i] = first_rec;
+      end
+      if (take_second && base + 3'd1 == 3'(i)) begin
+        view[i] = push_rec_b;
+      end
+    end
+  end
+  assign view_count = base + {2'd0, take_any} + {2'd0, take_second};
+
+  assign count = view_count;
+  assign head = view[0];
+  assign hold_a = push_here && push_valid[0] && push_hold[0];
+  assign hold_b = push_here && push_valid[1] && push_hold[1];
+  assign held = (held_stored && !take_held) || hold_a || hold_b;
+  assign removed = {1'b0, remove_tail} + {1'b0, remove_a};
+
+  // stored records
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        entry[i] <= '0;
+      end
+      stored <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        entry[i] <= pop ? view[i + 1] : view[i];
+      end
+      entry[3] <= pop ? '0 : view[3];
+      stored <= view_count - {2'd0, pop};
+    end
+  end
+
+  // held record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_stored <= 1'b0;
+      held_rec <= '0;
+    end else begin
+      if (hold_a) begin
+        held_rec <= push_rec_a;
+      end else if (hold_b) begin
+        held_rec <= push_rec_b;
+      end
+      held_stored <= (held_stored && !take_held) || hold_a || hold_b;
+    end
+  end
+
+  // invariants the writer and the scheduler keep
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (view_count <= 3'd4)
+        else $error("queue over four records");
+      assert (!(pop && view_count == 3'd0))
+        else $error("pick from an empty queue");
+      assert (!((hold_a || hold_b) && held_stored))
+        else $error("second held record");
+      assert (!(hold_a && hold_b))
+        else $error("two records held at once");
+      assert (!hold_a || push_rec_a[EMPTY])
+        else $error("held record a is not of length 0");
+      assert (!hold_b || push_rec_b[EMPTY])
+        else $error("held record b is not of length 0");
+      assert (!(held_stored && push_here))
+        else $error("record pushed while another is held");
+    end
+  end
+
+endmodule
