@@ -34,10 +34,11 @@ class Ambiguous(Exception):
 class Options:
 
     def __init__(self, bus_latency=8, credit_same_edge=False, continuation_needs_enable=False,
-                 strict=True):
+                 round_robin_last=15, strict=True):
         self.bus_latency = bus_latency
         self.credit_same_edge = credit_same_edge
         self.continuation_needs_enable = continuation_needs_enable
+        self.round_robin_last = round_robin_last
         self.strict = strict
 
 
@@ -192,8 +193,7 @@ class Block:
         self.engine = None
         self.engine_free = NEVER
         self.length0 = None
-        self.last_picked = 15
-        self.after_reset_pick = True
+        self.last_picked = self.options.round_robin_last
         self.credits = CREDITS
         self.credit_returns = 0
         self.output = []
@@ -310,7 +310,7 @@ class Block:
                     channel.dropping = True
                     channel.fill = 1
                     self.count("dropped")
-                    self.ambiguous(cycle, "burst starts while a length-0 record is held")
+                    self.log(cycle, "drop ch%d burst started while held" % index)
                 if last:
                     channel.span = None
                     channel.dropping = False
@@ -411,21 +411,16 @@ class Block:
 
     def pick(self, cycle):
         choice = None
-        candidates = 0
         for want_burst in (True, False):
             for step in range(1, 17):
                 channel = self.channels[(self.last_picked + step) % 16]
                 if channel.queue and channel.queue[0].burst == want_burst:
-                    candidates += 1
-                    if choice is None:
-                        choice = channel
+                    choice = channel
+                    break
             if choice is not None:
                 break
         if choice is None:
             return
-        if self.after_reset_pick and candidates > 1:
-            self.ambiguous(cycle, "first pick after reset depends on the round-robin start")
-        self.after_reset_pick = False
 
         record = choice.queue.pop(0)
         self.last_picked = choice.index

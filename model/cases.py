@@ -7,7 +7,7 @@ import random
 
 from .arith import pack_tap, training_symbol
 from .bdm import Block, Options, summary
-from .caseio import BUS as BUS_OPS, Event, order_events, write_case
+from .caseio import BUS as BUS_OPS, Event, order_events, write_case  # noqa: F401
 
 GAP, IDLE, PREAMBLE, PAYLOAD = 0, 1, 2, 3
 CHANNEL_PERIOD = 195.3125
@@ -128,6 +128,7 @@ class Scenario:
         self.sample_cycles = set()
         self.figure = None
         self.checks = []
+        self.probes = []
 
     # stimulus
 
@@ -160,8 +161,8 @@ class Scenario:
 
     # bus operations
 
-    def bus(self, op, cycle, **fields):
-        self.events.append(Event(cycle, op, pinned=cycle > 0, **fields))
+    def bus(self, op, cycle, pinned=None, **fields):
+        self.events.append(Event(cycle, op, pinned=cycle > 0 if pinned is None else pinned, **fields))
 
     def write(self, address, data, cycle=0):
         self.bus("WRITE", cycle, addr=address, data=data)
@@ -238,25 +239,38 @@ class Scenario:
 
     def settle(self, cycle=0):
         """Firmware end of run: all decisions in, engine idle, then a pause of register reads."""
-        self.bus("WAIT_DEC", cycle, data=None)
+        self.bus("WAIT_DEC", cycle, pinned=False, data=None)
         self.poll(STATUS, 0x6, 0)
         for _ in range(12):
             self.read(0x000)
         for address in (DISCARDED, DROPPED, ABORTED, SKIPPED):
             self.read(address)
 
+    def robust_choice(self, apply, candidates):
+        """Use the first candidate whose results do not depend on the bus latency."""
+        for candidate in candidates:
+            apply(candidate)
+            results = [observed(self.run_model(latency, strict=False))
+                       for latency in (NOMINAL_LATENCY,) + BUS_LATENCIES]
+            if all(result == results[0] for result in results[1:]):
+                return candidate
+        raise AssertionError("%s: no candidate gives results independent of the bus" % self.name)
+
     def build(self, folder):
         waits = [event for event in self.events if event.op == "WAIT_DEC" and event.data is None]
+        for event in waits:
+            event.data = 0
+        for adjust in self.probes:
+            adjust(self.run_model(NOMINAL_LATENCY, strict=False))
         if waits:
-            for event in waits:
-                event.data = 0
             probe = self.run_model(NOMINAL_LATENCY, strict=False)
             for event in waits:
                 event.data = len(probe.words)
         variants = [dict(latency=NOMINAL_LATENCY)]
         variants += [dict(latency=latency) for latency in BUS_LATENCIES]
         variants += [dict(latency=NOMINAL_LATENCY, credit_same_edge=True),
-                     dict(latency=NOMINAL_LATENCY, continuation_needs_enable=True)]
+                     dict(latency=NOMINAL_LATENCY, continuation_needs_enable=True),
+                     dict(latency=NOMINAL_LATENCY, round_robin_last=7)]
         blocks = [self.run_model(**variant) for variant in variants]
         nominal = blocks[0]
         reference = observed(nominal)

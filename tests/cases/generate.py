@@ -2,6 +2,7 @@
 """Writes the bench runs tests/cases/NAME/ from fixed seeds with the reference model."""
 
 import argparse
+import math
 import os
 import sys
 
@@ -11,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 from model.cases import (  # noqa: E402
     ABORTED, ADAPT_EQ, ADAPT_INGRESS, ADAPT_PRED, CTRL, DISCARDED, DROPPED, ENABLE, FS_BASE,
     GAP, IDLE, LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, PREAMBLE, SKIPPED, STATUS,
-    Line, Scenario, Stream, default_taps, grid_cycle, mu_word, readback_taps)
+    Event, Line, Scenario, Stream, clip12, default_taps, grid_cycle, mu_word, readback_taps)
 
 GRID_START = 40
 ALL_ADAPT = ENABLE | ADAPT_INGRESS | ADAPT_EQ | ADAPT_PRED
@@ -122,9 +123,620 @@ def check_buffered(block, channel, ordinal, pieces):
             "%s avail %d picked %d" % (r.describe(), r.available, r.picked) for r in records))
 
 
+def short_spans(folder, seed=23):
+    scenario = Scenario("short_spans", seed)
+    rng = scenario.rng
+    channels = [1, 4, 6, 11, 14]
+    modulations = [0] * 16
+    for n, channel in enumerate(channels):
+        modulations[channel] = n % 3
+    scenario.initialise()
+    scenario.write(MU, mu_word(13, 12, 11))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    # wrap every region once at a fast rate, so that a word not rewritten at a
+    # close still holds older samples
+    fill = 330
+    lines = channel_lines(rng)
+    cycle = GRID_START
+    for n in range(fill):
+        for channel in channels:
+            scenario.sample(cycle, channel, GAP, lines[channel].next())
+            cycle += 4
+    assert cycle < start
+
+    first_index = (start + 400 - GRID_START) // 195
+    for n, channel in enumerate(channels):
+        stream = Stream(channel, lines[channel], rng, modulations[channel])
+        position = fill
+        stream.gap(2 * n)
+        position += 2 * n
+        for j in range(6):
+            residue = (j + n) % 5
+            length = rng.randint(1, 9)
+            preamble = rng.randint(0, min(2, length - 1))
+            quiet = 6 + (residue - (position + 6 + length - 1)) % 5
+            stream.gap(quiet)
+            stream.burst(preamble, length - preamble)
+            position += quiet + length
+            assert (position - 1) % 5 == residue
+        stream.gap(6)
+        scenario.place(stream, GRID_START, first_index)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, channels)
+    return scenario
+
+
+def preamble_storm(folder, seed=31):
+    scenario = Scenario("preamble_storm", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word([c % 3 for c in range(16)]))
+
+    # Every channel closes a 128-symbol all-preamble burst at index 143. The
+    # engine stays off until an idle span of channel 0 can be picked and is
+    # still running when the first of them closes.
+    lines = channel_lines(rng)
+    start_index = 16
+    for channel in range(16):
+        stream = Stream(channel, lines[channel], rng, channel % 3)
+        if channel == 0:
+            stream.gap(start_index - 16)
+            stream.idle(16, value=lambda n: (0, 0))
+        else:
+            stream.gap(start_index)
+        stream.burst(128, 0)
+        # keep arriving for the whole wait, as in the specification's worst case
+        stream.gap(166)
+        stream.burst(0, 8)
+        stream.gap(4)
+        scenario.place(stream, GRID_START)
+    storm = grid_cycle(GRID_START, 0, start_index + 127)
+    scenario.write(CTRL, ALL_ADAPT, cycle=storm - 100)
+    assert scenario.bus_deadline() < storm - 100
+
+    def storm_checks(block):
+        assert block.counters["discarded"] == 0
+        assert block.counters["skipped"] == 1
+        assert max(block.max_region) <= 320
+    scenario.checks.append(storm_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    for channel in range(16):
+        for index in range(12):
+            scenario.read_word(FS_BASE, 16 * channel + index)
+    return scenario
+
+
+def cw(amplitude, frequency, phase=0.0):
+    def value(n):
+        angle = 2 * math.pi * frequency * n + phase
+        return (clip12(amplitude * math.cos(angle)), clip12(amplitude * math.sin(angle)))
+    return value
+
+
+def ingress(folder, seed=41):
+    scenario = Scenario("ingress", seed)
+    rng = scenario.rng
+    frequencies = [rng.uniform(-0.5, 0.5) for _ in range(16)]
+
+    # preload half the channels close to saturation, with the sign each lag will grow in
+    lags = {}
+    for channel in range(8):
+        for k in range(16):
+            angle = 2 * math.pi * frequencies[channel] * k
+            lag_i = 0x78000000 if math.cos(angle) >= 0 else -0x78000000
+            lag_q = 0x78000000 if math.sin(angle) >= 0 else -0x78000000
+            lags[16 * channel + k] = (lag_i & 0xFFFFFFFF) | ((lag_q & 0xFFFFFFFF) << 32)
+    scenario.initialise(lags=lags, idle_counts={3: 0xFFFFFFC0})
+    scenario.write(MU, mu_word(15, 13, 12))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE | ADAPT_INGRESS, cycle=start)
+
+    first_index = (start + 300 - GRID_START) // 195 - 32
+    for channel in range(16):
+        wave = cw(2047, frequencies[channel], rng.uniform(0, 2 * math.pi))
+        stream = Stream(channel, Line(rng), rng)
+        for n in range(first_index):
+            stream.raw(GAP, value=wave(n))
+        index = first_index
+        for span in range(3):
+            stream.idle(32, value=lambda n, base=index: wave(base + n))
+            index += 32
+            for _ in range(1 + channel % 2):
+                stream.raw(GAP, value=wave(index))
+                index += 1
+        scenario.place(stream, GRID_START)
+
+    # one LAG_CLEAR: channel 5 during its second idle span, and a channel with
+    # no idle span near at that moment
+    scenario.write(LAG_CLEAR, 0, cycle=1)
+    clear = scenario.events[-1]
+    scenario.poll(LAG_CLEAR, 0xFFFF, 0)
+
+    def place_clear(block):
+        spans = [record for record in block.finished if record.channel == 5 and not record.burst]
+        record = spans[1]
+        moment = (record.picked + 48 + record.ended) // 2
+        busy = set()
+        for other in block.finished:
+            if other.picked - 200 < moment < other.ended + 200:
+                busy.add(other.channel)
+        quiet = [channel for channel in range(16) if channel not in busy and channel != 5]
+        clear.cycle = moment - 6
+        clear.data = (1 << 5) | (1 << quiet[0])
+    scenario.probes.append(place_clear)
+
+    def lag_checks(block):
+        saturated = [word for word in block.lag_ram if word is not None and
+                     ((word & 0xFFFFFFFF) in (0x7FFFFFFF, 0x80000000))]
+        assert len(saturated) > 20, len(saturated)
+        assert block.fs_ram[16 * 3 + 14] == 0xFFFFFFFF
+    scenario.checks.append(lag_checks)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    for channel in range(16):
+        for k in range(16):
+            scenario.read_word(LAG_BASE, 16 * channel + k)
+        scenario.read_word(FS_BASE, 16 * channel + 14)
+        for index in range(4):
+            scenario.read_word(FS_BASE, 16 * channel + index)
+    return scenario
+
+
+def predictor(folder, seed=53):
+    scenario = Scenario("predictor", seed)
+    rng = scenario.rng
+    channels = range(8)
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise()
+    scenario.write(MU, mu_word(13, 12, 9))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    # Idle spans train the ingress filter while the engine is still off. The
+    # long bursts that follow leave a narrowband residue for the predictor, and
+    # their second pieces are either continued or restored from the saved state.
+    for channel in channels:
+        line = Line(rng, echo=[(rng.uniform(-0.2, 0.2), rng.uniform(-0.2, 0.2)),
+                               (rng.uniform(-0.08, 0.08), rng.uniform(-0.08, 0.08))],
+                    ingress=rng.uniform(150, 400), frequency=rng.uniform(-0.3, 0.3), noise=20.0)
+        stream = Stream(channel, line, rng, modulations[channel])
+        stream.gap(2 + channel)
+        stream.idle(32)
+        stream.gap(2)
+        # channels 6 and 7 end with a piece short enough to be continued directly
+        payload = {6: 125, 7: 122}.get(channel, 140 + 4 * channel)
+        stream.burst(8, payload)
+        stream.gap(3)
+        scenario.place(stream, GRID_START)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, channels)
+    return scenario
+
+
+def traffic(scenario, channels, first_index, end_index, modulations, lines=None):
+    rng = scenario.rng
+    lines = lines or channel_lines(rng)
+    streams = {}
+    for channel in channels:
+        stream = Stream(channel, lines[channel], rng, modulations[channel])
+        stream.gap(first_index + rng.randint(0, 6))
+        spans(stream, rng, end_index - len(stream.symbols))
+        stream.gap(2)
+        streams[channel] = stream
+    return streams
+
+
+def window(folder, seed=61):
+    scenario = Scenario("window", seed)
+    rng = scenario.rng
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    # short spans on most channels keep the engine at the RAMs
+    first_index = (start + 300 - GRID_START) // 195 - 12
+    end_index = first_index + 70
+    lines = channel_lines(rng)
+    busy = [c for c in range(14) if c not in (3, 9)]
+    for stream in traffic(scenario, busy, first_index, end_index, modulations, lines).values():
+        scenario.place(stream, GRID_START)
+    long_burst = Stream(3, lines[3], rng, modulations[3])
+    long_burst.gap(first_index + 10)
+    long_burst.burst(0, 128)
+    long_burst.gap(4)
+    scenario.place(long_burst, GRID_START)
+    long_idle = Stream(9, lines[9], rng)
+    long_idle.gap(first_index + 20)
+    long_idle.idle(120)
+    long_idle.gap(4)
+    scenario.place(long_idle, GRID_START)
+
+    # refused accesses
+    scenario.write(MU, mu_word(14, 13, 12) ^ 0x00050505, cycle=start + 40)
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write_error(MU, 0x00010101, strobes=0x7)
+    scenario.read(MU)
+    scenario.write_error(FS_BASE + 8 * (16 * 15 + 2), 0x12345678, strobes=0xE)
+    scenario.read_error(0x018)
+    scenario.read_error(0x800)
+    scenario.write_error(0x030, 0x1)
+    scenario.read(0x000)
+    scenario.read(MODULATION)
+
+    # A tap word of channel 3 written while its burst is in progress: the
+    # window sees the written value until the engine's write-back replaces it.
+    tap_word = 16 * 3 + 6
+    marks = []
+    pattern = 0x0ABC1234
+    scenario.write(FS_BASE + 8 * tap_word + 4, 0x00440033, cycle=1)
+    marks.append(scenario.events[-1])
+    scenario.write(FS_BASE + 8 * tap_word, pattern)
+    scenario.read_word(FS_BASE, tap_word)
+
+    # a lag word and the idle count of channel 9 read during its idle span
+    scenario.read_word(LAG_BASE, 16 * 9 + 2, cycle=1)
+    marks.append(scenario.events[-2])
+    scenario.read_word(FS_BASE, 16 * 9 + 14)
+
+    # firmware traffic on channels 14 and 15, which have no spans, while the
+    # engine loads and writes back the other channels
+    hold = None
+    for n in range(48):
+        word = 16 * 15 + rng.randrange(16)
+        value = rng.getrandbits(64)
+        scenario.write_word(FS_BASE, word, value)
+        scenario.read_word(FS_BASE, word)
+        word = 16 * 14 + rng.randrange(16)
+        value = rng.getrandbits(64)
+        scenario.write_word(LAG_BASE, word, value)
+        scenario.read_word(LAG_BASE, word)
+
+    def place_marks(block):
+        burst = [r for r in block.finished if r.channel == 3 and r.burst][0]
+        idle = [r for r in block.finished if r.channel == 9 and not r.burst][0]
+        marks[0].cycle = burst.picked + 300
+        marks[1].cycle = idle.picked + 400
+        assert marks[1].cycle > marks[0].cycle + 200
+    scenario.probes.append(place_marks)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    scenario.read_word(FS_BASE, tap_word)
+    scenario.read_word(LAG_BASE, 16 * 9 + 2)
+    scenario.read_word(FS_BASE, 16 * 9 + 14)
+    scenario.read_word(FS_BASE, 16 * 15 + 2)
+    readback_taps(scenario, [3, 9])
+    return scenario
+
+
+def backpressure(folder, seed=71):
+    scenario = Scenario("backpressure", seed)
+    rng = scenario.rng
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+    lines = channel_lines(rng)
+
+    stop = start + 2500
+    release = stop + 14000
+
+    # Channel 7 sends one long burst at a sample every 16 cycles. Its first
+    # piece is in the engine when dec_ready falls, so the region fills up and
+    # the burst is cut at its 301st symbol.
+    fast = Stream(7, lines[7], rng, modulations[7])
+    fast.gap(4)
+    fast.burst(8, 392)
+    fast.gap(2)
+    fast_start = stop - 16 * 134
+    scenario.place(fast, fast_start, spacing=16)
+    fast_end = fast_start + 16 * len(fast.symbols)
+
+    first_index = (start + 300 - GRID_START) // 195 - 12
+    end_index = (release + 4000 - GRID_START) // 195
+    others = [c for c in range(16) if c not in (2, 7)]
+    streams = traffic(scenario, others, first_index, end_index, modulations, lines)
+    for stream in streams.values():
+        for n, cycle in enumerate(range(len(stream.symbols))):
+            pass
+        cycles = [grid_cycle(GRID_START, stream.channel, n) for n in range(len(stream.symbols))]
+        keep = [(symbol, cycle) for symbol, cycle in zip(stream.symbols, cycles)
+                if not (fast_start - 4 <= cycle <= fast_end) or (cycle - fast_start) % 16]
+        for (kind, first, last, value), cycle in keep:
+            scenario.sample(cycle, stream.channel, kind, value, first, last)
+
+    # Channel 2 closes four short bursts during the stall. The fifth finds the
+    # queue full and leaves a held length-0 record, and only gaps and idle
+    # spans follow until it is queued.
+    held = Stream(2, lines[2], rng, modulations[2])
+    held.gap(first_index)
+    while grid_cycle(GRID_START, 2, len(held.symbols)) < stop + 200:
+        held.gap(1)
+    for n in range(5):
+        held.burst(1, 5)
+        held.gap(4)
+    while grid_cycle(GRID_START, 2, len(held.symbols)) < release + 3000:
+        held.idle(6)
+        held.gap(3)
+    while grid_cycle(GRID_START, 2, len(held.symbols)) < release + 9000:
+        held.gap(1)
+    held.burst(2, 10)
+    held.gap(3)
+    for n, (kind, first, last, value) in enumerate(held.symbols):
+        cycle = grid_cycle(GRID_START, 2, n)
+        if not (fast_start - 4 <= cycle <= fast_end and (cycle - fast_start) % 16 == 0):
+            scenario.sample(cycle, 2, kind, value, first, last)
+
+    scenario.ready(stop, 0)
+    scenario.ready(release, 1)
+    cycle = release + 200
+    for n in range(300):
+        scenario.ready(cycle, rng.random() < 0.6)
+        cycle += rng.randint(1, 5)
+    scenario.ready(cycle, 1)
+
+    def overflow_checks(block):
+        counters = block.counters
+        assert counters["discarded"] > 10 and counters["dropped"] >= 1
+        assert counters["aborted"] >= 3 and counters["skipped"] >= 1
+        assert any("held" in line for line in block.timeline)
+        assert any("protected region" in line for line in block.timeline)
+    scenario.checks.append(overflow_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, [2, 7])
+    return scenario
+
+
+def long_record(block, channel, after=0):
+    return [r for r in block.finished if r.channel == channel and r.picked >= after][0]
+
+
+def drop_samples(scenario, low, high):
+    kept = []
+    for event in scenario.events:
+        if event.op == "SAMPLE" and low <= event.cycle <= high:
+            scenario.sample_cycles.discard(event.cycle)
+            continue
+        kept.append(event)
+    scenario.events[:] = kept
+
+
+def core_reset(folder, seed=83):
+    scenario = Scenario("core_reset", seed)
+    rng = scenario.rng
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    first_index = (start + 300 - GRID_START) // 195 - 12
+    end_index = first_index + 100
+    lines = channel_lines(rng)
+    busy = [c for c in range(16) if c not in (3, 8)]
+    for stream in traffic(scenario, busy, first_index, end_index, modulations, lines).values():
+        scenario.place(stream, GRID_START)
+    # channel 3 runs a long preamble, so no decision word is in flight when the reset comes
+    long_burst = Stream(3, lines[3], rng, modulations[3])
+    long_burst.gap(first_index + 8)
+    long_burst.burst(48, 16)
+    long_burst.gap(20)
+    long_burst.burst(4, 12)
+    long_burst.gap(2)
+    scenario.place(long_burst, GRID_START)
+
+    length = 300
+    reset_ops = []
+    scenario.read_error(FS_BASE + 8 * (16 * 3 + 4), cycle=1)
+    reset_ops.append(scenario.events[-1])
+    scenario.write_error(FS_BASE + 8 * (16 * 3 + 5), 0x00200010)
+    scenario.read(STATUS)
+    scenario.read(DISCARDED)
+    scenario.read_mask(STATUS, 0x1, cycle=1)
+    reset_ops.append(scenario.events[-1])
+
+    def place_reset(block):
+        record = long_record(block, 3)
+        moment = record.picked + 48 + 16 * 24
+        reset = [event for event in scenario.events if event.op == "CORE_RESET"]
+        if reset:
+            return
+        drop_samples(scenario, moment - 4, moment + length + 3)
+        scenario.core_reset(moment, length)
+        released = moment + length
+        # lost at edges 1 and 2, accepted at edge 3
+        scenario.sample(released, 8, GAP, (1500, -1500))
+        scenario.sample(released + 1, 9, PAYLOAD, (900, 900), first=True, last=True)
+        burst = Stream(8, lines[8], rng, modulations[8])
+        burst.burst(4, 20)
+        burst.gap(3)
+        kind, first, last, value = burst.symbols[0]
+        scenario.sample(released + 2, 8, kind, value, first, last)
+        index = (released + 2 - GRID_START) // 195 + 1
+        for n, (kind, first, last, value) in enumerate(burst.symbols[1:]):
+            scenario.sample(grid_cycle(GRID_START, 8, index + n), 8, kind, value, first, last)
+        reset_ops[0].cycle = moment + 20
+        reset_ops[1].cycle = released + 60
+    scenario.probes.append(place_reset)
+
+    scenario.settle(cycle=grid_cycle(GRID_START, 15, end_index + 30))
+    scenario.read_word(FS_BASE, 16 * 3 + 5)
+    readback_taps(scenario, [3, 8, 9])
+    return scenario
+
+
+def ctl_reset(folder, seed=89):
+    scenario = Scenario("ctl_reset", seed)
+    rng = scenario.rng
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    first_index = (start + 300 - GRID_START) // 195 - 12
+    end_index = first_index + 110
+    lines = channel_lines(rng)
+    busy = [c for c in range(16) if c != 3]
+    for stream in traffic(scenario, busy, first_index, end_index, modulations, lines).values():
+        scenario.place(stream, GRID_START)
+    long_burst = Stream(3, lines[3], rng, modulations[3])
+    long_burst.gap(first_index + 4)
+    long_burst.burst(8, 64)
+    long_burst.gap(2)
+    scenario.place(long_burst, GRID_START)
+
+    # the control domain leaves reset at ctl_clk edge 3, where the first read is taken
+    length = 40
+    marks = []
+    scenario.read(CTRL, cycle=1)
+    marks.append(scenario.events[-1])
+    scenario.read(MU)
+    scenario.read(MODULATION)
+    scenario.read(0x000)
+    scenario.read(STATUS, cycle=1)
+    marks.append(scenario.events[-1])
+    new_modulations = [(value + 1) % 3 for value in modulations]
+    scenario.write(MU, mu_word(13, 12, 11), cycle=1)
+    marks.append(scenario.events[-1])
+    scenario.write(MODULATION, modulation_word(new_modulations))
+    scenario.write(CTRL, ALL_ADAPT)
+
+    def place_reset(block):
+        if any(event.op == "CTL_RESET" for event in scenario.events):
+            return
+        record = long_record(block, 3)
+        moment = record.picked + 48 + 8 * 16 + 8 * 24
+        moment += moment % 2
+        scenario.ctl_reset(moment, length)
+        marks[0].cycle = moment + length + 4
+        marks[1].cycle = record.ended + 300
+
+        def enable_again(offset):
+            marks[2].cycle = record.ended + offset
+        scenario.robust_choice(enable_again, range(800, 2000, 40))
+    scenario.probes.append(place_reset)
+
+    scenario.settle(cycle=grid_cycle(GRID_START, 15, end_index + 30))
+    readback_taps(scenario, [3, 5, 12])
+    return scenario
+
+
+def aborts(folder, seed=97):
+    scenario = Scenario("aborts", seed)
+    rng = scenario.rng
+    modulations = [0, 1, 2, 0, 1, 2, 2, 1, 0, 0, 1, 2, 0, 1, 2, 0]
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+    lines = channel_lines(rng)
+    first_index = (start + 300 - GRID_START) // 195 - 8
+    streams = {channel: Stream(channel, lines[channel], rng, modulations[channel])
+               for channel in range(16)}
+    for channel, stream in streams.items():
+        if channel not in (3, 8):
+            stream.gap(first_index + channel % 4)
+
+    s = streams
+    # cut by a gap after some words, and again before any word
+    s[0].burst(4, 12, last=False)
+    s[0].gap(3)
+    s[0].burst(0, 5)
+    s[1].burst(6, 0, last=False)
+    s[1].gap(3)
+    s[1].burst(2, 6)
+    # cut by a first symbol, and an idle span closed by the next idle span
+    s[2].burst(3, 8, last=False)
+    s[2].burst(2, 6)
+    s[2].idle(10, last=False)
+    s[2].idle(5)
+    # a burst of exactly one piece that ends by a gap: length-0 aborted record
+    s[3].gap(2)
+    s[3].burst(16, 112, last=False)
+    s[3].gap(4)
+    s[3].burst(2, 4)
+    # single-symbol bursts, with and without payload
+    for _ in range(3):
+        s[4].burst(0, 1)
+        s[4].gap(2)
+    s[4].burst(1, 0)
+    s[4].gap(2)
+    s[4].burst(0, 2)
+    # a burst without payload sends nothing, and the next burst starts with first
+    s[5].burst(20, 0)
+    s[5].gap(2)
+    s[5].burst(5, 15)
+    s[6].burst(4, 40)
+    s[7].burst(4, 40)
+    # a long idle span, cut into pieces and preempted by waiting bursts
+    s[8].idle(140)
+    s[9].idle(20, last=False)
+    s[9].idle(20)
+    # payload symbols with no span open are history only
+    for _ in range(3):
+        s[10].raw(PAYLOAD)
+    s[10].burst(3, 9)
+    s[11].idle(6)
+    s[11].burst(6, 18)
+    s[12].burst(8, 24)
+    s[12].idle(12)
+    # cut right after the first symbol
+    s[13].burst(0, 1, last=False)
+    s[13].gap(2)
+    s[14].burst(2, 10, last=False)
+    s[14].idle(8)
+    s[15].idle(4)
+    s[15].burst(4, 20)
+    for stream in streams.values():
+        stream.gap(3)
+        scenario.place(stream, GRID_START)
+
+    def abort_checks(block):
+        assert block.counters["aborted"] == 6, block.counters
+        assert block.counters["discarded"] == 0
+        assert any("preempt ch8" in line for line in block.timeline)
+        assert any("length-0" in line for line in block.timeline)
+    scenario.checks.append(abort_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, [0, 1, 3, 8])
+    return scenario
+
+
 RUNS = {
     "workload": workload,
+    "short_spans": short_spans,
+    "preamble_storm": preamble_storm,
+    "ingress": ingress,
+    "predictor": predictor,
+    "window": window,
+    "backpressure": backpressure,
+    "core_reset": core_reset,
+    "ctl_reset": ctl_reset,
+    "aborts": aborts,
 }
+
+
+def same_files(first, second):
+    for name in ("events.hex", "expected.hex", "timeline.txt"):
+        with open(os.path.join(first, name)) as a, open(os.path.join(second, name)) as b:
+            if a.read() != b.read():
+                return False
+    return True
 
 
 def main(argv=None):
@@ -132,15 +744,28 @@ def main(argv=None):
     parser.add_argument("names", nargs="*", help="runs to write (all by default)")
     parser.add_argument("--out", default=HERE, help="folder that receives the run folders")
     parser.add_argument("--rf-entries", type=int, default=32,
-                        help="register-file size of the design under test; the runs do not depend on it")
+                        help="register-file size of the design under test (24 to 40); "
+                             "the runs do not depend on it")
+    parser.add_argument("--check", action="store_true",
+                        help="write into --out and compare with the folders in tests/cases")
     args = parser.parse_args(argv)
     if not 24 <= args.rf_entries <= 40:
         parser.error("RF_ENTRIES is accepted from 24 to 40")
+    if args.check and os.path.abspath(args.out) == HERE:
+        parser.error("--check needs another --out folder")
+    status = 0
     for name in args.names or RUNS:
         scenario = RUNS[name](None)
-        block = scenario.build(os.path.join(args.out, name))
-        print("%-15s %7d cycles, %5d words" % (name, block.end_cycle + 200, len(block.words)))
+        folder = os.path.join(args.out, name)
+        block = scenario.build(folder)
+        line = "%-15s %7d cycles, %5d words" % (name, block.end_cycle + 200, len(block.words))
+        if args.check:
+            same = same_files(folder, os.path.join(HERE, name))
+            status |= not same
+            line += ", same as tests/cases" if same else ", DIFFERS from tests/cases"
+        print(line)
+    return status
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
