@@ -2,7 +2,11 @@ rtl/clock_gate.sv
 rtl/reset_sync.sv
 rtl/sram_256x128.sv
 rtl/sram_256x64.sv
+rtl/bdm_writer_pack.sv
+rtl/bdm_writer_count.sv
 rtl/bdm_writer.sv
+rtl/bdm_sched_queue.sv
+rtl/bdm_sched_pick.sv
 rtl/bdm_sched.sv
 rtl/bdm_engine.sv
 rtl/bdm_reader.sv
