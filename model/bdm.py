@@ -34,11 +34,13 @@ class Ambiguous(Exception):
 class Options:
 
     def __init__(self, bus_latency=8, credit_same_edge=False, continuation_needs_enable=False,
-                 round_robin_last=15, strict=True):
+                 round_robin_last=15, fault=None, strict=True):
         self.bus_latency = bus_latency
         self.credit_same_edge = credit_same_edge
         self.continuation_needs_enable = continuation_needs_enable
         self.round_robin_last = round_robin_last
+        # a design review fix to leave out, to show which run would catch it
+        self.fault = fault
         self.strict = strict
 
 
@@ -74,6 +76,7 @@ class Channel:
     def __init__(self, index):
         self.index = index
         self.buffer = [None] * POSITIONS
+        self.committed = {}
         self.reset()
 
     def reset(self):
@@ -137,9 +140,10 @@ class Block:
         self.last_timed = last_timed
 
         # reset windows: the domain leaves reset at the third edge with the port high
-        self.core_reset_edges = [(1, 21 + 2)]
+        release = 0 if self.options.fault == "early_release" else 2
+        self.core_reset_edges = [(1, 21 + release)]
         for low, high in self.core_resets:
-            self.core_reset_edges.append((low, high + 2))
+            self.core_reset_edges.append((low, high + release))
         self.ctl_reset_edges = [(1, 22 + 4)]
         for low, high in self.ctl_resets:
             self.ctl_reset_edges.append((low, high + 4))
@@ -223,13 +227,16 @@ class Block:
     # writer
 
     def region_full(self, channel):
-        if not channel.unfinished:
+        if not channel.unfinished or self.options.fault == "no_region":
             return False
         oldest = channel.unfinished[0].start
         return (channel.wp - oldest + HISTORY) % POSITIONS == 0
 
     def write_symbol(self, channel, sample, kind):
         channel.buffer[channel.wp] = (sample, kind)
+        if channel.wp % 5 == 4:
+            word = channel.wp // 5
+            channel.committed[word] = channel.buffer[5 * word:5 * word + 5]
         channel.wp = (channel.wp + 1) % POSITIONS
         channel.written = min(HISTORY, channel.written + 1)
         if channel.unfinished:
@@ -355,6 +362,9 @@ class Block:
                 channel.span = None
             return
 
+        if opens and self.options.fault == "word_aligned":
+            while channel.wp % 5:
+                channel.wp = (channel.wp + 1) % POSITIONS
         if opens:
             record = self.new_record(channel, channel.span == "burst",
                                      not channel.opened_piece, cycle)
@@ -439,7 +449,7 @@ class Block:
                 for i in range(12) for half in (0, 1)]
         history = []
         for offset in range(HISTORY, 0, -1):
-            if offset > record.history:
+            if offset > record.history and self.options.fault != "ignore_history":
                 history.append(ZERO)
             else:
                 history.append(self.stored(choice, record.start - offset)[0])
@@ -453,15 +463,21 @@ class Block:
                 v_line = [unpack_sample12(word12), unpack_sample12(word12 >> 32),
                           unpack_sample12(word13), unpack_sample12(word13 >> 32)]
                 lfsr = self.fs_word(16 * record.channel + 15) & 0x7F
-            run = BurstRun(taps, history, v_line, lfsr, settings)
+            run = BurstRun(taps, history, v_line, lfsr, settings, self.options.fault)
         else:
-            run = IdleRun(taps, history, settings)
+            run = IdleRun(taps, history, settings, self.options.fault)
         self.engine = {"record": record, "run": run, "settings": settings, "index": 0,
                        "boundary": cycle + START_DELAY, "phase": "start"}
         self.engine_free = None
 
     def stored(self, channel, position):
-        entry = channel.buffer[position % POSITIONS]
+        position %= POSITIONS
+        entry = channel.buffer[position]
+        if self.options.fault == "tail_word":
+            word = channel.committed.get(position // 5)
+            entry = word[position % 5] if word else (ZERO, GAP)
+        elif self.options.fault and entry is None:
+            entry = (ZERO, GAP)
         if entry is None:
             raise AssertionError("ch%d position %d read before it was written"
                                  % (channel.index, position % POSITIONS))
@@ -493,7 +509,7 @@ class Block:
                 if engine["index"] == record.length:
                     self.end_record(cycle)
                     return
-                if not record.burst and self.burst_waiting():
+                if not record.burst and self.burst_waiting() and self.options.fault != "no_preemption":
                     self.count("skipped")
                     self.log(cycle, "preempt %s after %d symbols" % (record.describe(), engine["index"]))
                     self.end_record(cycle)
@@ -546,7 +562,8 @@ class Block:
         self.finish_record(record, cycle)
 
         # direct continuation
-        if record.burst and not record.last_piece and not record.aborted and channel.queue:
+        if record.burst and not record.last_piece and not record.aborted and channel.queue \
+                and self.options.fault != "no_continuation":
             following = channel.queue[0]
             if following.burst_id == record.burst_id and following.length > 0 and \
                     (self.enable() or not self.options.continuation_needs_enable):
@@ -578,9 +595,14 @@ class Block:
                     raise AssertionError("lag word %d read before it was written" % (base + k))
                 lag_i = sat32(to_signed(old, 32) + run.bank[k][0])
                 lag_q = sat32(to_signed(old >> 32, 32) + run.bank[k][1])
+                if self.options.fault == "lag_wrap":
+                    lag_i = to_signed(old, 32) + run.bank[k][0]
+                    lag_q = to_signed(old >> 32, 32) + run.bank[k][1]
                 self.lag_ram[base + k] = (lag_i & 0xFFFFFFFF) | ((lag_q & 0xFFFFFFFF) << 32)
             count = self.fs_word(base + 14) & 0xFFFFFFFF
             self.fs_ram[base + 14] = min(0xFFFFFFFF, count + run.symbols)
+            if self.options.fault == "lag_wrap":
+                self.fs_ram[base + 14] = (count + run.symbols) & 0xFFFFFFFF
             if self.lag_clear_pending & (1 << record.channel):
                 self.clear_lags(record.channel, cycle)
         self.touch_ram(record.channel, cycle)

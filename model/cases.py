@@ -230,11 +230,11 @@ class Scenario:
 
     # model runs
 
-    def run_model(self, latency, **options):
+    def run_model(self, latency, limit=2000000, **options):
         events = order_events([Event(e.cycle, e.op, e.addr, e.arg, e.data, e.pinned)
                                for e in self.events])
         block = Block(events, Options(bus_latency=latency, **options))
-        block.run()
+        block.run(limit)
         return block
 
     def settle(self, cycle=0):
@@ -256,16 +256,36 @@ class Scenario:
                 return candidate
         raise AssertionError("%s: no candidate gives results independent of the bus" % self.name)
 
-    def build(self, folder):
+    def prepare(self):
+        """Place the events that depend on the model's own timing."""
         waits = [event for event in self.events if event.op == "WAIT_DEC" and event.data is None]
         for event in waits:
             event.data = 0
         for adjust in self.probes:
             adjust(self.run_model(NOMINAL_LATENCY, strict=False))
+        self.probes = []
         if waits:
             probe = self.run_model(NOMINAL_LATENCY, strict=False)
             for event in waits:
                 event.data = len(probe.words)
+
+    def fault_caught(self, fault):
+        """Whether the run, as written, fails on a design without one review fix."""
+        good = self.run_model(NOMINAL_LATENCY)
+        try:
+            bad = self.run_model(NOMINAL_LATENCY, limit=2 * good.end_cycle, strict=False, fault=fault)
+        except AssertionError:
+            # the firmware waits for decision words that never come
+            return True
+        if observed(bad) != observed(good):
+            return True
+        if self.figure is not None:
+            msps, gap, _ = bad.figure(*self.figure)
+            return msps != 125.0 or gap > 8
+        return False
+
+    def build(self, folder):
+        self.prepare()
         variants = [dict(latency=NOMINAL_LATENCY)]
         variants += [dict(latency=latency) for latency in BUS_LATENCIES]
         variants += [dict(latency=NOMINAL_LATENCY, credit_same_edge=True),

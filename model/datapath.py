@@ -33,11 +33,12 @@ class Settings:
 class Run:
     """Taps with the two-symbol update delay shared by idle and burst runs."""
 
-    def __init__(self, taps, settings):
+    def __init__(self, taps, settings, fault=None):
         self.taps = list(taps)
         self.settings = settings
         self.pending = None
         self.symbols = 0
+        self.fault = fault
 
     def apply_pending(self):
         if self.pending:
@@ -50,6 +51,8 @@ class Run:
         # once symbol n has used the taps.
         self.apply_pending()
         self.pending = deltas
+        if self.fault == "update_next_symbol":
+            self.apply_pending()
         self.symbols += 1
 
     def finish(self):
@@ -59,8 +62,8 @@ class Run:
 
 class IdleRun(Run):
 
-    def __init__(self, taps, history, settings):
-        super().__init__(taps, settings)
+    def __init__(self, taps, history, settings, fault=None):
+        super().__init__(taps, settings, fault)
         self.x_line = list(reversed(history[-16:]))
         self.bank = [ZERO] * 16
 
@@ -87,8 +90,8 @@ class IdleRun(Run):
 
 class BurstRun(Run):
 
-    def __init__(self, taps, history, v_line, lfsr, settings):
-        super().__init__(taps, settings)
+    def __init__(self, taps, history, v_line, lfsr, settings, fault=None):
+        super().__init__(taps, settings, fault)
         # history holds x[s-20] .. x[s-1]; the whitened line is rebuilt from it
         # with the loaded ingress taps
         a_taps = self.taps[A_TAPS]
@@ -111,6 +114,12 @@ class BurstRun(Run):
         p = mac32(taps[B_TAPS], self.v_line)
         z = csat12((rnd13(y[0] - p[0]), rnd13(y[1] - p[1])))
         y_round = (rnd13(y[0]), rnd13(y[1]))
+        if self.fault == "double_round":
+            # four lane partials kept as rounded 12-bit entries
+            partials = [mac32(taps[W_TAPS][3 * lane:3 * lane + 3], u_line[3 * lane:3 * lane + 3])
+                        for lane in range(4)]
+            y_round = (sum(rnd13(part[0]) for part in partials), sum(rnd13(part[1]) for part in partials))
+            z = csat12((y_round[0] - rnd13(p[0]), y_round[1] - rnd13(p[1])))
 
         deltas = []
         bits = None
@@ -122,12 +131,15 @@ class BurstRun(Run):
                     deltas.append((8 + k, lms_delta(error, u_line[k], settings.mu_w)))
         else:
             d, bits = slicer(z, settings.modulation)
-            if settings.adapt_pred:
-                error = csat12((z[0] - d[0], z[1] - d[1]))
-                for k in range(4):
-                    deltas.append((20 + k, lms_delta(error, self.v_line[k], settings.mu_b)))
-
         v = csat12((y_round[0] - d[0], y_round[1] - d[1]))
+        if not preamble and settings.adapt_pred:
+            error = csat12((z[0] - d[0], z[1] - d[1]))
+            regressors = list(self.v_line)
+            if self.fault == "b4_overwritten":
+                regressors[3] = v
+            for k in range(4):
+                deltas.append((20 + k, lms_delta(error, regressors[k], settings.mu_b)))
+
         if keep_trace:
             self.trace.append((x, u, y, p, z, d, v))
 

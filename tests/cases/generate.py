@@ -502,10 +502,11 @@ def long_record(block, channel, after=0):
     return [r for r in block.finished if r.channel == channel and r.picked >= after][0]
 
 
-def drop_samples(scenario, low, high):
+def drop_samples(scenario, low, high, channel=None):
     kept = []
     for event in scenario.events:
-        if event.op == "SAMPLE" and low <= event.cycle <= high:
+        if event.op == "SAMPLE" and low <= event.cycle <= high and \
+                (channel is None or (event.data >> 24) & 0xF == channel):
             scenario.sample_cycles.discard(event.cycle)
             continue
         kept.append(event)
@@ -525,7 +526,7 @@ def core_reset(folder, seed=83):
     first_index = (start + 300 - GRID_START) // 195 - 12
     end_index = first_index + 100
     lines = channel_lines(rng)
-    busy = [c for c in range(16) if c not in (3, 8)]
+    busy = [c for c in range(16) if c != 3]
     for stream in traffic(scenario, busy, first_index, end_index, modulations, lines).values():
         scenario.place(stream, GRID_START)
     # channel 3 runs a long preamble, so no decision word is in flight when the reset comes
@@ -536,6 +537,14 @@ def core_reset(folder, seed=83):
     long_burst.burst(4, 12)
     long_burst.gap(2)
     scenario.place(long_burst, GRID_START)
+
+    # channel 8 fills its whole region once before the traffic starts
+    cycle = GRID_START + 3
+    for n in range(330):
+        while cycle in scenario.sample_cycles:
+            cycle += 1
+        scenario.sample(cycle, 8, GAP, lines[8].next())
+        cycle += 6
 
     length = 300
     reset_ops = []
@@ -554,6 +563,9 @@ def core_reset(folder, seed=83):
         if reset:
             return
         drop_samples(scenario, moment - 4, moment + length + 3)
+        # channel 8 stops with the reset and restarts with a burst whose
+        # history positions still hold samples from before it
+        drop_samples(scenario, moment, 1 << 30, channel=8)
         scenario.core_reset(moment, length)
         released = moment + length
         # lost at edges 1 and 2, accepted at edge 3
@@ -731,6 +743,38 @@ RUNS = {
 }
 
 
+# design review finding, run, and the fix the model leaves out to show that the run catches it
+FINDINGS = [
+    (1, "short_spans", "tail_word"),
+    (2, "backpressure", "no_region"),
+    (3, "workload", "double_round"),
+    (4, "predictor", "b4_overwritten"),
+    (5, "core_reset", "ignore_history"),
+    (5, "core_reset", "early_release"),
+    (6, "workload", "no_continuation"),
+    (7, "ingress", "update_next_symbol"),
+    (7, "preamble_storm", "update_next_symbol"),
+    (7, "predictor", "update_next_symbol"),
+    (8, "ingress", "lag_wrap"),
+    (9, "preamble_storm", "no_preemption"),
+    (9, "preamble_storm", "word_aligned"),
+]
+
+
+def check_findings(names):
+    status = 0
+    for finding, name, fault in FINDINGS:
+        if names and name not in names:
+            continue
+        scenario = RUNS[name](None)
+        scenario.prepare()
+        caught = scenario.fault_caught(fault)
+        status |= not caught
+        print("finding %2d  %-15s without %-20s %s" % (finding, name, fault,
+                                                       "fails" if caught else "PASSES"))
+    return status
+
+
 def same_files(first, second):
     for name in ("events.hex", "expected.hex", "timeline.txt"):
         with open(os.path.join(first, name)) as a, open(os.path.join(second, name)) as b:
@@ -748,7 +792,11 @@ def main(argv=None):
                              "the runs do not depend on it")
     parser.add_argument("--check", action="store_true",
                         help="write into --out and compare with the folders in tests/cases")
+    parser.add_argument("--findings", action="store_true",
+                        help="show that each design review finding's run fails without its fix")
     args = parser.parse_args(argv)
+    if args.findings:
+        return check_findings(args.names)
     if not 24 <= args.rf_entries <= 40:
         parser.error("RF_ENTRIES is accepted from 24 to 40")
     if args.check and os.path.abspath(args.out) == HERE:
