@@ -13,13 +13,17 @@ module bdm_sched (
   input  logic [1:0]   push_hold,
   input  logic [29:0]  push_rec_a,
   input  logic [29:0]  push_rec_b,
+  input  logic [5:0]   push_word_a,
+  input  logic [5:0]   push_word_b,
 
   // unfinished records for the writer's protected region
   output logic         unf_active,
   output logic [3:0]   unf_channel,
   output logic [8:0]   unf_start,
+  output logic [5:0]   unf_word,
   output logic [47:0]  queue_count,
   output logic [143:0] queue_start,
+  output logic [95:0]  queue_word,
   output logic [15:0]  queue_held,
 
   // configuration
@@ -86,13 +90,13 @@ module bdm_sched (
   localparam logic [3:0] CREDITS = 4'd8;
 
   // queues
-  logic [26:0] push_body_a;
-  logic [26:0] push_body_b;
+  logic [32:0] push_body_a;
+  logic [32:0] push_body_b;
   logic [15:0] push_here;
   logic [15:0] active_here;
   logic [15:0] pop;
   logic [2:0]  count [16];
-  logic [26:0] head_body [16];
+  logic [32:0] head_body [16];
   logic [30:0] head [16];
   logic [15:0] held;
   logic [1:0]  removed [16];
@@ -106,6 +110,7 @@ module bdm_sched (
   logic        any_burst;
   logic        any_request;
   logic [30:0] picked;
+  logic [5:0]  picked_word;
   logic [1:0]  picked_mod;
   logic [3:0]  picked_channel;
   logic        picked_sent;
@@ -125,6 +130,7 @@ module bdm_sched (
   logic        last_done;
   logic        preempt;
   logic [30:0] next_piece;
+  logic [5:0]  next_word;
   logic        cont;
   logic        empty_done;
   logic        free;
@@ -160,13 +166,12 @@ module bdm_sched (
   logic [5:0]  skip_add;
   logic [16:0] skip_next;
 
-  // queue record bodies carry a length-0 flag on top
-  assign push_body_a = {(push_rec_a[LENGTH +: 8] == 8'd0), push_rec_a[29:4]};
-  assign push_body_b = {(push_rec_b[LENGTH +: 8] == 8'd0), push_rec_b[29:4]};
+  // queue record bodies carry a length-0 flag and the start word on top
+  assign push_body_a = {push_word_a, (push_rec_a[LENGTH +: 8] == 8'd0), push_rec_a[29:4]};
+  assign push_body_b = {push_word_b, (push_rec_b[LENGTH +: 8] == 8'd0), push_rec_b[29:4]};
 
   for (genvar c = 0; c < 16; c++) begin : g_queue
     assign push_here[c] = (push_valid != 2'b00) && (push_rec_a[3:0] == 4'(c));
-    assign active_here[c] = busy && (unf_channel == 4'(c));
 
     bdm_sched_queue u_queue (
       .clk         (clk),
@@ -188,6 +193,7 @@ module bdm_sched (
     assign nonempty[c] = count[c] != 3'd0;
     assign queue_count[3 * c +: 3] = count[c];
     assign queue_start[9 * c +: 9] = head_body[c][8:0];
+    assign queue_word[6 * c +: 6] = head_body[c][32:27];
     assign queue_held[c] = held[c];
 
     // a length-0 record needs a free credit for its word
@@ -207,12 +213,14 @@ module bdm_sched (
   // picked record and its channel's modulation
   always_comb begin
     picked = '0;
+    picked_word = '0;
     picked_mod = '0;
     picked_channel = '0;
     picked_sent = 1'b0;
     for (int c = 0; c < 16; c++) begin
       if (grant[c]) begin
         picked = picked | head[c];
+        picked_word = picked_word | head_body[c][32:27];
         picked_mod = picked_mod | cfg_mod[2 * c +: 2];
         picked_channel = picked_channel | 4'(c);
         picked_sent = picked_sent | sent[c];
@@ -223,10 +231,12 @@ module bdm_sched (
   // head of the current channel for a direct continuation
   always_comb begin
     next_piece = '0;
+    next_word = '0;
     current_sent = 1'b0;
     for (int c = 0; c < 16; c++) begin
       if (current_channel == 4'(c)) begin
         next_piece = nonempty[c] ? head[c] : '0;
+        next_word = head_body[c][32:27];
         current_sent = sent[c];
       end
     end
@@ -300,11 +310,18 @@ module bdm_sched (
     if (!rst_n) begin
       unf_channel <= '0;
       unf_start <= '0;
+      unf_word <= '0;
+      active_here <= '0;
     end else if (pick) begin
       unf_channel <= picked[3:0];
       unf_start <= picked[START +: 9];
+      unf_word <= picked_word;
+      active_here <= grant;
     end else if (cont) begin
       unf_start <= next_piece[START +: 9];
+      unf_word <= next_word;
+    end else if (free) begin
+      active_here <= '0;
     end
   end
   assign unf_active = busy;
@@ -389,7 +406,7 @@ module bdm_sched (
       for (int c = 0; c < 16; c++) begin
         if (slot_go && try_payload && current_channel == 4'(c)) begin
           sent[c] <= 1'b1;
-        end else if (pick && grant[c] && picked[BURST] && picked[FIRST]) begin
+        end else if (pick && grant[c] && head[c][BURST] && head[c][FIRST]) begin
           sent[c] <= 1'b0;
         end
       end
@@ -484,6 +501,8 @@ module bdm_sched (
         else $error("pick without a grant");
       assert (!(slot_go && free && !cont))
         else $error("slot start on a free edge");
+      assert (active_here == (busy ? (16'd1 << unf_channel) : 16'd0))
+        else $error("record in progress out of step");
     end
   end
 

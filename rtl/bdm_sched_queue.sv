@@ -12,8 +12,8 @@ module bdm_sched_queue (
   input  logic        push_here,
   input  logic [1:0]  push_valid,
   input  logic [1:0]  push_hold,
-  input  logic [26:0] push_rec_a,
-  input  logic [26:0] push_rec_b,
+  input  logic [32:0] push_rec_a,
+  input  logic [32:0] push_rec_b,
 
   // the record in progress is of this channel
   input  logic        active_here,
@@ -23,21 +23,21 @@ module bdm_sched_queue (
 
   // view of the queue after this edge
   output logic [2:0]  count,
-  output logic [26:0] head,
+  output logic [32:0] head,
   output logic        held,
   output logic [1:0]  removed
 );
 
-  // record body bits
+  // record body bits, the start word above the length-0 flag
   localparam int unsigned BURST = 17;
   localparam int unsigned EMPTY = 26;
 
-  logic [26:0] entry [4];
+  logic [32:0] entry [4];
   logic [2:0]  stored;
   logic        held_stored;
-  logic [26:0] held_rec;
+  logic [32:0] held_rec;
 
-  logic [26:0] tail;
+  logic [32:0] tail;
   logic        tail_idle;
   logic        take_a;
   logic        take_b;
@@ -46,9 +46,9 @@ module bdm_sched_queue (
   logic        take_second;
   logic        remove_tail;
   logic        remove_a;
-  logic [26:0] first_rec;
+  logic [32:0] first_rec;
   logic [2:0]  base;
-  logic [26:0] view [4];
+  logic [32:0] view [4];
   logic [2:0]  view_count;
   logic        hold_a;
   logic        hold_b;

@@ -25,13 +25,17 @@ module bdm_writer (
   output logic [1:0]   push_hold,
   output logic [29:0]  push_rec_a,
   output logic [29:0]  push_rec_b,
+  output logic [5:0]   push_word_a,
+  output logic [5:0]   push_word_b,
 
   // unfinished records held by the scheduler
   input  logic         unf_active,
   input  logic [3:0]   unf_channel,
   input  logic [8:0]   unf_start,
+  input  logic [5:0]   unf_word,
   input  logic [47:0]  queue_count,
   input  logic [143:0] queue_start,
+  input  logic [95:0]  queue_word,
   input  logic [15:0]  queue_held,
 
   // counters
@@ -46,9 +50,9 @@ module bdm_writer (
   localparam logic [1:0] BURST = 2'd2;
   localparam logic [1:0] DROP = 2'd3;
 
-  // buffer sizes
+  // buffer sizes, the 20 history positions being four words
   localparam logic [8:0] LAST_POSITION = 9'd319;
-  localparam logic [8:0] HISTORY = 9'd20;
+  localparam logic [5:0] HISTORY_WORDS = 6'd4;
   localparam logic [4:0] HISTORY_MAX = 5'd20;
   localparam logic [7:0] PIECE_MAX = 8'd128;
 
@@ -72,8 +76,8 @@ module bdm_writer (
   logic        first_piece [16];
   logic [8:0]  piece_start [16];
   logic [4:0]  piece_history [16];
+  logic [5:0]  piece_word [16];
   logic [8:0]  wp [16];
-  logic [8:0]  wp_ahead [16];
   logic [5:0]  wp_word [16];
   logic [2:0]  wp_slot [16];
   logic [4:0]  written_count [16];
@@ -84,9 +88,9 @@ module bdm_writer (
   logic [2:0]  region_queued;
   logic        region_open;
   logic [2:0]  region_count_now;
-  logic [8:0]  region_oldest;
-  logic [8:0]  region_ahead;
-  logic [8:0]  region_ahead_next;
+  logic [5:0]  region_oldest;
+  logic [5:0]  region_word;
+  logic [2:0]  region_slot;
   logic        region_full;
   logic        region_near;
   logic [2:0]  region_count;
@@ -105,8 +109,8 @@ module bdm_writer (
   logic        s_first;
   logic [8:0]  s_start;
   logic [4:0]  s_history;
+  logic [5:0]  s_piece_word;
   logic [8:0]  s_wp;
-  logic [8:0]  s_ahead;
   logic [5:0]  s_word;
   logic [2:0]  s_slot;
   logic [4:0]  s_count;
@@ -164,8 +168,8 @@ module bdm_writer (
   logic        n_first;
   logic [8:0]  n_start;
   logic [4:0]  n_history;
+  logic [5:0]  n_piece_word;
   logic [8:0]  n_wp;
-  logic [8:0]  n_ahead;
   logic [5:0]  n_word;
   logic [2:0]  n_slot;
   logic [4:0]  n_count;
@@ -219,22 +223,24 @@ module bdm_writer (
     end
   end
 
-  // region of the channel after this edge, excluding the judgement in progress
+  // Region of the channel after this edge, excluding the judgement in progress. The region starts
+  // at the first position of the word 20 positions before the oldest start, because a partial word
+  // is written with zeros in its later slots and must never reach a protected position.
   assign port_channel = port_data[27:24];
   assign region_active = unf_active && (unf_channel == port_channel);
   assign region_queued = queue_count[3 * port_channel +: 3];
   assign region_open = (span[port_channel] == IDLE || span[port_channel] == BURST) && (length[port_channel] != 8'd0);
   assign region_count_now = region_queued + {2'd0, region_active} + {2'd0, region_open};
-  assign region_ahead = wp_ahead[port_channel];
-  assign region_ahead_next = (region_ahead == LAST_POSITION) ? 9'd0 : region_ahead + 9'd1;
+  assign region_word = wp_word[port_channel] + HISTORY_WORDS;
+  assign region_slot = wp_slot[port_channel];
 
   always_comb begin
     if (region_active) begin
-      region_oldest = unf_start;
+      region_oldest = unf_word;
     end else if (region_queued != 3'd0) begin
-      region_oldest = queue_start[9 * port_channel +: 9];
+      region_oldest = queue_word[6 * port_channel +: 6];
     end else begin
-      region_oldest = piece_start[port_channel];
+      region_oldest = piece_word[port_channel];
     end
   end
 
@@ -245,8 +251,8 @@ module bdm_writer (
       region_count <= '0;
       region_held <= 1'b0;
     end else begin
-      region_full <= (region_count_now != 3'd0) && (region_ahead == region_oldest);
-      region_near <= (region_count_now != 3'd0) && (region_ahead_next == region_oldest);
+      region_full <= (region_count_now != 3'd0) && (region_slot == 3'd0) && (region_word == region_oldest);
+      region_near <= (region_count_now != 3'd0) && (region_slot == 3'd4) && (region_word + 6'd1 == region_oldest);
       region_count <= region_count_now;
       region_held <= queue_held[port_channel];
     end
@@ -258,8 +264,8 @@ module bdm_writer (
   assign s_first = first_piece[sym_channel];
   assign s_start = piece_start[sym_channel];
   assign s_history = piece_history[sym_channel];
+  assign s_piece_word = piece_word[sym_channel];
   assign s_wp = wp[sym_channel];
-  assign s_ahead = wp_ahead[sym_channel];
   assign s_word = wp_word[sym_channel];
   assign s_slot = wp_slot[sym_channel];
   assign s_count = written_count[sym_channel];
@@ -351,11 +357,13 @@ module bdm_writer (
     n_length = s_length;
     n_first = s_first;
     n_start = s_start;
+    n_piece_word = s_piece_word;
     n_history = s_history;
 
     if (sym_opener) begin
       n_first = 1'b1;
       n_start = s_wp;
+      n_piece_word = s_word;
       n_history = s_count;
       n_length = 8'd1;
       if (sym_last) begin
@@ -381,6 +389,7 @@ module bdm_writer (
     end else if (member_written) begin
       if (s_length == 8'd0) begin
         n_start = s_wp;
+        n_piece_word = s_word;
         n_history = s_count;
       end
       n_length = member_length;
@@ -400,13 +409,11 @@ module bdm_writer (
     end
 
     n_wp = s_wp;
-    n_ahead = s_ahead;
     n_word = s_word;
     n_slot = s_slot;
     n_count = s_count;
     if (written) begin
       n_wp = (s_wp == LAST_POSITION) ? 9'd0 : s_wp + 9'd1;
-      n_ahead = (s_ahead == LAST_POSITION) ? 9'd0 : s_ahead + 9'd1;
       n_slot = (s_slot == 3'd4) ? 3'd0 : s_slot + 3'd1;
       n_word = (s_slot == 3'd4) ? s_word + 6'd1 : s_word;
       n_count = (s_count == HISTORY_MAX) ? HISTORY_MAX : s_count + 5'd1;
@@ -421,9 +428,9 @@ module bdm_writer (
         length[c] <= '0;
         first_piece[c] <= 1'b0;
         piece_start[c] <= '0;
+        piece_word[c] <= '0;
         piece_history[c] <= '0;
         wp[c] <= '0;
-        wp_ahead[c] <= HISTORY;
         wp_word[c] <= '0;
         wp_slot[c] <= '0;
         written_count[c] <= '0;
@@ -433,9 +440,9 @@ module bdm_writer (
       length[sym_channel] <= n_length;
       first_piece[sym_channel] <= n_first;
       piece_start[sym_channel] <= n_start;
+      piece_word[sym_channel] <= n_piece_word;
       piece_history[sym_channel] <= n_history;
       wp[sym_channel] <= n_wp;
-      wp_ahead[sym_channel] <= n_ahead;
       wp_word[sym_channel] <= n_word;
       wp_slot[sym_channel] <= n_slot;
       written_count[sym_channel] <= n_count;
@@ -466,11 +473,15 @@ module bdm_writer (
       push_hold <= '0;
       push_rec_a <= '0;
       push_rec_b <= '0;
+      push_word_a <= '0;
+      push_word_b <= '0;
     end else begin
       push_valid <= {a2 || b2_queue || b2_hold, a1 || b1_queue || b1_hold};
       push_hold <= {b2_hold, b1_hold};
       push_rec_a <= rec_a;
       push_rec_b <= rec_b;
+      push_word_a <= ((member_close && (s_length == 8'd0)) || !a1) ? s_word : s_piece_word;
+      push_word_b <= s_word;
     end
   end
 
