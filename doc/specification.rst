@@ -150,12 +150,15 @@ the reset.
 
 **Protected region.** A channel's *unfinished* records are the open piece, the
 waiting records and the record in progress. The protected region of a channel
-with unfinished records runs from 20 positions before the start of its oldest
-unfinished record up to its write pointer. When the region already covers all
-320 positions, a new symbol of that channel is discarded, never written, and
-counted (``DISCARDED``). With write pointer *wp* and oldest unfinished start
-*s0*, that is the case when ``(wp - s0 + 20) mod 320`` is 0. A record stops being
-unfinished at the edge that ends its last slot.
+with unfinished records starts at the first position of the word that lies four
+words before the word holding the start of its oldest unfinished record, which
+is 20 to 24 positions before that start, and runs up to the write pointer. It
+starts on a word boundary because a partial word is written with zeros in its
+later slots, and such a write must never reach a protected position. When the
+region already covers all 320 positions, that is, when the write pointer stands
+at the region's first position, a new symbol of that channel is discarded,
+never written, and counted (``DISCARDED``). A record stops being unfinished at
+the edge that ends its last slot.
 
 A symbol is also discarded and counted when it would open a new piece while its
 channel already holds four unfinished records.
@@ -402,7 +405,8 @@ symbols and spans average 24 symbols or more (8 + 2 + 2 = 12 cycles).
 In the worst admissible case all 16 channels close a 128-symbol piece that is
 all preamble while an idle span runs. The last channel waits
 ``15 * (48 + 128*16) + 64`` = 31,504 cycles, gains 162 symbols meanwhile, and
-holds 20 + 128 + 162 = 310 of its 320 positions, so no sample is discarded.
+holds 20 + 128 + 162 = 310 of its 320 positions. The protected region adds
+at most four positions for word alignment, so no sample is discarded.
 
 The throughput figure ``payload_msps`` is ``1000 * (N - 1)`` divided by the
 number of cycles between the first and the last of *N* decisions of one
