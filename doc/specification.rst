@@ -405,8 +405,12 @@ symbols and spans average 24 symbols or more (8 + 2 + 2 = 12 cycles).
 In the worst admissible case all 16 channels close a 128-symbol piece that is
 all preamble while an idle span runs. The last channel waits
 ``15 * (48 + 128*16) + 64`` = 31,504 cycles, gains 162 symbols meanwhile, and
-holds 20 + 128 + 162 = 310 of its 320 positions. The protected region adds
-at most four positions for word alignment, so no sample is discarded.
+holds 20 + 128 + 162 = 310 of its 320 positions when its record is picked.
+The record stays unfinished while it is processed, which takes another 2,096
+cycles and about 11 more symbols, and the protected region adds up to four
+positions for word alignment. The reference model's ``preamble_storm`` run
+reaches 318 of the 320 positions at the end of that record, so no sample is
+discarded, with a margin of two positions.
 
 The throughput figure ``payload_msps`` is ``1000 * (N - 1)`` divided by the
 number of cycles between the first and the last of *N* decisions of one
