@@ -30,7 +30,7 @@ def spans(stream, rng, count, burst=(12, 36), idle=(3, 10)):
     left = count
     while left > 0:
         length = rng.randint(*burst)
-        preamble = (length + 2) // 4
+        preamble = length // 4
         if length + 2 > left:
             if left >= 2:
                 stream.idle(left)
@@ -91,15 +91,15 @@ def workload(folder, seed=11):
             stream.gap(align - 128 + 1)
             stream.burst(32, 97, mark="figure")
             stream.idle(4)
-            spans(stream, rng, end_index - len(stream.symbols))
+            spans(stream, rng, end_index - len(stream.symbols), idle=(2, 5))
         else:
             stream.gap(first_index - 1 - rng.randint(0, 10))
             if channel >= 4:
                 # bursts closing just before the figure burst's first piece keep it waiting
                 lead = align - len(stream.symbols) - 24
-                spans(stream, rng, lead)
+                spans(stream, rng, lead, idle=(2, 5))
                 stream.burst(6, 18)
-            spans(stream, rng, end_index - len(stream.symbols))
+            spans(stream, rng, end_index - len(stream.symbols), idle=(2, 5))
         stream.gap(2)
         streams.append(stream)
     finish_streams(scenario, streams)
