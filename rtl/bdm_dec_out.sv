@@ -28,8 +28,16 @@ module bdm_dec_out (
   logic [15:0] skid_word;
   logic        ready_seen;
   logic        valid_seen;
+  logic [15:0] fifo_head;
 
   assign pop = (fifo_count != 3'd0) && !skid_valid;
+
+  always_comb begin
+    fifo_head = '0;
+    for (int i = 0; i < DEPTH; i++)
+      if (read_index == 3'(i))
+        fifo_head = fifo_word[i];
+  end
 
   // output register free at this edge
   assign output_free = !dec_valid || dec_ready;
@@ -40,7 +48,9 @@ module bdm_dec_out (
       for (int i = 0; i < DEPTH; i++)
         fifo_word[i] <= '0;
     end else if (out_push) begin
-      fifo_word[write_index] <= out_word;
+      for (int i = 0; i < DEPTH; i++)
+        if (write_index == 3'(i))
+          fifo_word[i] <= out_word;
     end
   end
 
@@ -73,7 +83,7 @@ module bdm_dec_out (
         dec_data <= skid_word;
       end else if (pop) begin
         dec_valid <= 1'b1;
-        dec_data <= fifo_word[read_index];
+        dec_data <= fifo_head;
       end else begin
         dec_valid <= 1'b0;
       end
@@ -90,7 +100,7 @@ module bdm_dec_out (
         skid_valid <= 1'b0;
     end else if (pop && !output_free) begin
       skid_valid <= 1'b1;
-      skid_word <= fifo_word[read_index];
+      skid_word <= fifo_head;
     end
   end
 

@@ -86,6 +86,20 @@ module bdm_reader (
   logic [2:0]   next_slot;
   logic         next_available;
   logic [127:0] next_data;
+  logic [24:0]  next_symbol;
+  logic [24:0]  head_symbol;
+
+  // symbol of a word by slot; slots 5 to 7 never occur
+  function automatic logic [24:0] symbol_of(input logic [127:0] word, input logic [2:0] slot_index);
+    case (slot_index)
+      3'd0: symbol_of = {word[120], word[23:0]};
+      3'd1: symbol_of = {word[121], word[47:24]};
+      3'd2: symbol_of = {word[122], word[71:48]};
+      3'd3: symbol_of = {word[123], word[95:72]};
+      3'd4: symbol_of = {word[124], word[119:96]};
+      default: symbol_of = '0;
+    endcase
+  endfunction
 
   assign record_channel = rd_rec[3:0];
   assign record_start = rd_rec[12:4];
@@ -161,6 +175,8 @@ module bdm_reader (
   assign next_slot = !advance ? slot : (step_word ? 3'd0 : slot + 3'd1);
   assign next_available = buffer_valid[next_buffer] || returning[next_buffer];
   assign next_data = buffer_valid[next_buffer] ? buffer_data[next_buffer] : return_data;
+  assign next_symbol = symbol_of(next_data, next_slot);
+  assign head_symbol = symbol_of(head_data, slot);
 
   // word buffers
   always_ff @(posedge clk) begin
@@ -239,7 +255,7 @@ module bdm_reader (
         if (6'(history_count) + 6'(history_valid_count) < 6'(HISTORY))
           hist_data <= '0;
         else
-          hist_data <= head_data[24 * slot +: 24];
+          hist_data <= head_symbol[23:0];
         history_count <= history_count + 5'd1;
         if (history_count == 5'(HISTORY - 1)) begin
           history_active <= 1'b0;
@@ -259,8 +275,8 @@ module bdm_reader (
       sym_ready <= 1'b0;
     end else begin
       if (next_available) begin
-        sym_data <= next_data[24 * next_slot +: 24];
-        sym_kind <= next_data[120 + 32'(next_slot)];
+        sym_data <= next_symbol[23:0];
+        sym_kind <= next_symbol[24];
       end
       sym_ready <= (symbol_active || (history_active && history_count == 5'(HISTORY - 1))) && next_available;
     end
