@@ -35,7 +35,7 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 
 PLACED := $(BUILD)/6_detail_place
 
-.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree early eqcheck \
+.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route early eqcheck \
         check-floorplan check-floorplan-fails ci-flow picture versions clean FORCE
 all: place
 
@@ -119,6 +119,14 @@ $(BUILD)/7_clock_tree.stamp: $(PLACED).odb flow/clock_tree.tcl flow/report.tcl $
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
 $(BUILD)/7_clock_tree.odb: $(BUILD)/7_clock_tree.stamp
 	$(call pnr_stage,clock_tree,$(PLACED).odb,slow fast)
+
+# global and detailed routing
+route: $(BUILD)/8_route.odb
+
+$(BUILD)/8_route.stamp: $(BUILD)/7_clock_tree.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/8_route.odb: $(BUILD)/8_route.stamp
+	$(call pnr_stage,route,$(BUILD)/7_clock_tree.odb,slow fast)
 
 # equivalence of the placed netlist with the RTL
 eqcheck: $(BUILD)/eqcheck/passed

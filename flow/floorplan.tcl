@@ -68,29 +68,7 @@ set column_x $x
 # A gap of 12 M4 tracks between the stacked RAMs keeps their supply pins apart and on track.
 place_macro -macro_name [$lag_ram getName] -location [list $column_x 0] -orientation MY
 place_macro -macro_name [$filter_ram getName] -location [list $column_x [expr {$small_height + 0.576}]] -orientation MY
-set macro_east [expr {$column_x + $macro_width}]
 foreach inst [concat $sample_rams $small_rams] { $inst setPlacementStatus FIRM }
-
-# pins
-# Clocks and resets sit on the north edge over the engine, near the middle of its registers.
-set clock_x [expr {0.657 * $core_width}]
-foreach port {core_rst_n core_clk ctl_clk ctl_rst_n} offset {-3 -1 1 3} {
-    place_pin -pin_name $port -layer M5 -location [list [expr {$clock_x + $offset}] $core_height] -force_to_die_boundary
-}
-
-proc ports_like {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-    }
-    return $names
-}
-set north_band_bottom [expr {2 * $small_height + 0.576 + 2 * $halo}]
-set_io_pin_constraint -pin_names [ports_like smp_*] -region left:[format %.2f $north_band_bottom]-[format %.2f [expr {$core_height - 2}]]
-set_io_pin_constraint -pin_names [ports_like dec_*] -region right:[format %.2f [expr {0.2 * $core_height}]]-[format %.2f [expr {0.8 * $core_height}]]
-set_io_pin_constraint -pin_names [ports_like axil_*] -region top:[format %.2f [expr {$column_x - 40}]]-[format %.2f [expr {$clock_x - 6}]]
-set_io_pin_constraint -pin_names [ports_like scan_*] -region bottom:[format %.2f [expr {$macro_east + 4}]]-[format %.2f [expr {$core_width - 4}]]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 # taps
 # Rows stop a halo short of each SRAM; the channels keep rows of 14 um, so every piece gets its taps.

@@ -1,0 +1,29 @@
+# Global and detailed routing of signals and clocks on M2 to M7, with timing kept after each.
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# global route
+global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# fill the rows before the wires go in, with fill of each threshold that stands in them
+set fill {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill
+global_connect
+
+detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -droute_time_limit 1800
+check_placement
+
+source [file join [file dirname [info script]] report.tcl]
+save_stage
