@@ -44,7 +44,12 @@ module bdm_reader (
   logic [3:0]   record_channel;
   logic [8:0]   record_start;
   logic [4:0]   record_history;
-  logic [5:0]   start_word;
+  logic [5:0]   high_word;
+  logic [2:0]   high_rest;
+  logic [5:0]   low_word;
+  logic [2:0]   low_rest;
+  logic [3:0]   rest_sum;
+  logic [5:0]   history_word;
   logic [2:0]   start_slot;
 
   // word buffers
@@ -55,7 +60,7 @@ module bdm_reader (
   logic         head;
   logic         tail;
   logic         request_buffer;
-  logic [5:0]   fetch_word;
+  logic [5:0]   fetch_word;   // last word requested
 
   // read returns
   logic         return_live;
@@ -105,9 +110,22 @@ module bdm_reader (
   assign record_start = rd_rec[12:4];
   assign record_history = rd_rec[29:25];
 
-  // 20 positions are exactly four words, so the first history word is four words before the start
-  assign start_word = 6'(record_start / 9'd5);
-  assign start_slot = 3'(record_start % 9'd5);
+  // Position to word and slot, split as 64 * high + low so that both parts come from small tables.
+  // The history begins four words (20 positions) before the start, in the same slot.
+  always_comb begin
+    case (record_start[8:6])
+      3'd0: begin high_word = 6'd60; high_rest = 3'd0; end
+      3'd1: begin high_word = 6'd8;  high_rest = 3'd4; end
+      3'd2: begin high_word = 6'd21; high_rest = 3'd3; end
+      3'd3: begin high_word = 6'd34; high_rest = 3'd2; end
+      default: begin high_word = 6'd47; high_rest = 3'd1; end
+    endcase
+    low_word = 6'(record_start[5:0] / 6'd5);
+    low_rest = 3'(record_start[5:0] % 6'd5);
+    rest_sum = 4'(high_rest) + 4'(low_rest);
+    history_word = high_word + low_word + 6'(rest_sum >= 4'd5);
+    start_slot = (rest_sum >= 4'd5) ? 3'(rest_sum - 4'd5) : 3'(rest_sum);
+  end
 
   assign return_data = ram_rdata[rd_ram * 128 +: 128];
 
@@ -145,9 +163,9 @@ module bdm_reader (
     end else if (rd_start) begin
       rd_req <= 1'b1;
       rd_ram <= record_channel[3:2];
-      rd_addr <= {record_channel[1:0], start_word - 6'd4};
+      rd_addr <= {record_channel[1:0], history_word};
       request_buffer <= 1'b0;
-      fetch_word <= start_word - 6'd3;
+      fetch_word <= history_word;
       tail <= 1'b1;
       return_live <= 1'b0;
     end else begin
@@ -157,7 +175,7 @@ module bdm_reader (
       if (!rd_req || rd_grant) begin
         if (tail_free && engaged) begin
           rd_req <= 1'b1;
-          rd_addr <= {rd_addr[7:6], fetch_word};
+          rd_addr <= {rd_addr[7:6], fetch_word + 6'd1};
           request_buffer <= tail;
           fetch_word <= fetch_word + 6'd1;
           tail <= !tail;
@@ -191,7 +209,7 @@ module bdm_reader (
     end else if (rd_start) begin
       buffer_valid <= '0;
       buffer_pending <= 2'b01;
-      buffer_word[0] <= start_word - 6'd4;
+      buffer_word[0] <= history_word;
       head <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -208,7 +226,7 @@ module bdm_reader (
 
         if ((!rd_req || rd_grant) && tail_free && engaged && tail == 1'(b)) begin
           buffer_pending[b] <= 1'b1;
-          buffer_word[b] <= fetch_word;
+          buffer_word[b] <= fetch_word + 6'd1;
         end
       end
 
