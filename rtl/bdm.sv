@@ -96,11 +96,15 @@ module bdm #(
   logic [1:0]   push_hold;
   logic [29:0]  push_rec_a;
   logic [29:0]  push_rec_b;
+  logic [5:0]   push_word_a;
+  logic [5:0]   push_word_b;
   logic         unf_active;
   logic [3:0]   unf_channel;
   logic [8:0]   unf_start;
+  logic [5:0]   unf_word;
   logic [47:0]  queue_count;
   logic [143:0] queue_start;
+  logic [95:0]  queue_word;
   logic [15:0]  queue_held;
 
   // scheduler to engine and reader
@@ -195,11 +199,15 @@ module bdm #(
     .push_hold     (push_hold),
     .push_rec_a    (push_rec_a),
     .push_rec_b    (push_rec_b),
+    .push_word_a   (push_word_a),
+    .push_word_b   (push_word_b),
     .unf_active    (unf_active),
     .unf_channel   (unf_channel),
     .unf_start     (unf_start),
+    .unf_word      (unf_word),
     .queue_count   (queue_count),
     .queue_start   (queue_start),
+    .queue_word    (queue_word),
     .queue_held    (queue_held),
     .cnt_discarded (cnt_discarded),
     .cnt_dropped   (cnt_dropped),
@@ -213,11 +221,15 @@ module bdm #(
     .push_hold         (push_hold),
     .push_rec_a        (push_rec_a),
     .push_rec_b        (push_rec_b),
+    .push_word_a       (push_word_a),
+    .push_word_b       (push_word_b),
     .unf_active        (unf_active),
     .unf_channel       (unf_channel),
     .unf_start         (unf_start),
+    .unf_word          (unf_word),
     .queue_count       (queue_count),
     .queue_start       (queue_start),
+    .queue_word        (queue_word),
     .queue_held        (queue_held),
     .cfg_enable        (cfg_enable),
     .cfg_adapt_ingress (cfg_adapt_ingress),
