@@ -226,11 +226,17 @@ class Block:
 
     # writer
 
+    def region_start(self, channel):
+        # the region begins on a word boundary, four words before the word of
+        # the oldest unfinished start, because a partial word write zeroes its
+        # later slots
+        word = channel.unfinished[0].start // 5
+        return 5 * ((word - 4) % (POSITIONS // 5))
+
     def region_full(self, channel):
         if not channel.unfinished or self.options.fault == "no_region":
             return False
-        oldest = channel.unfinished[0].start
-        return (channel.wp - oldest + HISTORY) % POSITIONS == 0
+        return channel.wp == self.region_start(channel)
 
     def write_symbol(self, channel, sample, kind):
         channel.buffer[channel.wp] = (sample, kind)
@@ -240,7 +246,7 @@ class Block:
         channel.wp = (channel.wp + 1) % POSITIONS
         channel.written = min(HISTORY, channel.written + 1)
         if channel.unfinished:
-            size = (channel.wp - channel.unfinished[0].start + HISTORY) % POSITIONS or POSITIONS
+            size = (channel.wp - self.region_start(channel)) % POSITIONS or POSITIONS
             self.max_region[channel.index] = max(self.max_region[channel.index], size)
 
     def new_record(self, channel, burst, first_piece, cycle):

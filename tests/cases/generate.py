@@ -170,7 +170,7 @@ def short_spans(folder, seed=23):
     return scenario
 
 
-def preamble_storm(folder, seed=31):
+def preamble_storm(folder, seed=31, start_index=16):
     scenario = Scenario("preamble_storm", seed)
     rng = scenario.rng
     scenario.initialise()
@@ -181,7 +181,6 @@ def preamble_storm(folder, seed=31):
     # engine stays off until an idle span of channel 0 can be picked and is
     # still running when the first of them closes.
     lines = channel_lines(rng)
-    start_index = 16
     for channel in range(16):
         stream = Stream(channel, lines[channel], rng, channel % 3)
         if channel == 0:
