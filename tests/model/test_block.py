@@ -87,3 +87,33 @@ def test_gap_cuts_a_burst():
     assert block.decision_words() == [0x1101, 0x0102, 0x6100]
     assert block.counters["aborted"] == 1
     assert block.counters["discarded"] == 0
+
+
+def test_protected_region_starts_on_a_word_boundary():
+    # a burst opened at position 7 (word 1) protects from word 61, position 305
+    events = [sample(100 + 2 * n, 6, GAP, (0, 0)) for n in range(7)]
+    cycle = 200
+    for n in range(300):
+        events.append(sample(cycle, 6, PAYLOAD, (700, -700), first=(n == 0)))
+        cycle += 2
+    events.append(Event(cycle + 100, "WRITE", addr=0x004, data=1))
+    block = block_with(events, ctrl=0)
+    # the 299th symbol is discarded, and the 300th belongs to the cut burst
+    assert block.counters["discarded"] == 1
+    assert block.counters["aborted"] == 1
+    words = block.decision_words()
+    # positions 7 .. 304 hold the burst, then one aborted word
+    assert len(words) == 298 + 1
+    assert words[0] == 0x1601 and words[-2] == 0x0601 and words[-1] == 0x6600
+
+
+def test_buffered_second_piece_follows_directly():
+    events = [sample(100 + n, 9, PAYLOAD, (-300, 300), first=(n == 0), last=(n == 128))
+              for n in range(129)]
+    block = block_with(events)
+    times = [word.sent for word in block.words]
+    assert len(times) == 129
+    # picked at 230, first slot at 278, and no span change between the pieces
+    assert times[0] == 278 + 12
+    assert all(later - earlier == 8 for earlier, later in zip(times, times[1:]))
+    assert block.decision_words()[-1] == 0x2902
