@@ -144,6 +144,12 @@ module bdm_sched (
   logic        try_last;
   logic [1:0]  need;
   logic [4:0]  available;
+  logic        available_1;
+  logic        available_2;
+  logic [3:0]  credits_less_0;
+  logic [3:0]  credits_less_1;
+  logic [3:0]  credits_less_2;
+  logic [7:0]  next_length_less;
   logic        slot_go;
   logic [5:0]  slot_length;
   logic [1:0]  take_slot;
@@ -184,13 +190,13 @@ module bdm_sched (
       .active_here (active_here[c]),
       .pop         (pop[c]),
       .count       (count[c]),
+      .nonempty    (nonempty[c]),
       .head        (head_body[c]),
       .held        (held[c]),
       .removed     (removed[c])
     );
 
     assign head[c] = {head_body[c][26], head_body[c][25:0], 4'(c)};
-    assign nonempty[c] = count[c] != 3'd0;
     assign queue_count[3 * c +: 3] = count[c];
     assign queue_start[9 * c +: 9] = head_body[c][8:0];
     assign queue_word[6 * c +: 6] = head_body[c][32:27];
@@ -257,13 +263,16 @@ module bdm_sched (
   // slot start and its credits
   assign slot_try = (boundary && (remaining != 8'd0) && !preempt) || cont;
   assign try_length = cont ? next_piece[LENGTH +: 8] : remaining;
+  assign next_length_less = next_piece[LENGTH +: 8] - 8'd1;
   assign try_aborted = cont ? next_piece[ABORTED] : eng_rec[ABORTED];
   assign try_idle = !cont && !eng_rec[BURST];
   assign try_payload = !try_idle && sym_kind;
   assign try_last = try_length == 8'd1;
   assign need = (try_aborted && try_last) ? 2'd2 : {1'b0, try_payload};
   assign available = {1'b0, credits} + {4'd0, out_xfer};
-  assign slot_go = slot_try && (available >= {3'd0, need});
+  assign available_1 = (credits != 4'd0) || out_xfer;
+  assign available_2 = (credits > 4'd1) || ((credits == 4'd1) && out_xfer);
+  assign slot_go = slot_try && ((need == 2'd0) || ((need == 2'd1) && available_1) || ((need == 2'd2) && available_2));
   assign slot_length = (try_idle || sym_kind) ? SHORT_SLOT : LONG_SLOT;
   assign take_slot = slot_go ? ({1'b0, try_payload} + {1'b0, try_aborted && try_last}) : 2'd0;
   assign take_empty = pick_empty;
@@ -288,7 +297,7 @@ module bdm_sched (
         remaining <= picked[LENGTH +: 8];
         started <= 1'b0;
       end else if (cont) begin
-        remaining <= next_piece[LENGTH +: 8] - {7'd0, slot_go};
+        remaining <= slot_go ? next_length_less : next_piece[LENGTH +: 8];
         started <= slot_go;
         timer <= slot_go ? slot_length : 6'd1;
       end else if (free) begin
@@ -390,11 +399,19 @@ module bdm_sched (
   end
 
   // credits, returned the edge after the transfer is seen
+  assign credits_less_0 = 4'(available);
+  assign credits_less_1 = 4'(available - 5'd1);
+  assign credits_less_2 = 4'(available - 5'd2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDITS;
+    end else if (take_slot == 2'd2) begin
+      credits <= credits_less_2;
+    end else if ((take_slot == 2'd1) || take_empty) begin
+      credits <= credits_less_1;
     end else begin
-      credits <= 4'(available - {3'd0, take_slot} - {4'd0, take_empty});
+      credits <= credits_less_0;
     end
   end
 

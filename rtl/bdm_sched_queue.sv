@@ -2,7 +2,8 @@
 // The writer's push register is folded into the queue combinationally, so the records it holds
 // count as queued from the edge at which the push register takes them, and every reader of the
 // queue sees that view. A pushed record first removes a waiting idle record at the tail. The
-// queue itself takes the view at the next edge, minus the head if the scheduler picks it then.
+// queue itself takes the view at the next edge. A head that the scheduler picks leaves the view
+// at once but the stored records only one edge later, which keeps the pick off the entry muxes.
 
 module bdm_sched_queue (
   input  logic        clk,
@@ -23,6 +24,7 @@ module bdm_sched_queue (
 
   // view of the queue after this edge
   output logic [2:0]  count,
+  output logic        nonempty,
   output logic [32:0] head,
   output logic        held,
   output logic [1:0]  removed
@@ -34,6 +36,9 @@ module bdm_sched_queue (
 
   logic [32:0] entry [4];
   logic [2:0]  stored;
+  logic        popped;
+  logic [32:0] kept [4];
+  logic [2:0]  kept_count;
   logic        held_stored;
   logic [32:0] held_rec;
 
@@ -53,22 +58,31 @@ module bdm_sched_queue (
   logic        hold_a;
   logic        hold_b;
 
-  // tail of the stored records
+  // stored records less a head picked at the last edge
   always_comb begin
-    tail = entry[0];
-    case (stored)
-      3'd2: tail = entry[1];
-      3'd3: tail = entry[2];
-      3'd4: tail = entry[3];
-      default: tail = entry[0];
+    for (int i = 0; i < 3; i++) begin
+      kept[i] = popped ? entry[i + 1] : entry[i];
+    end
+    kept[3] = popped ? '0 : entry[3];
+  end
+  assign kept_count = stored - {2'd0, popped};
+
+  // tail of the kept records
+  always_comb begin
+    tail = kept[0];
+    case (kept_count)
+      3'd2: tail = kept[1];
+      3'd3: tail = kept[2];
+      3'd4: tail = kept[3];
+      default: tail = kept[0];
     endcase
   end
-  assign tail_idle = (stored != 3'd0) && !tail[BURST];
+  assign tail_idle = (kept_count != 3'd0) && !tail[BURST];
 
   // records joining at this edge
   assign take_a = push_here && push_valid[0] && !push_hold[0];
   assign take_b = push_here && push_valid[1] && !push_hold[1];
-  assign take_held = held_stored && !push_here && ({1'b0, stored} + {3'd0, active_here} <= 4'd3);
+  assign take_held = held_stored && !push_here && ({1'b0, kept_count} + {3'd0, active_here} <= 4'd3);
   assign take_any = take_a || take_b || take_held;
 
   // an idle record a is removed at once by record b behind it
@@ -87,10 +101,10 @@ module bdm_sched_queue (
   end
 
   // view in stored positions
-  assign base = stored - {2'd0, remove_tail};
+  assign base = kept_count - {2'd0, remove_tail};
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      view[i] = entry[i];
+      view[i] = kept[i];
       if (take_any && base == 3'(i)) begin
         view[i] = first_rec;
       end
@@ -102,6 +116,7 @@ module bdm_sched_queue (
   assign view_count = base + {2'd0, take_any} + {2'd0, take_second};
 
   assign count = view_count;
+  assign nonempty = (kept_count != 3'd0) || take_any;
   assign head = view[0];
   assign hold_a = push_here && push_valid[0] && push_hold[0];
   assign hold_b = push_here && push_valid[1] && push_hold[1];
@@ -115,12 +130,13 @@ module bdm_sched_queue (
         entry[i] <= '0;
       end
       stored <= '0;
+      popped <= 1'b0;
     end else begin
-      for (int i = 0; i < 3; i++) begin
-        entry[i] <= pop ? view[i + 1] : view[i];
+      for (int i = 0; i < 4; i++) begin
+        entry[i] <= view[i];
       end
-      entry[3] <= pop ? '0 : view[3];
-      stored <= view_count - {2'd0, pop};
+      stored <= view_count;
+      popped <= pop;
     end
   end
 
