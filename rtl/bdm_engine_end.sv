@@ -17,7 +17,6 @@ module bdm_engine_end (
   input  logic [6:0]   lfsr,
   input  logic [7:0]   symbols,
   output logic         active,
-  output logic         lag_active,
   output logic [3:0]   end_channel,
   output logic         end_burst,
   output logic         end_bank,
@@ -50,6 +49,7 @@ module bdm_engine_end (
   localparam logic [5:0] WRITE_BACK_COUNT = 6'd10;
   localparam logic [5:0] LAG_LAST_COUNT = 6'd36;
 
+  logic        lag_active;
   logic [5:0]  count;
   logic [1:0]  noise_position;
   logic [6:0]  saved_lfsr;

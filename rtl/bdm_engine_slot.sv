@@ -15,6 +15,7 @@ module bdm_engine_slot (
   input  logic         record_last,
   input  logic         bank,
   input  logic         pointer_reset,
+  output logic [1:0]   noise_position,
   input  logic [3:0]   mu_a,
   input  logic [3:0]   mu_w,
   input  logic [3:0]   mu_b,
@@ -515,5 +516,6 @@ module bdm_engine_slot (
   assign lms_kind = pending_kind;
 
   assign idle_slot = eng_slot && eng_slot_kind == IDLE;
+  assign noise_position = noise_next;
 
 endmodule

@@ -16,7 +16,6 @@ module bdm_engine_start #(
   input  logic         first_piece,
   input  logic         forward_taps,
   input  logic         forward_state,
-  output logic         active,
 
   // history from the reader
   input  logic         hist_valid,
@@ -63,6 +62,7 @@ module bdm_engine_start #(
   localparam int unsigned SPARE = RF_ENTRIES - 24;
   localparam int unsigned LAST_COUNT = 47;
 
+  logic        active;
   logic [5:0]  count;
   logic        record_burst;
   logic        record_first;
