@@ -17,6 +17,8 @@ rtl/bdm_lms.sv
 rtl/bdm_loop.sv
 rtl/bdm_lag_bank.sv
 rtl/bdm_engine_slot.sv
+rtl/bdm_engine_start.sv
+rtl/bdm_engine_end.sv
 rtl/bdm_engine.sv
 rtl/bdm_reader.sv
 rtl/bdm_dec_out.sv
