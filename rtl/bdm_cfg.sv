@@ -85,6 +85,8 @@ module bdm_cfg (
 
   // accepted requests
   logic        aw_ready_reg;
+  logic        b_valid_reg;
+  logic        r_valid_reg;
   logic        w_ready_reg;
   logic        ar_ready_reg;
   logic        aw_full;
@@ -106,11 +108,14 @@ module bdm_cfg (
   window_state_t write_state;
   window_state_t read_state;
 
-  // Readies are cut by the synchronized reset, so the port takes nothing in reset and can take a
-  // transfer at the first edge out of it.
+  // Readies and valids are cut by the synchronized reset, which falls without waiting for a clock edge.
+  // The port then makes no handshake from the moment the reset is asserted, and can take a transfer at
+  // the first edge out of it.
   assign axil_awready = aw_ready_reg && rst_n;
   assign axil_wready = w_ready_reg && rst_n;
   assign axil_arready = ar_ready_reg && rst_n;
+  assign axil_bvalid = b_valid_reg && rst_n;
+  assign axil_rvalid = r_valid_reg && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,7 +171,7 @@ module bdm_cfg (
   logic        write_csr;
   logic [1:0]  write_result;
 
-  assign write_go = aw_full && w_full && !axil_bvalid && write_state == WINDOW_IDLE;
+  assign write_go = aw_full && w_full && !b_valid_reg && write_state == WINDOW_IDLE;
   assign write_strobe_ok = w_strb == 4'hF;
   assign write_window = aw_addr[12] && aw_addr[1:0] == 2'b00;
   assign write_low = !aw_addr[2];
@@ -331,12 +336,12 @@ module bdm_cfg (
   // write response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axil_bvalid <= 1'b0;
+      b_valid_reg <= 1'b0;
       axil_bresp <= RESP_OKAY;
-    end else if (axil_bvalid) begin
-      axil_bvalid <= !axil_bready;
+    end else if (b_valid_reg) begin
+      b_valid_reg <= !axil_bready;
     end else if (write_done) begin
-      axil_bvalid <= 1'b1;
+      b_valid_reg <= 1'b1;
       axil_bresp <= write_result;
     end
   end
@@ -351,7 +356,7 @@ module bdm_cfg (
   logic [1:0]  read_result;
   logic [15:0] lag_clear_busy;
 
-  assign read_go = ar_full && !axil_rvalid && read_state == WINDOW_IDLE;
+  assign read_go = ar_full && !r_valid_reg && read_state == WINDOW_IDLE;
   assign read_window = ar_addr[12] && ar_addr[1:0] == 2'b00;
   assign read_low = !ar_addr[2];
   assign lag_clear_busy = lag_clear_req | lag_clear_queued;
@@ -460,13 +465,13 @@ module bdm_cfg (
   // read response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axil_rvalid <= 1'b0;
+      r_valid_reg <= 1'b0;
       axil_rdata <= '0;
       axil_rresp <= RESP_OKAY;
-    end else if (axil_rvalid) begin
-      axil_rvalid <= !axil_rready;
+    end else if (r_valid_reg) begin
+      r_valid_reg <= !axil_rready;
     end else if (read_done) begin
-      axil_rvalid <= 1'b1;
+      r_valid_reg <= 1'b1;
       axil_rdata <= read_value;
       axil_rresp <= read_result;
     end
