@@ -752,6 +752,7 @@ FINDINGS = [
     (5, "core_reset", "early_release"),
     (6, "workload", "no_continuation"),
     (7, "ingress", "update_next_symbol"),
+    (7, "workload", "update_next_symbol"),
     (7, "preamble_storm", "update_next_symbol"),
     (7, "predictor", "update_next_symbol"),
     (8, "ingress", "lag_wrap"),
