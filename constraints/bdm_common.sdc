@@ -28,9 +28,12 @@ source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival ctl_clk] 0 [get_ports ctl_rst_n]
 
-# Both resets are asserted asynchronously at the pins. Their paths into the synchronizers, and in test
-# through the reset bypass into every register, are bounded by the specification's 1 ns limit.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
+# Both resets are asserted asynchronously at the pins. Their paths into the registers (the synchronizers'
+# clears, and the reset logic of every register through a synchronizer's clear or, in test, the bypass)
+# are bounded by the specification's 1 ns limit. The configuration's ready outputs are gated by the
+# reset, so their path from the pin stays a plain port-to-port path under the port budgets.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}] \
+    -to [concat [all_registers -data_pins] [all_registers -async_pins]]
 
 # Release is synchronized inside the block, so the reset pins keep no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]

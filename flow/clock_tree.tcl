@@ -78,6 +78,7 @@ report_clock_latency -include_internal_latency
 
 # Hold is repaired at the fast corner with 10 ps in hand, and setup kept at the slow one.
 repair_timing -hold -hold_margin 10
+slvt_for_setup
 repair_timing -setup
 detailed_placement
 check_placement

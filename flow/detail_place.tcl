@@ -10,6 +10,7 @@ repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
+slvt_for_setup
 repair_timing -setup
 detailed_placement
 check_placement

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 # global route
 global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+slvt_for_setup
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 global_route -start_incremental

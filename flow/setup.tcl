@@ -46,7 +46,13 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # The weakest sizes crowd the pins, and plain flops without a scan twin must not come back in repair.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* DHL* DLL* SDFL*}
+# SLVT cells are for setup repair alone (slvt_for_setup), to keep within the leakage budget.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* DHL* DLL* SDFL*}
+set_dont_use [concat $barred_cells {*_ASAP7_75t_SL}]
+proc slvt_for_setup {} {
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_dont_use $::barred_cells
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
