@@ -107,6 +107,7 @@ module bdm_sched (
   logic [15:0] idle_request;
   logic [15:0] after_last;
   logic [15:0] grant;
+  logic [15:0] above;
   logic        any_burst;
   logic        any_request;
   logic [30:0] picked;
@@ -212,6 +213,7 @@ module bdm_sched (
     .idle_request  (idle_request),
     .after_last    (after_last),
     .grant         (grant),
+    .above         (above),
     .any_burst     (any_burst),
     .any_request   (any_request)
   );
@@ -275,7 +277,7 @@ module bdm_sched (
   assign slot_go = slot_try && ((need == 2'd0) || ((need == 2'd1) && available_1) || ((need == 2'd2) && available_2));
   assign slot_length = (try_idle || sym_kind) ? SHORT_SLOT : LONG_SLOT;
   assign take_slot = slot_go ? ({1'b0, try_payload} + {1'b0, try_aborted && try_last}) : 2'd0;
-  assign take_empty = pick_empty;
+  assign take_empty = empty_stage[0];
 
   for (genvar c = 0; c < 16; c++) begin : g_pop
     assign pop[c] = (pick && grant[c]) || (cont && (current_channel == 4'(c)));
@@ -392,13 +394,12 @@ module bdm_sched (
     if (!rst_n) begin
       after_last <= '0;
     end else if (pick) begin
-      for (int c = 0; c < 16; c++) begin
-        after_last[c] <= (grant & ((16'd1 << c) - 16'd1)) != 16'd0;
-      end
+      after_last <= above;
     end
   end
 
-  // credits, returned the edge after the transfer is seen
+  // Credits, returned the edge after the transfer is seen. A length-0 record takes its credit the
+  // edge after its pick, when no slot can start.
   assign credits_less_0 = 4'(available);
   assign credits_less_1 = 4'(available - 5'd1);
   assign credits_less_2 = 4'(available - 5'd2);

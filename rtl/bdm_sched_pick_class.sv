@@ -3,7 +3,8 @@
 module bdm_sched_pick_class (
   input  logic [15:0] request,
   input  logic [15:0] after_last,
-  output logic [15:0] grant
+  output logic [15:0] grant,
+  output logic [15:0] above
 );
 
   logic [15:0] masked;
@@ -22,6 +23,8 @@ module bdm_sched_pick_class (
     end
   end
 
+  // the bits below each request also mark the channels after the granted one
   assign grant = (|masked) ? (masked & ~lower_masked) : (request & ~lower_request);
+  assign above = (|masked) ? lower_masked : lower_request;
 
 endmodule

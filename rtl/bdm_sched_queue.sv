@@ -100,10 +100,11 @@ module bdm_sched_queue (
     end
   end
 
-  // view in stored positions
+  // view in stored positions, the head written out for the pick
   assign base = kept_count - {2'd0, remove_tail};
+  assign view[0] = (take_any && ((kept_count == 3'd0) || ((kept_count == 3'd1) && !kept[0][BURST]))) ? first_rec : kept[0];
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 1; i < 4; i++) begin
       view[i] = kept[i];
       if (take_any && base == 3'(i)) begin
         view[i] = first_rec;
