@@ -34,11 +34,14 @@ class Ambiguous(Exception):
 class Options:
 
     def __init__(self, bus_latency=8, credit_same_edge=False, continuation_needs_enable=False,
-                 round_robin_last=15, fault=None, strict=True):
+                 round_robin_last=15, preempt_first_slot=True, end_seen_next_edge=False,
+                 fault=None, strict=True):
         self.bus_latency = bus_latency
         self.credit_same_edge = credit_same_edge
         self.continuation_needs_enable = continuation_needs_enable
         self.round_robin_last = round_robin_last
+        self.preempt_first_slot = preempt_first_slot
+        self.end_seen_next_edge = end_seen_next_edge
         # a design review fix to leave out, to show which run would catch it
         self.fault = fault
         self.strict = strict
@@ -203,6 +206,7 @@ class Block:
         self.output = []
         self.last_transfer = NEVER
         self.pending_arrivals = {}
+        self.leaving = []
         self.lag_clear_pending = 0
         self.word_sent = set()
 
@@ -510,6 +514,12 @@ class Block:
         if engine["phase"] in ("start", "slot"):
             if cycle != engine["boundary"]:
                 return
+            if engine["phase"] == "start" and self.options.preempt_first_slot and not record.burst \
+                    and engine["index"] == 0 and self.burst_waiting():
+                self.count("skipped")
+                self.log(cycle, "preempt %s before its first slot" % record.describe())
+                self.end_record(cycle)
+                return
             if engine["phase"] == "slot":
                 engine["index"] += 1
                 if engine["index"] == record.length:
@@ -620,9 +630,15 @@ class Block:
         self.engine_free = cycle
 
     def finish_record(self, record, cycle):
-        channel = self.channels[record.channel]
         record.ended = cycle
         self.finished.append(record)
+        if self.options.end_seen_next_edge:
+            self.leaving.append(record)
+        else:
+            self.release(record)
+
+    def release(self, record):
+        channel = self.channels[record.channel]
         if record in channel.unfinished:
             channel.unfinished.remove(record)
 
@@ -836,6 +852,9 @@ class Block:
             self.bus_step(cycle)
             return
 
+        for record in self.leaving:
+            self.release(record)
+        self.leaving = []
         self.queue_arrivals(cycle)
         self.queue_held(cycle)
         if self.options.credit_same_edge:
