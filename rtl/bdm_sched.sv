@@ -254,7 +254,8 @@ module bdm_sched (
   assign current_channel = eng_rec[3:0];
   assign boundary = busy && !empty_run && (timer == 6'd1);
   assign last_done = boundary && (remaining == 8'd0);
-  assign preempt = boundary && !eng_rec[BURST] && started && (remaining != 8'd0) && any_burst;
+  // An idle span is cut only for a burst that can be picked at the same edge.
+  assign preempt = boundary && !eng_rec[BURST] && started && (remaining != 8'd0) && any_burst && cfg_enable;
   assign cont = last_done && eng_rec[BURST] && !eng_rec[LAST] && !eng_rec[ABORTED] && cfg_enable
              && next_piece[BURST] && !next_piece[FIRST] && !next_piece[EMPTY];
   assign empty_done = busy && empty_run && (timer == 6'd1);
