@@ -152,7 +152,7 @@ module bdm_lane (
       default: start_value = 32'sd0;
     endcase
     base_i = sum_clear ? start_value : acc_i;
-    base_q = sum_clear ? 32'sd0 : acc_q;
+    base_q = sum_clear ? start_value : acc_q;
   end
 
   always_ff @(posedge gated_clk) begin
