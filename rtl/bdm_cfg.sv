@@ -255,15 +255,12 @@ module bdm_cfg (
           end
         end
 
-        WINDOW_WAIT: begin
+        // WINDOW_WAIT
+        default: begin
           if (write_done) begin
             write_state <= WINDOW_IDLE;
             win_wr_req <= 1'b0;
           end
-        end
-
-        default: begin
-          write_state <= WINDOW_IDLE;
         end
       endcase
     end
@@ -446,17 +443,14 @@ module bdm_cfg (
           end
         end
 
-        WINDOW_WAIT: begin
+        // WINDOW_WAIT
+        default: begin
           if (read_done) begin
             read_state <= WINDOW_IDLE;
             win_rd_req <= 1'b0;
             if (!core_in_reset)
               read_high <= win_rd_data[63:32];
           end
-        end
-
-        default: begin
-          read_state <= WINDOW_IDLE;
         end
       endcase
     end

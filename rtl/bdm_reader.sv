@@ -94,15 +94,14 @@ module bdm_reader (
   logic [24:0]  next_symbol;
   logic [24:0]  head_symbol;
 
-  // symbol of a word by slot; slots 5 to 7 never occur
-  function automatic logic [24:0] symbol_of(input logic [127:0] word, input logic [2:0] slot_index);
+  // symbol of a word by slot, slot 4 standing for the unused codes as well
+  function automatic logic [24:0] symbol_of(input logic [124:0] word, input logic [2:0] slot_index);
     case (slot_index)
       3'd0: symbol_of = {word[120], word[23:0]};
       3'd1: symbol_of = {word[121], word[47:24]};
       3'd2: symbol_of = {word[122], word[71:48]};
       3'd3: symbol_of = {word[123], word[95:72]};
-      3'd4: symbol_of = {word[124], word[119:96]};
-      default: symbol_of = '0;
+      default: symbol_of = {word[124], word[119:96]};
     endcase
   endfunction
 
@@ -114,11 +113,26 @@ module bdm_reader (
   // The history begins four words (20 positions) before the start, in the same slot.
   always_comb begin
     case (record_start[8:6])
-      3'd0: begin high_word = 6'd60; high_rest = 3'd0; end
-      3'd1: begin high_word = 6'd8;  high_rest = 3'd4; end
-      3'd2: begin high_word = 6'd21; high_rest = 3'd3; end
-      3'd3: begin high_word = 6'd34; high_rest = 3'd2; end
-      default: begin high_word = 6'd47; high_rest = 3'd1; end
+      3'd0: begin
+        high_word = 6'd60;
+        high_rest = 3'd0;
+      end
+      3'd1: begin
+        high_word = 6'd8;
+        high_rest = 3'd4;
+      end
+      3'd2: begin
+        high_word = 6'd21;
+        high_rest = 3'd3;
+      end
+      3'd3: begin
+        high_word = 6'd34;
+        high_rest = 3'd2;
+      end
+      default: begin
+        high_word = 6'd47;
+        high_rest = 3'd1;
+      end
     endcase
     low_word = 6'(record_start[5:0] / 6'd5);
     low_rest = 3'(record_start[5:0] % 6'd5);
@@ -193,8 +207,8 @@ module bdm_reader (
   assign next_slot = !advance ? slot : (step_word ? 3'd0 : slot + 3'd1);
   assign next_available = buffer_valid[next_buffer] || returning[next_buffer];
   assign next_data = buffer_valid[next_buffer] ? buffer_data[next_buffer] : return_data;
-  assign next_symbol = symbol_of(next_data, next_slot);
-  assign head_symbol = symbol_of(head_data, slot);
+  assign next_symbol = symbol_of(next_data[124:0], next_slot);
+  assign head_symbol = symbol_of(head_data[124:0], slot);
 
   // word buffers
   always_ff @(posedge clk) begin

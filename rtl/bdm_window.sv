@@ -168,10 +168,7 @@ module bdm_window (
           end
         end
 
-        READ_DATA: begin
-          state <= IDLE;
-        end
-
+        // READ_DATA
         default: begin
           state <= IDLE;
         end
