@@ -790,7 +790,9 @@ class Block:
                 return
             op = state["op"]
             if state["result"] is None:
-                if self.in_reset(self.ctl_reset_edges, state["start"]):
+                # the testbench drives the request after the start edge, so
+                # the port first samples it one ctl_clk edge later
+                if self.in_reset(self.ctl_reset_edges, state["start"] + 2):
                     self.ambiguous(cycle, "bus operation %r starts while the control port is in reset" % op)
                 if op.op == "WAIT_DEC":
                     if self.transfers < op.data:

@@ -18,8 +18,9 @@ LAG_BASE = 0x1800
 CTRL, MU, MODULATION, LAG_CLEAR, STATUS = 0x004, 0x008, 0x00C, 0x010, 0x014
 DISCARDED, DROPPED, ABORTED, SKIPPED = 0x020, 0x024, 0x028, 0x02C
 
-# first AXI4-Lite transfer after the initial control reset (ctl_clk edge 3)
-FIRST_BUS_CYCLE = 26
+# first bus operation, presented after ctl_clk edge 2 of the initial release so
+# that the port samples it at edge 3
+FIRST_BUS_CYCLE = 24
 # first accepted sample after the initial core reset (core_clk edge 3)
 FIRST_SAMPLE_CYCLE = 23
 # core cycles per bus operation that the runs are checked against

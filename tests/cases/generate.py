@@ -633,7 +633,8 @@ def ctl_reset(folder, seed=89):
         moment = record.picked + 48 + 8 * 16 + 8 * 24
         moment += moment % 2
         scenario.ctl_reset(moment, length)
-        marks[0].cycle = moment + length + 4
+        # started at ctl_clk edge 2, so the port samples it at edge 3
+        marks[0].cycle = moment + length + 2
         marks[1].cycle = record.ended + 300
 
         def enable_again(offset):
