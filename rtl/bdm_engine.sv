@@ -499,7 +499,7 @@ module bdm_engine #(
   assign lane_bank = (slot_lane_valid != 4'd0) ? slot_lane_bank : bank;
   assign lane_clear = slot_lane_clear || start_lane_clear;
   assign lane_init = slot_lane_init | start_lane_init;
-  assign broadcast = {4'(signed'(read_data[143:132])), read_data[143:132], 4'(signed'(read_data[131:120])), read_data[131:120]};
+  assign broadcast = {{4{read_data[143]}}, read_data[143:132], {4{read_data[131]}}, read_data[131:120]};
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [31:0] tap;

@@ -77,7 +77,7 @@ module bdm_engine_end (
       operation <= '0;
     end else if (eng_end) begin
       active <= 1'b1;
-      lag_active <= !burst;
+      lag_active <= !burst && symbols != 8'd0;
       count <= 6'd1;
       end_channel <= channel;
       end_burst <= burst;
