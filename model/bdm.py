@@ -574,7 +574,6 @@ class Block:
         engine = self.engine
         record = engine["record"]
         channel = self.channels[record.channel]
-        record_done = record
         self.finish_record(record, cycle)
 
         # direct continuation
@@ -622,7 +621,7 @@ class Block:
             if self.lag_clear_pending & (1 << record.channel):
                 self.clear_lags(record.channel, cycle)
         self.touch_ram(record.channel, cycle)
-        self.log(cycle, "end %s after %d symbols" % (record_done.describe(), run.symbols))
+        self.log(cycle, "end %s after %d symbols" % (record.describe(), run.symbols))
 
         if record.aborted:
             self.send_aborted(record, cycle + 4, engine["settings"])

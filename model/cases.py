@@ -2,12 +2,11 @@
 
 import cmath
 import math
-import os
 import random
 
 from .arith import pack_tap, training_symbol
 from .bdm import Block, Options, summary
-from .caseio import BUS as BUS_OPS, Event, order_events, write_case  # noqa: F401
+from .caseio import BUS as BUS_OPS, Event, order_events, write_case
 
 GAP, IDLE, PREAMBLE, PAYLOAD = 0, 1, 2, 3
 CHANNEL_PERIOD = 195.3125

@@ -1,10 +1,9 @@
 """Per-symbol signal processing of the engine: ingress filter, lags, equalizer, predictor, slicer."""
 
-from .arith import (add_sat16, csat12, lms_delta, mac32, rnd13, sat12, slicer,
-                    training_symbol, wrap32, cmul_conj)
+from .arith import (add_sat16, cmul_conj, csat12, lms_delta, mac32, rnd13, slicer,
+                    training_symbol, wrap32)
 
 ZERO = (0, 0)
-TAP_COUNT = 24
 A_TAPS = slice(0, 8)
 W_TAPS = slice(8, 20)
 B_TAPS = slice(20, 24)

@@ -10,9 +10,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 
 from model.cases import (  # noqa: E402
-    ABORTED, ADAPT_EQ, ADAPT_INGRESS, ADAPT_PRED, CTRL, DISCARDED, DROPPED, ENABLE, FS_BASE,
-    GAP, IDLE, LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, PREAMBLE, SKIPPED, STATUS,
-    Event, Line, Scenario, Stream, clip12, default_taps, grid_cycle, mu_word, readback_taps)
+    ADAPT_EQ, ADAPT_INGRESS, ADAPT_PRED, CTRL, DISCARDED, ENABLE, FS_BASE, GAP, LAG_BASE,
+    LAG_CLEAR, MODULATION, MU, PAYLOAD, STATUS, Line, Scenario, Stream, clip12, grid_cycle,
+    mu_word, readback_taps)
 
 GRID_START = 40
 ALL_ADAPT = ENABLE | ADAPT_INGRESS | ADAPT_EQ | ADAPT_PRED
@@ -447,8 +447,6 @@ def backpressure(folder, seed=71):
     others = [c for c in range(16) if c not in (2, 7)]
     streams = traffic(scenario, others, first_index, end_index, modulations, lines)
     for stream in streams.values():
-        for n, cycle in enumerate(range(len(stream.symbols))):
-            pass
         cycles = [grid_cycle(GRID_START, stream.channel, n) for n in range(len(stream.symbols))]
         keep = [(symbol, cycle) for symbol, cycle in zip(stream.symbols, cycles)
                 if not (fast_start - 4 <= cycle <= fast_end) or (cycle - fast_start) % 16]
