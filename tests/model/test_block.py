@@ -117,3 +117,16 @@ def test_buffered_second_piece_follows_directly():
     assert times[0] == 278 + 12
     assert all(later - earlier == 8 for earlier, later in zip(times, times[1:]))
     assert block.decision_words()[-1] == 0x2902
+
+
+def test_ingress_update_lands_two_symbols_later():
+    events = [sample(100, 12, IDLE, (1000, 0), first=True),
+              sample(101, 12, IDLE, (0, 500)),
+              sample(102, 12, IDLE, (100, 0), last=True)]
+    block = block_with(events, ctrl=1 | 2, mu=10)
+    fs = block.fs_ram
+    # symbol 1 gives a1 += (0, 500000) >> 10; symbol 2 still whitens with zero
+    # taps and gives a1 += (0, -50000) >> 10 and a2 += (100000, 0) >> 10
+    assert fs[16 * 12 + 0] == pack_tap((0, 439)) | (pack_tap((97, 0)) << 32)
+    assert fs[16 * 12 + 1] == 0
+    assert fs[16 * 12 + 14] == 3
