@@ -12,7 +12,7 @@ module bdm_tb;
   localparam int KNOWN_EDGE = 26;
   localparam int TAIL_CYCLES = 200;
   localparam int OPERATION_LIMIT = 100000;
-  localparam int QUIET_LIMIT = 200000;
+  localparam int QUIET_LIMIT = 50000;
   localparam int MAX_WORD_GAP = 8;
 
   localparam logic [7:0] OP_SAMPLE = 8'h01;
