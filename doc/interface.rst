@@ -169,8 +169,11 @@ protection signals. Writes take their address and data in any order and answer
 once both have arrived. A write and a read can be in progress at once. Every
 write must set all four ``axil_wstrb`` bits, and a write with a strobe low is
 ignored and answered SLVERR. An address outside the map reads zero and answers
-SLVERR. Registers and window halves are 32 bits at addresses that are multiples
-of four.
+SLVERR, as does an address that is not a multiple of four. A write to a
+read-only register is ignored and answered OKAY. Registers and window halves are
+32 bits. Each of AW, W and AR is registered at the port, and its ready is high
+at most every second ``ctl_clk`` cycle. ``axil_bready`` and ``axil_rready``
+drive only the enables of the response registers.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -303,8 +306,11 @@ Where requests meet
    * - ``LAG_CLEAR`` for a channel whose idle span is in progress
      - The clear is applied after that span's lag addition, never between its
        words. Otherwise it is applied in free RAM cycles at once.
-   * - window read and window write waiting together
-     - The write goes first.
+   * - window read, window write and ``LAG_CLEAR`` waiting together
+     - The window serves one at a time: the write, then the read, then the
+       clear. A clear that has started finishes even if the engine's lag
+       addition for that channel becomes due, because that addition comes at
+       least 56 cycles later.
    * - writer and reader on one sample RAM
      - The writer goes first. The reader keeps a word in hand, so the lost cycle
        never stalls a slot.
@@ -312,4 +318,5 @@ Where requests meet
      - The engine samples them when it picks a record, so the record in
        progress keeps the values it started with.
    * - window access while the core domain is in reset
-     - Answered SLVERR, reads return zero, the RAM is not touched.
+     - Answered SLVERR, reads return zero, the RAM is not touched, and a
+       high-half write is not kept.

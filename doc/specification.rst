@@ -185,6 +185,41 @@ with ``aborted`` and ``last`` set (and ``first`` set if the burst had sent no
 word yet), symbol bits zero. A burst with no payload symbol sends no decision
 word unless it is aborted.
 
+**Order of events and corner cases.** These rules settle what the ones above
+leave open.
+
+* A symbol arriving at edge *k* is judged against the records as they stand
+  after edge *k*. Its records join the queue at edge *k*\ +2. At any edge the
+  pick happens first, then queuing, then the removal of waiting idle records.
+* One symbol can close a piece and open another (a ``first`` symbol ending an
+  open burst, for instance). Both records queue in that order. An idle record
+  followed at once by a length-0 record is removed and counted as skipped.
+* A gap symbol with ``first`` set is a plain gap. A symbol that is neither a gap
+  nor a ``first`` symbol belongs to the open burst, and its stored kind bit
+  decides between preamble and payload. An idle ``last`` symbol that is
+  discarded still closes its idle span.
+* A discarded idle opener opens no span, and the idle symbols after it are
+  history only.
+* A length-0 record takes the write pointer as its start and the written-symbol
+  count as *h*, has ``first piece`` set if it stands for the burst's first
+  piece, and stays unfinished from its pick *t* until *t*\ +8.
+* Aborted records have ``last piece`` clear. Idle records have it set only when
+  the span's ``last`` symbol closed them.
+* A held length-0 record joins the queue at the first edge, no earlier than
+  *k*\ +3, at which its channel holds fewer than four records. It can remove a
+  waiting idle record.
+* A burst that is dropped while a record is held counts its opener in
+  ``DISCARDED`` and its pieces in ``DROPPED``. It is not counted in ``ABORTED``
+  and sends no word.
+* A cut burst keeps counting its symbols (written, discarded or dropped) in
+  128-symbol pieces from its first symbol, and ``DROPPED`` counts each piece
+  that would have opened after the cut. Dropped symbols are not counted in
+  ``DISCARDED``.
+* The word written at a piece close is written only if it holds a symbol of the
+  closed piece.
+* ``DISCARDED``, ``DROPPED`` and ``ABORTED`` follow the judgement by two edges,
+  ``SKIPPED`` its event by three edges, and ``STATUS`` the engine by one.
+
 Scheduler and engine timing
 ---------------------------
 
@@ -221,8 +256,8 @@ symbols are dropped, and ``SKIPPED`` counts the span once.
 
 **Output backpressure.** A payload slot starts only if the output has a free
 credit. The block holds eight credits. A payload slot takes one when it starts
-and an aborted word takes one when it is sent, and each credit returns at the
-edge where its word is transferred at the port. The last slot of an aborted
+and an aborted word takes one, and each credit returns with the transfer of its
+word at the port (see the details below). The last slot of an aborted
 piece needs two free credits. If no credit is free at the slot boundary *S*,
 the slot waits, and the check is repeated at every later edge. Other slots are
 never held.
@@ -237,6 +272,26 @@ is loaded into the output register at edge ``max(S+11, T)``, where *T* is the
 edge at which the previous word was transferred. The aborted word of a piece
 whose last slot ends at edge *E* is loaded at ``max(E+4, T)``. A word is
 transferred at the first edge after its load at which ``dec_ready`` is high.
+
+**Scheduler details.**
+
+* Round robin starts with channel 0 after a core reset.
+* A credit returned at transfer edge *X* can serve a slot that starts at
+  *X*\ +1 or later. The first slot of a record, and the first slot of a
+  continued piece, can therefore start later than *t*\ +48 or *E* when it waits
+  for a credit.
+* The last slot of an aborted piece needs two free credits whatever its kind.
+  The aborted word's credit is taken when that slot starts.
+* A length-0 record is picked only if a credit is free, otherwise the round
+  robin passes over it. Its credit is taken at the edge after the pick. If it
+  is picked at the edge *E* that ends an aborted piece, the piece's word is
+  pushed at *E*\ +3 and the length-0 word at *E*\ +4.
+* Idle preemption happens only between two slots of an idle span, and only when
+  ``ENABLE`` is set and a burst can be picked at that edge.
+* Direct continuation needs ``ENABLE``. The configuration sampled for the first
+  piece stays in force.
+* The per-channel word-sent flag is set when a payload slot of that channel
+  starts and cleared when a first-piece burst record of that channel is picked.
 
 Signal processing
 -----------------

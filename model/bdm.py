@@ -34,14 +34,15 @@ class Ambiguous(Exception):
 class Options:
 
     def __init__(self, bus_latency=8, credit_same_edge=False, continuation_needs_enable=False,
-                 round_robin_last=15, preempt_first_slot=True, end_seen_next_edge=False,
-                 fault=None, strict=True):
+                 round_robin_last=15, preempt_first_slot=False, end_seen_next_edge=False,
+                 idle_cut=False, fault=None, strict=True):
         self.bus_latency = bus_latency
         self.credit_same_edge = credit_same_edge
         self.continuation_needs_enable = continuation_needs_enable
         self.round_robin_last = round_robin_last
         self.preempt_first_slot = preempt_first_slot
         self.end_seen_next_edge = end_seen_next_edge
+        self.idle_cut = idle_cut
         # a design review fix to leave out, to show which run would catch it
         self.fault = fault
         self.strict = strict
@@ -370,6 +371,10 @@ class Block:
                 if channel.piece is not None:
                     self.close_piece(channel, cycle, last=True)
                 channel.span = None
+            elif self.options.idle_cut == "history" and opens:
+                channel.span = None
+            elif self.options.idle_cut and opens:
+                channel.dropping = True
             return
 
         if opens and self.options.fault == "word_aligned":
