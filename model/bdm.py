@@ -33,16 +33,8 @@ class Ambiguous(Exception):
 
 class Options:
 
-    def __init__(self, bus_latency=8, credit_same_edge=False, continuation_needs_enable=False,
-                 round_robin_last=15, preempt_first_slot=False, end_seen_next_edge=False,
-                 idle_cut=False, fault=None, strict=True):
+    def __init__(self, bus_latency=8, fault=None, strict=True):
         self.bus_latency = bus_latency
-        self.credit_same_edge = credit_same_edge
-        self.continuation_needs_enable = continuation_needs_enable
-        self.round_robin_last = round_robin_last
-        self.preempt_first_slot = preempt_first_slot
-        self.end_seen_next_edge = end_seen_next_edge
-        self.idle_cut = idle_cut
         # a design review fix to leave out, to show which run would catch it
         self.fault = fault
         self.strict = strict
@@ -201,15 +193,14 @@ class Block:
         self.engine = None
         self.engine_free = NEVER
         self.length0 = None
-        self.last_picked = self.options.round_robin_last
+        self.last_picked = 15
         self.credits = CREDITS
         self.credit_returns = 0
         self.output = []
         self.last_transfer = NEVER
         self.pending_arrivals = {}
-        self.leaving = []
         self.lag_clear_pending = 0
-        self.word_sent = set()
+        self.word_sent = [False] * 16
 
     def in_reset(self, windows, cycle):
         for low, high in windows:
@@ -269,9 +260,10 @@ class Block:
         self.queue_later(record, cycle)
 
     def queue_later(self, record, cycle):
+        # joins the queue at k+2 after that edge's pick, so the first pick is at k+3
         record.closed = cycle
         record.available = cycle + 3
-        self.pending_arrivals.setdefault(cycle + 3, []).append(record)
+        self.pending_arrivals.setdefault(cycle + 2, []).append(record)
 
     def cut_burst(self, channel, cycle, why):
         self.count("aborted")
@@ -282,6 +274,7 @@ class Block:
         record = self.new_record(channel, True, not channel.opened_piece, cycle)
         record.aborted = True
         if len(channel.unfinished) >= QUEUE_LIMIT:
+            record.closed = cycle
             channel.held = record
             self.log(cycle, "abort ch%d %s, length-0 record held" % (channel.index, why))
         else:
@@ -329,6 +322,8 @@ class Block:
                     channel.fill = 1
                     self.count("dropped")
                     self.log(cycle, "drop ch%d burst started while held" % index)
+                else:
+                    channel.span = None
                 if last:
                     channel.span = None
                     channel.dropping = False
@@ -336,8 +331,6 @@ class Block:
         elif channel.span is None:
             self.history_symbol(channel, cycle, sample, kind)
             return
-        elif (channel.span == "burst") != (kind in (PREAMBLE, PAYLOAD)):
-            self.ambiguous(cycle, "symbol kind does not match the open span on ch%d" % index)
 
         if channel.dropping:
             channel.fill += 1
@@ -371,10 +364,9 @@ class Block:
                 if channel.piece is not None:
                     self.close_piece(channel, cycle, last=True)
                 channel.span = None
-            elif self.options.idle_cut == "history" and opens:
+            elif first:
+                # a discarded idle opener opens no span
                 channel.span = None
-            elif self.options.idle_cut and opens:
-                channel.dropping = True
             return
 
         if opens and self.options.fault == "word_aligned":
@@ -420,26 +412,34 @@ class Block:
 
     def queue_held(self, cycle):
         for channel in self.channels:
-            if channel.held is not None and len(channel.unfinished) < QUEUE_LIMIT:
-                record = channel.held
+            record = channel.held
+            if record is not None and cycle >= record.closed + 3 and len(channel.unfinished) < QUEUE_LIMIT:
                 channel.held = None
-                record.closed = cycle
-                record.available = cycle
+                record.available = cycle + 1
                 channel.unfinished.append(record)
                 self.enqueue(record, cycle)
                 self.log(cycle, "queue held %s" % record.describe())
 
     # scheduler and engine
 
+    def pickable(self, channel, want_burst):
+        if not channel.queue:
+            return False
+        head = channel.queue[0]
+        if head.burst != want_burst:
+            return False
+        # the round robin passes over a length-0 record while no credit is free
+        return head.length > 0 or self.credits >= 1
+
     def burst_waiting(self):
-        return any(channel.queue and channel.queue[0].burst for channel in self.channels)
+        return self.enable() and any(self.pickable(channel, True) for channel in self.channels)
 
     def pick(self, cycle):
         choice = None
         for want_burst in (True, False):
             for step in range(1, 17):
                 channel = self.channels[(self.last_picked + step) % 16]
-                if channel.queue and channel.queue[0].burst == want_burst:
+                if self.pickable(channel, want_burst):
                     choice = channel
                     break
             if choice is not None:
@@ -452,10 +452,13 @@ class Block:
         record.picked = cycle
         settings = self.settings(choice.index)
         self.log(cycle, "pick %s" % record.describe())
+        if record.burst and record.first_piece:
+            self.word_sent[choice.index] = False
 
         if record.length == 0:
             self.engine_free = cycle + LENGTH0_FREE
             self.length0 = record
+            self.credits -= 1
             self.send_aborted(record, cycle + 4, settings)
             return
 
@@ -519,12 +522,6 @@ class Block:
         if engine["phase"] in ("start", "slot"):
             if cycle != engine["boundary"]:
                 return
-            if engine["phase"] == "start" and self.options.preempt_first_slot and not record.burst \
-                    and engine["index"] == 0 and self.burst_waiting():
-                self.count("skipped")
-                self.log(cycle, "preempt %s before its first slot" % record.describe())
-                self.end_record(cycle)
-                return
             if engine["phase"] == "slot":
                 engine["index"] += 1
                 if engine["index"] == record.length:
@@ -550,7 +547,8 @@ class Block:
             payload = kind in (IDLE, PAYLOAD)
             if not payload:
                 duration = 16
-            need = 2 if (last_slot and record.aborted) else (1 if payload else 0)
+            aborted_word = last_slot and record.aborted
+            need = 2 if aborted_word else (1 if payload else 0)
             if self.credits < need:
                 if engine["phase"] != "hold":
                     self.log(cycle, "hold ch%d symbol %d for credit" % (record.channel, index))
@@ -564,11 +562,12 @@ class Block:
         run = engine["run"]
         if record.burst:
             bits = run.step(sample, not payload)
+            if aborted_word:
+                self.credits -= 1
             if payload:
                 self.credits -= 1
-                key = record.burst_id
-                first = key not in self.word_sent
-                self.word_sent.add(key)
+                first = not self.word_sent[record.channel]
+                self.word_sent[record.channel] = True
                 value = bits | (engine["settings"].modulation << 6) | (record.channel << 8) \
                     | (first << 12) | ((record.last_piece and last_slot) << 13)
                 self.push_word(cycle + 11, value, record)
@@ -585,10 +584,7 @@ class Block:
         if record.burst and not record.last_piece and not record.aborted and channel.queue \
                 and self.options.fault != "no_continuation":
             following = channel.queue[0]
-            if following.burst_id == record.burst_id and following.length > 0 and \
-                    (self.enable() or not self.options.continuation_needs_enable):
-                if not self.enable():
-                    self.ambiguous(cycle, "direct continuation while ENABLE is clear")
+            if following.burst_id == record.burst_id and following.length > 0 and self.enable():
                 channel.queue.pop(0)
                 following.picked = cycle
                 self.log(cycle, "continue %s" % following.describe())
@@ -636,23 +632,16 @@ class Block:
     def finish_record(self, record, cycle):
         record.ended = cycle
         self.finished.append(record)
-        if self.options.end_seen_next_edge:
-            self.leaving.append(record)
-        else:
-            self.release(record)
-
-    def release(self, record):
         channel = self.channels[record.channel]
         if record in channel.unfinished:
             channel.unfinished.remove(record)
 
     def send_aborted(self, record, ready, settings):
-        key = record.burst_id
-        first = key not in self.word_sent
-        self.word_sent.add(key)
-        if self.credits < 1:
-            self.ambiguous(ready, "aborted word of ch%d finds no free credit" % record.channel)
-        self.credits -= 1
+        # its credit was taken with the last slot, or at the pick of a length-0 record
+        first = not self.word_sent[record.channel]
+        self.word_sent[record.channel] = True
+        if self.credits < 0:
+            raise AssertionError("credits below zero at cycle %d" % ready)
         value = (settings.modulation << 6) | (record.channel << 8) | (first << 12) | (1 << 13) | (1 << 14)
         self.push_word(ready, value, record)
 
@@ -734,7 +723,7 @@ class Block:
             self.read_hold = value >> 32
             return 0, value & 0xFFFFFFFF
         if address == 0x000:
-            return (2, 0) if write else (0, ID_VALUE)
+            return 0, 0 if write else ID_VALUE
         if address == 0x004:
             if write:
                 self.ctrl = op.data & 0xF
@@ -756,7 +745,7 @@ class Block:
             return 0, self.lag_clear_pending
         if address == 0x014:
             if write:
-                return 2, 0
+                return 0, 0
             if core_reset:
                 return 0, 1
             busy = self.engine is not None or self.length0 is not None
@@ -764,7 +753,7 @@ class Block:
             return 0, (busy << 1) | (waiting << 2)
         if address in COUNTERS:
             if write:
-                return 2, 0
+                return 0, 0
             return 0, 0 if core_reset else self.counters[COUNTERS[address]]
         return 2, 0
 
@@ -858,22 +847,13 @@ class Block:
             self.bus_step(cycle)
             return
 
-        for record in self.leaving:
-            self.release(record)
-        self.leaving = []
-        self.queue_arrivals(cycle)
-        self.queue_held(cycle)
-        if self.options.credit_same_edge:
-            self.transfer(cycle)
-            self.credits += self.credit_returns
-            self.credit_returns = 0
         self.engine_step(cycle)
-        self.queue_held(cycle)
         if self.engine is None and self.length0 is None and self.engine_free is not None \
                 and self.engine_free <= cycle and self.enable():
             self.pick(cycle)
-        if not self.options.credit_same_edge:
-            self.transfer(cycle)
+        self.queue_arrivals(cycle)
+        self.queue_held(cycle)
+        self.transfer(cycle)
         self.credits += self.credit_returns
         self.credit_returns = 0
         if cycle in self.samples:

@@ -288,10 +288,6 @@ class Scenario:
         self.prepare()
         variants = [dict(latency=NOMINAL_LATENCY)]
         variants += [dict(latency=latency) for latency in BUS_LATENCIES]
-        variants += [dict(latency=NOMINAL_LATENCY, credit_same_edge=True),
-                     dict(latency=NOMINAL_LATENCY, continuation_needs_enable=True),
-                     dict(latency=NOMINAL_LATENCY, round_robin_last=7),
-                     dict(latency=NOMINAL_LATENCY, end_seen_next_edge=True)]
         blocks = [self.run_model(**variant) for variant in variants]
         nominal = blocks[0]
         reference = observed(nominal)
