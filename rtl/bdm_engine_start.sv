@@ -72,10 +72,11 @@ module bdm_engine_start #(
   logic [23:0] noise_hold;
   logic [4:0]  step;
   logic [3:0]  whiten;
+  logic [1:0]  line_index;
 
   // history entry of x[s-20+j] for a burst
   function automatic logic [5:0] history_entry(input logic [4:0] index);
-    if (32'(index) < SPARE && index < 5'd12) begin
+    if (32'(index) + 32'd1 <= SPARE && index < 5'd12) begin
       return 6'd24 + {1'b0, index};
     end else if (index < 5'd8) begin
       return 6'd16 + {1'b0, index};
@@ -116,6 +117,7 @@ module bdm_engine_start #(
   // whitening step i runs from count 10+2i, i = 0..11
   assign step = 5'(count - 6'd10);
   assign whiten = step[4:1];
+  assign line_index = 2'(count - 6'd15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,7 +157,7 @@ module bdm_engine_start #(
     // history writes, spare entries through W3
     if (active && hist_valid) begin
       if (record_burst) begin
-        if (32'(hist_index) < SPARE && hist_index < 5'd12) begin
+        if (32'(hist_index) + 32'd1 <= SPARE && hist_index < 5'd12) begin
           write_en[3] = 1'b1;
           write_addr[18 +: 6] = history_entry(hist_index);
         end else begin
@@ -194,7 +196,7 @@ module bdm_engine_start #(
         if (record_first) begin
           noise_data = '0;
         end else if (record_forward_state) begin
-          noise_data = saved_noise[24 * (count - 6'd15) +: 24];
+          noise_data = saved_noise[24 * line_index +: 24];
         end else if (count == 6'd15 || count == 6'd17) begin
           noise_data = state_rdata[23:0];
         end else begin
