@@ -100,9 +100,13 @@ were undone. Run names are the bench's ``+test`` names (``tests/cases``).
        8 more lost to word alignment.
      - minor
      - Waiting bursts take the engine from an idle span at a slot boundary, and
-       positions stay contiguous. The worst case is 310 of 320.
+       positions stay contiguous. The worst case is 310 of 320 at the pick.
+       The word-aligned region and the record's own processing time would add
+       up to 15 more, so a record in progress gives up its history words once
+       the engine holds them (312 of 320 in the model).
      - Run ``preamble_storm``: all 16 channels close all-preamble pieces during
-       an idle span, and ``DISCARDED`` must read zero.
+       an idle span, starting in the last slot of a word, and ``DISCARDED``
+       must read zero.
    * - 10
      - The test ports were given 40% of the shift period in every mode, which
        fails in ``func`` by about 3 ns.

@@ -160,6 +160,12 @@ at the region's first position, a new symbol of that channel is discarded,
 never written, and counted (``DISCARDED``). A record stops being unfinished at
 the edge that ends its last slot.
 
+A record in progress of 24 symbols or more gives up its history words once the
+engine holds its history, from edge *t*\ +24 after its pick (or at once for a
+direct continuation). Its channel's region then starts at the first position of
+the word holding its start. A shorter record keeps its history words, because
+the next record's history could otherwise reach in front of it.
+
 A symbol is also discarded and counted when it would open a new piece while its
 channel already holds four unfinished records.
 
@@ -460,12 +466,13 @@ symbols and spans average 24 symbols or more (8 + 2 + 2 = 12 cycles).
 In the worst admissible case all 16 channels close a 128-symbol piece that is
 all preamble while an idle span runs. The last channel waits
 ``15 * (48 + 128*16) + 64`` = 31,504 cycles, gains 162 symbols meanwhile, and
-holds 20 + 128 + 162 = 310 of its 320 positions when its record is picked.
-The record stays unfinished while it is processed, which takes another 2,096
-cycles and about 11 more symbols, and the protected region adds up to four
-positions for word alignment. The reference model's ``preamble_storm`` run
-reaches 318 of the 320 positions at the end of that record, so no sample is
-discarded, with a margin of two positions.
+holds 20 + 128 + 162 = 310 of its 320 positions when its record is picked,
+plus up to four positions of word alignment. Once its history is in the engine
+the region shrinks by four words, so the 11 symbols that arrive while the
+record is processed fit as well. The reference model's ``preamble_storm`` run,
+with the bursts starting in the last slot of a word, reaches 312 of the 320
+positions and discards no sample. Without the release of the history words the
+same run discards a sample.
 
 The throughput figure ``payload_msps`` is ``1000 * (N - 1)`` divided by the
 number of cycles between the first and the last of *N* decisions of one

@@ -14,6 +14,8 @@ PIECE = 128
 QUEUE_LIMIT = 4
 CREDITS = 8
 START_DELAY = 48
+HISTORY_READ = 24
+LONG_RECORD = 24
 LENGTH0_FREE = 8
 NEVER = -(1 << 40)
 
@@ -56,6 +58,7 @@ class Record:
         self.closed = None
         self.available = None
         self.picked = None
+        self.history_in = None
         self.ended = None
         self.serial = 0
 
@@ -163,6 +166,7 @@ class Block:
         self.read_hold = 0
         self.write_hold = 0
         self.max_region = [0] * 16
+        self.now = 0
         self.finished = []
         self.end_cycle = None
 
@@ -225,8 +229,13 @@ class Block:
     def region_start(self, channel):
         # the region begins on a word boundary, four words before the word of
         # the oldest unfinished start, because a partial word write zeroes its
-        # later slots
-        word = channel.unfinished[0].start // 5
+        # later slots; a record in progress of 24 symbols or more gives up its
+        # history words once the engine holds its history
+        oldest = channel.unfinished[0]
+        word = oldest.start // 5
+        if oldest.history_in is not None and self.now >= oldest.history_in \
+                and oldest.length >= LONG_RECORD and self.options.fault != "history_kept":
+            word += 4
         return 5 * ((word - 4) % (POSITIONS // 5))
 
     def region_full(self, channel):
@@ -462,6 +471,7 @@ class Block:
             self.send_aborted(record, cycle + 4, settings)
             return
 
+        record.history_in = cycle + HISTORY_READ
         self.touch_ram(record.channel, cycle)
         taps = [unpack_tap(self.fs_word(16 * record.channel + i) >> (32 * half))
                 for i in range(12) for half in (0, 1)]
@@ -587,6 +597,7 @@ class Block:
             if following.burst_id == record.burst_id and following.length > 0 and self.enable():
                 channel.queue.pop(0)
                 following.picked = cycle
+                following.history_in = cycle
                 self.log(cycle, "continue %s" % following.describe())
                 engine["record"] = following
                 engine["index"] = 0
@@ -831,6 +842,7 @@ class Block:
         raise AssertionError("model did not settle within %d cycles" % limit)
 
     def step(self, cycle):
+        self.now = cycle
         if cycle in self.ready_changes:
             self.ready = self.ready_changes[cycle]
 

@@ -84,6 +84,14 @@ module bdm_sched (
 
   // span change and slot lengths in edges
   localparam logic [5:0] START_DELAY = 6'd48;
+
+  // Once the reader has passed the history to the engine (edge t+24), the record in progress no
+  // longer needs its 20 history positions in the RAM, so its region moves up by four words. Only a
+  // record of 24 symbols or more does so, because then the next record's own history region
+  // cannot start before it.
+  localparam logic [5:0] HISTORY_READ = 6'd25;
+  localparam logic [5:0] HISTORY_WORDS = 6'd4;
+  localparam logic [7:0] LONG_RECORD = 8'd24;
   localparam logic [5:0] EMPTY_DELAY = 6'd8;
   localparam logic [5:0] SHORT_SLOT = 6'd8;
   localparam logic [5:0] LONG_SLOT = 6'd16;
@@ -331,9 +339,11 @@ module bdm_sched (
       active_here <= grant;
     end else if (cont) begin
       unf_start <= next_piece[START +: 9];
-      unf_word <= next_word;
+      unf_word <= (next_piece[LENGTH +: 8] >= LONG_RECORD) ? next_word + HISTORY_WORDS : next_word;
     end else if (free) begin
       active_here <= '0;
+    end else if (busy && !empty_run && !started && (timer == HISTORY_READ) && (eng_rec[LENGTH +: 8] >= LONG_RECORD)) begin
+      unf_word <= unf_word + HISTORY_WORDS;
     end
   end
   assign unf_active = busy;

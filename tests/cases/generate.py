@@ -170,14 +170,15 @@ def short_spans(folder, seed=23):
     return scenario
 
 
-def preamble_storm(folder, seed=31, start_index=16):
+def preamble_storm(folder, seed=31, start_index=19):
     scenario = Scenario("preamble_storm", seed)
     rng = scenario.rng
     scenario.initialise()
     scenario.write(MU, mu_word(14, 13, 12))
     scenario.write(MODULATION, modulation_word([c % 3 for c in range(16)]))
 
-    # Every channel closes a 128-symbol all-preamble burst at index 143. The
+    # Every channel closes a 128-symbol all-preamble burst at index 146, in the
+    # last slot of a word, the phase that the word-aligned region costs most. The
     # engine stays off until an idle span of channel 0 can be picked and is
     # still running when the first of them closes.
     lines = channel_lines(rng)
@@ -757,6 +758,7 @@ FINDINGS = [
     (8, "ingress", "lag_wrap"),
     (9, "preamble_storm", "no_preemption"),
     (9, "preamble_storm", "word_aligned"),
+    (9, "preamble_storm", "history_kept"),
 ]
 
 
