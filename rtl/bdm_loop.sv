@@ -119,10 +119,10 @@ module bdm_loop (
       iq_low <= tap_i * signed'({1'b0, noise_q[6:0]});
       qi_low <= tap_q * signed'({1'b0, noise_i[6:0]});
 
-      real_high <= 22'(ii_high) - 22'(qq_high);
-      real_low <= 25'(ii_low) - 25'(qq_low);
-      imag_high <= 22'(iq_high) + 22'(qi_high);
-      imag_low <= 25'(iq_low) + 25'(qi_low);
+      real_high <= 22'(split_sum(25'(ii_high), ~25'(qq_high), 1'b1));
+      real_low <= split_sum(25'(ii_low), ~25'(qq_low), 1'b1);
+      imag_high <= 22'(split_sum(25'(iq_high), 25'(qi_high), 1'b0));
+      imag_low <= split_sum(25'(iq_low), 25'(qi_low), 1'b0);
 
       product_i <= (32'(real_high) <<< 7) + 32'(real_low);
       product_q <= (32'(imag_high) <<< 7) + 32'(imag_low);
@@ -229,6 +229,19 @@ module bdm_loop (
     end else begin
       return value[11:0];
     end
+  endfunction
+
+  // Sum split at bit 13 with both upper halves formed at once, to keep the stage short;
+  // a difference is passed as the inverted operand with a carry in
+  function automatic logic [24:0] split_sum(input logic [24:0] a, input logic [24:0] b,
+                                            input logic carry);
+    logic [13:0] lower;
+    logic [11:0] upper;
+    logic [11:0] upper_carry;
+    lower = {1'b0, a[12:0]} + {1'b0, b[12:0]} + {13'd0, carry};
+    upper = a[24:13] + b[24:13];
+    upper_carry = a[24:13] + b[24:13] + 12'd1;
+    return {lower[13] ? upper_carry : upper, lower[12:0]};
   endfunction
 
 endmodule
