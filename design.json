@@ -73,7 +73,8 @@
       "+test=preamble_storm",
       "+test=ingress",
       "+test=window",
-      "+test=predictor"
+      "+test=predictor",
+      "+test=aborts"
     ]
   },
   "spec": "doc/specification.rst",
