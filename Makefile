@@ -143,7 +143,7 @@ $(BUILD)/eqcheck/passed: $(BUILD)/eqcheck.stamp
 
 # sign-off's early checks on the placed DEF
 early: $(PLACED).def
-	signoff run signoff/bdm.toml --early $(PLACED).def --out build/signoff-early
+	signoff run signoff/bdm.toml --early $(PLACED).def --out build/signoff-early -j $(THREADS)
 
 # floorplan and scan targets
 check-floorplan: $(PLACED).def

@@ -24,16 +24,15 @@ set_load 10 $axil_outputs
 source /opt/signoff/sdc.tcl
 
 # resets
-# Each reset counts from its own clock's edge, and the maximum delay below bounds every path from it.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival ctl_clk] 0 [get_ports ctl_rst_n]
-
-# Both resets are asserted asynchronously at the pins. Their paths into the registers (the synchronizers'
-# clears, and the reset logic of every register through a synchronizer's clear or, in test, the bypass)
-# are bounded by the specification's 1 ns limit. The configuration's ready outputs are gated by the
-# reset, so their path from the pin stays a plain port-to-port path under the port budgets.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}] \
-    -to [concat [all_registers -data_pins] [all_registers -async_pins]]
+# Both resets are asserted asynchronously at the pins and have no input delay. Their paths into the
+# registers (the synchronizers' clears, and in test every register's reset through the bypass) are
+# bounded by the specification's 1 ns limit.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
 
 # Release is synchronized inside the block, so the reset pins keep no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]
+
+# The configuration gates its ready and valid outputs with its reset, so asserting ctl_rst_n drops them
+# at once, asynchronously to ctl_clk. Release reaches them only from the synchronizer's register, whose
+# paths are timed, so the paths from the reset pins to the outputs are false.
+set_false_path -from [get_ports {core_rst_n ctl_rst_n}] -to [all_outputs]
