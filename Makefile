@@ -162,9 +162,10 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# layout picture
+# layout picture, and a copy in 16 colours small enough for runs/ and the README
 picture: $(PLACED).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(abspath $(BUILD))/placed.png openroad -exit -no_init flow/picture.tcl
+	convert $(BUILD)/placed.png -resize 640x -colors 16 $(BUILD)/placed_small.png
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,4 +1,4 @@
-# Outline, SRAM columns, pins and taps.
+# Outline, SRAM columns and taps.
 
 source [file join [file dirname [info script]] setup.tcl]
 

@@ -13,4 +13,4 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image {*}$options -width 640 $::env(PICTURE_PNG)
+save_image {*}$options -width 900 $::env(PICTURE_PNG)

@@ -16,7 +16,7 @@ foreach clock {core_clk ctl_clk} {
     puts $summary "setup_slack_$clock $slack"
     puts $summary "setup_tns_$clock [format %.1f [sta::time_sta_ui $total]]"
 }
-puts $summary "hold_slack_ideal [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $summary "hold_slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
 set cells 0
 set area 0.0

@@ -1,0 +1,79 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack in ps at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 30 ps uncertainty; before the clock tree the clocks are ideal and
+wires are estimated from the placement. Hold is the worst hold slack in ps (fast corner once the
+fast corner is loaded). Area is the standard-cell area in um2 without taps and SRAMs; cells count
+standard cells without taps. Overflow is the global placer's final density overflow. No run has been
+routed yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS core_clk
+     - WNS ctl_clk
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - `synth_daca90e <synth_daca90e.rst>`_
+     - daca90e
+     - synthesis
+     - +24 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,346
+     - 71,220
+   * - `reset_outputs <reset_outputs.rst>`_
+     - working tree after 3ec8278
+     - detailed placement
+     - +229.2
+     - -110.4
+     - -531.4
+     - +8.7 (ideal)
+     - n/a
+     - n/a
+     - 3,999 (partial RTL)
+     - 23,012
+   * - `early_reset_budgets <early_reset_budgets.rst>`_
+     - daca90e
+     - detailed placement, early sign-off FAIL
+     - +60.0
+     - +492.7
+     - 0
+     - +4.4 (ideal)
+     - 0.0996
+     - n/a
+     - 11,656
+     - 74,493
+   * - `placed_ce15556 <placed_ce15556.rst>`_
+     - ce15556
+     - detailed placement, early sign-off PARTIAL (passes)
+     - +59.5
+     - +407.7
+     - 0
+     - +8.2 (ideal)
+     - 0.0996
+     - n/a
+     - 11,644
+     - 74,928
+   * - `clock_tree_ce15556 <clock_tree_ce15556.rst>`_
+     - ce15556
+     - clock tree and hold repair
+     - +60.4
+     - +485.0
+     - 0
+     - +10.0
+     - 0.0996
+     - n/a
+     - 12,078
+     - 78,934
