@@ -141,6 +141,28 @@ in the RAM before its record is queued. A partial word is written again,
 complete, when its fifth symbol arrives. Slots that have not been filled yet
 are written as zero.
 
+**RAM access.** The reader gets a sample RAM whenever it asks, because the
+engine takes a record's history at fixed edges after the pick. A write that
+meets a read of its RAM waits in a holding stage of two entries per RAM, and
+the held writes go to the RAM in order in the next cycles that the reader leaves
+free. A later write to that RAM queues behind them. A read of a word that is
+still held returns the newest held write, so a held write counts as written,
+also for the closing word of a record that is picked while the write waits.
+
+The samples of one channel must arrive at least five cycles apart, in any order
+among the channels. A channelizer that sends all 16 channels in consecutive
+cycles once per symbol period (time-division order) is well inside this limit.
+Two entries are enough, as follows. A sample makes at most one write, so the
+four channels of a RAM write it at most ``L - floor(L/5)`` times in any *L*
+consecutive cycles. The reader reads a RAM at edges *t*\ +1 and *t*\ +2 after a
+pick at *t*, next at *t*\ +5 or later and then at least five cycles apart, and
+its last read for the record before is at *E*\ -6 or earlier, so it takes the
+RAM at most ``2 + floor(L/5)`` times in *L* cycles. The stage grows by one only
+in a cycle with both a write and a read and shrinks by one in a cycle with
+neither, so it never holds more than ``(L - floor(L/5)) + (2 + floor(L/5)) - L``
+= 2 writes. With samples four cycles apart, writes could fill every cycle and
+the stage would have no bound.
+
 **Valid history.** Each channel counts the symbols written since the core reset,
 saturating at 20. When a piece opens, the count before its first symbol is
 stored in its record as *h*. Positions ``s-1`` down to ``s-h`` (start position

@@ -1,6 +1,6 @@
 // Sandfly-BDM upstream burst demodulator for 16 SC-QAM channels.
 // The top holds the units, the six RAMs, the reset synchronizers and the sample-RAM arbitration,
-// where the writer always wins a RAM and the reader repeats a refused read in the next cycle.
+// where the reader always wins a RAM and a write it meets waits in a holding stage.
 
 module bdm #(
   parameter int RF_ENTRIES = 32
@@ -88,7 +88,11 @@ module bdm #(
   logic         rd_req;
   logic [1:0]   rd_ram;
   logic [7:0]   rd_addr;
-  logic         rd_grant;
+  logic [127:0] rd_data;
+  logic [3:0]   smp_ram_ce;
+  logic [3:0]   smp_ram_we;
+  logic [31:0]  smp_ram_addr;
+  logic [511:0] smp_ram_wdata;
   logic [511:0] smp_ram_rdata;
 
   // writer and scheduler
@@ -279,8 +283,7 @@ module bdm #(
     .rd_req     (rd_req),
     .rd_ram     (rd_ram),
     .rd_addr    (rd_addr),
-    .rd_grant   (rd_grant),
-    .ram_rdata  (smp_ram_rdata),
+    .rd_data    (rd_data),
     .wr_req     (wr_req),
     .wr_ram     (wr_ram),
     .wr_addr    (wr_addr),
@@ -436,42 +439,58 @@ module bdm #(
 
   // ---------------------------------------------------------------- sample RAMs
 
-  // The writer has no flow control, so it always takes the RAM; the reader sees the refusal at once.
-  assign rd_grant = rd_req && !(wr_req && wr_ram == rd_ram);
+  bdm_ram_arb u_ram_arb (
+    .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
+    .wr_req    (wr_req),
+    .wr_ram    (wr_ram),
+    .wr_addr   (wr_addr),
+    .wr_data   (wr_data),
+    .rd_req    (rd_req),
+    .rd_ram    (rd_ram),
+    .rd_addr   (rd_addr),
+    .rd_data   (rd_data),
+    .ram_ce    (smp_ram_ce),
+    .ram_we    (smp_ram_we),
+    .ram_addr  (smp_ram_addr),
+    .ram_wdata (smp_ram_wdata),
+    .ram_rdata (smp_ram_rdata)
+  );
 
   sram_256x128 u_smp_ram0 (
     .clk   (core_clk),
-    .ce    ((wr_req && wr_ram == 2'd0) || (rd_req && rd_ram == 2'd0)),
-    .we    (wr_req && wr_ram == 2'd0),
-    .addr  ((wr_req && wr_ram == 2'd0) ? wr_addr : rd_addr),
-    .wdata (wr_data),
+    .ce    (smp_ram_ce[0]),
+    .we    (smp_ram_we[0]),
+    .addr  (smp_ram_addr[7:0]),
+    .wdata (smp_ram_wdata[127:0]),
     .rdata (smp_ram_rdata[127:0])
   );
 
   sram_256x128 u_smp_ram1 (
     .clk   (core_clk),
-    .ce    ((wr_req && wr_ram == 2'd1) || (rd_req && rd_ram == 2'd1)),
-    .we    (wr_req && wr_ram == 2'd1),
-    .addr  ((wr_req && wr_ram == 2'd1) ? wr_addr : rd_addr),
-    .wdata (wr_data),
+    .ce    (smp_ram_ce[1]),
+    .we    (smp_ram_we[1]),
+    .addr  (smp_ram_addr[15:8]),
+    .wdata (smp_ram_wdata[255:128]),
     .rdata (smp_ram_rdata[255:128])
   );
 
   sram_256x128 u_smp_ram2 (
     .clk   (core_clk),
-    .ce    ((wr_req && wr_ram == 2'd2) || (rd_req && rd_ram == 2'd2)),
-    .we    (wr_req && wr_ram == 2'd2),
-    .addr  ((wr_req && wr_ram == 2'd2) ? wr_addr : rd_addr),
-    .wdata (wr_data),
+    .ce    (smp_ram_ce[2]),
+    .we    (smp_ram_we[2]),
+    .addr  (smp_ram_addr[23:16]),
+    .wdata (smp_ram_wdata[383:256]),
     .rdata (smp_ram_rdata[383:256])
   );
 
   sram_256x128 u_smp_ram3 (
     .clk   (core_clk),
-    .ce    ((wr_req && wr_ram == 2'd3) || (rd_req && rd_ram == 2'd3)),
-    .we    (wr_req && wr_ram == 2'd3),
-    .addr  ((wr_req && wr_ram == 2'd3) ? wr_addr : rd_addr),
-    .wdata (wr_data),
+    .ce    (smp_ram_ce[3]),
+    .we    (smp_ram_we[3]),
+    .addr  (smp_ram_addr[31:24]),
+    .wdata (smp_ram_wdata[511:384]),
     .rdata (smp_ram_rdata[511:384])
   );
 

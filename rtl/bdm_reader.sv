@@ -1,8 +1,8 @@
 // Sample reader: streams a record's 20 history positions to the engine, then its slot symbols.
 // Words of the record's channel are fetched in order into two word buffers, the one in use and the
-// next, so a read the writer refuses for a cycle or two costs no slot. Writes the writer makes to a
-// buffered word are copied into the buffer as well, so the buffers always equal the RAM, also for
-// positions of a following piece that arrive after the word was read.
+// next. Reads always get their RAM, so every word arrives at a fixed edge. Writes the writer makes
+// to a buffered word are copied into the buffer as well, so the buffers always hold the newest
+// data, also for positions of a following piece that arrive after the word was read.
 
 module bdm_reader (
   input  logic         clk,
@@ -14,12 +14,11 @@ module bdm_reader (
   input  logic [29:0]  rd_rec,
   input  logic         eng_slot,
 
-  // sample RAM read port, writer first
+  // sample RAM read port, never refused
   output logic         rd_req,
   output logic [1:0]   rd_ram,
   output logic [7:0]   rd_addr,
-  input  logic         rd_grant,
-  input  logic [511:0] ram_rdata,
+  input  logic [127:0] rd_data,
 
   // writer's RAM writes
   input  logic         wr_req,
@@ -141,7 +140,7 @@ module bdm_reader (
     start_slot = (rest_sum >= 4'd5) ? 3'(rest_sum - 4'd5) : 3'(rest_sum);
   end
 
-  assign return_data = ram_rdata[rd_ram * 128 +: 128];
+  assign return_data = rd_data;
 
   always_comb begin
     for (int b = 0; b < 2; b++)
@@ -183,19 +182,17 @@ module bdm_reader (
       tail <= 1'b1;
       return_live <= 1'b0;
     end else begin
-      return_live <= rd_req && rd_grant;
+      return_live <= rd_req;
       return_buffer <= request_buffer;
       return_word <= rd_addr[5:0];
-      if (!rd_req || rd_grant) begin
-        if (tail_free && engaged) begin
-          rd_req <= 1'b1;
-          rd_addr <= {rd_addr[7:6], fetch_word + 6'd1};
-          request_buffer <= tail;
-          fetch_word <= fetch_word + 6'd1;
-          tail <= !tail;
-        end else begin
-          rd_req <= 1'b0;
-        end
+      if (tail_free && engaged) begin
+        rd_req <= 1'b1;
+        rd_addr <= {rd_addr[7:6], fetch_word + 6'd1};
+        request_buffer <= tail;
+        fetch_word <= fetch_word + 6'd1;
+        tail <= !tail;
+      end else begin
+        rd_req <= 1'b0;
       end
     end
   end
@@ -238,7 +235,7 @@ module bdm_reader (
           buffer_data[b] <= return_data;
         end
 
-        if ((!rd_req || rd_grant) && tail_free && engaged && tail == 1'(b)) begin
+        if (tail_free && engaged && tail == 1'(b)) begin
           buffer_pending[b] <= 1'b1;
           buffer_word[b] <= fetch_word + 6'd1;
         end
@@ -314,8 +311,7 @@ module bdm_reader (
     end
   end
 
-  // A slot that starts without its symbol, or history read before its word arrived, is a design
-  // error: the writer never holds one RAM for that many cycles at a record start.
+  // a slot without its symbol, or history before its word
   assert property (@(posedge clk) disable iff (!rst_n) eng_slot |-> sym_ready);
   assert property (@(posedge clk) disable iff (!rst_n) history_active |-> head_available);
   assert property (@(posedge clk) disable iff (!rst_n) rd_cont |-> symbol_active);

@@ -20,6 +20,7 @@ rtl/bdm_engine_slot.sv
 rtl/bdm_engine_start.sv
 rtl/bdm_engine_end.sv
 rtl/bdm_engine.sv
+rtl/bdm_ram_arb.sv
 rtl/bdm_reader.sv
 rtl/bdm_dec_out.sv
 rtl/bdm_cfg.sv
