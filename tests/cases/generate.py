@@ -10,9 +10,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 
 from model.cases import (  # noqa: E402
-    ADAPT_EQ, ADAPT_INGRESS, ADAPT_PRED, CTRL, DISCARDED, ENABLE, FS_BASE, GAP, LAG_BASE,
-    LAG_CLEAR, MODULATION, MU, PAYLOAD, STATUS, Line, Scenario, Stream, clip12, grid_cycle,
-    mu_word, readback_taps)
+    ADAPT_EQ, ADAPT_INGRESS, ADAPT_PRED, CHANNEL_PERIOD, CTRL, DISCARDED, ENABLE, FS_BASE, GAP,
+    LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, STATUS, Line, Scenario, Stream, clip12,
+    grid_cycle, mu_word, readback_taps)
 
 GRID_START = 40
 ALL_ADAPT = ENABLE | ADAPT_INGRESS | ADAPT_EQ | ADAPT_PRED
@@ -47,9 +47,12 @@ def spans(stream, rng, count, burst=(12, 36), idle=(3, 10)):
         left -= quiet
 
 
-def finish_streams(scenario, streams, start_index=0):
-    for stream in streams:
-        scenario.place(stream, GRID_START, start_index)
+def place_time_division(scenario, stream, start, order):
+    """Every symbol period the channels arrive in consecutive cycles, in a fixed order."""
+    slot = order.index(stream.channel)
+    for n, (kind, first, last, value) in enumerate(stream.symbols):
+        cycle = start + int(math.floor(n * CHANNEL_PERIOD + 0.5)) + slot
+        scenario.sample(cycle, stream.channel, kind, value, first, last)
 
 
 def enable_cycle(scenario, margin=200):
@@ -102,7 +105,10 @@ def workload(folder, seed=11):
             spans(stream, rng, end_index - len(stream.symbols), idle=(2, 5))
         stream.gap(2)
         streams.append(stream)
-    finish_streams(scenario, streams)
+    # a channelizer that sends the channels of one symbol period back to back,
+    # so that the four channels of each sample RAM arrive in consecutive cycles
+    for stream in streams:
+        place_time_division(scenario, stream, GRID_START, list(range(16)))
     scenario.mark_figure(figure_channel, 0)
 
     scenario.checks.append(lambda block: check_buffered(block, figure_channel, 0, 2))
