@@ -43,8 +43,8 @@ all: place
 # $(call stamp,FILES,SETTINGS) writes the hashes of FILES and the SETTINGS line to $@, if they changed.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+@new=$@.new$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # $(call pnr_stage,SCRIPT,INPUT[,CORNERS]) runs one layout stage from INPUT to $@ and checks its log.

@@ -64,4 +64,15 @@ Sign-off's early run on the placed DEF (in both modes, at every corner, 8 minute
             note: timed by set_max_delay alone, with no port budget: core_rst_n, ctl_rst_n
     PASS  sdc          23 of 23 items passed
 
-Not run here: routing, extraction, sign-off timing, and the shift mode's slack.
+The equivalence check of the placed netlist (taps left out, ``scan_out`` made an inner wire) against
+the RTL, with ``scan_en`` held at 0 and both clocks listed, passed in 69 s on 6 threads:
+
+::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers
+    free (not paired one to one), assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 6
+
+``scripts/check_floorplan.tcl`` passed every item in 40 s (utilization 52.0% at the floorplan, 56.1%
+placed; the core_clk pin lies 33.6 um east of the registers' centroid at x = 112.5 um).
+
+Not run here: extraction, sign-off timing, and the shift mode's slack.

@@ -5,8 +5,8 @@ One row for each run that decided something. Slack is setup slack in ps at the s
 0.63 V, 100 C) with 5% derates and 30 ps uncertainty; before the clock tree the clocks are ideal and
 wires are estimated from the placement. Hold is the worst hold slack in ps (fast corner once the
 fast corner is loaded). Area is the standard-cell area in um2 without taps and SRAMs; cells count
-standard cells without taps. Overflow is the global placer's final density overflow. No run has been
-routed yet, so there is no DRC count.
+standard cells without taps. Overflow is the global placer's final density overflow. DRC is the
+router's own count of violations left; sign-off's DRC has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,14 @@ routed yet, so there is no DRC count.
      - n/a
      - 12,078
      - 78,934
+   * - `route_ce15556 <route_ce15556.rst>`_
+     - ce15556
+     - detailed route
+     - +35.3 (global-route wires)
+     - +466.8
+     - 0
+     - +10.0
+     - 0.0996
+     - 0
+     - 12,184
+     - 80,097
