@@ -14,7 +14,3 @@ under four minutes on 8 threads and left no violation by the router's own check:
 Slack by the global-route wires fell to +35.3 ps on core_clk and stands at +466.8 ps on ctl_clk,
 with hold at +10.0 ps. No extraction, sign-off timing, DRC deck, LVS or IR run followed, so these are
 the router's estimates only.
-
-An earlier route of the same flow on a smaller netlist had left seven shorts and EOL keep-out faults
-where north and south pins met M5 straps laid after them; the pins are now placed once the grid
-stands, and this route has none.
