@@ -734,6 +734,88 @@ def aborts(folder, seed=97):
     return scenario
 
 
+def same_channel(folder, seed=101):
+    scenario = Scenario("same_channel", seed)
+    rng = scenario.rng
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+    lines = channel_lines(rng)
+    streams = {channel: Stream(channel, lines[channel], rng, modulations[channel])
+               for channel in (2, 5, 9, 12, 14)}
+    s = streams
+
+    # Two bursts and an idle span of channel 2 queue while the engine is off,
+    # so that each of them is picked at the end of the one before.
+    queued = (start - GRID_START) // 195 - 40
+    s[2].gap(queued)
+    s[2].burst(2, 10)
+    s[2].gap(2)
+    s[2].burst(3, 9)
+    s[2].gap(2)
+    s[2].idle(6)
+    s[2].gap(3)
+    assert grid_cycle(GRID_START, 2, len(s[2].symbols)) < start
+
+    # An idle span of channel 5 preempted by a burst of its own channel.
+    base = (start + 400 - GRID_START) // 195
+    s[5].gap(base + 5)
+    s[5].idle(120)
+    s[5].gap(1)
+    s[5].burst(1, 3)
+    s[5].gap(3)
+
+    # An idle span of channel 14 with the next one waiting when it ends.
+    s[14].gap(base + 20)
+    s[14].idle(120)
+    s[14].gap(1)
+    s[14].idle(3)
+    s[14].gap(3)
+
+    # The first piece of a burst of channel 9 waits behind a burst of channel
+    # 12, so it ends a few cycles before its second piece closes and that piece
+    # is picked during the end sequence, with no direct continuation.
+    close = base + 155
+    s[9].gap(close - 127)
+    s[9].burst(8, 128)
+    s[9].gap(3)
+    s[12].gap(close - 64)
+    s[12].burst(2, 62)
+    s[12].gap(3)
+
+    for stream in streams.values():
+        scenario.place(stream, GRID_START)
+
+    def forward_checks(block):
+        records = sorted(block.finished, key=lambda record: record.picked)
+        following = {}
+        for before, after in zip(records, records[1:]):
+            if before.channel == after.channel and after.picked == before.ended:
+                following.setdefault(before.channel, []).append((before.burst, after.burst))
+        assert following.get(2) == [(True, True), (True, False)], following
+        assert following.get(5) == [(False, True)], following
+        assert following.get(14) == [(False, False)], following
+        assert any("preempt ch5" in line for line in block.timeline)
+        pieces = [record for record in records if record.channel == 9]
+        assert len(pieces) == 2 and not pieces[1].first_piece
+        assert 0 < pieces[1].picked - pieces[0].ended <= 10, \
+            (pieces[0].ended, pieces[1].picked)
+        assert not any("continue ch9" in line for line in block.timeline)
+        assert block.counters["discarded"] == 0
+    scenario.checks.append(forward_checks)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, [2, 5, 9, 14])
+    for channel in (2, 5, 14):
+        for k in range(16):
+            scenario.read_word(LAG_BASE, 16 * channel + k)
+        scenario.read_word(FS_BASE, 16 * channel + 14)
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "short_spans": short_spans,
@@ -745,6 +827,7 @@ RUNS = {
     "core_reset": core_reset,
     "ctl_reset": ctl_reset,
     "aborts": aborts,
+    "same_channel": same_channel,
 }
 
 
