@@ -23,6 +23,7 @@
     "rtl/bdm_engine_start.sv",
     "rtl/bdm_engine_end.sv",
     "rtl/bdm_engine.sv",
+    "rtl/bdm_ram_arb.sv",
     "rtl/bdm_reader.sv",
     "rtl/bdm_dec_out.sv",
     "rtl/bdm_cfg.sv",
@@ -74,7 +75,8 @@
       "+test=ingress",
       "+test=window",
       "+test=predictor",
-      "+test=aborts"
+      "+test=aborts",
+      "+test=same_channel"
     ]
   },
   "spec": "doc/specification.rst",
