@@ -312,8 +312,9 @@ Where requests meet
        addition for that channel becomes due, because that addition comes at
        least 56 cycles later.
    * - writer and reader on one sample RAM
-     - The writer goes first. The reader keeps a word in hand, so the lost cycle
-       never stalls a slot.
+     - The reader goes first. The write waits in a two-entry holding stage of
+       that RAM and goes in at the next free cycle, and a read of a word that is
+       still held returns the held data. No slot is ever stalled.
    * - write to ``CTRL``, ``MU`` or ``MODULATION`` while the engine runs
      - The engine samples them when it picks a record, so the record in
        progress keeps the values it started with.

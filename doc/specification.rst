@@ -37,6 +37,10 @@ Units
    * - Sample reader
      - ``u_reader``
      - Reads sample words, unpacks symbols, supplies history before a span
+   * - Sample RAM arbiter
+     - ``u_ram_arb``
+     - Gives the reader each sample RAM first and holds the writer's writes
+       that meet a read
    * - Engine
      - ``u_engine``
      - Register file, tap bank, four lanes, lane sum, LMS update path,
@@ -469,6 +473,36 @@ samples and 4 noise estimates for a burst, or 16 raw samples for an idle span,
 in entries 0 to 23. Entries from 24 up hold the next record's prefetched raw
 history. Sums, ``Y[n]``, ``P[n]`` and the LMS error stay in full-width
 registers. Delay lines rotate by pointer.
+
+``RF_ENTRIES`` is 24. Every size from 24 to 40 gives the same cycle timing and
+results, and the spare entries only take history that would otherwise wait in
+the delay lines. The planned 32 entries were set against an estimate of 50,000
+cells, but the first synthesis of the whole RTL at the slow corner gave more at
+every size, so the smallest size was taken:
+
+.. list-table:: Synthesis by register-file size (commit 382baf2, slow corner, LVT)
+   :header-rows: 1
+
+   * - ``RF_ENTRIES``
+     - Cells
+     - Registers
+     - Area (um2, with SRAMs)
+   * - 24
+     - 71,646
+     - 14,664
+     - 17,463.6
+   * - 32
+     - 73,501
+     - 14,856
+     - 17,662.2
+   * - 40
+     - 74,648
+     - 15,048
+     - 17,875.4
+
+The register file is a small share of the block. The writer and scheduler
+(about 21,500 cells) and the engine's lanes, tap banks and LMS path (about
+42,000) hold most of it.
 
 The decision loop closes in one slot. With ``z[n]`` registered at edge *E*, the
 slicer decision is registered at *E*\ +1, the noise estimate ``v[n]`` is written

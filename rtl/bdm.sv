@@ -3,7 +3,7 @@
 // where the reader always wins a RAM and a write it meets waits in a holding stage.
 
 module bdm #(
-  parameter int RF_ENTRIES = 32
+  parameter int RF_ENTRIES = 24
 ) (
   input  logic        core_clk,
   input  logic        ctl_clk,

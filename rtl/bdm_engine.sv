@@ -6,7 +6,7 @@
 // forwards the final taps, and for the next piece of a burst also the noise line and the LFSR.
 
 module bdm_engine #(
-  parameter int RF_ENTRIES = 32
+  parameter int RF_ENTRIES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -5,7 +5,7 @@
 // equalizer sum, exactly as a slot program does for the symbol after its own.
 
 module bdm_engine_start #(
-  parameter int RF_ENTRIES = 32
+  parameter int RF_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@
 // by a write to it. Addresses beyond the file read as zero and write nothing.
 
 module bdm_regfile #(
-  parameter int RF_ENTRIES = 32
+  parameter int RF_ENTRIES = 24
 ) (
   input  logic            clk,
   input  logic            rst_n,
