@@ -36,7 +36,7 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 PLACED := $(BUILD)/6_detail_place
 
 .PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route early eqcheck \
-        check-floorplan check-floorplan-fails ci-flow picture versions clean FORCE
+        check-floorplan check-floorplan-fails ci ci-flow picture versions clean FORCE
 all: place
 
 # stamps
@@ -155,7 +155,14 @@ check-floorplan-fails: $(PLACED).def
 	@if CHECK_DEF=$(BUILD)/moved_pin.def CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a moved pin"; exit 1; else echo "check_floorplan failed on the moved pin, as it must"; fi
 
-# CI: the flow through detailed placement, equivalence, early sign-off checks and the floorplan check
+# CI: the model's unit tests, sign-off's checks on the sources and the bench, then the flow
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+ci:
+	python3 -m pytest -q tests/model
+	signoff run signoff/bdm.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS)
+	$(MAKE) ci-flow
+
+# the flow through detailed placement, equivalence, early sign-off checks and the floorplan check
 ci-flow:
 	$(MAKE) place
 	$(MAKE) eqcheck
