@@ -28,6 +28,13 @@ module bdm_tb;
   localparam logic [7:0] OP_WAIT_DEC = 8'h16;
   localparam logic [7:0] OP_FIGURE = 8'h20;
 
+  localparam logic [12:0] ADDRESS_ID = 13'h000;
+  localparam logic [12:0] ADDRESS_CTRL = 13'h004;
+  localparam logic [12:0] ADDRESS_MU = 13'h008;
+  localparam logic [12:0] ADDRESS_MODULATION = 13'h00C;
+  localparam logic [31:0] ID_VALUE = 32'h42444D31;
+  localparam int READBACK_COUNT = 4;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -44,7 +51,7 @@ module bdm_tb;
   logic [31:0] smp_data = '0;
   logic dec_valid;
   logic [15:0] dec_data;
-  logic dec_ready = 1'b1;
+  logic dec_ready = 1'b0;
   logic axil_awvalid = 1'b0;
   logic axil_awready;
   logic [12:0] axil_awaddr = '0;
@@ -53,13 +60,13 @@ module bdm_tb;
   logic [31:0] axil_wdata = '0;
   logic [3:0] axil_wstrb = '0;
   logic axil_bvalid;
-  logic axil_bready = 1'b1;
+  logic axil_bready = 1'b0;
   logic [1:0] axil_bresp;
   logic axil_arvalid = 1'b0;
   logic axil_arready;
   logic [12:0] axil_araddr = '0;
   logic axil_rvalid;
-  logic axil_rready = 1'b1;
+  logic axil_rready = 1'b0;
   logic [31:0] axil_rdata;
   logic [1:0] axil_rresp;
   logic scan_mode = 1'b0;
@@ -154,7 +161,14 @@ module bdm_tb;
   bit r_waiting = 1'b0;
   bit read_again = 1'b0;
 
+  // configuration registers as last written, read back once the case is done
+  logic [31:0] shadow_ctrl = '0;
+  logic [31:0] shadow_mu = '0;
+  logic [31:0] shadow_modulation = '0;
+  int readback_index = 0;
+
   // run state
+  bit ready_level = 1'b1;
   int axi_done_count = 0;
   int last_progress_edge = 0;
   int tail_end_edge = 0;
@@ -217,6 +231,8 @@ module bdm_tb;
   endfunction
 
   function automatic string operation_text();
+    if (operation_index == 0)
+      return $sformatf("register read-back %s 0x%04x", operation_name(operation_code), operation_address);
     return $sformatf("%s 0x%04x (events.hex line %0d)", operation_name(operation_code), operation_address,
                      operation_index);
   endfunction
@@ -339,7 +355,7 @@ module bdm_tb;
           smp_valid = 1'b1;
           smp_data = events[core_pointer][31:0];
         end
-        OP_READY: dec_ready = events[core_pointer][0];
+        OP_READY: ready_level = events[core_pointer][0];
         default: begin
           if (core_window_count == WINDOW_DEPTH)
             fail("too many core resets");
@@ -353,6 +369,10 @@ module bdm_tb;
     end
 
     core_rst_n = !core_low(edge_number);
+
+    // The framer is held off until the domain leaves the initial reset, so that a decision flop without reset
+    // still shows its start value then.
+    dec_ready = edge_number >= RELEASE_EDGE + 2 && ready_level;
   endtask
 
   // control domain inputs for ctl_clk edge `edge_number`, driven just after the previous ctl_clk edge
@@ -373,9 +393,15 @@ module bdm_tb;
     end
 
     ctl_rst_n = !ctl_low(edge_number);
+    axil_bready = !ctl_in_reset(edge_number);
+    axil_rready = !ctl_in_reset(edge_number);
 
-    // The master keeps every valid low while the reset port is low.
+    // The master keeps every valid low while the reset port is low. It also keeps both response readies low
+    // until the domain leaves reset, so that a response valid that the reset fails to clear stays visible.
     if (ctl_low(edge_number)) begin
+      shadow_ctrl = '0;
+      shadow_mu = '0;
+      shadow_modulation = '0;
       if (aw_pending || w_pending || ar_pending || b_waiting || r_waiting)
         fail({operation_text(), " is still in flight when the control reset is asserted"});
       axil_awvalid = 1'b0;
@@ -424,6 +450,39 @@ module bdm_tb;
     if (operation_active && operation_code == OP_WAIT_DEC && received_count >= int'(operation_data))
       finish_operation(edge_number);
 
+    // register read-back after the last operation of the case
+    if (!operation_active && axi_pointer >= event_count && readback_index < READBACK_COUNT) begin
+      operation_active = 1'b1;
+      operation_index = 0;
+      operation_code = OP_READ_MASK;
+      operation_start_edge = edge_number;
+      case (readback_index)
+        0: begin
+          operation_address = ADDRESS_ID;
+          operation_argument = 32'hFFFF_FFFF;
+          operation_data = ID_VALUE;
+        end
+        1: begin
+          operation_address = ADDRESS_CTRL;
+          operation_argument = 32'h0000_000F;
+          operation_data = shadow_ctrl & operation_argument;
+        end
+        2: begin
+          operation_address = ADDRESS_MU;
+          operation_argument = 32'h000F_0F0F;
+          operation_data = shadow_mu & operation_argument;
+        end
+        default: begin
+          operation_address = ADDRESS_MODULATION;
+          operation_argument = 32'hFFFF_FFFF;
+          operation_data = shadow_modulation;
+        end
+      endcase
+      readback_index++;
+      ar_pending = 1'b1;
+      axil_araddr = operation_address;
+    end
+
     if (read_again) begin
       read_again = 1'b0;
       ar_pending = 1'b1;
@@ -464,6 +523,9 @@ module bdm_tb;
     b_handshake = axil_bready && axil_bvalid === 1'b1;
     r_handshake = axil_rready && axil_rvalid === 1'b1;
 
+    if (ctl_in_reset(edge_number - 2) && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
+      fail("response valid while the control domain is in reset");
+
     if (ctl_in_reset(edge_number) && (aw_handshake || w_handshake || ar_handshake || b_handshake || r_handshake))
       fail($sformatf("AXI4-Lite handshake while the control domain is in reset (aw %0d w %0d ar %0d b %0d r %0d)",
                      aw_handshake, w_handshake, ar_handshake, b_handshake, r_handshake));
@@ -477,6 +539,12 @@ module bdm_tb;
         fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_bresp));
       if (operation_code == OP_WRITE_ERR && axil_bresp != RESP_SLVERR)
         fail($sformatf("%s answered %0d, expected SLVERR", operation_text(), axil_bresp));
+      if (operation_code == OP_WRITE && operation_address == ADDRESS_CTRL)
+        shadow_ctrl = operation_data;
+      if (operation_code == OP_WRITE && operation_address == ADDRESS_MU)
+        shadow_mu = operation_data;
+      if (operation_code == OP_WRITE && operation_address == ADDRESS_MODULATION)
+        shadow_modulation = operation_data;
       finish_operation(edge_number);
     end
 
@@ -696,7 +764,7 @@ module bdm_tb;
 
       // end of run
       if (tail_end_edge == 0 && next_edge > last_timed_edge && !operation_active && axi_pointer >= event_count &&
-          received_count == expected_count) begin
+          readback_index == READBACK_COUNT && received_count == expected_count) begin
         tail_end_edge = next_edge + TAIL_CYCLES;
       end
       if (tail_end_edge != 0 && next_edge >= tail_end_edge) begin
