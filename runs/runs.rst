@@ -88,3 +88,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,184
      - 80,097
+   * - `ci_flow_04e9fb9 <ci_flow_04e9fb9.rst>`_
+     - 04e9fb9
+     - detailed placement, CI flow from a clean clone, all checks pass
+     - +59.2
+     - +440.6
+     - 0
+     - +6.4 (ideal)
+     - 0.0991
+     - n/a
+     - 12,051
+     - 75,935
