@@ -35,7 +35,7 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 
 PLACED := $(BUILD)/6_detail_place
 
-.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route early eqcheck \
+.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route final early eqcheck \
         check-floorplan check-floorplan-fails ci ci-flow picture versions clean FORCE
 all: place
 
@@ -127,6 +127,30 @@ $(BUILD)/8_route.stamp: $(BUILD)/7_clock_tree.odb flow/route.tcl flow/report.tcl
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.stamp
 	$(call pnr_stage,route,$(BUILD)/7_clock_tree.odb,slow fast)
+
+# final database, DEF and GDS
+# The stream-out joins the cells' layouts to the routed DEF. The kit ships no layout of the fakeram
+# SRAMs, so their cells stay empty in the GDS, and the run-time copy of the layer file names the
+# LEF files by their full paths, since its own paths count from the flow's folder.
+final: $(BUILD)/final/bdm.gds
+
+$(BUILD)/final.stamp: $(BUILD)/8_route.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/final/bdm.odb: $(BUILD)/final.stamp
+	@mkdir -p $(@D)
+	$(call pnr_stage,final,$(BUILD)/8_route.odb)
+$(BUILD)/final/bdm.def: $(BUILD)/final/bdm.odb
+
+FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %LVT,%L,$(vt))_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+FINAL_GDS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %LVT,%L,$(vt))_220121a.gds)
+
+$(BUILD)/final/bdm.gds: $(BUILD)/final/bdm.def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FINAL_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
+	    -rd in_files="$(FINAL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/asap7.lyt \
+	    -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # equivalence of the placed netlist with the RTL
 eqcheck: $(BUILD)/eqcheck/passed
