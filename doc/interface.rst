@@ -4,8 +4,12 @@ Sandfly-BDM interface
 The block has a sample input on the west edge, a decision output on the east
 edge, and an AXI4-Lite configuration port, clocks and resets on the north edge.
 The test ports sit on the south edge. Every input is registered before any
-logic and every output leaves a register, except ``dec_ready``, which drives
-only the enable of the output skid buffer.
+logic and every output leaves a register, with three exceptions. ``dec_ready``
+drives only the enables of the output skid buffer, and ``axil_bready`` and
+``axil_rready`` only the enables of the response registers. The AXI4-Lite
+readies and response valids are registers gated by the synchronized control
+reset, so that the port is quiet while the control domain is in reset and can
+accept its first transfer at the edge it leaves reset.
 
 Ports
 -----
