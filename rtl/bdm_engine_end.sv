@@ -109,8 +109,15 @@ module bdm_engine_end (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       saved_noise <= '0;
-    end else if (active && end_burst && count >= 6'd2 && count <= 6'd5) begin
-      saved_noise[24 * (count - 6'd2) +: 24] <= r7_data;
+    end else if (active && end_burst) begin
+      case (count)
+        6'd2: saved_noise[23:0] <= r7_data;
+        6'd3: saved_noise[47:24] <= r7_data;
+        6'd4: saved_noise[71:48] <= r7_data;
+        6'd5: saved_noise[95:72] <= r7_data;
+        default: begin
+        end
+      endcase
     end
   end
 
