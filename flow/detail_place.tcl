@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
+# Every port that switches meets a buffer of its own, so that its load and drive stay as budgeted.
+buffer_ports
+
 # scan_en and the reset nets reach every register: repair_design builds their buffer trees, the
 # first under case analysis too.
 estimate_parasitics -placement
