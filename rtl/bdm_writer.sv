@@ -562,8 +562,19 @@ module bdm_writer (
   );
 
   // invariants
+  // From a random start the synchronized reset can be high at the first edge, so the
+  // checks wait for a reset to have acted. The flag is two-state so that it starts at 0
+  // in simulation, also when the registers start random or at all ones.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!sym_valid || unfinished <= 3'd4)
         else $error("more than four unfinished records");
       assert (!(b1_hold && b2_hold))
