@@ -11,8 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 
 from model.cases import (  # noqa: E402
     ADAPT_EQ, ADAPT_INGRESS, ADAPT_PRED, CHANNEL_PERIOD, CTRL, DISCARDED, ENABLE, FS_BASE, GAP,
-    LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, STATUS, Line, Scenario, Stream, clip12,
-    grid_cycle, mu_word, readback_taps)
+    IDLE, LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, PREAMBLE, STATUS, Line, Scenario, Stream,
+    clip12, default_taps, grid_cycle, mu_word, readback_taps)
 
 GRID_START = 40
 ALL_ADAPT = ENABLE | ADAPT_INGRESS | ADAPT_EQ | ADAPT_PRED
@@ -114,6 +114,9 @@ def workload(folder, seed=11):
     scenario.checks.append(lambda block: check_buffered(block, figure_channel, 0, 2))
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
     readback_taps(scenario, range(16))
+    # LFSR saved by each channel's last burst
+    for channel in range(16):
+        scenario.read(FS_BASE + 8 * (16 * channel + 15))
     return scenario
 
 
@@ -237,7 +240,17 @@ def ingress(folder, seed=41):
             lag_i = 0x78000000 if math.cos(angle) >= 0 else -0x78000000
             lag_q = 0x78000000 if math.sin(angle) >= 0 else -0x78000000
             lags[16 * channel + k] = (lag_i & 0xFFFFFFFF) | ((lag_q & 0xFFFFFFFF) << 32)
-    scenario.initialise(lags=lags, idle_counts={3: 0xFFFFFFC0})
+    # Channel 11 starts with a1 near -4.0 and a2..a4 near 4.0 in phase with its
+    # CW, so every update of its first spans drives a1 below -32768 and it
+    # saturates there.
+    steep = 11
+    angle = 2 * math.pi * frequencies[steep]
+    steep_taps = default_taps()
+    steep_taps[0] = (-32700, 0)
+    for k in range(2, 5):
+        steep_taps[k - 1] = (round(32700 * math.cos(angle * (k - 1))),
+                             round(32700 * math.sin(angle * (k - 1))))
+    scenario.initialise(taps={steep: steep_taps}, lags=lags, idle_counts={3: 0xFFFFFFC0})
     scenario.write(MU, mu_word(15, 13, 12))
     start = enable_cycle(scenario)
     scenario.write(CTRL, ENABLE | ADAPT_INGRESS, cycle=start)
@@ -321,8 +334,34 @@ def predictor(folder, seed=53):
         stream.gap(3)
         scenario.place(stream, GRID_START)
 
+    # Channel 12 holds four records when the engine is switched on, so the
+    # opener of its idle span is discarded. The burst after it has the rest of
+    # that span in its history, and the four records are done before it opens.
+    held = Stream(12, channel_lines(rng, count=1)[0], rng, modulations[12])
+    opener = (start - 400 - GRID_START) // 195
+    held.gap(opener - 16)
+    for _ in range(4):
+        held.burst(1, 2)
+        held.gap(1)
+    held.idle(4)
+    held.gap(4)
+    held.burst(4, 8)
+    held.gap(3)
+    scenario.place(held, GRID_START)
+
+    def discard_checks(block):
+        assert block.counters["discarded"] == 1, block.counters
+        assert any("discard ch12 four unfinished" in line for line in block.timeline)
+        assert grid_cycle(GRID_START, 12, opener) < start
+    scenario.checks.append(discard_checks)
+
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
-    readback_taps(scenario, channels)
+    readback_taps(scenario, list(channels) + [12])
+    # saved burst state: noise line and LFSR
+    for channel in channels:
+        scenario.read_word(FS_BASE, 16 * channel + 12)
+        scenario.read_word(FS_BASE, 16 * channel + 13)
+        scenario.read(FS_BASE + 8 * (16 * channel + 15))
     return scenario
 
 
@@ -406,6 +445,27 @@ def window(folder, seed=61):
         value = rng.getrandbits(64)
         scenario.write_word(LAG_BASE, word, value)
         scenario.read_word(LAG_BASE, word)
+
+    # A kept high half that no low half of its own word follows leaves that
+    # word alone, and the next low write of another word takes it.
+    alone = 16 * 15 + 3
+    other = 16 * 15 + 4
+    scenario.write(FS_BASE + 8 * alone + 4, 0x5A5A0F0F)
+    scenario.write(FS_BASE + 8 * other + 4, 0x0C3C0D2D)
+    scenario.write(FS_BASE + 8 * other, 0x11223344)
+    scenario.read_word(FS_BASE, alone)
+    scenario.read_word(FS_BASE, other)
+
+    # Window halves whose offsets within 64 bytes match CTRL, MU and
+    # MODULATION, with values the registers do not hold. The registers are
+    # read back after them.
+    scenario.write_word(FS_BASE, 16 * 15 + 8, 0x000000F0_9ABCDEF0)
+    scenario.write_word(LAG_BASE, 16 * 14 + 9, 0x0000D2C4_00030707)
+    scenario.read_word(FS_BASE, 16 * 15 + 8)
+    scenario.read_word(LAG_BASE, 16 * 14 + 9)
+    scenario.read(CTRL)
+    scenario.read(MU)
+    scenario.read(MODULATION)
 
     def place_marks(block):
         burst = [r for r in block.finished if r.channel == 3 and r.burst][0]
@@ -550,7 +610,9 @@ def core_reset(folder, seed=83):
         scenario.sample(cycle, 8, GAP, lines[8].next())
         cycle += 6
 
-    length = 300
+    # An odd length releases the core domain on the other ctl_clk phase, so the
+    # counters are read at the core edge parity that no other run reads them at.
+    length = 301
     reset_ops = []
     scenario.read_error(FS_BASE + 8 * (16 * 3 + 4), cycle=1)
     reset_ops.append(scenario.events[-1])
@@ -723,14 +785,50 @@ def aborts(folder, seed=97):
         stream.gap(3)
         scenario.place(stream, GRID_START)
 
+    # With the engine idle again, a single preamble symbol of channel 4 in
+    # slot 3 of its word. The record is read before the next symbol of the
+    # channel completes the word, so the engine sees the word as written at
+    # the close.
+    quiet = max(scenario.sample_cycles) + 3000
+    pad = (3 - len(s[4].symbols)) % 5
+    for n in range(pad):
+        scenario.sample(quiet + 16 * n, 4, GAP, lines[4].next())
+    lone = quiet + 16 * pad
+    scenario.sample(lone, 4, PREAMBLE, (1024, 1024), first=True, last=True)
+    scenario.sample(lone + 1000, 4, GAP, lines[4].next())
+
+    # Idle round robin: channels 3 and 6 close idle spans while one of
+    # channel 1 runs, so channel 3 comes next. Its following idle span closes
+    # while that record is in progress and removes nothing.
+    order = lone + 2000
+    for n in range(24):
+        scenario.sample(order + 16 * n, 1, IDLE, lines[1].next(), first=n == 0, last=n == 23)
+    for n in range(24):
+        scenario.sample(order + 133 + 16 * n, 6, IDLE, lines[6].next(), first=n == 0, last=n == 23)
+    for n in range(4):
+        scenario.sample(order + 423 + 16 * n, 3, IDLE, lines[3].next(), first=n == 0, last=n == 3)
+    for n in range(4):
+        scenario.sample(order + 603 + 16 * n, 3, IDLE, lines[3].next(), first=n == 0, last=n == 3)
+    scenario.sample(order + 1500, 3, GAP, lines[3].next())
+
     def abort_checks(block):
         assert block.counters["aborted"] == 6, block.counters
         assert block.counters["discarded"] == 0
         assert any("preempt ch8" in line for line in block.timeline)
         assert any("length-0" in line for line in block.timeline)
+        single = [r for r in block.finished if r.channel == 4 and r.picked > quiet][0]
+        assert single.start % 5 == 3 and single.length == 1 and single.picked == lone + 3, \
+            single.describe()
+        late = sorted((r for r in block.finished if r.picked > order), key=lambda r: r.picked)
+        assert [(r.channel, r.burst) for r in late] == [(1, False), (3, False), (6, False), (3, False)], \
+            [r.describe() for r in late]
+        assert late[1].picked == late[0].ended and late[3].available < late[1].ended, \
+            [(r.describe(), r.available, r.picked, r.ended) for r in late]
     scenario.checks.append(abort_checks)
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
     readback_taps(scenario, [0, 1, 3, 8])
+    for channel in (1, 3, 6):
+        scenario.read_word(FS_BASE, 16 * channel + 14)
     return scenario
 
 
