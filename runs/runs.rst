@@ -99,3 +99,25 @@ router's own count of violations left; sign-off's DRC has not been run.
      - n/a
      - 12,051
      - 75,935
+   * - `signoff_ce15556 <signoff_ce15556.rst>`_
+     - ce15556
+     - routed, sign-off slack, electrical and clocks (electrical FAIL)
+     - +64.4 (extracted)
+     - met
+     - 0
+     - +4.3 (FF)
+     - 0.0996
+     - 0
+     - 12,184
+     - 80,097
+   * - `final_04e9fb9 <final_04e9fb9.rst>`_
+     - 04e9fb9
+     - routed and streamed out, sign-off slack, electrical and clocks PASS
+     - +77.9 (extracted)
+     - met
+     - 0
+     - +1.3 (FF)
+     - 0.0991
+     - 0
+     - 12,728
+     - 82,413
