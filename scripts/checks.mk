@@ -1,0 +1,140 @@
+# Project checks beside sign-off, on the final layout of the build folder CHECK_BUILD
+
+-include tools/xprop.mk
+
+CHECK_BUILD ?= $(or $(BUILD),build/flow)
+CHECK_DEF ?= $(CHECK_BUILD)/final/bdm.def
+CHECK_FLOORPLAN_DEF ?= $(CHECK_BUILD)/1_floorplan.def
+CHECK_CHAINS ?= $(CHECK_BUILD)/reports/scan_chains.rpt
+CHECK_SIGNOFF ?= build/signoff/bdm
+CHECK_DIR := build/checks
+CHECK_THREADS ?= 4
+
+CHECK_PLATFORM := $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
+CHECK_VTS := $(or $(FLOW_VTS),LVT SLVT)
+CHECK_LIBS := $(foreach vt,$(CHECK_VTS),$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(lib)))
+CHECK_OPENROAD = env PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_VTS="$(CHECK_VTS)" openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# Sign-off's slow-corner parasitics serve only if sign-off extracted them from this very DEF.
+CHECK_SPEF = $(shell test -f $(CHECK_SIGNOFF)/parasitics/SS.spef && cmp -s $(CHECK_SIGNOFF)/layout/final.def $(CHECK_DEF) \
+    && echo $(CHECK_SIGNOFF)/parasitics/SS.spef)
+
+# $(call CHECK_RUN,LOG,COMMAND) runs COMMAND into LOG and shows the head and tail of it, without the
+# tools' routine notes.
+CHECK_QUIET := ^\[INFO |^\[WARNING STA-1212\]
+CHECK_SHORTEN := { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) if (i <= 20 || i > NR - 20) print line[i]; else if (i == 21) print "..." }
+CHECK_RUN = ( $(2) > $(1) 2>&1; status=$$?; grep -v -E '$(CHECK_QUIET)' $(1) | awk '$(CHECK_SHORTEN)'; exit $$status )
+
+# $(call CHECK_EXPECT_FAIL,NAME,WHAT,COMMAND) passes only if COMMAND fails.
+CHECK_EXPECT_FAIL = if $(3); then echo "$(1) passed $(2)"; exit 1; else echo "$(1) failed on $(2), as it must"; fi
+
+.PHONY: project-checks check-insertion check-vt check-outline check-scan check-xprop \
+        project-checks-fail check-insertion-fails check-vt-fails check-outline-fails check-scan-fails check-xprop-fails
+
+project-checks: check-insertion check-vt check-outline check-scan check-xprop
+
+# every check once on a deliberately broken input
+project-checks-fail: check-insertion-fails check-vt-fails check-outline-fails check-scan-fails check-xprop-fails
+
+# clock insertion delay
+CHECK_INSERTION_SPEF := $(CHECK_DIR)/insertion/bdm.spef
+CHECK_INSERTION = $(call CHECK_RUN,$(2),env CHECK_DEF=$(1) CHECK_SDC=constraints/bdm_func.sdc CHECK_SPEF=$(3) \
+    CHECK_SPEF_OUT=$(CHECK_INSERTION_SPEF) $(CHECK_OPENROAD) scripts/check_insertion.tcl)
+
+check-insertion: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/insertion
+	@echo "check-insertion: $(CHECK_DEF)"
+	@$(call CHECK_INSERTION,$(CHECK_DEF),$(CHECK_DIR)/insertion/check.log,$(CHECK_SPEF))
+
+# Every clock-tree buffer swapped for the weakest one, BUFx2, on the parasitics of the real layout.
+check-insertion-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/insertion
+	@test -f "$(or $(CHECK_SPEF),$(CHECK_INSERTION_SPEF))" || \
+	    { echo "check-insertion-fails: no parasitics of $<, run check-insertion first"; exit 1; }
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$2 ~ /^clkbuf_/ { sub(/ BUFx[0-9]+f?_ASAP7_75t_S?L /, " BUFx2_ASAP7_75t_L ") } { print }' \
+	    $< > $(CHECK_DIR)/insertion/weak_tree.def
+	@! cmp -s $< $(CHECK_DIR)/insertion/weak_tree.def || { echo "check-insertion-fails: no clock buffer in $<"; exit 1; }
+	@$(call CHECK_EXPECT_FAIL,check-insertion,a clock tree of BUFx2,$(call CHECK_INSERTION,$(CHECK_DIR)/insertion/weak_tree.def,$(CHECK_DIR)/insertion/fails.log,$(or $(CHECK_SPEF),$(CHECK_INSERTION_SPEF))))
+
+# SLVT share
+CHECK_VT = $(call CHECK_RUN,$(2),env CHECK_DEF=$(1) $(CHECK_OPENROAD) scripts/check_vt.tcl)
+
+check-vt: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@echo "check-vt: $(CHECK_DEF)"
+	@$(call CHECK_VT,$(CHECK_DEF),$(CHECK_DIR)/vt.log)
+
+# Every third LVT cell swapped for its SLVT twin.
+check-vt-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$3 ~ /_ASAP7_75t_L$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && ++count % 3 == 0 { sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } \
+	    { print }' $< > $(CHECK_DIR)/slvt_swapped.def
+	@! cmp -s $< $(CHECK_DIR)/slvt_swapped.def || { echo "check-vt-fails: no cell swapped in $<"; exit 1; }
+	@$(call CHECK_EXPECT_FAIL,check-vt,a netlist with SLVT swapped in,$(call CHECK_VT,$(CHECK_DIR)/slvt_swapped.def,$(CHECK_DIR)/vt_fails.log))
+
+# Outline and starting utilization: the floorplan check already holds the core to 1.5:1 wide
+# east-west and the floorplan stage to 52%, so it runs here on the final layout.
+CHECK_OUTLINE = $(call CHECK_RUN,$(3),env CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(2) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+check-outline: $(CHECK_DEF) $(CHECK_FLOORPLAN_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@echo "check-outline: $(CHECK_DEF), floorplan $(CHECK_FLOORPLAN_DEF)"
+	@$(call CHECK_OUTLINE,$(CHECK_DEF),$(CHECK_FLOORPLAN_DEF),$(CHECK_DIR)/outline.log)
+
+# The ten top rows (of 0.27 um) taken out of the final layout, so that the core is no longer 1.5:1.
+check-outline-fails: $(CHECK_DEF) $(CHECK_FLOORPLAN_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@awk 'NR == FNR { if (/^ROW / && $$5 > top) top = $$5; next } /^ROW / && $$5 > top - 2700 { next } { print }' \
+	    $< $< > $(CHECK_DIR)/short_core.def
+	@! cmp -s $< $(CHECK_DIR)/short_core.def || { echo "check-outline-fails: no row taken out of $<"; exit 1; }
+	@$(call CHECK_EXPECT_FAIL,check-outline,a core ten rows short,$(call CHECK_OUTLINE,$(CHECK_DIR)/short_core.def,$(CHECK_FLOORPLAN_DEF),$(CHECK_DIR)/outline_fails.log))
+
+# scan shift through every chain of the final netlist
+CHECK_SCAN_DIR := $(CHECK_DIR)/scan_shift
+CHECK_SCAN_FILES := scripts/scan_shift/scan_shift_tb.sv tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v
+
+$(CHECK_SCAN_DIR)/cells.v: scripts/scan_shift/cells.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift/cells.py $@ $(CHECK_LIBS)
+
+$(CHECK_SCAN_DIR)/bdm.v: $(CHECK_DEF) scripts/scan_shift/netlist.tcl
+	@mkdir -p $(@D)
+	@$(call CHECK_RUN,$(@D)/netlist.log,env CHECK_DEF=$< CHECK_NETLIST=$@ $(CHECK_OPENROAD) scripts/scan_shift/netlist.tcl)
+
+# $(call CHECK_SCAN,NETLIST,DIR)
+CHECK_SCAN = python3 scripts/scan_shift/chains.py $(1) $(CHECK_CHAINS) $(2)/chains.svh && \
+    $(call CHECK_RUN,$(2)/sim.log,$(call CHECK_SIM,$(CHECK_SCAN_DIR)/cache,scan_shift_tb) $(CHECK_SIM_GATES) +incdir+$(2) \
+        $(CHECK_SCAN_DIR)/cells.v $(1) $(CHECK_SCAN_FILES)) && \
+    { grep -q '^scan_shift: passed' $(2)/sim.log || { echo "check-scan: the run ended without its result"; false; }; }
+
+check-scan: $(CHECK_SCAN_DIR)/bdm.v $(CHECK_SCAN_DIR)/cells.v
+	@echo "check-scan: $(CHECK_DEF), chains of $(CHECK_CHAINS)"
+	@$(call CHECK_SCAN,$<,$(CHECK_SCAN_DIR))
+
+# The scan enable of the 1000th scan flop in the netlist tied low, so that it captures its data input.
+check-scan-fails: $(CHECK_SCAN_DIR)/bdm.v $(CHECK_SCAN_DIR)/cells.v
+	@mkdir -p $(CHECK_SCAN_DIR)/broken
+	@awk '/^ SDFH/ { count++ } count == 1000 && !done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1 } { print }' \
+	    $< > $(CHECK_SCAN_DIR)/broken/bdm.v
+	@! cmp -s $< $(CHECK_SCAN_DIR)/broken/bdm.v || { echo "check-scan-fails: no scan enable tied in $<"; exit 1; }
+	@$(call CHECK_EXPECT_FAIL,check-scan,a flop whose scan enable is tied low,$(call CHECK_SCAN,$(CHECK_SCAN_DIR)/broken/bdm.v,$(CHECK_SCAN_DIR)/broken))
+
+# X after reset, RTL from an unknown state
+CHECK_XPROP_DIR := $(CHECK_DIR)/xprop
+CHECK_XPROP_FILES = $(shell cat rtl/files.f) tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x128.v \
+    tests/models/fakeram_256x64.v scripts/xprop/xprop_tb.sv
+CHECK_XPROP = $(call CHECK_RUN,$(1),$(call CHECK_SIM,$(CHECK_XPROP_DIR)/cache,xprop_tb) $(CHECK_XPROP_FILES) $(2)) && \
+    { grep -q '^xprop: passed' $(1) || { echo "check-xprop: the run ended without its result"; false; }; }
+
+check-xprop:
+	@mkdir -p $(CHECK_XPROP_DIR)
+	@echo "check-xprop: RTL of rtl/files.f"
+	@$(call CHECK_XPROP,$(CHECK_XPROP_DIR)/sim.log,)
+
+# The decision output's valid register forced unknown 40 ns into the run.
+check-xprop-fails:
+	@mkdir -p $(CHECK_XPROP_DIR)
+	@$(call CHECK_EXPECT_FAIL,check-xprop,an unknown dec_valid register,$(call CHECK_XPROP,$(CHECK_XPROP_DIR)/sim_fails.log,$(call CHECK_SIM_DEFINE,XPROP_FORCE_X=xprop_tb.dut.u_dec_out.dec_valid)))
