@@ -1,4 +1,5 @@
-# Sandfly-BDM build: synthesis, floorplan, power grid, scan, placement, checks and pictures.
+# Sandfly-BDM build: synthesis, floorplan, power grid, scan, placement, clock trees, routing, checks
+# and pictures.
 # Each stage redoes when the content of its inputs changes: a stamp file holds their hashes and is
 # rewritten only when these differ.
 
@@ -180,7 +181,7 @@ check-floorplan-fails: $(PLACED).def
 	    echo "check_floorplan passed a moved pin"; exit 1; else echo "check_floorplan failed on the moved pin, as it must"; fi
 
 # CI: the model's unit tests, sign-off's checks on the sources and the bench, then the flow
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	python3 -m pytest -q tests/model
 	signoff run signoff/bdm.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS)

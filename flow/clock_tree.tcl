@@ -76,8 +76,9 @@ for {set added 0} {$added < 24} {incr added} {
 report_clock_skew
 report_clock_latency -include_internal_latency
 
-# Hold is repaired at the fast corner with 10 ps in hand, and setup kept at the slow one.
-repair_timing -hold -hold_margin 10
+# Hold is repaired at the fast corner with 15 ps in hand, since sign-off on extracted wires found
+# 9 ps less than these estimates; setup is kept at the slow corner.
+repair_timing -hold -hold_margin 15
 slvt_for_setup
 repair_timing -setup
 detailed_placement

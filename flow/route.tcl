@@ -10,7 +10,7 @@ global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -allow_
 estimate_parasitics -global_routing
 slvt_for_setup
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

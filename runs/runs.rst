@@ -121,3 +121,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,728
      - 82,413
+   * - `hold_margin_04e9fb9 <hold_margin_04e9fb9.rst>`_
+     - 04e9fb9
+     - routed, sign-off slack PASS
+     - +75.8 (extracted)
+     - met
+     - 0
+     - +9.4 (FF)
+     - 0.0991
+     - 0
+     - 13,062
+     - 86,667
