@@ -205,5 +205,8 @@ versions:
 clean:
 	rm -rf $(BUILD) build/signoff-early
 
+# project checks beside sign-off (insertion delay, threshold mix, outline, scan shift, unknowns after reset)
+-include scripts/checks.mk
+
 # bench targets
 -include tests/bench.mk
