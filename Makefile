@@ -194,6 +194,18 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# Whole sign-off: the layout to GDS, every check of the sign-off command in both modes at every
+# corner, then the project's own checks. Both parts run even if the first fails; either failing
+# fails the target. Four jobs keep a whole run of this size within the machine's memory.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
+
 # layout picture, and a copy in 16 colours small enough for runs/ and the README
 picture: $(PLACED).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(abspath $(BUILD))/placed.png openroad -exit -no_init flow/picture.tcl
