@@ -509,7 +509,9 @@ slicer decision is registered at *E*\ +1, the noise estimate ``v[n]`` is written
 through write port W2 at *E*\ +2 with the R6 read address registered at the same
 edge, the operand is registered at *E*\ +3, three multiply stages end at *E*\ +6,
 the sum with the ``b2`` .. ``b4`` partial at *E*\ +7, and ``z[n+1]`` at *E*\ +8.
-There is no bypass around the register file.
+There is no bypass around the register file. The schedule of every slot, cycle
+by cycle, with the register-file map and the start and end sequences, is in
+:doc:`slot_schedule`.
 
 Admissible schedule and throughput
 ----------------------------------
@@ -555,6 +557,43 @@ window accesses end with SLVERR and the counters read zero. While the control
 domain is in reset, the AXI4-Lite port accepts nothing and the registers return
 to their defaults, which clear ``ENABLE`` so that the engine finishes the record
 in progress and picks no other.
+
+Floorplan
+---------
+
+The outline is a rectangle, 1.5 times as wide east-west as it is tall, with
+cells and SRAMs covering 52% of the core at the floorplan. The flow derives it
+from the synthesized area, so the frozen netlist (72,105 cells, 10,570.7 um2 of
+standard-cell footprint and 7,022.4 um2 of SRAM) gives a core of 225.29 by
+150.39 um. The die and the core coincide.
+
+The four sample RAMs stand flush on the south edge as two pairs whose pins face
+each other across a 16.2 um channel: S0 (mirrored), C1, S1, then S2 (mirrored),
+C2, S3, with only a halo between S1 and S2. The lag RAM and the filter-state RAM
+stack in one column against the back of S3, both mirrored so that their pins
+face east into the engine. The placer puts the writer and the reader above the
+sample RAMs and the engine over the eastern half, where the register file, the
+lanes and the tap banks meet the small RAMs.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``smp_valid``, ``smp_data``
+   * - east
+     - ``dec_valid``, ``dec_data``, ``dec_ready``
+   * - north
+     - ``axil_*``, ``core_clk``, ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n`` (the
+       clocks near x = 148 um, over the engine's registers)
+   * - south
+     - ``scan_*``, east of the SRAMs
+
+The supply grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 strap pairs
+at 10.8 um, and M8 and M9 straps at 10.8 um that carry the chip's grid. The M9
+straps are the block's supply pins. The SRAMs' M4 supply pins are joined from
+the M5 straps. Signals stay on M1 to M7.
 
 Modes and scan
 --------------
