@@ -34,7 +34,10 @@ layout of the RTL at 04e9fb9, built by the flow at 0c56a7c in a clean clone (the
      - 1.3 s
 
 Times are for one make call on at most 4 threads while sign-off ran beside it. The scan time includes the
-netlist written from the DEF and the cell models made from the Liberty files.
+netlist written from the DEF and the cell models made from the Liberty files. ``make project-checks``
+later ran all five in one call in 5.1 minutes, and ``make project-checks-fail`` in 4.2 minutes, on a
+rebuild of the same RTL with clock-tree and routing settings not yet committed. All five passed there
+too (core_clk 308.9 ps on its own extraction, 0.77% SLVT of 86,667 cells).
 
 Insertion delay
 ---------------
