@@ -563,9 +563,9 @@ Floorplan
 
 The outline is a rectangle, 1.5 times as wide east-west as it is tall, with
 cells and SRAMs covering 52% of the core at the floorplan. The flow derives it
-from the synthesized area, so the frozen netlist (72,105 cells, 10,570.7 um2 of
-standard-cell footprint and 7,022.4 um2 of SRAM) gives a core of 225.29 by
-150.39 um. The die and the core coincide.
+from the synthesized area, so the frozen netlist (71,113 cells, 10,534.9 um2 of
+standard-cell footprint and 7,022.4 um2 of SRAM) gives a core of 225.07 by
+150.12 um. The die and the core coincide.
 
 The four sample RAMs stand flush on the south edge as two pairs whose pins face
 each other across a 16.2 um channel: S0 (mirrored), C1, S1, then S2 (mirrored),
@@ -616,3 +616,12 @@ to a scan flop. ``scan_mode`` selects the reset port in place of the
 synchronizer output. The clock gates take ``scan_en`` on their test enable.
 There are eight chains, each inside one clock domain and of about equal length,
 stitched by placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1741135, with ``RF_ENTRIES`` at 24. Synthesis at the
+slow corner gives 71,113 cells (14,664 registers) and 17,414.6 um2 including the
+SRAMs, and 52% starting utilization at 1.5:1 gives a die of 225.07 by
+150.12 um. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.

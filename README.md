@@ -15,38 +15,54 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 1.0 GHz, worst setup slack above -50 ps after placement | +59.2 ps (ideal clocks, placement wires) | [ci_flow_04e9fb9](runs/ci_flow_04e9fb9.rst) |
-| Control clock, SS | 500 MHz, above -100 ps after placement | +440.6 ps | [ci_flow_04e9fb9](runs/ci_flow_04e9fb9.rst) |
-| Payload throughput | at least 125.0 Msym/s | 125.0 | bench run `workload` |
-| Standard cells | about 50,000 (estimate), at most 100,000 | 71,646 at synthesis | [synthesis by size](doc/specification.rst) |
-| Utilization and outline | 52% at the floorplan, 1.5:1 | 51.9%, 225.40 by 150.39 um | [ci_flow_04e9fb9](runs/ci_flow_04e9fb9.rst) |
-| SLVT share | at most 28% of cells | 1.0% after placement | [ci_flow_04e9fb9](runs/ci_flow_04e9fb9.rst) |
-| Insertion delay | at most 350 ps on both clocks | 319.6 ps on the registers | [clock_tree_ce15556](runs/clock_tree_ce15556.rst) |
-| Routing | no violation, signals on M1 to M7 | 0 router violations | [route_ce15556](runs/route_ce15556.rst) |
-| Sign-off | SIGNOFF PASS | not signed off (see below) | |
+| Core clock, SS, signed-off timing | 1.0 GHz | +51.8 ps setup, +6.1 ps hold (FF) | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
+| Control clock, SS | 500 MHz | met (slack included above) | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
+| Placed timing, SS | within 5% of the period | +59.2 ps on core_clk, +440.6 ps on ctl_clk | [ci_flow_04e9fb9](runs/ci_flow_04e9fb9.rst) |
+| Payload throughput | at least 125.0 Msym/s | 125.0 | bench run `workload`, [signoff_35b3fad](runs/signoff_35b3fad.rst) |
+| Standard cells | about 50,000 (estimate), at most 100,000 | 71,113 at synthesis | [RTL freeze](doc/specification.rst) |
+| Utilization and outline | 52% at the floorplan, 1.5:1 | 51.9%, 225.07 by 150.12 um | [project_checks](runs/project_checks.rst) |
+| SLVT share | at most 28% of cells | 1.36% | [project_checks](runs/project_checks.rst) |
+| Insertion delay | at most 350 ps on both clocks | 317.7 ps on core_clk, 283.1 ps on ctl_clk | [project_checks](runs/project_checks.rst) |
+| Static IR drop | at most 3% per rail | 1.96% | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
+| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
+| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.2%, 29 of 30 and 19 of 20 | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, four checks open | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
 
-Every run named here is described in [runs/runs.rst](runs/runs.rst).
+The figures come from the runs named, on the RTL of 35b3fad, which differs from
+the frozen RTL (1741135) only in the reset synchronizers' select. The cell count
+and the outline are those of the frozen RTL. Every run is listed in
+[runs/runs.rst](runs/runs.rst). Slack on paths through the SRAMs rests on the
+kit's typical-only SRAM views, so it is an estimate.
+
+## Status
+
+The block is not signed off. The RTL is frozen at 1741135 with `RF_ENTRIES` at
+24 (see the specification's "RTL freeze"). The open items stand in
+[signoff/pending](signoff/pending) with their figures and causes: the reset
+crossing (fixed in the RTL, whole run not repeated), clock-pin slew at TT on 19
+gated branches, scan-enable slew at SS, and the missing `runs/signoff.csv`. The
+design is also about 40% larger than the planned 50,000 cells.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's unit checks, the
-sign-off's lock, design and bench checks, and the layout flow through detailed
-placement with its own checks: synthesis, floorplan, power grid, scan insertion
-and stitching, placement with timing repair, equivalence of the placed netlist
-with the RTL, the sign-off's early checks on the placed DEF, and the floorplan
-and scan check. `make bench` runs the testbench alone, `make bench-rf24` and
-`make bench-rf40` at both ends of the register-file range.
+sign-off's lock, design, bench, mutants and coverage checks, and the layout flow
+through detailed placement with its own checks: synthesis, floorplan, power
+grid, scan insertion and stitching, placement with timing repair, equivalence of
+the placed netlist with the RTL, the sign-off's early checks on the placed DEF,
+and the floorplan and scan check.
+
+`make signoff` builds the layout to GDS and runs the whole sign-off and the
+project's own checks (`make project-checks`: insertion delay, SLVT share,
+outline, scan shift through every chain, unknown outputs after reset). `make
+bench` runs the testbench, and `make bench-rf24` and `make bench-rf40` run it at
+both ends of the register-file range.
 
 Required tools:
 
 * `signoff`, the installed sign-off command. Only its SIGNOFF PASS signs the
   block off.
 * The synthesis, layout, simulation and equivalence tools listed with their
-  versions in [tools/README.rst](tools/README.rst).
+  versions and steps in [tools/README.rst](tools/README.rst).
 * Verilator, OpenROAD and KLayout from the machine, the ASAP7 platform under
   `$FLOW_HOME`, and Python 3 with pytest (`.ci/run` installs pytest).
-
-## Status
-
-The block is not signed off. What is open is listed in
-[signoff/pending](signoff/pending) with its figure and cause.
