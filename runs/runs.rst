@@ -132,3 +132,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 13,062
      - 86,667
+   * - `signoff_35b3fad <signoff_35b3fad.rst>`_
+     - 35b3fad
+     - GDS, whole sign-off FAIL (crossings, clocks, electrical, record)
+     - +51.8 (extracted)
+     - met
+     - 0
+     - +6.1 (FF)
+     - 0.0991
+     - 0
+     - 13,147
+     - 88,481
