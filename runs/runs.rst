@@ -139,7 +139,7 @@ router's own count of violations left; sign-off's DRC has not been run.
      - met
      - 0
      - +6.1 (FF)
-     - 0.0991
+     - not read
      - 0
      - 13,147
      - 88,481
