@@ -124,8 +124,7 @@ check-scan-fails: $(CHECK_SCAN_DIR)/bdm.v $(CHECK_SCAN_DIR)/cells.v
 
 # X after reset, RTL from an unknown state
 CHECK_XPROP_DIR := $(CHECK_DIR)/xprop
-CHECK_XPROP_FILES = $(shell cat rtl/files.f) tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x128.v \
-    tests/models/fakeram_256x64.v scripts/xprop/xprop_tb.sv
+CHECK_XPROP_FILES = $(shell cat rtl/files.f) $(sort $(wildcard tests/models/*.v)) scripts/xprop/xprop_tb.sv
 CHECK_XPROP = $(call CHECK_RUN,$(1),$(call CHECK_SIM,$(CHECK_XPROP_DIR)/cache,xprop_tb) $(CHECK_XPROP_FILES) $(2)) && \
     { grep -q '^xprop: passed' $(1) || { echo "check-xprop: the run ended without its result"; false; }; }
 
