@@ -53,8 +53,8 @@ Causes and fixes:
   the AXI4-Lite port's reset gating, as an OA222 with a consensus term on the raw ``ctl_rst_n``.
   With scan_mode held at 0 the term is redundant, but the crossing search still sees the raw pin
   reach every ctl_clk register. The select is built from kit cells (an inverter and an AO22) since
-  1741135, so synthesis keeps it apart. A partial run of crossings, structure and equivalence on a
-  layout of 1741135 is recorded below when it ends.
+  1741135, so synthesis keeps it apart. On a layout of 1741135 built in a clean clone, a partial
+  run passed crossings (4 of 4 items), structure (6 of 6) and equiv (6 of 6).
 * ``electrical``: the scan enable reaches 145 scan-flop SE pins through a tree that placement's
   repair does not size, because scan_en is held by case analysis. The flow needs a buffer tree of
   its own on scan_en.
