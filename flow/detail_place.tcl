@@ -6,10 +6,10 @@ source [file join [file dirname [info script]] checks.tcl]
 # Every port that switches meets a buffer of its own, so that its load and drive stay as budgeted.
 buffer_ports
 
-# scan_en and the reset nets reach every register: repair_design builds their buffer trees, the
-# first under case analysis too.
+# scan_en and the reset nets reach every register: design repair builds their buffer trees. It keeps a
+# fifth of each slew limit in hand, since the scan enable's long wires come out longer once routed.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_scan_enable -case_ports -slew_margin 20
 detailed_placement
 
 estimate_parasitics -placement

@@ -57,6 +57,39 @@ proc slvt_for_setup {} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# scan enable tree
+# Both modes hold scan_en by case analysis, so the timer never sees the slew of its tree and timing
+# repair takes out its buffers as if they did nothing. Its case is lifted for one design repair, and the
+# tree is then kept from timing repair by dont_touch.
+proc scan_enable_tree {} {
+    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    set tree {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend tree $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            lappend tree $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return $tree
+}
+
+proc repair_scan_enable {args} {
+    foreach object [scan_enable_tree] { $object setDoNotTouch 0 }
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$args
+    read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+    set tree [scan_enable_tree]
+    foreach object $tree { $object setDoNotTouch 1 }
+    puts "scan enable: [expr {([llength $tree] - 1) / 2}] buffers kept"
+}
+
 proc save_stage {} {
     write_db $::env(FLOW_OUT)
     write_def [file rootname $::env(FLOW_OUT)].def
