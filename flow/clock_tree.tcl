@@ -17,7 +17,9 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 30
 
-# Each SRAM clock pin takes the leaf net of the nearest tree buffer that drives registers of its clock.
+# Each SRAM clock pin gets a buffer of its own beside the nearest tree buffer that drives registers of
+# its clock, fed from that buffer's input. Hung on the leaf net itself, an SRAM pin of 25 fF and its
+# wire slowed the leaf's register clocks past the clock slew limit.
 proc tree_leaves {net} {
     set leaves {}
     set nets [list $net]
@@ -40,18 +42,31 @@ proc tree_leaves {net} {
     }
     return $leaves
 }
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_index 0
 foreach {pin root} $sram_clocks {
     lassign [$pin getAvgXY] found x y
     set best ""
     foreach {buffer net} [tree_leaves $root] {
         lassign [$buffer getLocation] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best eq "" || $distance < $best} { set best $distance; set leaf $net }
+        if {$best eq "" || $distance < $best} { set best $distance; set leaf $buffer }
     }
     if {$best eq ""} { error "clock tree: no register leaf for [[$pin getInst] getName]" }
-    $pin connect $leaf
-    puts "clock tree: [[$pin getInst] getName] on [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away"
+
+    set name clkbuf_sram_$sram_index
+    set sram_buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    [$sram_buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]
+    $sram_net setSigType CLOCK
+    [$sram_buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $sram_buffer setLocation $x $y
+    $sram_buffer setPlacementStatus PLACED
+    puts "clock tree: [[$pin getInst] getName] on $name beside [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away"
+    incr sram_index
 }
+global_connect
 
 # Port budgets count from the registers' mean clock arrival from here on.
 set ::clock_tree_built 1
