@@ -36,7 +36,7 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 
 PLACED := $(BUILD)/6_detail_place
 
-.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route final early eqcheck \
+.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route eco final early eqcheck \
         check-floorplan check-floorplan-fails ci ci-flow picture versions clean FORCE
 all: place
 
@@ -129,17 +129,25 @@ $(BUILD)/8_route.stamp: $(BUILD)/7_clock_tree.odb flow/route.tcl flow/report.tcl
 $(BUILD)/8_route.odb: $(BUILD)/8_route.stamp
 	$(call pnr_stage,route,$(BUILD)/7_clock_tree.odb,slow fast)
 
+# ECO on the routed layout: repairs on extracted wires, then the touched nets routed again
+eco: $(BUILD)/9_eco.odb
+
+$(BUILD)/9_eco.stamp: $(BUILD)/8_route.odb flow/eco.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
+	$(call pnr_stage,eco,$(BUILD)/8_route.odb,slow fast)
+
 # final database, DEF and GDS
 # The stream-out joins the cells' layouts to the routed DEF. The kit ships no layout of the fakeram
 # SRAMs, so their cells stay empty in the GDS, and the run-time copy of the layer file names the
 # LEF files by their full paths, since its own paths count from the flow's folder.
 final: $(BUILD)/final/bdm.gds
 
-$(BUILD)/final.stamp: $(BUILD)/8_route.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final.stamp: $(BUILD)/9_eco.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
 $(BUILD)/final/bdm.odb: $(BUILD)/final.stamp
 	@mkdir -p $(@D)
-	$(call pnr_stage,final,$(BUILD)/8_route.odb)
+	$(call pnr_stage,final,$(BUILD)/9_eco.odb)
 $(BUILD)/final/bdm.def: $(BUILD)/final/bdm.odb
 
 FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %LVT,%L,$(vt))_1x_220121a.lef) \

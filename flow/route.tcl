@@ -15,12 +15,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# fill the rows before the wires go in, with fill of each threshold that stands in them
-set fill {}
-foreach vt {L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill ${cell}_ASAP7_75t_$vt }
-}
-filler_placement $fill
+# fill the rows before the wires go in
+filler_placement $fill_cells
 global_connect
 
 detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -droute_time_limit 1800

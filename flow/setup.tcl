@@ -54,6 +54,12 @@ proc slvt_for_setup {} {
     set_dont_use $::barred_cells
 }
 
+# Fill and decap of each threshold that stands in the rows.
+set fill_cells {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

@@ -1,0 +1,73 @@
+# ECO on the routed layout: slew, load and timing repaired on extracted wires, then the touched nets
+# routed again.
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# extracted wires
+# The kit has one set of extraction rules, so it serves the slow and the fast corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# Electrical limits are counted with the scan enable's case lifted, as the tree is otherwise not timed.
+proc report_limits {when} {
+    unset_case_analysis [get_ports scan_en]
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    puts [format "eco %s: %d slew and %d load violations, setup %.1f ps, hold %.1f ps" $when $slews $loads \
+              [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_limits before
+
+remove_fillers
+
+# Cells that keep their master and place are locked while the changed ones are legalized.
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+}
+
+global_route -start_incremental
+repair_scan_enable -case_ports
+
+# Extraction here came within 1 ps of sign-off's hold at FF, so hold is kept to 5 ps, not the 15 ps
+# of the stages that time estimated wires.
+slvt_for_setup
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+set locked {}
+dict for {name was} $placed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] eq $was} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set changed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { incr changed }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "eco: $changed cells new, resized or moved"
+global_route -end_incremental -allow_congestion
+
+# fill and wires
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -droute_time_limit 1800
+check_placement
+save_stage
+
+# Extraction drops the router's patches, so the figures after the ECO come once the database is saved.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_limits after
+source [file join [file dirname [info script]] report.tcl]
