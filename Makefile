@@ -37,7 +37,7 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 PLACED := $(BUILD)/6_detail_place
 
 .PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route eco final early eqcheck \
-        check-floorplan check-floorplan-fails ci ci-flow picture versions clean FORCE
+        check-floorplan check-floorplan-fails ci ci-flow picture picture-final versions clean FORCE
 all: place
 
 # stamps
@@ -218,6 +218,12 @@ signoff:
 picture: $(PLACED).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(abspath $(BUILD))/placed.png openroad -exit -no_init flow/picture.tcl
 	convert $(BUILD)/placed.png -resize 640x -colors 16 $(BUILD)/placed_small.png
+
+# the routed layout, with the signal wires of M2 to M4
+picture-final: $(BUILD)/final/bdm.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD))/final.png PICTURE_LAYERS="M2 M3 M4" \
+	    openroad -exit -no_init flow/picture.tcl
+	convert $(BUILD)/final.png -resize 640x -colors 16 $(BUILD)/final_small.png
 
 versions:
 	@$(TOOL_VERSIONS)

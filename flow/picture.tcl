@@ -8,9 +8,12 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells, SRAMs and pins, without the rails and straps that would hide them
+# cells, SRAMs and pins, without the rails and straps that would hide them; PICTURE_LAYERS may keep
+# some layers shown
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : ""}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {$layer in $shown} continue
     lappend options -display_option [list Layers/$layer false]
 }
 save_image {*}$options -width 900 $::env(PICTURE_PNG)
