@@ -4,7 +4,17 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 # Every port that switches meets a buffer of its own, so that its load and drive stay as budgeted.
+# The port nets are then kept from repair, which once took the buffer off ctl_rst_n again to speed up
+# its synchronizers' clears. The clock ports are left to the tree builder.
 buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    [$bterm getNet] setDoNotTouch 1
+}
 
 # scan_en and the reset nets reach every register: design repair builds their buffer trees. It keeps a
 # fifth of each slew limit in hand, since the scan enable's long wires come out longer once routed.
