@@ -99,3 +99,26 @@ netlist is not run in four states. The simulator warns of a second writer of a v
 
 Insertion delay is judged at SS only, in functional mode. The outline check reads the floorplan
 settings from the current flow scripts, not from those of the run.
+
+On the layout of the frozen RTL
+-------------------------------
+
+``make project-checks`` ran again at e153624 on the layout that ``make signoff`` rebuilt in the main
+build folder for the frozen RTL (1741135). All five pass. The insertion delay comes from the
+check's own extraction of the routed wires, since sign-off has not extracted this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - ``check-insertion``
+     - core_clk 275.6 ps max, 254.6 mean, 243.9 min; ctl_clk 271.0, 268.8, 267.8
+   * - ``check-vt``
+     - 0.64% (550 SLVT of 86,559 standard cells)
+   * - ``check-outline``
+     - core 225.07 by 150.12 um, 52.0% at the floorplan stage, 59.4% once placed
+   * - ``check-scan``
+     - 8 chains shift, none wrong
+   * - ``check-xprop``
+     - no unknown value in 256 core_clk and 128 ctl_clk samples

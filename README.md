@@ -20,17 +20,18 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 | Placed timing, SS | within 5% of the period | +59.2 ps on core_clk, +440.6 ps on ctl_clk | [ci_flow_04e9fb9](runs/ci_flow_04e9fb9.rst) |
 | Payload throughput | at least 125.0 Msym/s | 125.0 | bench run `workload`, [signoff_35b3fad](runs/signoff_35b3fad.rst) |
 | Standard cells | about 50,000 (estimate), at most 100,000 | 71,113 at synthesis | [RTL freeze](doc/specification.rst) |
-| Utilization and outline | 52% at the floorplan, 1.5:1 | 51.9%, 225.07 by 150.12 um | [project_checks](runs/project_checks.rst) |
-| SLVT share | at most 28% of cells | 1.36% | [project_checks](runs/project_checks.rst) |
-| Insertion delay | at most 350 ps on both clocks | 317.7 ps on core_clk, 283.1 ps on ctl_clk | [project_checks](runs/project_checks.rst) |
+| Utilization and outline | 52% at the floorplan, 1.5:1 | 52.0%, 225.07 by 150.12 um | [project_checks](runs/project_checks.rst) |
+| SLVT share | at most 28% of cells | 0.64% | [project_checks](runs/project_checks.rst) |
+| Insertion delay | at most 350 ps on both clocks | 275.6 ps on core_clk, 271.0 ps on ctl_clk | [project_checks](runs/project_checks.rst) |
 | Static IR drop | at most 3% per rail | 1.96% | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
 | Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
 | Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.2%, 29 of 30 and 19 of 20 | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, four checks open | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
 
-The figures come from the runs named, on the RTL of 35b3fad, which differs from
-the frozen RTL (1741135) only in the reset synchronizers' select. The cell count
-and the outline are those of the frozen RTL. Every run is listed in
+The sign-off figures come from the whole run on the RTL of 35b3fad, which
+differs from the frozen RTL (1741135) only in the reset synchronizers' select.
+The cell count, the outline and the project checks' figures are those of the
+frozen RTL's layout. Every run is listed in
 [runs/runs.rst](runs/runs.rst). Slack on paths through the SRAMs rests on the
 kit's typical-only SRAM views, so it is an estimate.
 
