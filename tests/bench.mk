@@ -18,7 +18,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 -include tools/sim.mk
 
-.PHONY: bench bench-rf24 bench-rf40 bench-poppy
+.PHONY: bench bench-rf24 bench-rf40 bench-fourstate
 
 bench: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP)
 	$(BENCH_RUN) $(BENCH_DIR)/rtl/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" $<
@@ -30,10 +30,10 @@ bench-rf40: $(BENCH_DIR)/rf40/obj/V$(BENCH_TOP)
 	$(BENCH_RUN) $(BENCH_DIR)/rf40/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" $<
 
 # The simulator compiles the sources at the start of every run.
-bench-poppy: $(BENCH_DIR)/poppy/files.f
+bench-fourstate: $(BENCH_DIR)/fourstate/files.f
 	@test -n '$(BENCH_SIM_COMMAND)' || { echo "bench: tools/sim.mk gives no simulator command"; exit 1; }
-	$(BENCH_RUN) $(BENCH_DIR)/poppy/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" \
-		$(call BENCH_SIM_COMMAND,$<,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_DIR)/poppy/cache)
+	$(BENCH_RUN) $(BENCH_DIR)/fourstate/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" \
+		$(call BENCH_SIM_COMMAND,$<,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_DIR)/fourstate/cache)
 
 # file lists
 .SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f
@@ -52,7 +52,7 @@ $(BENCH_DIR)/rf%/files.f: rtl/files.f rtl/bdm.sv
 	sed 's#^rtl/bdm\.sv$$#$(@D)/bdm.sv#' $< > $@
 	grep -qx '$(@D)/bdm.sv' $@
 
-$(BENCH_DIR)/poppy/files.f: rtl/files.f $(BENCH_MODELS) $(BENCH_FILES)
+$(BENCH_DIR)/fourstate/files.f: rtl/files.f $(BENCH_MODELS) $(BENCH_FILES)
 	mkdir -p $(@D)
 	cat rtl/files.f > $@
 	printf '%s\n' $(BENCH_MODELS) $(BENCH_FILES) >> $@
