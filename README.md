@@ -9,7 +9,7 @@ one flat ASAP7 block with six SRAMs at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Placed layout](runs/placed_ce15556.png)
+![Routed layout of the frozen RTL, signal wires on M2 to M4](runs/final_1741135.png)
 
 ## Targets and results
 
