@@ -143,3 +143,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 13,147
      - 88,481
+   * - `signoff_6290c09 <signoff_6290c09.rst>`_
+     - 6dac513
+     - routed with the ECO stage and streamed out, sign-off electrical, slack, clocks and routing
+       PASS
+     - +50.5 (extracted)
+     - met
+     - 0
+     - +12.6 (FF)
+     - 0.0993
+     - 0
+     - 12,965
+     - 85,801
