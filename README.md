@@ -38,11 +38,14 @@ kit's typical-only SRAM views, so it is an estimate.
 ## Status
 
 The block is not signed off. The RTL is frozen at 1741135 with `RF_ENTRIES` at
-24 (see the specification's "RTL freeze"). The open items stand in
-[signoff/pending](signoff/pending) with their figures and causes: the reset
-crossing (fixed in the RTL, whole run not repeated), clock-pin slew at TT on 19
-gated branches, scan-enable slew at SS, and the missing `runs/signoff.csv`. The
-design is also about 40% larger than the planned 50,000 cells.
+24 (see the specification's "RTL freeze"). The last whole sign-off
+([signoff_35b3fad](runs/signoff_35b3fad.rst)) failed four checks, which stand in
+[signoff/pending](signoff/pending) with their figures and causes. Three of them
+have fixes that partial runs confirm: the reset crossing in the RTL, and the
+clock-pin slew and scan-enable slew in the flow
+([signoff_6290c09](runs/signoff_6290c09.rst)). The fourth, the sign-off record,
+is written by the next whole run. The design is also about 40% larger than the
+planned 50,000 cells.
 
 ## Building and testing
 
@@ -53,7 +56,8 @@ grid, scan insertion and stitching, placement with timing repair, equivalence of
 the placed netlist with the RTL, the sign-off's early checks on the placed DEF,
 and the floorplan and scan check.
 
-`make signoff` builds the layout to GDS and runs the whole sign-off and the
+`make signoff` builds the layout to GDS (the last stage, `make eco`, repairs
+the routed database on extracted wires) and runs the whole sign-off and the
 project's own checks (`make project-checks`: insertion delay, SLVT share,
 outline, scan shift through every chain, unknown outputs after reset). `make
 bench` runs the testbench, and `make bench-rf24` and `make bench-rf40` run it at
