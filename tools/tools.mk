@@ -11,6 +11,8 @@ PNR_RUN = $(PNR_TOOL) -exit
 
 # equivalence of the placed netlist with the RTL
 EQUIV_TOOL := eqcheck
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_INPUTS := tools/equiv.sh tools/eqcheck.yaml.in
 EQUIV_REF = $(SYNTH_TOOL) ref
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
