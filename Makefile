@@ -36,7 +36,7 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 
 PLACED := $(BUILD)/6_detail_place
 
-.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route eco final early eqcheck \
+.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route eco final early equivalence \
         check-floorplan check-floorplan-fails ci ci-flow picture picture-final versions clean FORCE
 all: place
 
@@ -162,16 +162,16 @@ $(BUILD)/final/bdm.gds: $(BUILD)/final/bdm.def
 	    -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # equivalence of the placed netlist with the RTL
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(BUILD)/equivalence/passed
 
-$(BUILD)/eqcheck.stamp: $(PLACED).v $(RTL_FILES) tools/equiv.sh tools/eqcheck.yaml.in FORCE
+$(BUILD)/equivalence.stamp: $(PLACED).v $(RTL_FILES) $(EQUIV_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(TOP) $(RTL_PARAMS))
-$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck.stamp
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence.stamp
 	@echo "stage equivalence"
-	@tools/equiv.sh $(@D) $(PLACED).v $(BUILD)/synth/stages $(TOP) $(THREADS) "$(FLOW_LIBS)" \
-	    "$(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -G ,$(RTL_PARAMS))" $(RTL_FILES) > $(BUILD)/eqcheck.log 2>&1 \
-	    || { tail -30 $(BUILD)/eqcheck.log; exit 1; }
-	@tail -3 $(BUILD)/eqcheck.log
+	@$(EQUIV_SCRIPT) $(@D) $(PLACED).v $(BUILD)/synth/stages $(TOP) $(THREADS) "$(FLOW_LIBS)" \
+	    "$(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -G ,$(RTL_PARAMS))" $(RTL_FILES) > $(BUILD)/equivalence.log 2>&1 \
+	    || { tail -30 $(BUILD)/equivalence.log; exit 1; }
+	@tail -3 $(BUILD)/equivalence.log
 	@touch $@
 
 # sign-off's early checks on the placed DEF
@@ -198,7 +198,7 @@ ci:
 # the flow through detailed placement, equivalence, early sign-off checks and the floorplan check
 ci-flow:
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
