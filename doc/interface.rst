@@ -165,6 +165,13 @@ interleave in the order the engine processes their spans.
    * - 15
      - 0
 
+Each burst that sends a word sends exactly one word with ``first`` set, its
+first, and ends with a word that has ``last`` set, except across a core reset:
+a burst whose words had started before the reset sends nothing more, and its
+symbols after the reset are never decoded. A framer that is not reset with the
+core domain therefore treats a word with ``first`` set as the end of any
+unfinished burst of that channel, and counts that burst as aborted.
+
 Configuration
 -------------
 

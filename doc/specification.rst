@@ -174,10 +174,23 @@ stored in its record as *h*. Positions ``s-1`` down to ``s-h`` (start position
 position before ``s-h``, so no span reads a RAM word that was written before
 the reset.
 
+An idle piece takes a different *h*: the number of idle symbols written
+directly before its first symbol, saturating at 20. Each channel counts the
+idle symbols it writes in a row, whether or not an idle span is open, and the
+count restarts at zero with the core reset, with every written symbol of
+another kind and with every discarded symbol of that channel (a discard leaves
+a hole in time). An idle span after a burst therefore starts with zero history
+in its ingress taps and lags, not with burst samples, whose power can be a
+thousand times the ingress power and would throw the idle step size off and
+add burst products to the lags. A later piece of a long idle span gets full
+history from the piece before it. Burst pieces keep the written-symbol count.
+
 **Protected region.** A channel's *unfinished* records are the open piece, the
-waiting records and the record in progress. The protected region of a channel
-with unfinished records starts at the first position of the word that lies four
-words before the word holding the start of its oldest unfinished record, which
+waiting records and the record in progress. A waiting idle record counts
+towards the four records of the queue but not towards the protected region
+(below). The protected region of a channel with unfinished records other than
+a waiting idle record starts at the first position of the word that lies four
+words before the word holding the start of its oldest such record, which
 is 20 to 24 positions before that start, and runs up to the write pointer. It
 starts on a word boundary because a partial word is written with zeros in its
 later slots, and such a write must never reach a protected position. When the
@@ -194,6 +207,24 @@ the next record's history could otherwise reach in front of it.
 
 A symbol is also discarded and counted when it would open a new piece while its
 channel already holds four unfinished records.
+
+**Waiting idle records.** An idle record yields to every burst record, so under
+load it can wait for tens of thousands of cycles while its channel keeps
+writing gap and burst symbols. Were its history and symbols protected, the
+region would fill behind it and the next burst of its channel would be cut
+although that burst's own pieces could be served in time. A waiting idle record
+is therefore not protected. Its *limit word* is the word five words before the
+word holding its start (one word before the first word its history would take).
+When a symbol of its channel arrives at edge *k* and the write pointer stands
+at the first position of the limit word, the idle record, if it is still waiting
+after edge *k*, is removed at edge *k*\ +2 and counted as skipped (``SKIPPED``),
+in the same order as the removal by a new record (the pick happens first). A
+record picked at *k*\ +1 or *k*\ +2 runs, and is then protected as the record
+in progress. Either way no write reaches its history before it has finished:
+the pointer needs five more symbols, at least 25 cycles, to leave the limit
+word, and a partial write of the limit word changes only that word. Such a
+record is picked before its history is overwritten or not at all; an idle
+span that waits that long holds no news for the ingress taps anyway.
 
 **Aborted bursts.** When a symbol of an open burst, or a symbol that would open
 a burst or its next piece, is discarded, the burst is cut there:
@@ -216,6 +247,18 @@ After the engine processes an aborted record it sends one more decision word
 with ``aborted`` and ``last`` set (and ``first`` set if the burst had sent no
 word yet), symbol bits zero. A burst with no payload symbol sends no decision
 word unless it is aborted.
+
+**Bursts across a core reset.** A core reset loses the buffered symbols, the
+records and the per-channel word-sent flags, so a burst whose words had started
+before the reset sends no further word, not even an aborted one; the decision
+port cannot send while the domain is in reset. Its symbols that arrive after the
+reset carry no ``first`` and find no open span, so they are stored as history
+only and never decoded: the framer never receives the tail of a burst without
+its head. Each channel's next burst after the reset starts with a word that has
+``first`` set. The framer therefore treats a word with ``first`` set as the end
+of any unfinished burst of that channel, which it counts as aborted (see
+:doc:`interface`). Outside a core reset every burst that sent a word ends with
+a ``last`` word.
 
 **Order of events and corner cases.** These rules settle what the ones above
 leave open.
@@ -358,6 +401,19 @@ Tap updates of symbol *n* take effect from symbol *n*\ +2 on. Symbol *n*\ +1
 still uses the taps that symbol *n* used, plus the updates of symbol *n*\ -1.
 When a record ends without a direct continuation, all pending updates are
 applied before the write-back.
+
+**Pieces cut at 128 symbols.** A burst piece that is neither the burst's last
+piece nor aborted ends at a cut. The tap updates of its last two symbols would
+take effect only after its last symbol, so they are omitted, whether or not the
+next piece follows by direct continuation. The taps written back are then the
+ones its last symbol used, and a direct continuation goes on with those same
+taps. Without the rule, symbol 129 of a burst would use newer taps when another
+channel was served between the pieces (the write-back applies the pending
+updates) than when the next piece followed directly, so a burst's decisions
+would depend on the other channels' traffic. With it, a burst's decisions and
+taps depend only on its own samples and the taps it started with. The last
+piece of a burst and an aborted piece apply all pending updates as before, and
+an idle piece never continues directly, so it applies them too.
 
 Ingress filter
 ^^^^^^^^^^^^^^
@@ -546,11 +602,28 @@ edge-aligned, so every path between the two clocks is timed as synchronous. The
 configuration block reads core-domain status directly, and window accesses
 cross by a request and acknowledge toggle pair.
 
-Each reset enters a two-flop synchronizer in its own domain. Counting the first
-rising edge at which the reset port is sampled high as edge 1, the domain leaves
+Each reset port may fall and rise at any time and enters a two-flop
+synchronizer in its own domain that samples it on the clock, for assertion as
+well as release. The synchronizer flops have no asynchronous clear, so the
+domain's synchronous resets change only two edges after the port and are timed
+like any other data. (An asynchronous clear of the synchronizer would carry a
+falling port straight to the synchronous reset inputs of the whole domain as an
+untimed change: at that edge some flops would take the reset and others not,
+and a request flag could survive with its address half cleared, for instance a
+filter-state write under way when ``ctl_rst_n`` falls, or a tap write-back when
+``core_rst_n`` falls, landing in another channel's words. No reset clears those
+RAMs, so the damage would stay.) Each clock must run while its reset is low, and
+the port must be sampled low at one rising edge at least.
+
+Counting the first rising edge at which the reset port is sampled low as edge 1,
+the domain is in reset from edge 3: it runs normally at edges 1 and 2, and its
+registers take their reset values at edge 3 and after. Counting the
+first rising edge at which the port is sampled high as edge 1, the domain leaves
 reset at edge 3. Samples presented at edges 1 and 2 after ``core_rst_n`` rises
 are lost, and the sample presented at edge 3 is accepted. Likewise the AXI4-Lite
 port accepts its first transfer at ``ctl_clk`` edge 3 after ``ctl_rst_n`` rises.
+At power-up the synchronizers are unknown until the port has been sampled low
+at two edges.
 
 While the core domain is in reset, samples are discarded, ``dec_valid`` is low,
 window accesses end with SLVERR and the counters read zero. While the control
@@ -612,7 +685,8 @@ Modes and scan
      - ``scan_mode`` = 1, ``scan_en`` = 1
 
 Every flop but the four synchronizer flops has a synchronous reset, so it maps
-to a scan flop. ``scan_mode`` selects the reset port in place of the
+to a scan flop. No flop has an asynchronous set or clear. The synchronizer flops
+stay off the chains. ``scan_mode`` selects the reset port in place of the
 synchronizer output. The clock gates take ``scan_en`` on their test enable.
 There are eight chains, each inside one clock domain and of about equal length,
 stitched by placement.
