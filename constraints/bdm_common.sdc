@@ -24,15 +24,16 @@ set_load 10 $axil_outputs
 source /opt/signoff/sdc.tcl
 
 # resets
-# Both resets are asserted asynchronously at the pins and have no input delay. Their paths into the
-# registers (the synchronizers' clears, and in test every register's reset through the bypass) are
-# bounded by the specification's 1 ns limit.
+# Both resets change asynchronously at the pins and have no input delay. Their paths into the
+# registers (the synchronizers' first stage, and in test every register's reset through the bypass)
+# are bounded by the specification's 1 ns limit.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
 
-# Release is synchronized inside the block, so the reset pins keep no hold relation to either clock.
+# Assertion and release are synchronized inside the block, so the reset pins keep no hold relation
+# to either clock.
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]
 
-# The configuration gates its ready and valid outputs with its reset, so asserting ctl_rst_n drops them
-# at once, asynchronously to ctl_clk. Release reaches them only from the synchronizer's register, whose
-# paths are timed, so the paths from the reset pins to the outputs are false.
+# The configuration gates its ready and valid outputs with its synchronized reset. Only in test do the
+# reset pins reach them, through the bypass, and the tester holds the resets still while it observes
+# the outputs, so the paths from the reset pins to the outputs are false.
 set_false_path -from [get_ports {core_rst_n ctl_rst_n}] -to [all_outputs]

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] checks.tcl]
 
 # Every port that switches meets a buffer of its own, so that its load and drive stay as budgeted.
 # The port nets are then kept from repair, which once took the buffer off ctl_rst_n again to speed up
-# its synchronizers' clears. The clock ports are left to the tree builder.
+# its synchronizer's paths. The clock ports are left to the tree builder.
 buffer_ports
 set clock_ports {}
 foreach clock [all_clocks] {

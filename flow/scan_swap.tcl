@@ -1,6 +1,6 @@
 # Scan flops in place of the plain ones.
 # DFFHQNxN becomes SDFHxN of the same threshold: both store D and drive QN, so the function holds while
-# SE is low. The reset synchronizer flops have an asynchronous clear and no scan twin, and stay.
+# SE is low. The reset synchronizer flops stay plain and off the chains.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -9,6 +9,7 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> size vt]} continue
+    if {[regexp {^u_(core|ctl)_rst_sync[./]} [$inst getName]]} continue
     set scan_master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
 
     set name [$inst getName]

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assert, release after two clock edges
+// Reset synchronizer: the port is sampled on the clock for assertion and release alike
 
 module reset_sync (
   input  logic clk,
@@ -11,14 +11,11 @@ module reset_sync (
   logic stage2;
   logic scan_mode_n;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // No asynchronous clear: a falling port would otherwise reach the synchronous resets of the
+  // whole domain as an untimed change, and flops of one register could disagree at that edge.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // The raw port drives the resets in scan mode so that every other flop is controllable. The

@@ -258,6 +258,7 @@ set synchronizer_flops 0
 foreach inst [$block getInsts] {
     if {[regexp {^u_(core|ctl)_rst_sync[./]} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
         set cell [[$inst getMaster] getName]
+        if {![string match DFF* $cell] && ![string match SDF* $cell]} continue
         if {[string match DFF* $cell]} { incr synchronizer_flops }
         judge [expr {![string match SDF* $cell]}] "synchronizer flop [$inst getName] off the chains ($cell)"
     }

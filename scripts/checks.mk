@@ -29,13 +29,32 @@ CHECK_RUN = ( $(2) > $(1) 2>&1; status=$$?; grep -v -E '$(CHECK_QUIET)' $(1) | a
 # $(call CHECK_EXPECT_FAIL,NAME,WHAT,COMMAND) passes only if COMMAND fails.
 CHECK_EXPECT_FAIL = if $(3); then echo "$(1) passed $(2)"; exit 1; else echo "$(1) failed on $(2), as it must"; fi
 
-.PHONY: project-checks check-insertion check-vt check-outline check-scan check-xprop \
-        project-checks-fail check-insertion-fails check-vt-fails check-outline-fails check-scan-fails check-xprop-fails
+.PHONY: project-checks check-insertion check-vt check-outline check-scan check-xprop check-async \
+        project-checks-fail check-insertion-fails check-vt-fails check-outline-fails check-scan-fails check-xprop-fails \
+        check-async-fails
 
-project-checks: check-insertion check-vt check-outline check-scan check-xprop
+project-checks: check-insertion check-vt check-outline check-scan check-xprop check-async
 
 # every check once on a deliberately broken input
-project-checks-fail: check-insertion-fails check-vt-fails check-outline-fails check-scan-fails check-xprop-fails
+project-checks-fail: check-insertion-fails check-vt-fails check-outline-fails check-scan-fails check-xprop-fails \
+    check-async-fails
+
+# no register with an asynchronous set or clear
+CHECK_SEQ_LIBS := $(foreach vt,$(CHECK_VTS),$(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+check-async: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@echo "check-async: $(CHECK_DEF)"
+	@python3 scripts/check_async.py $(CHECK_DEF) $(CHECK_SEQ_LIBS)
+
+# The first plain or scan flop of the layout given a cell with an asynchronous set and clear.
+check-async-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && !done && $$3 ~ /^(SDFH|DFFHQN)x[0-9]_ASAP7_75t_L$$/ { sub(/ (SDFH|DFFHQN)x[0-9]_ASAP7_75t_L /, " DFFASRHQNx1_ASAP7_75t_L "); done = 1 } \
+	    { print }' $< > $(CHECK_DIR)/async_flop.def
+	@! cmp -s $< $(CHECK_DIR)/async_flop.def || { echo "check-async-fails: no plain flop in $<"; exit 1; }
+	@$(call CHECK_EXPECT_FAIL,check-async,a layout with an asynchronous flop,python3 scripts/check_async.py $(CHECK_DIR)/async_flop.def $(CHECK_SEQ_LIBS) > $(CHECK_DIR)/async_fails.log 2>&1)
 
 # clock insertion delay
 CHECK_INSERTION_SPEF := $(CHECK_DIR)/insertion/bdm.spef
