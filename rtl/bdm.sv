@@ -102,6 +102,7 @@ module bdm #(
   logic [29:0]  push_rec_b;
   logic [5:0]   push_word_a;
   logic [5:0]   push_word_b;
+  logic         push_limit;
   logic         unf_active;
   logic [3:0]   unf_channel;
   logic [8:0]   unf_start;
@@ -110,6 +111,8 @@ module bdm #(
   logic [143:0] queue_start;
   logic [95:0]  queue_word;
   logic [15:0]  queue_held;
+  logic [15:0]  queue_idle;
+  logic [95:0]  queue_idle_word;
 
   // scheduler to engine and reader
   logic        eng_start;
@@ -205,6 +208,7 @@ module bdm #(
     .push_rec_b    (push_rec_b),
     .push_word_a   (push_word_a),
     .push_word_b   (push_word_b),
+    .push_limit    (push_limit),
     .unf_active    (unf_active),
     .unf_channel   (unf_channel),
     .unf_start     (unf_start),
@@ -213,6 +217,8 @@ module bdm #(
     .queue_start   (queue_start),
     .queue_word    (queue_word),
     .queue_held    (queue_held),
+    .queue_idle    (queue_idle),
+    .queue_idle_word (queue_idle_word),
     .cnt_discarded (cnt_discarded),
     .cnt_dropped   (cnt_dropped),
     .cnt_aborted   (cnt_aborted)
@@ -227,6 +233,7 @@ module bdm #(
     .push_rec_b        (push_rec_b),
     .push_word_a       (push_word_a),
     .push_word_b       (push_word_b),
+    .push_limit        (push_limit),
     .unf_active        (unf_active),
     .unf_channel       (unf_channel),
     .unf_start         (unf_start),
@@ -235,6 +242,8 @@ module bdm #(
     .queue_start       (queue_start),
     .queue_word        (queue_word),
     .queue_held        (queue_held),
+    .queue_idle        (queue_idle),
+    .queue_idle_word   (queue_idle_word),
     .cfg_enable        (cfg_enable),
     .cfg_adapt_ingress (cfg_adapt_ingress),
     .cfg_adapt_eq      (cfg_adapt_eq),

@@ -15,6 +15,7 @@ module bdm_sched (
   input  logic [29:0]  push_rec_b,
   input  logic [5:0]   push_word_a,
   input  logic [5:0]   push_word_b,
+  input  logic         push_limit,
 
   // unfinished records for the writer's protected region
   output logic         unf_active,
@@ -25,6 +26,8 @@ module bdm_sched (
   output logic [143:0] queue_start,
   output logic [95:0]  queue_word,
   output logic [15:0]  queue_held,
+  output logic [15:0]  queue_idle,
+  output logic [95:0]  queue_idle_word,
 
   // configuration
   input  logic         cfg_enable,
@@ -101,6 +104,7 @@ module bdm_sched (
   logic [32:0] push_body_a;
   logic [32:0] push_body_b;
   logic [15:0] push_here;
+  logic [15:0] limit_here;
   logic [15:0] active_here;
   logic [15:0] pop;
   logic [2:0]  count [16];
@@ -187,6 +191,8 @@ module bdm_sched (
 
   for (genvar c = 0; c < 16; c++) begin : g_queue
     assign push_here[c] = (push_valid != 2'b00) && (push_rec_a[3:0] == 4'(c));
+    // the push register carries the symbol's channel also when it holds no record
+    assign limit_here[c] = push_limit && (push_rec_a[3:0] == 4'(c));
 
     bdm_sched_queue u_queue (
       .clk         (clk),
@@ -196,13 +202,16 @@ module bdm_sched (
       .push_hold   (push_hold),
       .push_rec_a  (push_body_a),
       .push_rec_b  (push_body_b),
+      .limit_here  (limit_here[c]),
       .active_here (active_here[c]),
       .pop         (pop[c]),
       .count       (count[c]),
       .nonempty    (nonempty[c]),
       .head        (head_body[c]),
       .held        (held[c]),
-      .removed     (removed[c])
+      .removed     (removed[c]),
+      .idle        (queue_idle[c]),
+      .idle_word   (queue_idle_word[6 * c +: 6])
     );
 
     assign head[c] = {head_body[c][26], head_body[c][25:0], 4'(c)};

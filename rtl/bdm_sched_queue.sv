@@ -1,9 +1,10 @@
 // Span queue of one channel: four waiting records and one held length-0 aborted record.
 // The writer's push register is folded into the queue combinationally, so the records it holds
 // count as queued from the edge at which the push register takes them, and every reader of the
-// queue sees that view. A pushed record first removes a waiting idle record at the tail. The
-// queue itself takes the view at the next edge. A head that the scheduler picks leaves the view
-// at once but the stored records only one edge later, which keeps the pick off the entry muxes.
+// queue sees that view. A pushed record first removes a waiting idle record at the tail, and so
+// does the writer's limit flag when the write pointer has come round to that record's limit word.
+// The queue itself takes the view at the next edge. A head that the scheduler picks leaves the
+// view at once but the stored records only one edge later, which keeps the pick off the entry muxes.
 
 module bdm_sched_queue (
   input  logic        clk,
@@ -15,6 +16,7 @@ module bdm_sched_queue (
   input  logic [1:0]  push_hold,
   input  logic [32:0] push_rec_a,
   input  logic [32:0] push_rec_b,
+  input  logic        limit_here,
 
   // the record in progress is of this channel
   input  logic        active_here,
@@ -27,7 +29,9 @@ module bdm_sched_queue (
   output logic        nonempty,
   output logic [32:0] head,
   output logic        held,
-  output logic [1:0]  removed
+  output logic [1:0]  removed,
+  output logic        idle,
+  output logic [5:0]  idle_word
 );
 
   // record body bits, the start word above the length-0 flag
@@ -51,6 +55,7 @@ module bdm_sched_queue (
   logic        take_second;
   logic        remove_tail;
   logic        remove_a;
+  logic        remove_last;
   logic [32:0] first_rec;
   logic [2:0]  base;
   logic [32:0] view [4];
@@ -88,7 +93,8 @@ module bdm_sched_queue (
   // an idle record a is removed at once by record b behind it
   assign remove_a = take_a && take_b && !push_rec_a[BURST];
   assign take_second = take_a && take_b && push_rec_a[BURST];
-  assign remove_tail = take_any && tail_idle;
+  assign remove_tail = (take_any || limit_here) && tail_idle;
+  assign remove_last = limit_here && (kept_count == 3'd1) && tail_idle;
 
   always_comb begin
     if (take_a && !remove_a) begin
@@ -117,12 +123,26 @@ module bdm_sched_queue (
   assign view_count = base + {2'd0, take_any} + {2'd0, take_second};
 
   assign count = view_count;
-  assign nonempty = (kept_count != 3'd0) || take_any;
+  assign nonempty = ((kept_count != 3'd0) && !remove_last) || take_any;
   assign head = view[0];
   assign hold_a = push_here && push_valid[0] && push_hold[0];
   assign hold_b = push_here && push_valid[1] && push_hold[1];
   assign held = (held_stored && !take_held) || hold_a || hold_b;
   assign removed = {1'b0, remove_tail} + {1'b0, remove_a};
+
+  // waiting idle record, always the newest one
+  always_comb begin
+    if (take_b) begin
+      idle = !push_rec_b[BURST];
+      idle_word = push_rec_b[32:27];
+    end else if (take_a) begin
+      idle = !push_rec_a[BURST];
+      idle_word = push_rec_a[32:27];
+    end else begin
+      idle = tail_idle && !take_held && !limit_here;
+      idle_word = tail[32:27];
+    end
+  end
 
   // stored records
   always_ff @(posedge clk) begin

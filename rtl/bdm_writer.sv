@@ -4,6 +4,9 @@
 // register load then), and written to its packing register and the sample RAM at k+3. The
 // region of its channel is read at k+1 from the scheduler's view after edge k, and the
 // judgement of the symbol just before, if it was of the same channel, is forwarded onto it.
+// A waiting idle record is left out of the region. Instead, a symbol that finds the write pointer
+// at the start of that record's limit word sets the limit flag beside the push register at k+2,
+// and the queue removes the record at that edge.
 
 module bdm_writer (
   input  logic         clk,
@@ -27,6 +30,7 @@ module bdm_writer (
   output logic [29:0]  push_rec_b,
   output logic [5:0]   push_word_a,
   output logic [5:0]   push_word_b,
+  output logic         push_limit,
 
   // unfinished records held by the scheduler
   input  logic         unf_active,
@@ -37,6 +41,8 @@ module bdm_writer (
   input  logic [143:0] queue_start,
   input  logic [95:0]  queue_word,
   input  logic [15:0]  queue_held,
+  input  logic [15:0]  queue_idle,
+  input  logic [95:0]  queue_idle_word,
 
   // counters
   output logic [15:0]  cnt_discarded,
@@ -53,6 +59,7 @@ module bdm_writer (
   // buffer sizes, the 20 history positions being four words
   localparam logic [8:0] LAST_POSITION = 9'd319;
   localparam logic [5:0] HISTORY_WORDS = 6'd4;
+  localparam logic [5:0] LIMIT_WORDS = 6'd5;
   localparam logic [4:0] HISTORY_MAX = 5'd20;
   localparam logic [7:0] PIECE_MAX = 8'd128;
 
@@ -69,6 +76,7 @@ module bdm_writer (
   logic        sym_last;
   logic [23:0] sym_value;
   logic        sym_kind_bit;
+  logic        sym_idle;
 
   // channel state
   logic [1:0]  span [16];
@@ -81,12 +89,16 @@ module bdm_writer (
   logic [5:0]  wp_word [16];
   logic [2:0]  wp_slot [16];
   logic [4:0]  written_count [16];
+  logic [4:0]  idle_count [16];
 
   // region of the decoded symbol's channel
   logic [3:0]  port_channel;
   logic        region_active;
   logic [2:0]  region_queued;
+  logic        region_idle;
+  logic        region_burst;
   logic        region_open;
+  logic        region_guarded;
   logic [2:0]  region_count_now;
   logic [5:0]  region_oldest;
   logic [5:0]  region_word;
@@ -95,6 +107,9 @@ module bdm_writer (
   logic        region_near;
   logic [2:0]  region_count;
   logic        region_held;
+  logic [5:0]  region_limit;
+  logic        limit_at;
+  logic        limit_near;
 
   // previous judgement
   logic        forward_valid;
@@ -114,6 +129,7 @@ module bdm_writer (
   logic [5:0]  s_word;
   logic [2:0]  s_slot;
   logic [4:0]  s_count;
+  logic [4:0]  s_idle_count;
 
   // judgement
   logic        same;
@@ -155,6 +171,9 @@ module bdm_writer (
   logic        close_written;
   logic        close_prior;
   logic        ram_write;
+  logic        limit_reached;
+  logic [4:0]  member_history;
+  logic [4:0]  opener_history;
   logic [7:0]  virtual_length;
   logic [29:0] rec_a;
   logic [29:0] rec_b;
@@ -173,6 +192,7 @@ module bdm_writer (
   logic [5:0]  n_word;
   logic [2:0]  n_slot;
   logic [4:0]  n_count;
+  logic [4:0]  n_idle_count;
 
   // write stage
   logic        pack_store;
@@ -222,14 +242,20 @@ module bdm_writer (
       sym_kind_bit <= port_data[28];
     end
   end
+  assign sym_idle = !sym_burst && sym_kind_bit;
 
   // Region of the channel after this edge, excluding the judgement in progress. The region starts
   // at the first position of the word 20 positions before the oldest start, because a partial word
-  // is written with zeros in its later slots and must never reach a protected position.
+  // is written with zeros in its later slots and must never reach a protected position. A waiting
+  // idle record counts towards the four records but is not protected. It can only stand at the
+  // tail, so it is the oldest waiting record only when it is the sole one.
   assign port_channel = port_data[27:24];
   assign region_active = unf_active && (unf_channel == port_channel);
   assign region_queued = queue_count[3 * port_channel +: 3];
+  assign region_idle = queue_idle[port_channel];
+  assign region_burst = (region_queued != 3'd0) && !(region_idle && (region_queued == 3'd1));
   assign region_open = (span[port_channel] == IDLE || span[port_channel] == BURST) && (length[port_channel] != 8'd0);
+  assign region_guarded = region_active || region_burst || region_open;
   assign region_count_now = region_queued + {2'd0, region_active} + {2'd0, region_open};
   assign region_word = wp_word[port_channel] + HISTORY_WORDS;
   assign region_slot = wp_slot[port_channel];
@@ -237,12 +263,15 @@ module bdm_writer (
   always_comb begin
     if (region_active) begin
       region_oldest = unf_word;
-    end else if (region_queued != 3'd0) begin
+    end else if (region_burst) begin
       region_oldest = queue_word[6 * port_channel +: 6];
     end else begin
       region_oldest = piece_word[port_channel];
     end
   end
+
+  // start word of an idle record whose limit word holds the write pointer
+  assign region_limit = wp_word[port_channel] + LIMIT_WORDS;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,11 +279,15 @@ module bdm_writer (
       region_near <= 1'b0;
       region_count <= '0;
       region_held <= 1'b0;
+      limit_at <= 1'b0;
+      limit_near <= 1'b0;
     end else begin
-      region_full <= (region_count_now != 3'd0) && (region_slot == 3'd0) && (region_word == region_oldest);
-      region_near <= (region_count_now != 3'd0) && (region_slot == 3'd4) && (region_word + 6'd1 == region_oldest);
+      region_full <= region_guarded && (region_slot == 3'd0) && (region_word == region_oldest);
+      region_near <= region_guarded && (region_slot == 3'd4) && (region_word + 6'd1 == region_oldest);
       region_count <= region_count_now;
       region_held <= queue_held[port_channel];
+      limit_at <= region_idle && (region_slot == 3'd0) && (region_limit == queue_idle_word[6 * port_channel +: 6]);
+      limit_near <= region_idle && (region_slot == 3'd4) && (region_limit + 6'd1 == queue_idle_word[6 * port_channel +: 6]);
     end
   end
 
@@ -269,6 +302,7 @@ module bdm_writer (
   assign s_word = wp_word[sym_channel];
   assign s_slot = wp_slot[sym_channel];
   assign s_count = written_count[sym_channel];
+  assign s_idle_count = idle_count[sym_channel];
 
   // region with the previous symbol's judgement forwarded
   assign same = forward_valid && (forward_channel == sym_channel);
@@ -317,6 +351,11 @@ module bdm_writer (
   // history symbol
   assign history_written = history && !full;
 
+  // Waiting idle record at its limit. A record pushed at the last edge by the symbol before has
+  // already removed the one seen at k, and it must not be taken in its place.
+  assign limit_reached = sym_valid && ((same && forward_wrote) ? limit_near : limit_at)
+                      && !(same && ((push_valid & ~push_hold) != 2'b00));
+
   assign written = member_written || open_written || history_written;
   assign discarded = member_discard || open_discard || (history && full);
   assign piece_opened = open_written || (member_written && (s_length == 8'd0));
@@ -326,8 +365,12 @@ module bdm_writer (
   assign close_prior = end_idle_piece || end_burst_piece || (member_cut && (s_length != 8'd0)) || member_idle_close;
   assign ram_write = (written && (s_slot == 3'd4)) || close_written || (close_prior && (s_slot != 3'd0));
 
+  // idle pieces take the idle symbols just before them as history, burst pieces every written one
+  assign member_history = (s_span == IDLE) ? s_idle_count : s_count;
+  assign opener_history = sym_burst ? s_count : s_idle_count;
+
   // records: h, aborted, last, first, burst, length, start, channel
-  assign rec_close = {(s_length == 8'd0) ? s_count : s_history, 1'b0, sym_last, s_first, s_span == BURST,
+  assign rec_close = {(s_length == 8'd0) ? member_history : s_history, 1'b0, sym_last, s_first, s_span == BURST,
                       member_length, (s_length == 8'd0) ? s_wp : s_start, sym_channel};
   assign rec_cut = {s_history, s_span == BURST, member_idle_close, s_first, s_span == BURST,
                     s_length, s_start, sym_channel};
@@ -342,7 +385,7 @@ module bdm_writer (
       rec_a = rec_empty;
     end
     if (a2) begin
-      rec_b = {s_count, 1'b0, 1'b1, 1'b1, sym_burst, 8'd1, s_wp, sym_channel};
+      rec_b = {opener_history, 1'b0, 1'b1, 1'b1, sym_burst, 8'd1, s_wp, sym_channel};
     end else begin
       rec_b = {s_count, 1'b1, 1'b0, 1'b1, 1'b1, 8'd0, s_wp, sym_channel};
     end
@@ -364,7 +407,7 @@ module bdm_writer (
       n_first = 1'b1;
       n_start = s_wp;
       n_piece_word = s_word;
-      n_history = s_count;
+      n_history = opener_history;
       n_length = 8'd1;
       if (sym_last) begin
         n_span = NONE;
@@ -390,7 +433,7 @@ module bdm_writer (
       if (s_length == 8'd0) begin
         n_start = s_wp;
         n_piece_word = s_word;
-        n_history = s_count;
+        n_history = member_history;
       end
       n_length = member_length;
       if (sym_last) begin
@@ -418,6 +461,14 @@ module bdm_writer (
       n_word = (s_slot == 3'd4) ? s_word + 6'd1 : s_word;
       n_count = (s_count == HISTORY_MAX) ? HISTORY_MAX : s_count + 5'd1;
     end
+
+    // idle symbols written in a row, a dropped symbol leaving the count as it is
+    n_idle_count = s_idle_count;
+    if (discarded || (written && !sym_idle)) begin
+      n_idle_count = 5'd0;
+    end else if (written && (s_idle_count != HISTORY_MAX)) begin
+      n_idle_count = s_idle_count + 5'd1;
+    end
   end
 
   // channel state
@@ -434,6 +485,7 @@ module bdm_writer (
         wp_word[c] <= '0;
         wp_slot[c] <= '0;
         written_count[c] <= '0;
+        idle_count[c] <= '0;
       end
     end else if (sym_valid) begin
       span[sym_channel] <= n_span;
@@ -446,6 +498,7 @@ module bdm_writer (
       wp_word[sym_channel] <= n_word;
       wp_slot[sym_channel] <= n_slot;
       written_count[sym_channel] <= n_count;
+      idle_count[sym_channel] <= n_idle_count;
     end
   end
 
@@ -475,6 +528,7 @@ module bdm_writer (
       push_rec_b <= '0;
       push_word_a <= '0;
       push_word_b <= '0;
+      push_limit <= 1'b0;
     end else begin
       push_valid <= {a2 || b2_queue || b2_hold, a1 || b1_queue || b1_hold};
       push_hold <= {b2_hold, b1_hold};
@@ -482,6 +536,7 @@ module bdm_writer (
       push_rec_b <= rec_b;
       push_word_a <= ((member_close && (s_length == 8'd0)) || !a1) ? s_word : s_piece_word;
       push_word_b <= s_word;
+      push_limit <= limit_reached;
     end
   end
 
@@ -573,6 +628,20 @@ module bdm_writer (
     end
   end
 
+  // Oldest protected record of the written channel, as the scheduler holds it when the write
+  // leaves. A pointer that wraps round into the region meets its lowest four words first.
+  logic       guard_active;
+  logic [2:0] guard_queued;
+  logic       guard_burst;
+  logic [5:0] guard_word;
+  logic [5:0] guard_offset;
+
+  assign guard_active = unf_active && (unf_channel == pack_channel);
+  assign guard_queued = queue_count[3 * pack_channel +: 3];
+  assign guard_burst = (guard_queued != 3'd0) && !(queue_idle[pack_channel] && (guard_queued == 3'd1));
+  assign guard_word = guard_active ? unf_word : queue_word[6 * pack_channel +: 6];
+  assign guard_offset = guard_word - pack_word;
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!sym_valid || unfinished <= 3'd4)
@@ -585,6 +654,8 @@ module bdm_writer (
         else $error("piece opened while a record is held");
       assert (!sym_valid || s_length <= PIECE_MAX)
         else $error("piece over 128 symbols");
+      assert (!(pack_write && (guard_active || guard_burst) && (guard_offset != 6'd0) && (guard_offset <= HISTORY_WORDS)))
+        else $error("sample RAM write into the region of a record in progress or a waiting burst record");
     end
   end
 
