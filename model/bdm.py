@@ -33,13 +33,25 @@ class Ambiguous(Exception):
     """The case depends on a point that the specification leaves open."""
 
 
+class BufferMismatch(AssertionError):
+    """The engine read a sample RAM slot that differs from the symbol written at that position."""
+
+
 class Options:
 
     def __init__(self, bus_latency=8, fault=None, strict=True):
         self.bus_latency = bus_latency
-        # a design review fix to leave out, to show which run would catch it
-        self.fault = fault
+        # design review fixes to leave out, to show which run would catch them
+        if fault is None:
+            self.faults = frozenset()
+        elif isinstance(fault, str):
+            self.faults = frozenset([fault])
+        else:
+            self.faults = frozenset(fault)
         self.strict = strict
+
+    def without(self, fix):
+        return fix in self.faults
 
 
 class Record:
@@ -74,13 +86,16 @@ class Channel:
 
     def __init__(self, index):
         self.index = index
+        # symbols by position as written, and the RAM words as the writer packs them
         self.buffer = [None] * POSITIONS
-        self.committed = {}
+        self.words = {}
         self.reset()
 
     def reset(self):
         self.wp = 0
         self.written = 0
+        self.idle_run = 0
+        self.packing = [None] * 5
         self.span = None
         self.piece = None
         self.opened_piece = False
@@ -138,14 +153,16 @@ class Block:
                 last_timed = max(last_timed, event.cycle + (event.arg if "RESET" in event.op else 0))
         self.last_timed = last_timed
 
-        # reset windows: the domain leaves reset at the third edge with the port high
-        release = 0 if self.options.fault == "early_release" else 2
+        # Reset windows in core edges. The synchronizers sample the port, so a
+        # domain enters reset at its third edge with the port low and leaves it
+        # at its third edge with the port high; ctl_clk edges are two core edges apart.
+        release = 0 if self.options.without("early_release") else 2
         self.core_reset_edges = [(1, 21 + release)]
         for low, high in self.core_resets:
-            self.core_reset_edges.append((low, high + release))
+            self.core_reset_edges.append((low + 2, high + release))
         self.ctl_reset_edges = [(1, 22 + 4)]
         for low, high in self.ctl_resets:
-            self.ctl_reset_edges.append((low, high + 4))
+            self.ctl_reset_edges.append((low + 4, high + 4))
 
         self.fs_ram = [None] * 256
         self.lag_ram = [None] * 256
@@ -203,6 +220,7 @@ class Block:
         self.output = []
         self.last_transfer = NEVER
         self.pending_arrivals = {}
+        self.limit_removals = {}
         self.lag_clear_pending = 0
         self.word_sent = [False] * 16
 
@@ -226,37 +244,78 @@ class Block:
 
     # writer
 
+    def waiting_idle(self, channel, record):
+        return not record.burst and record.picked is None and record is not channel.piece
+
+    def protected(self, channel):
+        if self.options.without("idle_protected"):
+            return channel.unfinished
+        return [record for record in channel.unfinished if not self.waiting_idle(channel, record)]
+
     def region_start(self, channel):
         # the region begins on a word boundary, four words before the word of
-        # the oldest unfinished start, because a partial word write zeroes its
+        # the oldest protected start, because a partial word write zeroes its
         # later slots; a record in progress of 24 symbols or more gives up its
         # history words once the engine holds its history
-        oldest = channel.unfinished[0]
+        oldest = self.protected(channel)[0]
         word = oldest.start // 5
-        if oldest.history_in is not None and self.now >= oldest.history_in \
-                and oldest.length >= LONG_RECORD and self.options.fault != "history_kept":
+        released = oldest.history_in is not None and self.now >= oldest.history_in \
+            and oldest.length >= LONG_RECORD and not self.options.without("history_kept")
+        if released:
             word += 4
+        if self.options.without("region_unaligned"):
+            return (oldest.start - (0 if released else HISTORY)) % POSITIONS
         return 5 * ((word - 4) % (POSITIONS // 5))
 
     def region_full(self, channel):
-        if not channel.unfinished or self.options.fault == "no_region":
+        if not self.protected(channel) or self.options.without("no_region"):
             return False
         return channel.wp == self.region_start(channel)
 
+    def check_limit_words(self, channel, cycle):
+        # a waiting idle record whose limit word the pointer reaches goes at k+2
+        if self.options.without("idle_protected"):
+            return
+        for record in channel.unfinished:
+            if self.waiting_idle(channel, record) and channel.wp == 5 * ((record.start // 5 - 5) % 64):
+                self.limit_removals.setdefault(cycle + 2, []).append(record)
+
+    def remove_at_limit(self, cycle):
+        for record in self.limit_removals.pop(cycle, ()):
+            if record.picked is not None or record.ended is not None:
+                continue
+            channel = self.channels[record.channel]
+            if record in channel.queue:
+                channel.queue.remove(record)
+            channel.unfinished.remove(record)
+            record.ended = cycle
+            self.count("skipped")
+            self.log(cycle, "skip %s at its limit word" % record.describe())
+
     def write_symbol(self, channel, sample, kind):
-        channel.buffer[channel.wp] = (sample, kind)
-        if channel.wp % 5 == 4:
-            word = channel.wp // 5
-            channel.committed[word] = channel.buffer[5 * word:5 * word + 5]
-        channel.wp = (channel.wp + 1) % POSITIONS
+        position = channel.wp
+        channel.buffer[position] = (sample, kind)
+        channel.packing[position % 5] = (sample, kind)
+        if position % 5 == 4:
+            self.write_word(channel, position // 5)
+            channel.packing = [None] * 5
+        channel.wp = (position + 1) % POSITIONS
         channel.written = min(HISTORY, channel.written + 1)
-        if channel.unfinished:
+        channel.idle_run = min(HISTORY, channel.idle_run + 1) if kind == IDLE else 0
+        if self.protected(channel):
             size = (channel.wp - self.region_start(channel)) % POSITIONS or POSITIONS
             self.max_region[channel.index] = max(self.max_region[channel.index], size)
 
+    def write_word(self, channel, word):
+        # slots not filled yet are written as zero
+        channel.words[word] = [entry or (ZERO, GAP) for entry in channel.packing]
+
     def new_record(self, channel, burst, first_piece, cycle):
         self.record_serial += 1
-        record = Record(channel.index, channel.wp, burst, first_piece, channel.written,
+        history = channel.written
+        if not burst and not self.options.without("idle_written_count"):
+            history = channel.idle_run
+        record = Record(channel.index, channel.wp, burst, first_piece, history,
                         channel.burst_id if burst else None, cycle)
         record.serial = self.record_serial
         return record
@@ -264,6 +323,9 @@ class Block:
     def close_piece(self, channel, cycle, last=False, aborted=False):
         record = channel.piece
         channel.piece = None
+        # the word holding the piece's last symbol goes to the RAM, partial or not
+        if record.length and channel.wp % 5 and not self.options.without("tail_word"):
+            self.write_word(channel, (channel.wp - 1) // 5)
         record.last_piece = last
         record.aborted = aborted
         self.queue_later(record, cycle)
@@ -293,6 +355,7 @@ class Block:
 
     def discard(self, channel, cycle, why):
         self.count("discarded")
+        channel.idle_run = 0
         self.log(cycle, "discard ch%d %s" % (channel.index, why))
 
     def writer(self, cycle, data):
@@ -302,6 +365,7 @@ class Block:
         last = (data >> 31) & 1
         sample = unpack_sample12(data & 0xFFFFFF)
         channel = self.channels[index]
+        self.check_limit_words(channel, cycle)
 
         # a gap or a first symbol ends the open span
         if kind == GAP or first:
@@ -378,7 +442,7 @@ class Block:
                 channel.span = None
             return
 
-        if opens and self.options.fault == "word_aligned":
+        if opens and self.options.without("word_aligned"):
             while channel.wp % 5:
                 channel.wp = (channel.wp + 1) % POSITIONS
         if opens:
@@ -477,7 +541,7 @@ class Block:
                 for i in range(12) for half in (0, 1)]
         history = []
         for offset in range(HISTORY, 0, -1):
-            if offset > record.history and self.options.fault != "ignore_history":
+            if offset > record.history and not self.options.without("ignore_history"):
                 history.append(ZERO)
             else:
                 history.append(self.stored(choice, record.start - offset)[0])
@@ -491,24 +555,28 @@ class Block:
                 v_line = [unpack_sample12(word12), unpack_sample12(word12 >> 32),
                           unpack_sample12(word13), unpack_sample12(word13 >> 32)]
                 lfsr = self.fs_word(16 * record.channel + 15) & 0x7F
-            run = BurstRun(taps, history, v_line, lfsr, settings, self.options.fault)
+            run = BurstRun(taps, history, v_line, lfsr, settings, self.options.faults)
         else:
-            run = IdleRun(taps, history, settings, self.options.fault)
+            run = IdleRun(taps, history, settings, self.options.faults)
         self.engine = {"record": record, "run": run, "settings": settings, "index": 0,
                        "boundary": cycle + START_DELAY, "phase": "start"}
         self.engine_free = None
 
     def stored(self, channel, position):
         position %= POSITIONS
-        entry = channel.buffer[position]
-        if self.options.fault == "tail_word":
-            word = channel.committed.get(position // 5)
-            entry = word[position % 5] if word else (ZERO, GAP)
-        elif self.options.fault and entry is None:
-            entry = (ZERO, GAP)
-        if entry is None:
-            raise AssertionError("ch%d position %d read before it was written"
-                                 % (channel.index, position % POSITIONS))
+        shadow = channel.buffer[position]
+        word = channel.words.get(position // 5)
+        if word is None:
+            if self.options.faults:
+                return (ZERO, GAP)
+            raise AssertionError("ch%d position %d read before it was written" % (channel.index, position))
+        entry = word[position % 5]
+        same = shadow is not None and entry[0] == shadow[0] and entry[1] & 1 == shadow[1] & 1
+        if not same and self.options.faults <= {"region_unaligned"}:
+            if shadow is None:
+                raise AssertionError("ch%d position %d read before it was written" % (channel.index, position))
+            raise BufferMismatch("cycle %d: ch%d position %d reads %r from its RAM word, written as %r"
+                                 % (self.now, channel.index, position, entry, shadow))
         return entry
 
     def fs_word(self, address):
@@ -537,7 +605,7 @@ class Block:
                 if engine["index"] == record.length:
                     self.end_record(cycle)
                     return
-                if not record.burst and self.burst_waiting() and self.options.fault != "no_preemption":
+                if not record.burst and self.burst_waiting() and not self.options.without("no_preemption"):
                     self.count("skipped")
                     self.log(cycle, "preempt %s after %d symbols" % (record.describe(), engine["index"]))
                     self.end_record(cycle)
@@ -589,10 +657,13 @@ class Block:
         record = engine["record"]
         channel = self.channels[record.channel]
         self.finish_record(record, cycle)
+        if record.burst and not record.last_piece and not record.aborted \
+                and not self.options.without("cut_updates"):
+            engine["run"].cut()
 
         # direct continuation
         if record.burst and not record.last_piece and not record.aborted and channel.queue \
-                and self.options.fault != "no_continuation":
+                and not self.options.without("no_continuation"):
             following = channel.queue[0]
             if following.burst_id == record.burst_id and following.length > 0 and self.enable():
                 channel.queue.pop(0)
@@ -622,13 +693,13 @@ class Block:
                     raise AssertionError("lag word %d read before it was written" % (base + k))
                 lag_i = sat32(to_signed(old, 32) + run.bank[k][0])
                 lag_q = sat32(to_signed(old >> 32, 32) + run.bank[k][1])
-                if self.options.fault == "lag_wrap":
+                if self.options.without("lag_wrap"):
                     lag_i = to_signed(old, 32) + run.bank[k][0]
                     lag_q = to_signed(old >> 32, 32) + run.bank[k][1]
                 self.lag_ram[base + k] = (lag_i & 0xFFFFFFFF) | ((lag_q & 0xFFFFFFFF) << 32)
             count = self.fs_word(base + 14) & 0xFFFFFFFF
             self.fs_ram[base + 14] = min(0xFFFFFFFF, count + run.symbols)
-            if self.options.fault == "lag_wrap":
+            if self.options.without("lag_wrap"):
                 self.fs_ram[base + 14] = (count + run.symbols) & 0xFFFFFFFF
             if self.lag_clear_pending & (1 << record.channel):
                 self.clear_lags(record.channel, cycle)
@@ -865,6 +936,7 @@ class Block:
             self.pick(cycle)
         self.queue_arrivals(cycle)
         self.queue_held(cycle)
+        self.remove_at_limit(cycle)
         self.transfer(cycle)
         self.credits += self.credit_returns
         self.credit_returns = 0
@@ -884,6 +956,15 @@ class Block:
                 if cycle - offset in self.samples:
                     self.ambiguous(cycle, "sample just before the core reset")
             self.log(cycle, "core reset")
+        if self.options.without("span_kept") and cycle > 1:
+            kept = [(channel.span, channel.burst_id, channel.opened_piece) for channel in self.channels]
+            word_sent = self.word_sent
+            self.core_reset_state()
+            for channel, (span, burst_id, opened) in zip(self.channels, kept):
+                if span == "burst":
+                    channel.span, channel.burst_id, channel.opened_piece = span, burst_id, opened
+            self.word_sent = word_sent
+            return
         self.core_reset_state()
 
     # results

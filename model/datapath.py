@@ -32,12 +32,13 @@ class Settings:
 class Run:
     """Taps with the two-symbol update delay shared by idle and burst runs."""
 
-    def __init__(self, taps, settings, fault=None):
+    def __init__(self, taps, settings, faults=frozenset()):
         self.taps = list(taps)
         self.settings = settings
         self.pending = None
+        self.used = list(taps)
         self.symbols = 0
-        self.fault = fault
+        self.faults = faults
 
     def apply_pending(self):
         if self.pending:
@@ -48,11 +49,17 @@ class Run:
     def retire(self, deltas):
         # Updates of symbol n take effect from n+2: the updates of n-1 land
         # once symbol n has used the taps.
+        self.used = list(self.taps)
         self.apply_pending()
         self.pending = deltas
-        if self.fault == "update_next_symbol":
+        if "update_next_symbol" in self.faults:
             self.apply_pending()
         self.symbols += 1
+
+    def cut(self):
+        # a piece cut at 128 symbols keeps the taps its last symbol used
+        self.taps = list(self.used)
+        self.pending = None
 
     def finish(self):
         self.apply_pending()
@@ -61,8 +68,8 @@ class Run:
 
 class IdleRun(Run):
 
-    def __init__(self, taps, history, settings, fault=None):
-        super().__init__(taps, settings, fault)
+    def __init__(self, taps, history, settings, faults=frozenset()):
+        super().__init__(taps, settings, faults)
         self.x_line = list(reversed(history[-16:]))
         self.bank = [ZERO] * 16
 
@@ -89,8 +96,8 @@ class IdleRun(Run):
 
 class BurstRun(Run):
 
-    def __init__(self, taps, history, v_line, lfsr, settings, fault=None):
-        super().__init__(taps, settings, fault)
+    def __init__(self, taps, history, v_line, lfsr, settings, faults=frozenset()):
+        super().__init__(taps, settings, faults)
         # history holds x[s-20] .. x[s-1]; the whitened line is rebuilt from it
         # with the loaded ingress taps
         a_taps = self.taps[A_TAPS]
@@ -113,7 +120,7 @@ class BurstRun(Run):
         p = mac32(taps[B_TAPS], self.v_line)
         z = csat12((rnd13(y[0] - p[0]), rnd13(y[1] - p[1])))
         y_round = (rnd13(y[0]), rnd13(y[1]))
-        if self.fault == "double_round":
+        if "double_round" in self.faults:
             # four lane partials kept as rounded 12-bit entries
             partials = [mac32(taps[W_TAPS][3 * lane:3 * lane + 3], u_line[3 * lane:3 * lane + 3])
                         for lane in range(4)]
@@ -134,7 +141,7 @@ class BurstRun(Run):
         if not preamble and settings.adapt_pred:
             error = csat12((z[0] - d[0], z[1] - d[1]))
             regressors = list(self.v_line)
-            if self.fault == "b4_overwritten":
+            if "b4_overwritten" in self.faults:
                 regressors[3] = v
             for k in range(4):
                 deltas.append((20 + k, lms_delta(error, regressors[k], settings.mu_b)))

@@ -209,13 +209,14 @@ module bdm_tb;
     return 1'b0;
   endfunction
 
-  // A domain stays in reset for two of its edges after the port is sampled high.
+  // The synchronizers sample the port, so a domain is in reset at its third edge after the port went low, up to
+  // its third edge after the port went high.
   function automatic bit core_in_reset(input int edge_number);
-    return core_low(edge_number) || core_low(edge_number - 1) || core_low(edge_number - 2);
+    return core_low(edge_number - 2);
   endfunction
 
   function automatic bit ctl_in_reset(input int edge_number);
-    return ctl_low(edge_number) || ctl_low(edge_number - 2) || ctl_low(edge_number - 4);
+    return ctl_low(edge_number - 4);
   endfunction
 
   function automatic string operation_name(input logic [7:0] op);
@@ -701,7 +702,7 @@ module bdm_tb;
       check_word(dec_data, edge_number);
 
     // A reset ends every burst at the decision port without a last word.
-    if (core_low(edge_number))
+    if (core_in_reset(edge_number))
       for (int c = 0; c < 16; c++)
         burst_open[c] = 1'b0;
   endtask
