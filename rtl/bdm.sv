@@ -111,6 +111,7 @@ module bdm #(
   logic [143:0] queue_start;
   logic [95:0]  queue_word;
   logic [15:0]  queue_held;
+  logic [15:0]  queue_burst;
   logic [15:0]  queue_idle;
   logic [95:0]  queue_idle_word;
 
@@ -217,6 +218,7 @@ module bdm #(
     .queue_start   (queue_start),
     .queue_word    (queue_word),
     .queue_held    (queue_held),
+    .queue_burst   (queue_burst),
     .queue_idle    (queue_idle),
     .queue_idle_word (queue_idle_word),
     .cnt_discarded (cnt_discarded),
@@ -242,6 +244,7 @@ module bdm #(
     .queue_start       (queue_start),
     .queue_word        (queue_word),
     .queue_held        (queue_held),
+    .queue_burst       (queue_burst),
     .queue_idle        (queue_idle),
     .queue_idle_word   (queue_idle_word),
     .cfg_enable        (cfg_enable),

@@ -26,6 +26,7 @@ module bdm_sched (
   output logic [143:0] queue_start,
   output logic [95:0]  queue_word,
   output logic [15:0]  queue_held,
+  output logic [15:0]  queue_burst,
   output logic [15:0]  queue_idle,
   output logic [95:0]  queue_idle_word,
 
@@ -105,6 +106,7 @@ module bdm_sched (
   logic [32:0] push_body_b;
   logic [15:0] push_here;
   logic [15:0] limit_here;
+  logic [15:0] limit_alone;
   logic [15:0] active_here;
   logic [15:0] pop;
   logic [2:0]  count [16];
@@ -193,6 +195,7 @@ module bdm_sched (
     assign push_here[c] = (push_valid != 2'b00) && (push_rec_a[3:0] == 4'(c));
     // the push register carries the symbol's channel also when it holds no record
     assign limit_here[c] = push_limit && (push_rec_a[3:0] == 4'(c));
+    assign limit_alone[c] = limit_here[c] && ((push_valid & ~push_hold) == 2'b00);
 
     bdm_sched_queue u_queue (
       .clk         (clk),
@@ -219,10 +222,13 @@ module bdm_sched (
     assign queue_start[9 * c +: 9] = head_body[c][8:0];
     assign queue_word[6 * c +: 6] = head_body[c][32:27];
     assign queue_held[c] = held[c];
+    // only the tail can be idle, so any waiting burst record is at the head
+    assign queue_burst[c] = nonempty[c] && head[c][BURST];
 
     // a length-0 record needs a free credit for its word
     assign burst_request[c] = nonempty[c] && head[c][BURST] && (!head[c][EMPTY] || (credits != 4'd0) || out_xfer);
-    assign idle_request[c] = nonempty[c] && !head[c][BURST];
+    // an idle head that the limit flag removes at this edge is its channel's only record
+    assign idle_request[c] = nonempty[c] && !head[c][BURST] && !limit_alone[c];
   end
 
   bdm_sched_pick u_pick (
@@ -491,7 +497,7 @@ module bdm_sched (
       stat_waiting <= 1'b0;
     end else begin
       stat_busy <= busy;
-      stat_waiting <= |nonempty;
+      stat_waiting <= queue_count != 48'd0;
     end
   end
 

@@ -55,7 +55,6 @@ module bdm_sched_queue (
   logic        take_second;
   logic        remove_tail;
   logic        remove_a;
-  logic        remove_last;
   logic [32:0] first_rec;
   logic [2:0]  base;
   logic [32:0] view [4];
@@ -72,14 +71,15 @@ module bdm_sched_queue (
   end
   assign kept_count = stored - {2'd0, popped};
 
-  // tail of the kept records
+  // A picked head leaves the tail where it is, so the tail is taken from the stored records to keep
+  // the pick off its mux.
   always_comb begin
-    tail = kept[0];
-    case (kept_count)
-      3'd2: tail = kept[1];
-      3'd3: tail = kept[2];
-      3'd4: tail = kept[3];
-      default: tail = kept[0];
+    tail = entry[0];
+    case (stored)
+      3'd2: tail = entry[1];
+      3'd3: tail = entry[2];
+      3'd4: tail = entry[3];
+      default: tail = entry[0];
     endcase
   end
   assign tail_idle = (kept_count != 3'd0) && !tail[BURST];
@@ -94,7 +94,6 @@ module bdm_sched_queue (
   assign remove_a = take_a && take_b && !push_rec_a[BURST];
   assign take_second = take_a && take_b && push_rec_a[BURST];
   assign remove_tail = (take_any || limit_here) && tail_idle;
-  assign remove_last = limit_here && (kept_count == 3'd1) && tail_idle;
 
   always_comb begin
     if (take_a && !remove_a) begin
@@ -123,26 +122,19 @@ module bdm_sched_queue (
   assign view_count = base + {2'd0, take_any} + {2'd0, take_second};
 
   assign count = view_count;
-  assign nonempty = ((kept_count != 3'd0) && !remove_last) || take_any;
+  // A sole idle record that the limit flag removes still counts here, so that the flag stays off the
+  // pick. The scheduler masks its request instead.
+  assign nonempty = (kept_count != 3'd0) || take_any;
   assign head = view[0];
   assign hold_a = push_here && push_valid[0] && push_hold[0];
   assign hold_b = push_here && push_valid[1] && push_hold[1];
   assign held = (held_stored && !take_held) || hold_a || hold_b;
   assign removed = {1'b0, remove_tail} + {1'b0, remove_a};
 
-  // waiting idle record, always the newest one
-  always_comb begin
-    if (take_b) begin
-      idle = !push_rec_b[BURST];
-      idle_word = push_rec_b[32:27];
-    end else if (take_a) begin
-      idle = !push_rec_a[BURST];
-      idle_word = push_rec_a[32:27];
-    end else begin
-      idle = tail_idle && !take_held && !limit_here;
-      idle_word = tail[32:27];
-    end
-  end
+  // Stored idle record still waiting. A record joining at this edge removes it, and the writer
+  // takes a pushed idle record from its own push register.
+  assign idle = tail_idle && !take_any && !limit_here;
+  assign idle_word = tail[32:27];
 
   // stored records
   always_ff @(posedge clk) begin

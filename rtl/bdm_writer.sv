@@ -41,6 +41,7 @@ module bdm_writer (
   input  logic [143:0] queue_start,
   input  logic [95:0]  queue_word,
   input  logic [15:0]  queue_held,
+  input  logic [15:0]  queue_burst,
   input  logic [15:0]  queue_idle,
   input  logic [95:0]  queue_idle_word,
 
@@ -60,6 +61,7 @@ module bdm_writer (
   localparam logic [8:0] LAST_POSITION = 9'd319;
   localparam logic [5:0] HISTORY_WORDS = 6'd4;
   localparam logic [5:0] LIMIT_WORDS = 6'd5;
+  localparam int unsigned RECORD_BURST = 21;
   localparam logic [4:0] HISTORY_MAX = 5'd20;
   localparam logic [7:0] PIECE_MAX = 8'd128;
 
@@ -98,16 +100,21 @@ module bdm_writer (
   logic        region_idle;
   logic        region_burst;
   logic        region_open;
-  logic        region_guarded;
   logic [2:0]  region_count_now;
-  logic [5:0]  region_oldest;
   logic [5:0]  region_word;
+  logic [5:0]  region_next;
+  logic        region_full_now;
+  logic        region_near_now;
   logic [2:0]  region_slot;
   logic        region_full;
   logic        region_near;
   logic [2:0]  region_count;
   logic        region_held;
   logic [5:0]  region_limit;
+  logic        region_pushed;
+  logic        region_pushed_idle;
+  logic [5:0]  region_pushed_word;
+  logic [5:0]  region_idle_word;
   logic        limit_at;
   logic        limit_near;
 
@@ -247,26 +254,33 @@ module bdm_writer (
   // Region of the channel after this edge, excluding the judgement in progress. The region starts
   // at the first position of the word 20 positions before the oldest start, because a partial word
   // is written with zeros in its later slots and must never reach a protected position. A waiting
-  // idle record counts towards the four records but is not protected. It can only stand at the
-  // tail, so it is the oldest waiting record only when it is the sole one.
+  // idle record counts towards the four records but is not protected.
   assign port_channel = port_data[27:24];
   assign region_active = unf_active && (unf_channel == port_channel);
   assign region_queued = queue_count[3 * port_channel +: 3];
-  assign region_idle = queue_idle[port_channel];
-  assign region_burst = (region_queued != 3'd0) && !(region_idle && (region_queued == 3'd1));
+  assign region_pushed = (push_rec_a[3:0] == port_channel) && ((push_valid & ~push_hold) != 2'b00);
+  assign region_pushed_idle = (push_valid[1] && !push_hold[1]) ? !push_rec_b[RECORD_BURST] : !push_rec_a[RECORD_BURST];
+  assign region_pushed_word = (push_valid[1] && !push_hold[1]) ? push_word_b : push_word_a;
+  assign region_idle = region_pushed ? region_pushed_idle : queue_idle[port_channel];
+  assign region_idle_word = region_pushed ? region_pushed_word : queue_idle_word[6 * port_channel +: 6];
+  assign region_burst = queue_burst[port_channel];
   assign region_open = (span[port_channel] == IDLE || span[port_channel] == BURST) && (length[port_channel] != 8'd0);
-  assign region_guarded = region_active || region_burst || region_open;
   assign region_count_now = region_queued + {2'd0, region_active} + {2'd0, region_open};
   assign region_word = wp_word[port_channel] + HISTORY_WORDS;
+  assign region_next = region_word + 6'd1;
   assign region_slot = wp_slot[port_channel];
 
+  // The oldest record is chosen after the word compares, because its selects arrive late.
   always_comb begin
     if (region_active) begin
-      region_oldest = unf_word;
+      region_full_now = region_word == unf_word;
+      region_near_now = region_next == unf_word;
     end else if (region_burst) begin
-      region_oldest = queue_word[6 * port_channel +: 6];
+      region_full_now = region_word == queue_word[6 * port_channel +: 6];
+      region_near_now = region_next == queue_word[6 * port_channel +: 6];
     end else begin
-      region_oldest = piece_word[port_channel];
+      region_full_now = region_open && (region_word == piece_word[port_channel]);
+      region_near_now = region_open && (region_next == piece_word[port_channel]);
     end
   end
 
@@ -282,12 +296,12 @@ module bdm_writer (
       limit_at <= 1'b0;
       limit_near <= 1'b0;
     end else begin
-      region_full <= region_guarded && (region_slot == 3'd0) && (region_word == region_oldest);
-      region_near <= region_guarded && (region_slot == 3'd4) && (region_word + 6'd1 == region_oldest);
+      region_full <= (region_slot == 3'd0) && region_full_now;
+      region_near <= (region_slot == 3'd4) && region_near_now;
       region_count <= region_count_now;
       region_held <= queue_held[port_channel];
-      limit_at <= region_idle && (region_slot == 3'd0) && (region_limit == queue_idle_word[6 * port_channel +: 6]);
-      limit_near <= region_idle && (region_slot == 3'd4) && (region_limit + 6'd1 == queue_idle_word[6 * port_channel +: 6]);
+      limit_at <= region_idle && (region_slot == 3'd0) && (region_limit == region_idle_word);
+      limit_near <= region_idle && (region_slot == 3'd4) && (region_limit + 6'd1 == region_idle_word);
     end
   end
 
@@ -631,14 +645,12 @@ module bdm_writer (
   // Oldest protected record of the written channel, as the scheduler holds it when the write
   // leaves. A pointer that wraps round into the region meets its lowest four words first.
   logic       guard_active;
-  logic [2:0] guard_queued;
   logic       guard_burst;
   logic [5:0] guard_word;
   logic [5:0] guard_offset;
 
   assign guard_active = unf_active && (unf_channel == pack_channel);
-  assign guard_queued = queue_count[3 * pack_channel +: 3];
-  assign guard_burst = (guard_queued != 3'd0) && !(queue_idle[pack_channel] && (guard_queued == 3'd1));
+  assign guard_burst = queue_burst[pack_channel];
   assign guard_word = guard_active ? unf_word : queue_word[6 * pack_channel +: 6];
   assign guard_offset = guard_word - pack_word;
 
