@@ -5,7 +5,7 @@ import math
 import random
 
 from .arith import pack_tap, training_symbol
-from .bdm import Block, Options, summary
+from .bdm import Block, BufferMismatch, Options, summary
 from .caseio import BUS as BUS_OPS, Event, order_events, write_case
 
 GAP, IDLE, PREAMBLE, PAYLOAD = 0, 1, 2, 3
@@ -270,19 +270,29 @@ class Scenario:
                 event.data = len(probe.words)
 
     def fault_caught(self, fault):
-        """Whether the run, as written, fails on a design without one review fix."""
+        """How the run, as written, fails on a design without one fix (empty if it passes)."""
         good = self.run_model(NOMINAL_LATENCY)
         try:
             bad = self.run_model(NOMINAL_LATENCY, limit=2 * good.end_cycle, strict=False, fault=fault)
+        except BufferMismatch:
+            return ["buffer shadow check"]
         except AssertionError:
             # the firmware waits for decision words that never come
-            return True
+            return ["missing words"]
+        ways = []
         if observed(bad) != observed(good):
-            return True
+            ways.append("results")
+        for check in self.checks:
+            try:
+                check(bad)
+            except AssertionError:
+                ways.append("run check")
+                break
         if self.figure is not None:
             msps, gap, _ = bad.figure(*self.figure)
-            return msps != 125.0 or gap > 8
-        return False
+            if msps != 125.0 or gap > 8:
+                ways.append("figure")
+        return ways
 
     def build(self, folder):
         self.prepare()

@@ -13,6 +13,7 @@ from model.cases import (  # noqa: E402
     ADAPT_EQ, ADAPT_INGRESS, ADAPT_PRED, CHANNEL_PERIOD, CTRL, DISCARDED, ENABLE, FS_BASE, GAP,
     IDLE, LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, PREAMBLE, STATUS, Line, Scenario, Stream,
     clip12, default_taps, grid_cycle, mu_word, readback_taps)
+from model.arith import cmul_conj, to_signed  # noqa: E402
 
 GRID_START = 40
 ALL_ADAPT = ENABLE | ADAPT_INGRESS | ADAPT_EQ | ADAPT_PRED
@@ -914,6 +915,299 @@ def same_channel(folder, seed=101):
     return scenario
 
 
+def lag_value(word):
+    return to_signed(word & 0xFFFFFFFF, 32), to_signed(word >> 32, 32)
+
+
+def idle_after_burst(folder, seed=103):
+    scenario = Scenario("idle_after_burst", seed)
+    rng = scenario.rng
+    channel = 4
+    scenario.initialise()
+    scenario.write(MU, mu_word(12, 13, 12))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE | ADAPT_INGRESS | ADAPT_EQ, cycle=start)
+
+    # A burst about 1,000 LSB RMS, then at once an idle span with about 30 LSB
+    # of ingress. The span is cut into a first piece with no history and a
+    # second piece with the full history of the first.
+    line = Line(rng, gain=0.7, ingress=30.0, frequency=0.17, noise=2.0)
+    stream = Stream(channel, line, rng)
+    stream.gap(24)
+    stream.burst(16, 40)
+    stream.idle(150)
+    stream.gap(3)
+    scenario.place(stream, start + 400, spacing=16)
+
+    def lag_checks(block):
+        pieces = [record for record in block.finished if record.channel == channel and not record.burst]
+        assert [record.history for record in pieces] == [0, 20], [r.describe() for r in pieces]
+        # Lag 15 holds exactly the products of the span's own samples, about
+        # 120,000 from the coherent ingress. Burst history would add up to 15
+        # products of 30 x 1,000, about 450,000.
+        idle = [value for kind, _, _, value in stream.symbols if kind == IDLE]
+        own = [0, 0]
+        for n in range(15, len(idle)):
+            product = cmul_conj(idle[n], idle[n - 15])
+            own = [own[0] + product[0], own[1] + product[1]]
+        lag = lag_value(block.lag_ram[16 * channel + 15])
+        assert list(lag) == own, (lag, own)
+    scenario.checks.append(lag_checks)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    for k in range(16):
+        scenario.read_word(LAG_BASE, 16 * channel + k)
+    scenario.read_word(FS_BASE, 16 * channel + 14)
+    for index in range(4):
+        scenario.read_word(FS_BASE, 16 * channel + index)
+    return scenario
+
+
+def idle_wait(folder, seed=107):
+    scenario = Scenario("idle_wait", seed)
+    rng = scenario.rng
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    lines = channel_lines(rng)
+
+    # Channel 0 closes a 128-symbol idle span while the 15 other channels close
+    # their 128-symbol preambles, whose payload keeps the engine busy for about
+    # 50,000 cycles. Channel 0 then sends gap symbols past the limit word of its
+    # waiting idle record and opens a burst (first part), or opens a long burst
+    # before the limit word and keeps it open across it (second part).
+    first_close = 160
+    second_close = first_close + 270
+    parts = []
+    streams = {channel: Stream(channel, lines[channel], rng, modulations[channel]) for channel in range(16)}
+    for close, lead in ((first_close, 180), (second_close, 100)):
+        for channel, stream in streams.items():
+            stream.gap(close - 127 - len(stream.symbols) - (1 if channel == 0 else 0))
+            if channel == 0:
+                stream.idle(128)
+                stream.gap(lead)
+                opener = len(stream.symbols)
+                stream.burst(8, 32 if lead > 170 else 192)
+                parts.append((opener, len(stream.symbols)))
+            else:
+                stream.burst(128, 150)
+    for channel, stream in streams.items():
+        stream.gap(second_close + 330 - len(stream.symbols))
+        scenario.place(stream, GRID_START)
+    enable = grid_cycle(GRID_START, 15, first_close) + 20
+    scenario.write(CTRL, ALL_ADAPT, cycle=enable)
+    assert scenario.bus_deadline() < enable
+
+    def wait_checks(block):
+        assert block.counters["discarded"] == 0, block.counters
+        assert block.counters["aborted"] == 0, block.counters
+        limits = [line for line in block.timeline if "skip ch0 idle" in line and "limit word" in line]
+        assert len(limits) == 2, limits
+        assert block.counters["skipped"] == 2, block.counters
+        words = [word for word in block.words if (word.value >> 8) & 0xF == 0]
+        assert len(words) == 32 + 192 and not any(word.value & (1 << 14) for word in words)
+        # the engine has no free edge from ENABLE to 47,000 cycles after the close
+        records = sorted(block.finished, key=lambda record: record.picked)
+        busy = [record for record in records if record.picked >= enable]
+        for before, after in zip(busy, busy[1:]):
+            if after.picked > before.ended:
+                break
+        assert before.ended - grid_cycle(GRID_START, 0, first_close) > 47000, before.ended
+    scenario.checks.append(wait_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, [0])
+    return scenario
+
+
+def cut_contention(folder, seed=109):
+    scenario = Scenario("cut_contention", seed)
+    rng = scenario.rng
+    direct, served, other = 2, 6, 9
+    modulations = [0] * 16
+    modulations[direct] = modulations[served] = 1
+    scenario.initialise()
+    # a large predictor step, so that the two updates a cut omits change the
+    # taps that the next symbol uses and with them its own updates
+    scenario.write(MU, mu_word(13, 12, 7))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    # one 200-symbol burst, sent twice with the same history and starting taps
+    line = Line(rng, echo=[(0.12, -0.08), (0.03, 0.02)], ingress=40.0, frequency=0.21, noise=15.0)
+    template = Stream(direct, line, rng, 1)
+    template.gap(24)
+    template.burst(24, 176)
+    template.gap(3)
+
+    # Direct continuation: the second piece is closed before the first ends.
+    first = start + 400
+    cycles = [first + 8 * n for n in range(len(template.symbols))]
+    for (kind, head, tail, value), cycle in zip(template.symbols, cycles):
+        scenario.sample(cycle, direct, kind, value, head, tail)
+
+    # Another channel's burst is served between the pieces: it closes while
+    # the first piece runs, and the second piece closes after the first ends.
+    second = cycles[-1] + 4000
+    cut = second + 8 * (24 + 128 - 1)
+    for n, (kind, head, tail, value) in enumerate(template.symbols):
+        cycle = second + 8 * n if n < 24 + 128 else cut + 2000 + 8 * (n - 24 - 127)
+        scenario.sample(cycle + 1, served, kind, value, head, tail)
+    filler = Stream(other, channel_lines(rng, count=1)[0], rng)
+    filler.gap(4)
+    filler.burst(2, 20)
+    filler.gap(2)
+    scenario.place(filler, cut + 600, spacing=9)
+
+    def contention_checks(block):
+        timeline = "\n".join(block.timeline)
+        assert "continue ch%d" % direct in timeline and "continue ch%d" % served not in timeline
+        order = [record.channel for record in sorted(block.finished, key=lambda r: r.picked)
+                 if record.picked > cut]
+        assert order[:3] == [served, other, served], order
+        check_same_burst(block, direct, served)
+    scenario.checks.append(contention_checks)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, [direct, served])
+    for channel in (direct, served):
+        scenario.read_word(FS_BASE, 16 * channel + 12)
+        scenario.read_word(FS_BASE, 16 * channel + 13)
+        scenario.read(FS_BASE + 8 * (16 * channel + 15))
+    return scenario
+
+
+def check_same_burst(block, first, second):
+    def decisions(channel):
+        return [word.value & ~0x0F00 for word in block.words if (word.value >> 8) & 0xF == channel]
+    assert decisions(first) == decisions(second) and len(decisions(first)) == 176
+    for index in range(16):
+        if index != 14:
+            assert block.fs_ram[16 * first + index] == block.fs_ram[16 * second + index], index
+
+
+def framer_check(block):
+    """After a core reset every channel's next word has first set."""
+    resets = [low for low, _ in block.core_reset_edges[1:]]
+    for channel in range(16):
+        times = [(word.sent, word.value) for word in block.words if (word.value >> 8) & 0xF == channel]
+        for reset in resets:
+            later = [value for sent, value in times if sent > reset]
+            if later and not later[0] & (1 << 12):
+                raise AssertionError("ch%d: first word after the reset at %d is %#06x" % (channel, reset, later[0]))
+
+
+def reset_mid_burst(folder, seed=113):
+    scenario = Scenario("reset_mid_burst", seed)
+    rng = scenario.rng
+    channel = 5
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+    line = Line(rng, echo=[(0.1, 0.05)], noise=10.0)
+
+    # First part: a 300-symbol burst whose 100th payload symbol is followed by
+    # preamble symbols, so that no word is at the port when core_rst_n falls
+    # during the first piece. The rest of the burst arrives after the reset
+    # without first.
+    burst = Stream(channel, line, rng)
+    burst.gap(24)
+    burst.burst(4, 100, last=False)
+    rest = Stream(channel, line, rng)
+    rest.burst(30, 166, first=False)
+    burst.symbols += rest.symbols
+    burst.gap(3)
+    begin = start + 400
+    fast = 24 + 128
+    cycles = [begin + 6 * n if n < fast else begin + 6 * fast + 16 * (n - fast)
+              for n in range(len(burst.symbols))]
+
+    # Second part: a 140-symbol burst whose last ten symbols fall in the reset,
+    # then a short burst.
+    later = Stream(channel, line, rng)
+    later.gap(6)
+    later.burst(2, 138)
+    later.gap(3)
+    later.burst(2, 10)
+    later.gap(3)
+
+    def place_resets(block):
+        if any(event.op == "CORE_RESET" for event in scenario.events):
+            return
+        record = [r for r in block.finished if r.channel == channel][0]
+        moment = record.picked + 48 + 4 * 16 + 100 * 8 + 10 * 16
+        scenario.core_reset(moment, 1000)
+        drop_samples(scenario, moment - 6, moment + 1003, channel)
+
+        resume = max(cycles) + 3000
+        second = resume + 6 * (6 + 128) + 48 + 1100 + 300
+        for n, (kind, head, tail, value) in enumerate(later.symbols):
+            if n < 6 + 128:
+                cycle = resume + 6 * n
+            elif n < 6 + 140:
+                cycle = second - 60 + 30 * (n - 6 - 128)
+            else:
+                cycle = second + 1100 + 30 * (n - 6 - 140)
+            if not second - 6 <= cycle <= second + 1003:
+                scenario.sample(cycle, channel, kind, value, head, tail)
+        scenario.core_reset(second, 1000)
+    for (kind, head, tail, value), cycle in zip(burst.symbols, cycles):
+        scenario.sample(cycle, channel, kind, value, head, tail)
+    scenario.probes.append(place_resets)
+
+    def reset_checks(block):
+        framer_check(block)
+        words = [word.value for word in block.words if (word.value >> 8) & 0xF == channel]
+        starts = [n for n, word in enumerate(words) if word & (1 << 12)]
+        assert starts == [0, 100, 226] and len(words) == 236, (starts, len(words))
+        assert not any(word & (1 << 14) for word in words)
+    scenario.checks.append(reset_checks)
+    scenario.settle(cycle=begin + 13000)
+    return scenario
+
+
+def partial_word(folder, seed=127):
+    scenario = Scenario("partial_word", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+    lines = channel_lines(rng, count=2)
+
+    # Channel 1 holds the engine for credit while dec_ready is low. Channel 0
+    # queues a burst that starts in slot 3 of a word with 20 symbols of
+    # history, then fills its region with gaps and a long burst that reaches
+    # the word holding the first history position.
+    holder = Stream(1, lines[1], rng)
+    holder.gap(2)
+    holder.burst(0, 20)
+    holder.gap(2)
+    scenario.place(holder, start + 200, spacing=8)
+    scenario.ready(start + 100, 0)
+
+    filler = Stream(0, lines[0], rng)
+    filler.gap(23)
+    filler.burst(1, 5)
+    filler.gap(93)
+    filler.burst(2, 198)
+    filler.gap(6)
+    scenario.place(filler, start + 600, spacing=6)
+    release = start + 600 + 6 * len(filler.symbols) + 500
+    scenario.ready(release, 1)
+
+    def region_checks(block):
+        oldest = [r for r in block.finished if r.channel == 0][0]
+        assert oldest.start % 5 == 3 and oldest.history == 20 and oldest.picked > release, oldest.describe()
+        assert block.counters["discarded"] == 7 and block.counters["aborted"] == 1, block.counters
+    scenario.checks.append(region_checks)
+    scenario.settle(cycle=release + 100)
+    readback_taps(scenario, [0])
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "short_spans": short_spans,
@@ -926,6 +1220,11 @@ RUNS = {
     "ctl_reset": ctl_reset,
     "aborts": aborts,
     "same_channel": same_channel,
+    "idle_after_burst": idle_after_burst,
+    "idle_wait": idle_wait,
+    "cut_contention": cut_contention,
+    "reset_mid_burst": reset_mid_burst,
+    "partial_word": partial_word,
 }
 
 
@@ -946,6 +1245,12 @@ FINDINGS = [
     (9, "preamble_storm", "no_preemption"),
     (9, "preamble_storm", "word_aligned"),
     (9, "preamble_storm", "history_kept"),
+    (11, "idle_after_burst", "idle_written_count"),
+    (12, "idle_wait", "idle_protected"),
+    (13, "none", None),
+    (14, "cut_contention", "cut_updates"),
+    (15, "reset_mid_burst", "span_kept"),
+    (16, "partial_word", "region_unaligned"),
 ]
 
 
@@ -954,12 +1259,17 @@ def check_findings(names):
     for finding, name, fault in FINDINGS:
         if names and name not in names:
             continue
+        if fault is None:
+            # No model can show an untimed reset assertion; the layout check does.
+            print("finding %2d  %-16s by the layout check make -f scripts/checks.mk check-async "
+                  "(and check-async-fails)" % (finding, name))
+            continue
         scenario = RUNS[name](None)
         scenario.prepare()
-        caught = scenario.fault_caught(fault)
-        status |= not caught
-        print("finding %2d  %-15s without %-20s %s" % (finding, name, fault,
-                                                       "fails" if caught else "PASSES"))
+        ways = scenario.fault_caught(fault)
+        status |= not ways
+        print("finding %2d  %-16s without %-20s %s" % (finding, name, fault,
+                                                        "fails (%s)" % ", ".join(ways) if ways else "PASSES"))
     return status
 
 

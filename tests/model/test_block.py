@@ -130,3 +130,47 @@ def test_ingress_update_lands_two_symbols_later():
     assert fs[16 * 12 + 0] == pack_tap((0, 439)) | (pack_tap((97, 0)) << 32)
     assert fs[16 * 12 + 1] == 0
     assert fs[16 * 12 + 14] == 3
+
+
+def test_idle_piece_counts_only_idle_symbols_before_it():
+    events = [sample(100 + 6 * n, 8, GAP, (5, 5)) for n in range(25)]
+    events += [sample(300 + 6 * n, 8, PAYLOAD, (900, -900), first=(n == 0), last=(n == 5)) for n in range(6)]
+    events += [sample(400 + 6 * n, 8, IDLE, (30, 0), first=(n == 0), last=(n == 139)) for n in range(140)]
+    block = block_with(events)
+    pieces = [record for record in block.finished if record.channel == 8]
+    assert [(record.burst, record.history) for record in pieces] == [(True, 20), (False, 0), (False, 20)]
+
+
+def test_reset_windows_start_at_the_third_edge():
+    events = [Event(1000, "CORE_RESET", arg=50), Event(2000, "CTL_RESET", arg=40)]
+    block = Block(events, Options())
+    assert block.core_reset_edges[1] == (1002, 1052)
+    assert block.ctl_reset_edges[1] == (2004, 2044)
+
+
+def test_cut_piece_writes_back_the_taps_its_last_symbol_used():
+    # 129 preamble symbols: the first piece is cut, the second piece of one symbol follows later
+    events = [sample(100 + 6 * n, 10, PREAMBLE, (700, 300 - 5 * n), first=(n == 0)) for n in range(128)]
+    events.append(sample(3000, 10, PREAMBLE, (700, 0), last=True))
+    kept = block_with(events, ctrl=1 | 4, mu=10 << 8)
+    applied = Block([Event(26, "WRITE", addr=0x008, data=10 << 8), Event(26, "WRITE", addr=0x004, data=5)]
+                    + events, Options(bus_latency=6, fault="cut_updates"))
+    for channel in range(16):
+        for index in range(16):
+            applied.fs_ram[16 * channel + index] = pack_tap((8192, 0)) if index == 4 else 0
+            applied.lag_ram[16 * channel + index] = 0
+    applied.run()
+    assert kept.fs_ram[16 * 10 + 4] != applied.fs_ram[16 * 10 + 4]
+
+
+def test_waiting_idle_record_goes_at_its_limit_word():
+    # the engine stays off, so the idle record waits while gap symbols wrap the region
+    events = [sample(100 + 6 * n, 3, GAP, (1, 1)) for n in range(22)]
+    events += [sample(300 + 6 * n, 3, IDLE, (20, 0), first=(n == 0), last=(n == 9)) for n in range(10)]
+    events += [sample(400 + 6 * n, 3, GAP, (1, 1)) for n in range(300)]
+    events.append(Event(3000, "WRITE", addr=0x004, data=1))
+    block = block_with(events, ctrl=0)
+    assert block.counters["skipped"] == 1 and block.counters["discarded"] == 0
+    # start 22 is in word 4, so the limit word is 63 and the pointer reaches it 283 symbols later
+    skip = [line for line in block.timeline if "limit word" in line]
+    assert len(skip) == 1 and int(skip[0].split()[0]) == 400 + 6 * (315 - 32) + 2
