@@ -214,6 +214,20 @@ signoff:
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
+# Hand-off views of the final layout, each corner's timing model in a session of its own
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views $(addprefix view-,$(VIEW_CORNERS))
+views: $(addprefix view-,$(VIEW_CORNERS))
+
+$(addprefix view-,$(VIEW_CORNERS)): view-%: $(BUILD)/final/bdm.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@echo "views $*"
+	@env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) FLOW_CORNERS=$* \
+	    FLOW_IN=$< FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -30 $(VIEWS)/$*.log; exit 1; }
+	@$(LOG_CHECK) $(VIEWS)/$*.log
+
 # layout picture, and a copy in 16 colours small enough for runs/ and the README
 picture: $(PLACED).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(abspath $(BUILD))/placed.png openroad -exit -no_init flow/picture.tcl

@@ -8,7 +8,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 # corners, every threshold the flow may use, SRAMs last
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typical TT fast FF}
 set lef_tags {LVT L RVT R SLVT SL}
 if {[llength $corners] > 1} { define_corners {*}$corners }
 foreach corner $corners {
