@@ -270,6 +270,20 @@ taps of their filter are read (*S*\ +6 and *S*\ +10). The idle window has no sla
 which is why the lane sum adds all four lanes in one stage and the LMS path takes
 the whitened sample straight from its register.
 
+A burst piece that is neither the burst's last piece nor aborted ends at a cut,
+and the updates of its last two symbols are omitted. Their LMS sequences run
+with the adaptation enable cleared, so the regressors are read but no tap is
+written. The following symbols therefore start from the taps that the piece's
+last symbol used, whether the next piece follows by direct continuation in the
+same bank or loads the written-back taps later. The engine counts the symbols
+left in the piece from the record length and marks the last two slots as they
+start, in the slot's context. The count is needed because ``eng_slot_last``
+comes only with the last slot, and a last payload slot that waits for a credit
+can start after the slot before it has finished its LMS sequence. The mark is
+taken from the piece's own record at the slot start, because at a direct
+continuation the next record is loaded while the sequence of the piece's last
+symbol is still running.
+
 Tap banks
 ---------
 
@@ -351,8 +365,10 @@ record picked at *E*.
      - last lag word written
 
 The write-back waits until *E*\ +11 because the last LMS update of any slot
-lands by *E*\ +10. It takes the filter-state cycles that the start sequence
-leaves free, since the start sequence has priority on that port. Word 14 of an
+lands by *E*\ +10. A cut piece has no update in flight at its end, so its
+write-back holds the taps that its last symbol used. The write-back takes the
+filter-state cycles that the start sequence leaves free, since the start
+sequence has priority on that port. Word 14 of an
 idle record is read first and written with ``min(count + symbols, 2^32 - 1)``
 in its low half. An idle record that ends before its first slot adds nothing to
 the lags. ``lag_hold`` is high while an idle record is in progress and until its

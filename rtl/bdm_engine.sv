@@ -14,10 +14,10 @@ module bdm_engine #(
 
   // record and sampled configuration
   input  logic        eng_start,
-  // continuations need no action here and the scheduler checks the reader's symbols
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        eng_cont,
   input  logic        eng_end,
+  // start position and history count serve the reader only
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [29:0] eng_rec,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]  eng_mod,
@@ -82,6 +82,12 @@ module bdm_engine #(
   logic        first_pending;
   logic        bank;
   logic [7:0]  idle_symbols;
+
+  // symbols left in the piece
+  logic [7:0]  symbols_left;
+  logic [7:0]  slot_symbols_left;
+  logic        cut_piece;
+  logic        cut_tail;
 
   // forwarding at the pick
   logic        ending;
@@ -238,6 +244,13 @@ module bdm_engine #(
   assign forward_taps = ending && ending_channel == eng_rec[3:0];
   assign forward_state = forward_taps && ending_burst && eng_rec[21] && !eng_rec[22];
 
+  // A cut piece writes no tap updates for its last two symbols. The count finds the first of them,
+  // because eng_slot_last marks only the last slot, and that slot can wait for a credit until the
+  // updates of the slot before it have landed.
+  assign slot_symbols_left = eng_cont ? eng_rec[20:13] : symbols_left;
+  assign cut_piece = eng_rec[21] && !eng_rec[23] && !eng_rec[24];
+  assign cut_tail = cut_piece && (slot_symbols_left == 8'd1 || slot_symbols_left == 8'd2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_active <= 1'b0;
@@ -253,6 +266,7 @@ module bdm_engine #(
       first_pending <= 1'b0;
       bank <= 1'b0;
       idle_symbols <= '0;
+      symbols_left <= '0;
     end else begin
       if (eng_start) begin
         record_active <= 1'b1;
@@ -279,6 +293,19 @@ module bdm_engine #(
       end else if (idle_slot) begin
         idle_symbols <= idle_symbols + 8'd1;
       end
+      if (eng_slot) begin
+        symbols_left <= slot_symbols_left - 8'd1;
+      end else if (eng_start || eng_cont) begin
+        symbols_left <= eng_rec[20:13];
+      end
+    end
+  end
+
+  // symbol count against the scheduler's last slot
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!eng_slot || eng_slot_last == (slot_symbols_left == 8'd1))
+        else $error("symbols left in the piece out of step with the last slot");
     end
   end
 
@@ -289,6 +316,7 @@ module bdm_engine #(
     .eng_slot_kind        (eng_slot_kind),
     .eng_slot_last        (eng_slot_last),
     .record_last          (eng_rec[23]),
+    .cut_tail             (cut_tail),
     .bank                 (bank),
     .pointer_reset        (eng_start),
     .noise_position       (noise_position),

@@ -13,6 +13,7 @@ module bdm_engine_slot (
   input  logic [1:0]   eng_slot_kind,
   input  logic         eng_slot_last,
   input  logic         record_last,
+  input  logic         cut_tail,
   input  logic         bank,
   input  logic         pointer_reset,
   output logic [1:0]   noise_position,
@@ -96,6 +97,7 @@ module bdm_engine_slot (
   logic        context_bank [2];
   logic        context_first [2];
   logic        context_last [2];
+  logic        context_cut_tail [2];
 
   logic [STAGES:1] stage_valid;
   logic [STAGES:1] stage_parity;
@@ -112,6 +114,7 @@ module bdm_engine_slot (
   logic [1:0]  start_kind;
   logic [3:0]  start_base;
   logic        start_bank;
+  logic        start_cut_tail;
   logic        pending_valid;
   logic [4:0]  pending_index;
   logic        pending_bank;
@@ -161,6 +164,7 @@ module bdm_engine_slot (
         context_bank[p] <= 1'b0;
         context_first[p] <= 1'b0;
         context_last[p] <= 1'b0;
+        context_cut_tail[p] <= 1'b0;
       end
     end else begin
       stage_valid <= {stage_valid[STAGES-1:1], eng_slot};
@@ -185,6 +189,7 @@ module bdm_engine_slot (
         context_bank[parity] <= bank;
         context_first[parity] <= first_next;
         context_last[parity] <= eng_slot_last && record_last;
+        context_cut_tail[parity] <= cut_tail;
       end
     end
   end
@@ -227,6 +232,7 @@ module bdm_engine_slot (
     start_kind = '0;
     start_base = '0;
     start_bank = 1'b0;
+    start_cut_tail = 1'b0;
 
     // idle program reads x[n-1..n-4] at the edge it starts
     if (eng_slot && eng_slot_kind == IDLE) begin
@@ -369,6 +375,7 @@ module bdm_engine_slot (
               start_kind = PREAMBLE;
               start_base = whitened;
               start_bank = context_bank[stage_parity[s]];
+              start_cut_tail = context_cut_tail[stage_parity[s]];
             end
           end
           6: begin
@@ -386,6 +393,7 @@ module bdm_engine_slot (
               start_kind = PAYLOAD;
               start_base = {2'b00, noise};
               start_bank = context_bank[stage_parity[s]];
+              start_cut_tail = context_cut_tail[stage_parity[s]];
             end
           end
           7: begin
@@ -460,6 +468,8 @@ module bdm_engine_slot (
     endcase
   end
 
+  // The last two slots of a cut piece run their sequence with the adaptation enable clear, so
+  // their regressors are read but no tap is written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_active <= 1'b0;
@@ -488,11 +498,11 @@ module bdm_engine_slot (
           end
           PREAMBLE: begin
             sequence_mu <= mu_w;
-            sequence_adapt <= adapt_eq;
+            sequence_adapt <= adapt_eq && !start_cut_tail;
           end
           default: begin
             sequence_mu <= mu_b;
-            sequence_adapt <= adapt_pred;
+            sequence_adapt <= adapt_pred && !start_cut_tail;
           end
         endcase
       end else if (sequence_active) begin
