@@ -368,12 +368,12 @@ The write-back waits until *E*\ +11 because the last LMS update of any slot
 lands by *E*\ +10. A cut piece has no update in flight at its end, so its
 write-back holds the taps that its last symbol used. The write-back takes the
 filter-state cycles that the start sequence leaves free, since the start
-sequence has priority on that port. Word 14 of an
-idle record is read first and written with ``min(count + symbols, 2^32 - 1)``
-in its low half. An idle record that ends before its first slot adds nothing to
-the lags. ``lag_hold`` is high while an idle record is in progress and until its
-end sequence is done. It names one channel, the one in its end sequence if there
-is one, otherwise the record in progress.
+sequence has priority on that port. Word 14 of an idle record is read first
+and written with ``min(count + symbols, 2^32 - 1)`` in its low half. An idle
+record that ends before its first slot adds nothing to the lags. ``lag_hold``
+is high while an idle record is in progress and until its end sequence is done.
+It names one channel, the one in its end sequence if there is one, otherwise
+the record in progress.
 
 Register-file size
 ------------------

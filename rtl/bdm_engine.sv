@@ -245,8 +245,8 @@ module bdm_engine #(
   assign forward_state = forward_taps && ending_burst && eng_rec[21] && !eng_rec[22];
 
   // A cut piece writes no tap updates for its last two symbols. The count finds the first of them,
-  // because eng_slot_last marks only the last slot, and that slot can wait for a credit until the
-  // updates of the slot before it have landed.
+  // because eng_slot_last marks only the last slot, and that slot can wait for a credit until after
+  // the updates of the slot before it would have landed.
   assign slot_symbols_left = eng_cont ? eng_rec[20:13] : symbols_left;
   assign cut_piece = eng_rec[21] && !eng_rec[23] && !eng_rec[24];
   assign cut_tail = cut_piece && (slot_symbols_left == 8'd1 || slot_symbols_left == 8'd2);
