@@ -114,3 +114,101 @@ were undone. Run names are the bench's ``+test`` names (``tests/cases``).
      - Test ports take 40% of the period of the clock they are timed against,
        in every mode.
      - ``signoff run --early`` in CI and the sign-off timing check, both modes.
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan and the requirements found six more cases, worked
+on paper from the plan's text. Each case below held for the plan. Each got a
+directed bench run or a layout check, run first on the design as it then stood
+(the RTL frozen at 1741135) and then on the design with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - An idle span after a burst of its channel was prefilled with burst
+       samples, because only history from before a reset was zeroed. With a
+       burst 30 dB above the ingress, the first idle updates used regressors a
+       thousand times too strong and lag 15 gained about as much as a whole
+       span's lag 0.
+     - serious
+     - An idle piece counts as history only the idle symbols written directly
+       before it (up to 20), and zero is used beyond them, in the RTL and the
+       model alike.
+     - Run ``idle_after_burst``: an idle span right after a strong burst, lags
+       and ingress taps read back and compared with the model, and a generator
+       check that lag 15 holds no burst product.
+   * - 12
+     - A waiting idle record stayed protected. Idle records yield to every
+       burst, so under a preamble storm it waited past 33,000 cycles while its
+       channel kept writing, the region filled and the channel's next burst was
+       cut although its own pieces could be served in time.
+     - serious
+     - A waiting idle record is left out of the protected region. It is removed
+       and counted as skipped when the write pointer reaches the word before its
+       history, and so it is picked before its history is overwritten or not at
+       all.
+     - Run ``idle_wait``: channel 0 closes a 128-symbol idle span and writes
+       gaps and then a burst while the other fifteen channels keep the engine
+       busy; no symbol of the burst is discarded and ``SKIPPED`` counts the
+       idle span.
+   * - 13
+     - The reset synchronizers cleared asynchronously, so a falling reset port
+       reached the synchronous resets of the whole domain as an untimed change.
+       A filter-state write or a tap write-back could then land half reset in
+       another channel's words, which no reset repairs. Simulation resets every
+       flop at one edge and timing does not follow the clear, so nothing showed
+       it.
+     - serious
+     - The synchronizers sample assertion as well as release and have no clear.
+       The domain enters reset at the third edge after the port is first
+       sampled low.
+     - Layout check ``check-async``: no register of the final layout has an
+       asynchronous set or clear. It fails on the layout of 1741135 (four
+       synchronizer flops) and in ``check-async-fails``. No bench run can show
+       the hazard, since simulation resets every flop at one edge. The runs
+       ``core_reset`` and ``ctl_reset`` follow the new entry into reset.
+   * - 14
+     - At a 128-symbol cut the next piece used the update of the piece's last
+       symbol only if another channel was served in between, because the
+       write-back applied pending updates that a direct continuation had not yet
+       applied. A burst's decisions depended on the other channels' traffic.
+     - minor
+     - A piece that ends at a cut omits the updates of its last two symbols,
+       with or without direct continuation, in the RTL and the model.
+     - Run ``cut_contention``: one 200-symbol payload burst with and without
+       another channel served between its pieces. The generator checks that both
+       give the same decisions and taps, and the bench compares each with the
+       RTL.
+   * - 15
+     - After a core reset in mid-burst the framer, which was not reset, could
+       receive the burst's tail as a burst with a hole, or never get its last
+       word.
+     - minor
+     - After a core reset no span is open, so the tail of a burst (without
+       ``first``) is stored as history only and never decoded. The interface
+       states that a word with ``first`` ends any unfinished burst of its
+       channel, which the framer counts as aborted.
+     - Run ``reset_mid_burst``: a core reset after 100 decisions of a
+       300-symbol burst, and one that covers a burst's end. The generator checks
+       that after a reset each channel's first word has ``first`` set.
+   * - 16
+     - A partial word written at a span close, with the buffer nearly full, could
+       overwrite the first history symbols of the oldest waiting span if the
+       region started in the middle of a word.
+     - minor
+     - Already in the specification before this reading: the protected region
+       starts on a word boundary, and the history words of a long record in
+       progress are released once the engine holds them.
+     - Run ``partial_word``: ``dec_ready`` held low while a channel fills its
+       region with the oldest span's history starting mid-word. The model keeps
+       a symbol-level copy of the buffer and checks every history and span
+       sample it reads against it, which fails with the word alignment
+       switched off.

@@ -179,7 +179,11 @@ directly before its first symbol, saturating at 20. Each channel counts the
 idle symbols it writes in a row, whether or not an idle span is open, and the
 count restarts at zero with the core reset, with every written symbol of
 another kind and with every discarded symbol of that channel (a discard leaves
-a hole in time). An idle span after a burst therefore starts with zero history
+a hole in time). The kind field decides, whatever span takes the symbol: an
+idle-kind symbol inside an open burst counts, and a payload-kind symbol inside
+an open idle span restarts the count. For the limit word below, the write
+pointer is taken before the arriving symbol, and every arriving symbol of the
+channel counts, whether it is written, discarded or dropped. An idle span after a burst therefore starts with zero history
 in its ingress taps and lags, not with burst samples, whose power can be a
 thousand times the ingress power and would throw the idle step size off and
 add burst products to the lags. A later piece of a long idle span gets full
