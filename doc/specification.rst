@@ -181,9 +181,7 @@ count restarts at zero with the core reset, with every written symbol of
 another kind and with every discarded symbol of that channel (a discard leaves
 a hole in time). The kind field decides, whatever span takes the symbol: an
 idle-kind symbol inside an open burst counts, and a payload-kind symbol inside
-an open idle span restarts the count. For the limit word below, the write
-pointer is taken before the arriving symbol, and every arriving symbol of the
-channel counts, whether it is written, discarded or dropped. An idle span after a burst therefore starts with zero history
+an open idle span restarts the count. An idle span after a burst therefore starts with zero history
 in its ingress taps and lags, not with burst samples, whose power can be a
 thousand times the ingress power and would throw the idle step size off and
 add burst products to the lags. A later piece of a long idle span gets full
@@ -219,8 +217,9 @@ region would fill behind it and the next burst of its channel would be cut
 although that burst's own pieces could be served in time. A waiting idle record
 is therefore not protected. Its *limit word* is the word five words before the
 word holding its start (one word before the first word its history would take).
-When a symbol of its channel arrives at edge *k* and the write pointer stands
-at the first position of the limit word, the idle record, if it is still waiting
+When a symbol of its channel arrives at edge *k* (written, discarded or dropped)
+and the write pointer, before that symbol, stands at the first position of the
+limit word, the idle record, if it is still waiting
 after edge *k*, is removed at edge *k*\ +2 and counted as skipped (``SKIPPED``),
 in the same order as the removal by a new record (the pick happens first). A
 record picked at *k*\ +1 or *k*\ +2 runs, and is then protected as the record
