@@ -1078,10 +1078,10 @@ def cut_contention(folder, seed=109):
     return scenario
 
 
-def check_same_burst(block, first, second):
+def check_same_burst(block, first, second, words=176):
     def decisions(channel):
         return [word.value & ~0x0F00 for word in block.words if (word.value >> 8) & 0xF == channel]
-    assert decisions(first) == decisions(second) and len(decisions(first)) == 176
+    assert decisions(first) == decisions(second) and len(decisions(first)) == words
     for index in range(16):
         if index != 14:
             assert block.fs_ram[16 * first + index] == block.fs_ram[16 * second + index], index
@@ -1208,6 +1208,80 @@ def partial_word(folder, seed=127):
     return scenario
 
 
+def cut_tail(folder, seed=131):
+    scenario = Scenario("cut_tail", seed)
+    rng = scenario.rng
+    modulations = [0] * 16
+    modulations[3] = modulations[7] = 1
+    scenario.initialise()
+    # Large equalizer and predictor steps, so that each of the two updates a
+    # cut omits changes the taps read back.
+    scenario.write(MU, mu_word(13, 12, 7))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    # Each 200-symbol burst is sent twice with the same history and starting
+    # taps, first with direct continuation and then with a second piece that
+    # closes after the first piece ends. The cut falls in the preamble, after
+    # the only payload symbol of the piece, and in the payload. Every first
+    # piece closes before the engine is free, which keeps it busy.
+    cut = 24 + 128
+    preambles = {}
+    for preamble, payload, direct, served, first, second, delay in (
+            (140, 60, 1, 5, 0, 1800, 2904),
+            (127, 73, 2, 6, 4000, 7000, 3104),
+            (16, 184, 3, 7, 9800, 12400, 1600)):
+        line = Line(rng, echo=[(0.12, -0.08), (0.03, 0.02)], ingress=40.0,
+                    frequency=rng.uniform(-0.4, 0.4), noise=15.0)
+        template = Stream(direct, line, rng, modulations[direct])
+        template.gap(24)
+        template.burst(preamble, payload)
+        template.gap(3)
+        preambles[direct] = preambles[served] = preamble
+        # distinct residues modulo 8 keep the channels off each other's cycles
+        for n, (kind, head, tail, value) in enumerate(template.symbols):
+            cycle = start + 400 + first + 8 * n
+            scenario.sample(cycle + direct, direct, kind, value, head, tail)
+            cycle = start + 400 + second + 8 * n + (delay if n >= cut else 0)
+            scenario.sample(cycle + served, served, kind, value, head, tail)
+
+    # In the payload case dec_ready falls after the word of slot 118 has gone
+    # and before that of slot 119, so the words of slots 119 to 126 hold all
+    # eight credits and the last slot of the piece waits 120 cycles.
+    def place_ready(channel):
+        def place(block):
+            record = long_record(block, channel)
+            preamble = preambles[channel]
+            last = record.picked + 48 + 16 * preamble + 8 * (127 - preamble)
+            scenario.ready(last - 56, 0)
+            scenario.ready(last + 120, 1)
+        return place
+    scenario.probes += [place_ready(3), place_ready(7)]
+
+    def tail_checks(block):
+        timeline = "\n".join(block.timeline)
+        for direct, served in ((1, 5), (2, 6), (3, 7)):
+            assert "continue ch%d" % direct in timeline and "continue ch%d" % served not in timeline
+            check_same_burst(block, direct, served, 200 - preambles[direct])
+        holds = [line.split() for line in block.timeline if " for credit" in line or " resume " in line]
+        assert [fields[1:5] for fields in holds] == [
+            ["hold", "ch3", "symbol", "127"], ["resume", "ch3", "symbol", "127"],
+            ["hold", "ch7", "symbol", "127"], ["resume", "ch7", "symbol", "127"]], holds
+        assert int(holds[1][0]) - int(holds[0][0]) > 100 and int(holds[3][0]) - int(holds[2][0]) > 100
+        assert block.counters["discarded"] == 0 and block.counters["aborted"] == 0
+    scenario.checks.append(tail_checks)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    channels = sorted(preambles)
+    readback_taps(scenario, channels)
+    for channel in channels:
+        scenario.read_word(FS_BASE, 16 * channel + 12)
+        scenario.read_word(FS_BASE, 16 * channel + 13)
+        scenario.read(FS_BASE + 8 * (16 * channel + 15))
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "short_spans": short_spans,
@@ -1225,6 +1299,7 @@ RUNS = {
     "cut_contention": cut_contention,
     "reset_mid_burst": reset_mid_burst,
     "partial_word": partial_word,
+    "cut_tail": cut_tail,
 }
 
 
@@ -1249,6 +1324,7 @@ FINDINGS = [
     (12, "idle_wait", "idle_protected"),
     (13, "none", None),
     (14, "cut_contention", "cut_updates"),
+    (14, "cut_tail", "cut_updates"),
     (15, "reset_mid_burst", "span_kept"),
     (16, "partial_word", "region_unaligned"),
 ]
