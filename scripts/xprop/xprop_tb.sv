@@ -66,16 +66,28 @@ module xprop_tb;
   end
 `endif
 
-  // Each domain is judged from the first falling edge of its clock after a rising edge has seen its
-  // reset asserted, because the synchronous resets act at that rising edge.
+  // Each domain is judged from the first falling edge of its clock after the third rising edge that
+  // has seen its reset port low, because the synchronizers pass the port on after two edges and the
+  // synchronous resets act at the third.
   logic core_checked = 1'b0;
   logic ctl_checked = 1'b0;
+  int core_low_edges = 0;
+  int ctl_low_edges = 0;
   int core_samples = 0;
   int ctl_samples = 0;
   int unknown = 0;
 
-  always @(posedge core_clk) if (!core_rst_n) core_checked <= 1'b1;
-  always @(posedge ctl_clk) if (!ctl_rst_n) ctl_checked <= 1'b1;
+  always @(posedge core_clk) begin
+    core_low_edges = (core_rst_n === 1'b0) ? core_low_edges + 1 : 0;
+    if (core_low_edges >= 3)
+      core_checked <= 1'b1;
+  end
+
+  always @(posedge ctl_clk) begin
+    ctl_low_edges = (ctl_rst_n === 1'b0) ? ctl_low_edges + 1 : 0;
+    if (ctl_low_edges >= 3)
+      ctl_checked <= 1'b1;
+  end
 
   task automatic judge(string name, logic [31:0] value);
     if ($isunknown(value)) begin
