@@ -1282,6 +1282,106 @@ def cut_tail(folder, seed=131):
     return scenario
 
 
+def idle_pieces(folder, seed=137):
+    scenario = Scenario("idle_pieces", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    scenario.write(MU, mu_word(13, 13, 12))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+    lines = channel_lines(rng, ingress=200.0)
+
+    # A 150-symbol idle span of channel 12 takes a payload-kind symbol at
+    # index 120, so its second piece has the 7 idle symbols after it as history.
+    kinded = Stream(12, lines[12], rng)
+    kinded.gap(24)
+    kinded.idle(120, last=False)
+    kinded.raw(PAYLOAD)
+    kinded.idle(29, first=False)
+    kinded.gap(3)
+    scenario.place(kinded, start + 400, spacing=16)
+
+    # Channel 9 fills its region behind its own burst, whose last slot waits
+    # for a credit. Symbol 124 of the idle span that follows is discarded, and
+    # the burst ends before symbol 125 arrives, so the second idle piece has
+    # 4 symbols of history. dec_ready falls when the words of the eight slots
+    # before the last hold all credits, and rises one edge before symbol 124.
+    held = Stream(9, lines[9], rng)
+    held.gap(25)
+    held.burst(2, 30)
+    held.gap(164)
+    opener = len(held.symbols)
+    held.idle(150)
+    held.gap(3)
+    lost = scenario.place(held, start + 5200, spacing=16)[opener + 124]
+    scenario.ready(1, 0)
+    stall = scenario.events[-1]
+    scenario.ready(lost - 1, 1)
+
+    def place_stall(block):
+        record = [r for r in block.finished if r.channel == 9 and r.burst][0]
+        last = record.picked + 48 + 16 * 2 + 8 * 29
+        stall.cycle = last - 56
+    scenario.probes.append(place_stall)
+
+    # Idle records of channels 1 to 4 wait behind a burst of channel 0 while
+    # their channels wrap the region up to the limit word. The symbol that
+    # meets the limit word arrives at the pick edge of channel 1 and 1, 2 and 3
+    # edges before the pick edges of channels 2, 3 and 4, which the model finds
+    # with no such symbol sent. Only the record of channel 4 is still waiting
+    # two edges later.
+    busy_start = start + 12500
+    busy = Stream(0, lines[0], rng)
+    busy.gap(2)
+    busy.burst(200, 8)
+    busy.gap(2)
+    scenario.place(busy, busy_start, spacing=6)
+    waiting = [1, 2, 3, 4]
+    for channel in waiting:
+        stream = Stream(channel, lines[channel], rng)
+        stream.gap(30)
+        stream.idle(8)
+        # start 30 is in word 6, so 325 symbols take the pointer to limit word 1
+        stream.gap(325 - len(stream.symbols))
+        # the other cycle parity from channel 0
+        scenario.place(stream, busy_start + 800 + 2 * channel - 1, spacing=8)
+    picks = {}
+
+    def place_limits(block):
+        for offset, channel in enumerate(waiting):
+            record = [r for r in block.finished if r.channel == channel][0]
+            picks[channel] = record.picked
+            scenario.sample(record.picked - offset, channel, GAP, lines[channel].next())
+    scenario.probes.append(place_limits)
+
+    def piece_checks(block):
+        def idle_records(channel):
+            return [record for record in block.finished if record.channel == channel and not record.burst]
+        assert [r.history for r in idle_records(12)] == [0, 7], [r.describe() for r in idle_records(12)]
+        assert [r.history for r in idle_records(9)] == [0, 4], [r.describe() for r in idle_records(9)]
+        discards = [line for line in block.timeline if "discard" in line]
+        assert len(discards) == 1 and int(discards[0].split()[0]) == lost, discards
+
+        for channel in waiting[:3]:
+            records = idle_records(channel)
+            assert [(r.picked, r.length) for r in records] == [(picks[channel], 8)], \
+                [r.describe() for r in records]
+        assert not idle_records(4)
+        limits = [line.split()[:3] for line in block.timeline if "limit word" in line]
+        assert limits == [[str(picks[4] - 1), "skip", "ch4"]], limits
+        assert block.counters == {"discarded": 1, "dropped": 0, "aborted": 0, "skipped": 1}, block.counters
+    scenario.checks.append(piece_checks)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    for channel in waiting + [9, 12]:
+        for k in range(16):
+            scenario.read_word(LAG_BASE, 16 * channel + k)
+        scenario.read_word(FS_BASE, 16 * channel + 14)
+        for index in range(4):
+            scenario.read_word(FS_BASE, 16 * channel + index)
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "short_spans": short_spans,
@@ -1300,6 +1400,7 @@ RUNS = {
     "reset_mid_burst": reset_mid_burst,
     "partial_word": partial_word,
     "cut_tail": cut_tail,
+    "idle_pieces": idle_pieces,
 }
 
 
@@ -1321,7 +1422,9 @@ FINDINGS = [
     (9, "preamble_storm", "word_aligned"),
     (9, "preamble_storm", "history_kept"),
     (11, "idle_after_burst", "idle_written_count"),
+    (11, "idle_pieces", "idle_written_count"),
     (12, "idle_wait", "idle_protected"),
+    (12, "idle_pieces", "idle_protected"),
     (13, "none", None),
     (14, "cut_contention", "cut_updates"),
     (14, "cut_tail", "cut_updates"),
