@@ -181,11 +181,13 @@ count restarts at zero with the core reset, with every written symbol of
 another kind and with every discarded symbol of that channel (a discard leaves
 a hole in time). The kind field decides, whatever span takes the symbol: an
 idle-kind symbol inside an open burst counts, and a payload-kind symbol inside
-an open idle span restarts the count. An idle span after a burst therefore starts with zero history
-in its ingress taps and lags, not with burst samples, whose power can be a
-thousand times the ingress power and would throw the idle step size off and
-add burst products to the lags. A later piece of a long idle span gets full
-history from the piece before it. Burst pieces keep the written-symbol count.
+an open idle span restarts the count. A dropped symbol leaves the count as it
+is, since every drop follows a discard. An idle span after a burst therefore
+starts with zero history in its ingress taps and lags, not with burst samples,
+whose power can be a thousand times the ingress power and would throw the idle
+step size off and add burst products to the lags. A later piece of a long idle
+span gets full history from the piece before it, unless a symbol of another
+kind or a discard fell among the 20 positions before it. Burst pieces keep the written-symbol count.
 
 **Protected region.** A channel's *unfinished* records are the open piece, the
 waiting records and the record in progress. A waiting idle record counts
@@ -219,11 +221,11 @@ is therefore not protected. Its *limit word* is the word five words before the
 word holding its start (one word before the first word its history would take).
 When a symbol of its channel arrives at edge *k* (written, discarded or dropped)
 and the write pointer, before that symbol, stands at the first position of the
-limit word, the idle record, if it is still waiting
-after edge *k*, is removed at edge *k*\ +2 and counted as skipped (``SKIPPED``),
-in the same order as the removal by a new record (the pick happens first). A
-record picked at *k*\ +1 or *k*\ +2 runs, and is then protected as the record
-in progress. Either way no write reaches its history before it has finished:
+limit word, the idle record, if it is still waiting after edge *k*, is removed
+at edge *k*\ +2 and counted as skipped (``SKIPPED``), in the same order as the
+removal by a new record (the pick happens first). A record picked at *k* or
+earlier is already in progress, and one picked at *k*\ +1 or *k*\ +2 runs.
+Either is protected as the record in progress. Either way no write reaches its history before it has finished:
 the pointer needs five more symbols, at least 25 cycles, to leave the limit
 word, and a partial write of the limit word changes only that word. Such a
 record is picked before its history is overwritten or not at all; an idle
