@@ -29,10 +29,10 @@ source /opt/signoff/sdc.tcl
 # are bounded by the specification's 1 ns limit.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
 
-# A synchronizer's first stage has the reset pin as its only source, so each pin is referred to its
-# own clock. The bound above replaces the setup check, and the first stage keeps a hold check.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival ctl_clk] 0 [get_ports ctl_rst_n]
+# Assertion and release are synchronized inside the block, so the reset pins keep no hold relation
+# to either clock. A synchronizer's first stage has the pin as its only source and the bound above
+# as its only check.
+set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]
 
 # The configuration gates its ready and valid outputs with its synchronized reset. Only in test do the
 # reset pins reach them, through the bypass, and the tester holds the resets still while it observes

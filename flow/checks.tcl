@@ -2,12 +2,29 @@
 
 # Every endpoint constrained, no unclocked register, loop or odd generated clock. The reset pins have
 # no input delay, as their set_max_delay bounds them.
+# The reset pins are asynchronous and have no input delay, so the timer lists the synchronizers'
+# first stages as unconstrained although the pins' bound covers them. Such an endpoint passes only if
+# a path delay constraint reaches it.
 proc check_constraints {} {
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_output_delay -loops -generated_clocks
     }
-    if {[string trim $text] ne ""} {
-        puts $text
+    set left {}
+    set bounded 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} continue
+        if {[regexp {^\s+(\S+)$} $line -> pin] && [llength [get_pins -quiet $pin]] == 1} {
+            with_output_to_variable path { report_checks -to [get_pins $pin] -path_delay max -format end }
+            if {[string match "*max_delay/setup group path delay*" $path]} {
+                incr bounded
+                continue
+            }
+        }
+        if {[string trim $line] ne ""} { lappend left $line }
+    }
+    if {$bounded} { puts "constraints: $bounded endpoints bounded only by a path delay" }
+    if {[llength $left]} {
+        puts [join $left "\n"]
         return "constraints: check_setup is not clean"
     }
     return ""
