@@ -641,9 +641,9 @@ Floorplan
 
 The outline is a rectangle, 1.5 times as wide east-west as it is tall, with
 cells and SRAMs covering 52% of the core at the floorplan. The flow derives it
-from the synthesized area, so the frozen netlist (72,339 cells, 10,643.6 um2 of
-standard-cell footprint and 7,022.4 um2 of SRAM) gives a core of 225.77 by
-150.66 um. The die and the core coincide.
+from the synthesized area, so the frozen netlist (73,066 cells, 10,682.7 um2 of
+standard-cell footprint and 7,022.4 um2 of SRAM) gives a core of 226.04 by
+150.93 um. The die and the core coincide.
 
 The four sample RAMs stand flush on the south edge as two pairs whose pins face
 each other across a 16.2 um channel: S0 (mirrored), C1, S1, then S2 (mirrored),
@@ -703,8 +703,8 @@ The RTL was frozen at commit 1741135, with ``RF_ENTRIES`` at 24. It has changed
 since only for cases 11 to 14 of :doc:`design_review` (the idle history count,
 waiting idle records, the synchronizers' assertion and pieces cut at 128
 symbols), each shown failing by a bench run or a layout check first, and it is
-frozen again at commit 508f019. Synthesis at the slow corner gives 72,339 cells
-(14,761 registers) and 17,523.3 um2 including the SRAMs, against 71,113 cells at
-1741135, and 52% starting utilization at 1.5:1 gives a die of 225.77 by
-150.66 um. A later RTL change needs a reason from a report, a review or a
+frozen again at commit 508f019. Synthesis at the slow corner with the
+constraints of 5a60c5c gives 73,066 cells (14,761 registers) and 17,562.4 um2
+including the SRAMs, against 71,113 cells at 1741135, and 52% starting
+utilization at 1.5:1 gives a die of 226.04 by 150.93 um. A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit message.

@@ -59,9 +59,14 @@ and the floorplan and scan check.
 `make signoff` builds the layout to GDS (the last stage, `make eco`, repairs
 the routed database on extracted wires) and runs the whole sign-off and the
 project's own checks (`make project-checks`: insertion delay, SLVT share,
-outline, scan shift through every chain, unknown outputs after reset). `make
-bench` runs the testbench, and `make bench-rf24` and `make bench-rf40` run it at
-both ends of the register-file range.
+outline, scan shift through every chain, unknown outputs after reset, and no
+register with an asynchronous set or clear; `make project-checks-fail` shows
+each failing on a broken input). `make views` writes the hand-off views of the
+routed block to `build/flow/views`: a Liberty timing model at the slow, typical
+and fast corner (each written in a session of its own), the LEF abstract, the
+netlist and the parasitics. `make bench` runs the testbench, and `make
+bench-rf24` and `make bench-rf40` run it at both ends of the register-file
+range.
 
 Required tools:
 
