@@ -774,7 +774,7 @@ class Block:
     def bus_access(self, cycle, op):
         """Returns (response, read data); response 0 OKAY, 2 SLVERR."""
         address = op.addr
-        write = op.op in ("WRITE", "WRITE_ERR")
+        write = op.op in ("WRITE", "WRITE_ERR", "WRITE_HELD")
         strobe = (op.arg & 0xF) if op.op == "WRITE_ERR" else 0xF
         core_reset = self.in_reset(self.core_reset_edges, cycle)
         if write and strobe != 0xF:
@@ -1038,7 +1038,7 @@ def main(argv=None):
         if op.op in ("READ_ERR", "WRITE_ERR") and response != 2:
             print("%s %#x answered OKAY in the model" % (op.op, op.addr))
             status = 1
-        if op.op == "WRITE" and response != 0:
+        if op.op in ("WRITE", "WRITE_HELD") and response != 0:
             print("write %#x answered SLVERR in the model" % op.addr)
             status = 1
         if op.op == "READ_MASK" and (response != 0 or (data & op.arg) != op.data):

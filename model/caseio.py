@@ -14,11 +14,12 @@ OPS = {
     "POLL": 0x14,
     "READ_MASK": 0x15,
     "WAIT_DEC": 0x16,
+    "WRITE_HELD": 0x17,
     "FIGURE": 0x20,
 }
 NAMES = {code: name for name, code in OPS.items()}
 TIMED = {"SAMPLE", "READY", "CORE_RESET", "CTL_RESET"}
-BUS = {"WRITE", "WRITE_ERR", "READ", "READ_ERR", "POLL", "READ_MASK", "WAIT_DEC"}
+BUS = {"WRITE", "WRITE_ERR", "READ", "READ_ERR", "POLL", "READ_MASK", "WAIT_DEC", "WRITE_HELD"}
 END_LINE = "F" * 32
 
 

@@ -167,6 +167,10 @@ class Scenario:
     def write(self, address, data, cycle=0):
         self.bus("WRITE", cycle, addr=address, data=data)
 
+    def write_held(self, address, data, cycle=0):
+        """Write whose response the master leaves pending until a control reset drops it."""
+        self.bus("WRITE_HELD", cycle, addr=address, data=data)
+
     def write_error(self, address, data, strobes=0xF, cycle=0):
         self.bus("WRITE_ERR", cycle, addr=address, arg=strobes, data=data)
 
@@ -319,7 +323,7 @@ class Scenario:
                     event.data = data
                 else:
                     event.data = data & event.arg
-            elif event.op in ("WRITE", "WRITE_ERR", "READ_ERR", "POLL", "WAIT_DEC"):
+            elif event.op in ("WRITE", "WRITE_ERR", "WRITE_HELD", "READ_ERR", "POLL", "WAIT_DEC"):
                 next(results)
 
         for check in self.checks:

@@ -26,6 +26,7 @@ module bdm_tb;
   localparam logic [7:0] OP_POLL = 8'h14;
   localparam logic [7:0] OP_READ_MASK = 8'h15;
   localparam logic [7:0] OP_WAIT_DEC = 8'h16;
+  localparam logic [7:0] OP_WRITE_HELD = 8'h17;
   localparam logic [7:0] OP_FIGURE = 8'h20;
 
   localparam logic [12:0] ADDRESS_ID = 13'h000;
@@ -158,6 +159,7 @@ module bdm_tb;
   bit w_pending = 1'b0;
   bit ar_pending = 1'b0;
   bit b_waiting = 1'b0;
+  bit b_held = 1'b0;
   bit r_waiting = 1'b0;
   bit read_again = 1'b0;
 
@@ -192,7 +194,7 @@ module bdm_tb;
   endfunction
 
   function automatic bit is_axi_op(input logic [7:0] op);
-    return op >= OP_WRITE && op <= OP_WAIT_DEC;
+    return op >= OP_WRITE && op <= OP_WRITE_HELD;
   endfunction
 
   function automatic bit core_low(input int edge_number);
@@ -227,6 +229,7 @@ module bdm_tb;
       OP_READ_ERR: return "READ_ERR";
       OP_POLL: return "POLL";
       OP_READ_MASK: return "READ_MASK";
+      OP_WRITE_HELD: return "WRITE_HELD";
       default: return "WAIT_DEC";
     endcase
   endfunction
@@ -394,7 +397,7 @@ module bdm_tb;
     end
 
     ctl_rst_n = !ctl_low(edge_number);
-    axil_bready = !ctl_in_reset(edge_number);
+    axil_bready = !ctl_in_reset(edge_number) && !b_held && !(operation_active && operation_code == OP_WRITE_HELD);
     axil_rready = !ctl_in_reset(edge_number);
 
     // The master keeps every valid low while the reset port is low. It also keeps both response readies low
@@ -430,12 +433,14 @@ module bdm_tb;
       axi_pointer++;
 
       case (operation_code)
-        OP_WRITE, OP_WRITE_ERR: begin
+        OP_WRITE, OP_WRITE_ERR, OP_WRITE_HELD: begin
+          if (b_held && operation_code != OP_WRITE_HELD)
+            fail({operation_text(), " starts while a write response is held"});
           aw_pending = 1'b1;
           w_pending = 1'b1;
           axil_awaddr = operation_address;
           axil_wdata = operation_data;
-          axil_wstrb = operation_code == OP_WRITE ? 4'hF : operation_argument[3:0];
+          axil_wstrb = operation_code == OP_WRITE_ERR ? operation_argument[3:0] : 4'hF;
         end
         OP_WAIT_DEC: begin
           if (received_count >= int'(operation_data))
@@ -527,11 +532,33 @@ module bdm_tb;
     if (ctl_in_reset(edge_number - 2) && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
       fail("response valid while the control domain is in reset");
 
+    // A held write response stays valid up to the edge at which the domain is in reset, where the port is quiet.
+    if (b_held && ctl_in_reset(edge_number))
+      b_held = 1'b0;
+    if (b_held && axil_bvalid !== 1'b1)
+      fail("held write response withdrawn before the control domain is in reset");
+    if (!b_held && !b_waiting && axil_bvalid === 1'b1)
+      fail("write response valid with no write outstanding");
+
     if (ctl_in_reset(edge_number) && (aw_handshake || w_handshake || ar_handshake || b_handshake || r_handshake))
       fail($sformatf("AXI4-Lite handshake while the control domain is in reset (aw %0d w %0d ar %0d b %0d r %0d)",
                      aw_handshake, w_handshake, ar_handshake, b_handshake, r_handshake));
 
     // responses, judged against the requests of earlier edges
+    if (b_waiting && operation_code == OP_WRITE_HELD && axil_bvalid === 1'b1) begin
+      b_waiting = 1'b0;
+      b_held = 1'b1;
+      if (axil_bresp != RESP_OKAY)
+        fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_bresp));
+      if (operation_address == ADDRESS_CTRL)
+        shadow_ctrl = operation_data;
+      if (operation_address == ADDRESS_MU)
+        shadow_mu = operation_data;
+      if (operation_address == ADDRESS_MODULATION)
+        shadow_modulation = operation_data;
+      finish_operation(edge_number);
+    end
+
     if (b_handshake) begin
       if (!b_waiting)
         fail("write response with no write outstanding");
@@ -708,6 +735,8 @@ module bdm_tb;
   endtask
 
   task automatic check_end();
+    if (b_held)
+      fail("a held write response was never dropped by a control reset");
     for (int i = 0; i < figure_count; i++)
       if (figure_state[i] != 2)
         fail($sformatf("FIGURE burst %0d of channel %0d was not measured", figure_ordinal[i], figure_channel[i]));

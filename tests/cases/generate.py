@@ -1382,6 +1382,64 @@ def idle_pieces(folder, seed=137):
     return scenario
 
 
+def idle_banks(folder, seed=139):
+    scenario = Scenario("idle_banks", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    scenario.write(MU, mu_word(12, 13, 12))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE | ADAPT_INGRESS, cycle=start)
+    lines = channel_lines(rng, ingress=200.0)
+
+    # Channels 1 and 2 send 150-symbol idle spans together, so the pieces run
+    # in the order 1, 2, 1, 2 and every second piece follows a record of the
+    # other channel, whose taps are in the other bank. The engine has run an
+    # even number of slots when each second piece starts.
+    pair = [1, 2]
+    for channel in pair:
+        stream = Stream(channel, lines[channel], rng)
+        stream.gap(4)
+        stream.idle(150)
+        stream.gap(3)
+        scenario.place(stream, start + 400 + channel, spacing=64)
+
+    def bank_checks(block):
+        records = [(record.channel, record.length, record.history) for record in block.finished]
+        assert records == [(1, 128, 0), (2, 128, 0), (1, 22, 20), (2, 22, 20)], records
+    scenario.checks.append(bank_checks)
+
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    for channel in pair:
+        for k in range(16):
+            scenario.read_word(LAG_BASE, 16 * channel + k)
+        scenario.read_word(FS_BASE, 16 * channel + 14)
+        for index in range(4):
+            scenario.read_word(FS_BASE, 16 * channel + index)
+    return scenario
+
+
+def held_response(folder, seed=149):
+    scenario = Scenario("held_response", seed)
+    scenario.initialise()
+    scenario.write(MU, mu_word(14, 13, 12))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    # The write response to MU is left pending over a control reset, which
+    # must drop it. The read at ctl_clk edge 3 after the release finds MU at
+    # its default, and the port then answers a new write as usual.
+    moment = start + 400
+    length = 40
+    scenario.write_held(MU, mu_word(9, 10, 11), cycle=start + 100)
+    scenario.ctl_reset(moment, length)
+    scenario.read(MU, cycle=moment + length + 2)
+    scenario.read(CTRL)
+    scenario.write(MU, mu_word(13, 12, 11))
+    scenario.read(MU)
+    scenario.settle()
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "short_spans": short_spans,
@@ -1401,6 +1459,8 @@ RUNS = {
     "partial_word": partial_word,
     "cut_tail": cut_tail,
     "idle_pieces": idle_pieces,
+    "idle_banks": idle_banks,
+    "held_response": held_response,
 }
 
 
