@@ -76,7 +76,15 @@
       "+test=window",
       "+test=predictor",
       "+test=aborts",
-      "+test=same_channel"
+      "+test=same_channel",
+      "+test=idle_after_burst",
+      "+test=cut_contention",
+      "+test=cut_tail",
+      "+test=reset_mid_burst",
+      "+test=partial_word",
+      "+test=idle_pieces",
+      "+test=idle_banks",
+      "+test=held_response"
     ],
     "timescale": "1ns/1ps"
   },
