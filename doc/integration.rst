@@ -48,10 +48,18 @@ stated.
 Resets
 ------
 
-Both resets are asynchronous, active low, and can be asserted alone. Each
-domain leaves reset at the third rising edge of its clock after its reset port
-is sampled high. The chip must not present samples in the first two core edges
-after ``core_rst_n`` rises, because they are lost.
+Both resets are asynchronous, active low, and can be asserted alone. Each is
+sampled by a synchronizer on its own clock for assertion and release alike, so
+the clock must run while the reset is low, and a reset must be low at one
+rising edge at least. A domain enters reset at the third rising edge of its
+clock after its reset port is first sampled low, and leaves it at the third
+rising edge after the port is sampled high. The chip must not present samples
+in the first two core edges after ``core_rst_n`` rises, because they are lost.
+
+A core reset abandons every burst in progress without a last or aborted word.
+The framer, which is not reset with the core domain, treats a word with
+``first`` set as the end of any unfinished burst of its channel and counts that
+burst as aborted.
 
 Firmware start-up
 -----------------
