@@ -155,3 +155,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,965
      - 85,801
+   * - `signoff_87efd80 <signoff_87efd80.rst>`_
+     - 508f019
+     - GDS, whole sign-off OPEN (only the record, written afterwards), project checks pass
+     - +50.3 (extracted)
+     - met
+     - 0
+     - +13.2 (FF)
+     - 0.0999
+     - 0
+     - 13,223
+     - 89,027
