@@ -144,7 +144,9 @@ directed bench run or a layout check, run first on the design as it then stood
        model alike.
      - Run ``idle_after_burst``: an idle span right after a strong burst, lags
        and ingress taps read back and compared with the model, and a generator
-       check that lag 15 holds no burst product.
+       check that lag 15 holds no burst product. Run ``idle_pieces`` covers
+       later pieces of long idle spans after a symbol of another kind or a
+       discard.
    * - 12
      - A waiting idle record stayed protected. Idle records yield to every
        burst, so under a preamble storm it waited past 33,000 cycles while its
@@ -158,7 +160,8 @@ directed bench run or a layout check, run first on the design as it then stood
      - Run ``idle_wait``: channel 0 closes a 128-symbol idle span and writes
        gaps and then a burst while the other fifteen channels keep the engine
        busy; no symbol of the burst is discarded and ``SKIPPED`` counts the
-       idle span.
+       idle span. Run ``idle_pieces`` places the limit symbol at and up to three
+       edges before the pick.
    * - 13
      - The reset synchronizers cleared asynchronously, so a falling reset port
        reached the synchronous resets of the whole domain as an untimed change.
@@ -186,7 +189,8 @@ directed bench run or a layout check, run first on the design as it then stood
      - Run ``cut_contention``: one 200-symbol payload burst with and without
        another channel served between its pieces. The generator checks that both
        give the same decisions and taps, and the bench compares each with the
-       RTL.
+       RTL. Run ``cut_tail`` cuts bursts inside the preamble and holds the last
+       slot of a cut piece for a credit.
    * - 15
      - After a core reset in mid-burst the framer, which was not reset, could
        receive the burst's tail as a burst with a hole, or never get its last

@@ -9,43 +9,43 @@ one flat ASAP7 block with six SRAMs at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of the frozen RTL, signal wires on M2 to M4](runs/final_1741135.png)
+![Routed layout of the frozen RTL, signal wires on M2 to M4](runs/final_508f019.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, signed-off timing | 1.0 GHz | +51.8 ps setup, +6.1 ps hold (FF) | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
-| Control clock, SS | 500 MHz | met (slack included above) | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
-| Placed timing, SS | within 5% of the period | +59.2 ps on core_clk, +440.6 ps on ctl_clk | [ci_flow_04e9fb9](runs/ci_flow_04e9fb9.rst) |
-| Payload throughput | at least 125.0 Msym/s | 125.0 | bench run `workload`, [signoff_35b3fad](runs/signoff_35b3fad.rst) |
-| Standard cells | about 50,000 (estimate), at most 100,000 | 71,113 at synthesis | [RTL freeze](doc/specification.rst) |
-| Utilization and outline | 52% at the floorplan, 1.5:1 | 52.0%, 225.07 by 150.12 um | [project_checks](runs/project_checks.rst) |
-| SLVT share | at most 28% of cells | 0.64% | [project_checks](runs/project_checks.rst) |
-| Insertion delay | at most 350 ps on both clocks | 275.6 ps on core_clk, 271.0 ps on ctl_clk | [project_checks](runs/project_checks.rst) |
-| Static IR drop | at most 3% per rail | 1.96% | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
-| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
-| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.2%, 29 of 30 and 19 of 20 | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, four checks open | [signoff_35b3fad](runs/signoff_35b3fad.rst) |
+| Core clock, SS, signed-off timing | 1.0 GHz | +50.3 ps setup, +13.2 ps hold (FF) | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Control clock, SS | 500 MHz | met (slack included above) | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Placed timing, SS | within 5% of the period | +56.3 ps on core_clk, +394.7 ps on ctl_clk | flow of 5a60c5c, detailed placement |
+| Payload throughput | at least 125.0 Msym/s | 125.0 | bench run `workload`, [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Standard cells | about 50,000 (estimate), at most 100,000 | 73,066 at synthesis | [RTL freeze](doc/specification.rst) |
+| Utilization and outline | 52% at the floorplan, 1.5:1 | 51.9%, 226.04 by 150.93 um | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| SLVT share | at most 28% of cells | 0.63% | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Insertion delay | at most 350 ps on both clocks | 308.3 ps on core_clk, 312.2 ps on ctl_clk | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Static IR drop | at most 3% per rail | 1.93% | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.4%, 28 of 30 and 17 of 20 | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the record open | [signoff_87efd80](runs/signoff_87efd80.rst) |
 
-The sign-off figures come from the whole run on the RTL of 35b3fad, which
-differs from the frozen RTL (1741135) only in the reset synchronizers' select.
-The cell count, the outline and the project checks' figures are those of the
-frozen RTL's layout. Every run is listed in
+The figures come from the whole run on the layout of the RTL frozen at 508f019,
+with the project checks on the same layout. Every run is listed in
 [runs/runs.rst](runs/runs.rst). Slack on paths through the SRAMs rests on the
 kit's typical-only SRAM views, so it is an estimate.
 
 ## Status
 
-The block is not signed off. The RTL is frozen at 1741135 with `RF_ENTRIES` at
-24 (see the specification's "RTL freeze"). The last whole sign-off
-([signoff_35b3fad](runs/signoff_35b3fad.rst)) failed four checks, which stand in
-[signoff/pending](signoff/pending) with their figures and causes. Three of them
-have fixes that partial runs confirm: the reset crossing in the RTL, and the
-clock-pin slew and scan-enable slew in the flow
-([signoff_6290c09](runs/signoff_6290c09.rst)). The fourth, the sign-off record,
-is written by the next whole run. The design is also about 40% larger than the
-planned 50,000 cells.
+The RTL was frozen at 1741135 and changed since only for four cases of a second
+reading of the plan (see [doc/design_review.rst](doc/design_review.rst), cases
+11 to 16): idle pieces take their history only from the idle symbols before
+them, waiting idle records no longer hold buffer space, the reset synchronizers
+sample assertion as well as release, and pieces cut at 128 symbols omit their
+last two tap updates. It is frozen again at 508f019.
+
+The whole sign-off of that RTL ([signoff_87efd80](runs/signoff_87efd80.rst))
+passed 28 checks and left only the record open, because `runs/signoff.csv` is
+written from a finished run (see [signoff/pending](signoff/pending) while the
+row stands). The design is also about 45% larger than the planned 50,000 cells.
 
 ## Building and testing
 
