@@ -78,3 +78,14 @@ All six passed (``make project-checks`` after the sign-off, on its slow-corner p
      - no unknown output in 254 core_clk and 126 ctl_clk samples after each reset
    * - ``check-async``
      - no register with an asynchronous set or clear (four on the layout of 1741135)
+
+Bench checks with 19 runs
+-------------------------
+
+After the whole run, design.json listed the eight new directed runs and the two mutant runs beside
+the first eleven (``idle_wait`` stays out of the gate-level starts for its 160,000 cycles and runs in
+``make bench``). A partial run (``--only bench,gatesim,mutants,coverage``) at 90a8789 on the same
+layout passed all four: bench 23 of 23 items, gatesim 38 of 38 (19 runs on the synthesized and final
+netlists from four starts), 98.9% of lines and 97.4% of branches, and 29 of 30 and 18 of 20 mutants
+caught. The survivors left are ``bdm_engine_start.sv:211`` and ``bdm_writer.sv:282``, both argued
+equivalent, and ``bdm_window.sv:139``, an open miss (see ``tests/cases/README.rst``).
