@@ -190,8 +190,8 @@ check-floorplan-fails: $(PLACED).def
 
 # CI: the model's unit tests, sign-off's checks on the sources and the bench, then the flow
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-# The sign-off's bench takes the runs that design.json lists. idle_wait is left out there because its
-# 160,000 cycles would take minutes in each gate-level start, so the testbench target runs every case.
+# The sign-off's bench takes at most twelve runs, those that design.json lists, so the testbench
+# target runs every case.
 ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) bench

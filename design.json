@@ -77,14 +77,7 @@
       "+test=predictor",
       "+test=aborts",
       "+test=same_channel",
-      "+test=idle_after_burst",
-      "+test=cut_contention",
-      "+test=cut_tail",
-      "+test=reset_mid_burst",
-      "+test=partial_word",
-      "+test=idle_pieces",
-      "+test=idle_banks",
-      "+test=held_response"
+      "+test=cut_tail"
     ],
     "timescale": "1ns/1ps"
   },
