@@ -79,13 +79,19 @@ All six passed (``make project-checks`` after the sign-off, on its slow-corner p
    * - ``check-async``
      - no register with an asynchronous set or clear (four on the layout of 1741135)
 
-Bench checks with 19 runs
--------------------------
+Bench checks with more runs
+---------------------------
 
 After the whole run, design.json listed the eight new directed runs and the two mutant runs beside
-the first eleven (``idle_wait`` stays out of the gate-level starts for its 160,000 cycles and runs in
-``make bench``). A partial run (``--only bench,gatesim,mutants,coverage``) at 90a8789 on the same
+the first eleven. A partial run (``--only bench,gatesim,mutants,coverage``) at 90a8789 on the same
 layout passed all four: bench 23 of 23 items, gatesim 38 of 38 (19 runs on the synthesized and final
 netlists from four starts), 98.9% of lines and 97.4% of branches, and 29 of 30 and 18 of 20 mutants
-caught. The survivors left are ``bdm_engine_start.sv:211`` and ``bdm_writer.sv:282``, both argued
-equivalent, and ``bdm_window.sv:139``, an open miss (see ``tests/cases/README.rst``).
+caught, with ``bdm_engine_start.sv:211`` and ``bdm_writer.sv:282`` (both argued equivalent) and
+``bdm_window.sv:139`` (an open miss, see ``tests/cases/README.rst``) left. The design check, which
+that partial run left out, allows at most twelve listed runs, and CI failed it::
+
+    FAIL  design       13 of 14 items passed
+            fail bench/runs: 19 runs (at most 12)
+
+design.json therefore lists twelve runs (the first eleven and ``cut_tail``), and ``make ci`` runs all
+twenty cases in the testbench besides.
