@@ -257,8 +257,10 @@ def ingress(folder, seed=41):
     scenario.write(CTRL, ENABLE | ADAPT_INGRESS, cycle=start)
 
     first_index = (start + 300 - GRID_START) // 195 - 32
+    waves = []
     for channel in range(16):
         wave = cw(2047, frequencies[channel], rng.uniform(0, 2 * math.pi))
+        waves.append(wave)
         stream = Stream(channel, Line(rng), rng)
         for n in range(first_index):
             stream.raw(GAP, value=wave(n))
@@ -270,6 +272,28 @@ def ingress(folder, seed=41):
                 stream.raw(GAP, value=wave(index))
                 index += 1
         scenario.place(stream, GRID_START)
+    late_start = max(scenario.sample_cycles) + 1500
+
+    # Later, channels 9 and 10 send 150-symbol idle spans together, so the
+    # pieces run in the order 9, 10, 9, 10. Each second piece has 20 symbols of
+    # history and follows a record of the other channel, whose taps are in the
+    # other bank, after an even number of slots.
+    pair = [9, 10]
+    for channel in pair:
+        stream = Stream(channel, Line(rng), rng)
+        stream.gap(4)
+        stream.idle(150, value=waves[channel])
+        stream.gap(3)
+        scenario.place(stream, late_start + channel, spacing=64)
+
+    def bank_checks(block):
+        late = [record for record in block.finished if record.opened > late_start]
+        records = [(record.channel, record.length, record.history) for record in late]
+        assert records == [(9, 128, 0), (10, 128, 0), (9, 22, 20), (10, 22, 20)], records
+        for record in late[2:]:
+            slots = sum(other.length for other in block.finished if other.picked < record.picked)
+            assert slots % 2 == 0, (record.describe(), slots)
+    scenario.checks.append(bank_checks)
 
     # one LAG_CLEAR: channel 5 during its second idle span, and a channel with
     # no idle span near at that moment
@@ -678,9 +702,13 @@ def ctl_reset(folder, seed=89):
     long_burst.gap(2)
     scenario.place(long_burst, GRID_START)
 
-    # the control domain leaves reset at ctl_clk edge 3, where the first read is taken
+    # The control domain leaves reset at ctl_clk edge 3, where the first read is
+    # taken. Before the reset, MU is written again with its own value and the
+    # response left pending, which the reset must drop.
     length = 40
     marks = []
+    scenario.write_held(MU, mu_word(14, 13, 12), cycle=1)
+    held = scenario.events[-1]
     scenario.read(CTRL, cycle=1)
     marks.append(scenario.events[-1])
     scenario.read(MU)
@@ -701,6 +729,7 @@ def ctl_reset(folder, seed=89):
         moment = record.picked + 48 + 8 * 16 + 8 * 24
         moment += moment % 2
         scenario.ctl_reset(moment, length)
+        held.cycle = moment - 200
         # started at ctl_clk edge 2, so the port samples it at edge 3
         marks[0].cycle = moment + length + 2
         marks[1].cycle = record.ended + 300
