@@ -95,3 +95,10 @@ that partial run left out, allows at most twelve listed runs, and CI failed it::
 
 design.json therefore lists twelve runs (the first eleven and ``cut_tail``), and ``make ci`` runs all
 twenty cases in the testbench besides.
+
+With the mutant stimuli folded into ``ctl_reset`` and ``ingress`` (9693727), a partial run
+(``--only lock,design,bench,gatesim,mutants,coverage``) on the same layout passed all six: the design
+check with twelve listed runs, bench 16 of 16 items, gatesim 24 of 24, coverage 98.9% and 97.4%,
+and 29 of 30 and 18 of 20 mutants caught. The survivors left are ``bdm_engine_start.sv:211`` and
+``bdm_writer.sv:282`` (argued equivalent) and ``bdm_window.sv:139`` (open miss). CI (``.ci/run`` on a
+clean clone with an empty HOME) passed at 9693727 in 15 minutes.
