@@ -166,3 +166,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 13,223
      - 89,027
+   * - `signoff_0dc15da <signoff_0dc15da.rst>`_
+     - 508f019
+     - same layout, whole sign-off PASS
+     - +50.3 (extracted)
+     - met
+     - 0
+     - +13.2 (FF)
+     - 0.0999
+     - 0
+     - 13,223
+     - 89,027

@@ -26,7 +26,7 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 | Static IR drop | at most 3% per rail | 1.93% | [signoff_87efd80](runs/signoff_87efd80.rst) |
 | Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass | [signoff_87efd80](runs/signoff_87efd80.rst) |
 | Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.4%, 29 of 30 and 18 of 20 (partial run at 9693727) | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the record open | [signoff_87efd80](runs/signoff_87efd80.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | [signoff_0dc15da](runs/signoff_0dc15da.rst) |
 
 The figures come from the whole run on the layout of the RTL frozen at 508f019,
 with the project checks on the same layout. Every run is listed in
@@ -42,10 +42,13 @@ them, waiting idle records no longer hold buffer space, the reset synchronizers
 sample assertion as well as release, and pieces cut at 128 symbols omit their
 last two tap updates. It is frozen again at 508f019.
 
-The whole sign-off of that RTL ([signoff_87efd80](runs/signoff_87efd80.rst))
-passed 28 checks and left only the record open, because `runs/signoff.csv` is
-written from a finished run (see [signoff/pending](signoff/pending) while the
-row stands). The design is also about 45% larger than the planned 50,000 cells.
+The block is signed off: the whole sign-off of the layout of that RTL, run on a
+clean clone of 0dc15da ([signoff_0dc15da](runs/signoff_0dc15da.rst)), gave
+SIGNOFF PASS with 29 checks passed and nothing pending. The run before it
+([signoff_87efd80](runs/signoff_87efd80.rst)) had left only the record open,
+and the project checks passed on the same layout. Later commits change tests
+and documents only. The design is about 45% larger than the planned 50,000
+cells.
 
 ## Building and testing
 
