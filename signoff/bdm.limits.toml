@@ -81,3 +81,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_payload_msps"
 min = 125.0
+
+# outline frozen with the RTL: 226.044 by 150.930 um, the 52% starting utilization of the frozen netlist at 1.5 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 34117.0
