@@ -156,3 +156,72 @@ check-xprop:
 check-xprop-fails:
 	@mkdir -p $(CHECK_XPROP_DIR)
 	@$(call CHECK_EXPECT_FAIL,check-xprop,an unknown dec_valid register,$(call CHECK_XPROP,$(CHECK_XPROP_DIR)/sim_fails.log,$(call CHECK_SIM_DEFINE,XPROP_FORCE_X=xprop_tb.dut.u_dec_out.dec_valid)))
+
+# Register-file report: cells and area by unit of the layout database RF_DB and of the synthesized
+# netlist RF_NETLIST, the read ports' worst slack at SS and hold at FF, and the cell count at each
+# register-file size of RF_SIZES, each synthesized in build/rf<size>.
+RF_DB ?= $(CHECK_BUILD)/final/bdm.odb
+RF_NETLIST ?= $(CHECK_BUILD)/synth/bdm.v
+RF_SIZES ?= 24 32 40
+RF_DIR ?= build/rf
+RF_THREADS ?= 4
+RF_LOG = ( $(2) > $(1) 2>&1 || { tail -20 $(1); echo "rf-report: failed, see $(1)"; exit 1; } )
+RF_RUN = env PLATFORM_DIR=$(CHECK_PLATFORM) FLOW_VTS="$(CHECK_VTS)" FLOW_THREADS=$(RF_THREADS) \
+    FLOW_SDC=constraints/bdm_func.sdc FLOW_TOP=$(or $(TOP),bdm) $(PNR_RUN)
+
+.PHONY: rf-report rf-inputs rf-units rf-ports rf-sizes rf-alone
+rf-report: rf-units rf-ports rf-sizes rf-alone
+	@echo "== cells by unit, layout $(RF_DB)"
+	@cat $(RF_DIR)/units_layout.txt
+	@echo "== cells by unit, synthesis $(RF_NETLIST)"
+	@cat $(RF_DIR)/units_synth.txt
+	@echo "== read ports, worst setup slack at SS (ps), layout $(RF_DB)"
+	@sed -n '1,/^$$/p' $(RF_DIR)/ports_slow.txt
+	@echo "== read ports, worst hold slack at FF (ps), layout $(RF_DB)"
+	@sed -n '1,/^$$/p' $(RF_DIR)/ports_fast.txt
+	@echo "== register-file size at synthesis"
+	@printf '%-10s %8s %10s %10s %14s %8s\n' RF_ENTRIES cells registers area_um2 register_file share
+	@for size in $(RF_SIZES); do \
+	    log=build/rf$$size/synth/synth.log; units=$(RF_DIR)/units_rf$$size.txt; \
+	    cells=$$(awk '$$1 == "cells" { print $$2 }' $$log); registers=$$(awk '$$1 == "registers" { print $$2 }' $$log); \
+	    area=$$(awk '$$1 == "area" { print $$2 }' $$log); file=$$(awk '$$1 == "register_file" { print $$2, $$4 }' $$units); \
+	    test -n "$$cells" -a -n "$$registers" -a -n "$$file" || { echo "rf-report: no figures in $$log or $$units"; exit 1; }; \
+	    printf '%-10s %8s %10s %10s %14s %7s%%\n' $$size $$cells $$registers $$area $$file; \
+	done
+	@echo "== register file synthesized on its own, RF_ENTRIES 24"
+	@grep -E '^(cells|registers|area) ' build/rf_alone/synth/synth.log
+
+# The report only reads the database and netlist, so that it never starts a layout build.
+rf-inputs:
+	@for file in $(RF_DB) $(RF_NETLIST); do test -f $$file || { echo "rf-report: $$file is missing"; exit 1; }; done
+
+rf-units: rf-inputs
+	@mkdir -p $(RF_DIR)
+	@$(call RF_LOG,$(RF_DIR)/units_layout.log,env FLOW_CORNERS=slow FLOW_IN=$(RF_DB) RF_UNITS_OUT=$(RF_DIR)/units_layout.txt \
+	    RF_UNITS_MAP=$(RF_DIR)/cells_layout.map $(RF_RUN) scripts/unit_cells.tcl)
+	@$(call RF_LOG,$(RF_DIR)/units_synth.log,env FLOW_CORNERS=slow FLOW_IN=$(RF_NETLIST) RF_UNITS_OUT=$(RF_DIR)/units_synth.txt \
+	    $(RF_RUN) scripts/unit_cells.tcl)
+
+# one corner a session, the slow one first
+rf-ports: rf-inputs
+	@mkdir -p $(RF_DIR)
+	@for corner in slow fast; do \
+	    $(call RF_LOG,$(RF_DIR)/ports_$$corner.log,env FLOW_CORNERS=$$corner FLOW_IN=$(RF_DB) RF_PORTS_OUT=$(RF_DIR)/ports_$$corner.txt \
+	        $(RF_RUN) scripts/rf_ports.tcl) || exit 1; \
+	done
+
+# Each size is synthesized by the Makefile's own target, which redoes it only when its inputs change.
+rf-sizes: $(foreach size,$(RF_SIZES),$(RF_DIR)/units_rf$(size).txt)
+
+$(RF_DIR)/units_rf%.txt: FORCE
+	@$(MAKE) --no-print-directory synth RF_ENTRIES=$* BUILD=build/rf$* THREADS=$(RF_THREADS)
+	@mkdir -p $(@D)
+	@$(call RF_LOG,$(@D)/units_rf$*.log,env FLOW_CORNERS=slow FLOW_IN=build/rf$*/synth/bdm.v RF_UNITS_OUT=$@ $(RF_RUN) scripts/unit_cells.tcl)
+
+# The file alone has no neighbours to prune or absorb its logic, so its count bounds the attributed one
+# from above.
+rf-alone:
+	@mkdir -p $(RF_DIR)
+	@printf '{"top": "bdm_regfile", "files": ["rtl/clock_gate.sv", "rtl/bdm_regfile.sv"], "inc": []}\n' > $(RF_DIR)/regfile.json
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(RF_DIR)/regfile.json SDC_FUNC=scripts/rf_alone.sdc BUILD=build/rf_alone \
+	    THREADS=$(RF_THREADS)
