@@ -242,6 +242,14 @@ picture-final: $(BUILD)/final/bdm.def
 	    openroad -exit -no_init flow/picture.tcl
 	convert $(BUILD)/final.png -resize 640x -colors 16 $(BUILD)/final_small.png
 
+# Floorplan of the final layout for the README: cells coloured by unit (a repair buffer by the unit
+# that it drives), SRAMs named and pins on their edges, in 32 colours.
+.PHONY: picture-units
+picture-units: rf-units
+	python3 scripts/floorplan_picture.py $(RF_DIR)/cells_layout.map $(BUILD)/floorplan.ppm $(BUILD)/floorplan.mvg "Cells by unit"
+	convert $(BUILD)/floorplan.ppm -font DejaVu-Sans -draw "$$(cat $(BUILD)/floorplan.mvg)" -colors 32 png8:$(BUILD)/floorplan_small.png
+	@identify $(BUILD)/floorplan_small.png
+
 versions:
 	@$(TOOL_VERSIONS)
 
