@@ -169,7 +169,7 @@ RF_LOG = ( $(2) > $(1) 2>&1 || { tail -20 $(1); echo "rf-report: failed, see $(1
 RF_RUN = env PLATFORM_DIR=$(CHECK_PLATFORM) FLOW_VTS="$(CHECK_VTS)" FLOW_THREADS=$(RF_THREADS) \
     FLOW_SDC=constraints/bdm_func.sdc FLOW_TOP=$(or $(TOP),bdm) $(PNR_RUN)
 
-.PHONY: rf-report rf-inputs rf-units rf-ports rf-sizes rf-alone
+.PHONY: rf-report rf-inputs rf-units rf-ports rf-sizes rf-alone rf-units-fails
 rf-report: rf-units rf-ports rf-sizes rf-alone
 	@echo "== cells by unit, layout $(RF_DB)"
 	@cat $(RF_DIR)/units_layout.txt
@@ -225,3 +225,13 @@ rf-alone:
 	@printf '{"top": "bdm_regfile", "files": ["rtl/clock_gate.sv", "rtl/bdm_regfile.sv"], "inc": []}\n' > $(RF_DIR)/regfile.json
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(RF_DIR)/regfile.json SDC_FUNC=scripts/rf_alone.sdc BUILD=build/rf_alone \
 	    THREADS=$(RF_THREADS)
+
+# One unnamed gate of the netlist renamed, so that its cell fits no class and the count must stop.
+rf-units-fails: rf-inputs
+	@mkdir -p $(RF_DIR)
+	@awk '!done && /^ +[A-Za-z0-9]+_ASAP7_75t_S?L _[0-9]+_ \(/ { sub(/ _[0-9]+_ \(/, " stray_cell ("); done = 1 } { print }' \
+	    $(RF_NETLIST) > $(RF_DIR)/stray_cell.v
+	@! cmp -s $(RF_NETLIST) $(RF_DIR)/stray_cell.v || { echo "rf-units-fails: no unnamed gate in $(RF_NETLIST)"; exit 1; }
+	@$(call CHECK_EXPECT_FAIL,unit_cells,a netlist with a cell of no known class,env FLOW_CORNERS=slow \
+	    FLOW_IN=$(RF_DIR)/stray_cell.v RF_UNITS_OUT=$(RF_DIR)/stray_cell.txt $(RF_RUN) scripts/unit_cells.tcl > $(RF_DIR)/stray_cell.log 2>&1)
+	@grep 'unit_cells: FAIL' $(RF_DIR)/stray_cell.log

@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set corner [lindex $corners 0]
 set check [expr {$corner eq "fast" ? "min" : "max"}]
+
+# As in the flow's stages after the clock tree, the constraints are read again with the tree marked as
+# built, so that the port budgets count from the layout's clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # extracted wires, as in the flow's ECO
@@ -54,7 +59,8 @@ proc read_port_paths {paths} {
 }
 
 set out [open $::env(RF_PORTS_OUT) w]
-puts $out "corner $corner, check $check, parasitics extracted"
+puts $out [format "corner %s, check %s, parasitics extracted, worst slack of the block %.1f ps" $corner $check \
+              [sta::time_sta_ui [sta::worst_slack_cmd $check]]]
 puts $out [format "%-5s %9s %9s %9s  %s" port from_addr from_entry endpoints capturing_registers]
 set worst_slack {}
 for {set port 0} {$port < 8} {incr port} {
