@@ -247,7 +247,7 @@ picture-final: $(BUILD)/final/bdm.def
 .PHONY: picture-units
 picture-units: rf-units
 	python3 scripts/floorplan_picture.py $(RF_DIR)/cells_layout.map $(BUILD)/floorplan.ppm $(BUILD)/floorplan.mvg "Cells by unit"
-	convert $(BUILD)/floorplan.ppm -font DejaVu-Sans -draw "$$(cat $(BUILD)/floorplan.mvg)" -colors 32 png8:$(BUILD)/floorplan_small.png
+	convert $(BUILD)/floorplan.ppm -font DejaVu-Sans -draw "$$(cat $(BUILD)/floorplan.mvg)" -colors 32 -strip png8:$(BUILD)/floorplan_small.png
 	@identify $(BUILD)/floorplan_small.png
 
 versions:
