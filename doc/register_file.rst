@@ -383,23 +383,25 @@ Runs
    * - Cells by unit, layout
      - ``build/flow/final/bdm.odb`` from ``make final`` at f477024 (flow and RTL
        as at 5719288, RTL frozen at 508f019)
-     - ``make rf-report`` at 593cb2d
+     - ``make rf-report`` at d894077
    * - Cells by unit, synthesis
      - frozen netlist of 508f019
      - ``make rf-report RF_NETLIST=/var/cache/bdm-frozen/bdm_508f019.v`` at
-       593cb2d
+       d894077
    * - Read-port slack
      - as the layout above
-     - ``make rf-report`` (``make rf-ports``) at 593cb2d
+     - ``make rf-report`` (``make rf-ports``) at d894077
    * - Register-file sizes
      - ``make synth RF_ENTRIES=N BUILD=build/rfN THREADS=4``
-     - ``make rf-report`` (``make rf-sizes``) at 593cb2d
+     - ``make rf-report`` (``make rf-sizes``) at d894077
    * - The file on its own
      - ``rtl/bdm_regfile.sv`` with ``scripts/rf_alone.sdc``
-     - ``make rf-report`` (``make rf-alone``) at 593cb2d
+     - ``make rf-report`` (``make rf-alone``) at d894077
    * - Floorplan picture ``runs/floorplan_508f019.png``
      - as the layout above
-     - ``make picture-units`` at 593cb2d
+     - ``make picture-units`` at 37afd3b
 
-The output of the report is kept in ``runs/rf_593cb2d.rst``. The block's worst
-setup slack of +43.5 ps is the ECO stage's own figure in its log.
+The output of the report is kept in ``runs/rf_d894077.rst``. The block's worst
+slack in the same sessions, +43.5 ps setup at SS and +13.8 ps hold at FF, is the
+ECO stage's own figure. The picture is made from the cell map of the layout
+count, with each repair buffer in the colour of the unit that it drives.

@@ -1,7 +1,7 @@
-Register-file report on the final layout of the RTL at 508f019 (593cb2d)
+Register-file report on the final layout of the RTL at 508f019 (d894077)
 =========================================================================
 
-``make rf-report RF_NETLIST=/var/cache/bdm-frozen/bdm_508f019.v RF_THREADS=4`` was run at 593cb2d on
+``make rf-report RF_NETLIST=/var/cache/bdm-frozen/bdm_508f019.v RF_THREADS=4`` was run at d894077 on
 the final database of ``make final`` at f477024, whose flow and RTL are those of 5719288 (RTL frozen at
 508f019). The database in this build folder was made again from the same sources, and its final DEF is
 byte-identical to that of f477024 (sha256 8d48fa16f087a513...). The figures are summed up in
@@ -12,7 +12,8 @@ The register file has 4,126 cells at synthesis (5.6% of 73,066) and 4,107 in the
 and the tap and lag banks. Every read port meets setup at SS and hold at FF on extracted wires. The
 worst is R1 at +83.3 ps setup, from ``u_engine.u_regfile.address[1][4]`` to
 ``u_engine.g_lane[1].u_lane.sample_q[11]``, and the worst hold from an address register is +94.4 ps
-(R4 and R6).
+(R4 and R6). The block's worst slack in the same sessions, +43.5 ps setup at SS and +13.8 ps hold at FF,
+is the ECO stage's own figure.
 
 Synthesis at 24 entries in ``build/rf24`` gave 73,066 cells, 14,761 registers and 17,562.385 um2, the
 frozen netlist's figures exactly. The file synthesized on its own has 5,642 cells, an upper bound on the
@@ -84,7 +85,7 @@ Output of the report, without the synthesis stage lines:
    taps_and_fill                0        0.0       -       -       0        0        0
    total                    73066    17705.1
    == read ports, worst setup slack at SS (ps), layout build/flow/final/bdm.odb
-   corner slow, check max, parasitics extracted
+   corner slow, check max, parasitics extracted, worst slack of the block 43.5 ps
    port  from_addr from_entry endpoints  capturing_registers
    R0         95.2     259.2        26  u_engine.g_lane[0].u_lane.sample_q (13), u_engine.g_lane[0].u_lane.sample_i (13)
    R1         83.3     226.8        26  u_engine.g_lane[1].u_lane.sample_q (13), u_engine.g_lane[1].u_lane.sample_i (13)
@@ -96,7 +97,7 @@ Output of the report, without the synthesis stage lines:
    R7        248.3     533.7        96  u_engine.u_end.saved_noise (96)
 
    == read ports, worst hold slack at FF (ps), layout build/flow/final/bdm.odb
-   corner fast, check min, parasitics extracted
+   corner fast, check min, parasitics extracted, worst slack of the block 13.8 ps
    port  from_addr from_entry endpoints  capturing_registers
    R0        105.0      56.3        26  u_engine.g_lane[0].u_lane.sample_i (13), u_engine.g_lane[0].u_lane.sample_q (13)
    R1        100.9      66.4        26  u_engine.g_lane[1].u_lane.sample_i (13), u_engine.g_lane[1].u_lane.sample_q (13)
