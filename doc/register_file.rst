@@ -70,9 +70,8 @@ hold repair buffers alone outnumber it almost three to one.
 Cells counted in the routed layout exclude taps, fill and decaps. Areas are
 the cells' footprints in the LEF, which sum to 17,705.1 um2 for the synthesized
 netlist, where synthesis counts 17,562.4 um2 from the Liberty areas. The routed
-layout's register file is larger in area than its synthesized netlist because
-placement swaps every flop for a scan flop and repair upsizes cells on the
-read paths.
+layout's register file is 59.4 um2 larger than its synthesized netlist, mostly
+because every one of its 624 flops becomes a scan flop (45.5 um2).
 
 The count depends on how unnamed logic is attributed (see below). Attributed by
 the units its output reaches first, the file has 3,117 cells in the routed
@@ -160,7 +159,7 @@ paths are long because the lane negates the imaginary part of a conjugated
 operand before its register. In the worst R1 path the clock-to-output, the
 address decode and the mux take about 500 ps, and the last 340 ps are a chain
 of AND gates, which fits the carry of that negation. The
-R4, R6 and R7 users register the entry as it comes and have 250 ps or more to
+R4, R6 and R7 users register the entry as it comes and have 248 ps or more to
 spare.
 
 Cells by unit
