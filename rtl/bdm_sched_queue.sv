@@ -107,8 +107,11 @@ module bdm_sched_queue (
 
   // view in stored positions, the head written out for the pick
   assign base = kept_count - {2'd0, remove_tail};
-  assign view[0] = (take_any && ((kept_count == 3'd0) || ((kept_count == 3'd1) && !kept[0][BURST]))) ? first_rec : kept[0];
   always_comb begin
+    view[0] = kept[0];
+    if (take_any && ((kept_count == 3'd0) || ((kept_count == 3'd1) && !kept[0][BURST]))) begin
+      view[0] = first_rec;
+    end
     for (int i = 1; i < 4; i++) begin
       view[i] = kept[i];
       if (take_any && base == 3'(i)) begin
