@@ -302,8 +302,20 @@ module bdm_engine #(
   end
 
   // symbol count against the scheduler's last slot
+  // Checks wait for a reset to have acted, because the synchronized reset itself can start high in
+  // simulation. The flag is two-state and starts at 0 from any initial state.
+  bit   reset_seen;
+  logic in_reset;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assign in_reset = !rst_n || !reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!in_reset) begin
       assert (!eng_slot || eng_slot_last == (slot_symbols_left == 8'd1))
         else $error("symbols left in the piece out of step with the last slot");
     end

@@ -60,6 +60,18 @@ module bdm_ram_arb (
   logic [1:0]   return_ram;
   logic         forward_clk;
 
+  // Checks wait for a reset to have acted, because the synchronized reset itself can start high in
+  // simulation. The flag is two-state and starts at 0 from any initial state.
+  bit           reset_seen;
+  logic         in_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assign in_reset = !rst_n || !reset_seen;
+
   for (genvar r = 0; r < 4; r++) begin : g_ram
     logic [1:0]   valid;
     logic         head;
@@ -131,7 +143,7 @@ module bdm_ram_arb (
     // A full stage has no room for a write that the reader refuses. The arrival limit of the
     // specification rules it out.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!in_reset) begin
         assert (!(enter[r] && !drain[r] && valid == 2'b11))
           else $error("sample RAM %0d: holding stage overflow", r);
         assert (!valid[!head] || valid[head])

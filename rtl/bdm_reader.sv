@@ -312,8 +312,20 @@ module bdm_reader (
   end
 
   // a slot without its symbol, or history before its word
-  assert property (@(posedge clk) disable iff (!rst_n) eng_slot |-> sym_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) history_active |-> head_available);
-  assert property (@(posedge clk) disable iff (!rst_n) rd_cont |-> symbol_active);
+  // Checks wait for a reset to have acted, because the synchronized reset itself can start high in
+  // simulation. The flag is two-state and starts at 0 from any initial state.
+  bit   reset_seen;
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assign in_reset = !rst_n || !reset_seen;
+
+  assert property (@(posedge clk) disable iff (in_reset) eng_slot |-> sym_ready);
+  assert property (@(posedge clk) disable iff (in_reset) history_active |-> head_available);
+  assert property (@(posedge clk) disable iff (in_reset) rd_cont |-> symbol_active);
 
 endmodule

@@ -527,8 +527,32 @@ module bdm_sched (
   assign skip_next = {1'b0, cnt_skipped} + {11'd0, skip_add};
 
   // timing invariants
+  // Checks wait for a reset to have acted, because the synchronized reset itself can start high in
+  // simulation. The flag is two-state and starts at 0 from any initial state.
+  bit       reset_seen;
+  logic     in_reset;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assign in_reset = !rst_n || !reset_seen;
+
+  // The disable condition cannot cancel a $past look-back that reaches into a reset or the state
+  // before the first one. Each property below waits for its own depth of edges out of reset.
+  bit [5:0] edges_out_of_reset;
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      edges_out_of_reset <= '0;
+    end else if (edges_out_of_reset != 6'h3f) begin
+      edges_out_of_reset <= edges_out_of_reset + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_reset) begin
       assert (!slot_try || sym_ready)
         else $error("slot boundary without a symbol from the reader");
       assert (credits <= CREDITS)
@@ -552,31 +576,34 @@ module bdm_sched (
 
   // first slot 48 edges after the pick, slots of 8 and 16 edges, aborted word three edges after the end
   property first_slot_boundary;
-    @(posedge clk) disable iff (!rst_n) $past(eng_start, 47) |-> boundary;
+    @(posedge clk) disable iff (in_reset) (edges_out_of_reset >= 6'd47 && $past(eng_start, 47)) |-> boundary;
   endproperty
   assert property (first_slot_boundary)
     else $error("first slot boundary not 48 edges after the pick");
 
   property short_slot_boundary;
-    @(posedge clk) disable iff (!rst_n) ($past(eng_slot, 7) && $past(eng_slot_kind, 7) != 2'd2) |-> boundary;
+    @(posedge clk) disable iff (in_reset)
+      (edges_out_of_reset >= 6'd7 && $past(eng_slot, 7) && $past(eng_slot_kind, 7) != 2'd2) |-> boundary;
   endproperty
   assert property (short_slot_boundary)
     else $error("8-edge slot did not end on time");
 
   property long_slot_boundary;
-    @(posedge clk) disable iff (!rst_n) ($past(eng_slot, 15) && $past(eng_slot_kind, 15) == 2'd2) |-> boundary;
+    @(posedge clk) disable iff (in_reset)
+      (edges_out_of_reset >= 6'd15 && $past(eng_slot, 15) && $past(eng_slot_kind, 15) == 2'd2) |-> boundary;
   endproperty
   assert property (long_slot_boundary)
     else $error("16-edge slot did not end on time");
 
   property aborted_word_time;
-    @(posedge clk) disable iff (!rst_n) ($past(last_done, 3) && $past(eng_rec[ABORTED], 3)) |-> abort_out;
+    @(posedge clk) disable iff (in_reset)
+      (edges_out_of_reset >= 6'd3 && $past(last_done, 3) && $past(eng_rec[ABORTED], 3)) |-> abort_out;
   endproperty
   assert property (aborted_word_time)
     else $error("aborted word not at the third edge after the piece ends");
 
   property empty_free_time;
-    @(posedge clk) disable iff (!rst_n) $past(pick_empty, 8) |-> empty_done;
+    @(posedge clk) disable iff (in_reset) (edges_out_of_reset >= 6'd8 && $past(pick_empty, 8)) |-> empty_done;
   endproperty
   assert property (empty_free_time)
     else $error("length-0 record not done 8 edges after its pick");

@@ -172,8 +172,20 @@ module bdm_sched_queue (
   end
 
   // invariants the writer and the scheduler keep
+  // Checks wait for a reset to have acted, because the synchronized reset itself can start high in
+  // simulation. The flag is two-state and starts at 0 from any initial state.
+  bit   reset_seen;
+  logic in_reset;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assign in_reset = !rst_n || !reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!in_reset) begin
       assert (view_count <= 3'd4)
         else $error("queue over four records");
       assert (!(pop && view_count == 3'd0))

@@ -634,13 +634,15 @@ module bdm_writer (
   // From a random start the synchronized reset can be high at the first edge, so the
   // checks wait for a reset to have acted. The flag is two-state so that it starts at 0
   // in simulation, also when the registers start random or at all ones.
-  bit reset_seen;
+  bit   reset_seen;
+  logic in_reset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
+  assign in_reset = !rst_n || !reset_seen;
 
   // Oldest protected record of the written channel, as the scheduler holds it when the write
   // leaves. A pointer that wraps round into the region meets its lowest four words first.
@@ -655,7 +657,7 @@ module bdm_writer (
   assign guard_offset = guard_word - pack_word;
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (!in_reset) begin
       assert (!sym_valid || unfinished <= 3'd4)
         else $error("more than four unfinished records");
       assert (!(b1_hold && b2_hold))
