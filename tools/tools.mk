@@ -21,3 +21,6 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 LOG_CHECK = tools/hooks/check_log.sh
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIV_TOOL) --version; poppy --version
+
+# proof of a frozen netlist against the RTL (make equivalence-frozen)
+include tools/frozen.mk
