@@ -81,6 +81,9 @@ Results
    * - Frozen netlist against the RTL
      - n/a
      - equivalent, exit 0, 51 s
+   * - ``signoff run signoff/bdm.toml --only design,coverage,mutants -j 3``
+     - 98.9% of lines, 97.4% of branches, 29 of 30 and 18 of 20 mutants (README)
+     - design passes, 98.9% (2,121 of 2,145) and 97.4% (866 of 889), 29 of 30 and 18 of 20
 
 The proof was run as
 
