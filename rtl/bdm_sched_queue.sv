@@ -107,8 +107,11 @@ module bdm_sched_queue (
 
   // view in stored positions, the head written out for the pick
   assign base = kept_count - {2'd0, remove_tail};
-  assign view[0] = (take_any && ((kept_count == 3'd0) || ((kept_count == 3'd1) && !kept[0][BURST]))) ? first_rec : kept[0];
   always_comb begin
+    view[0] = kept[0];
+    if (take_any && ((kept_count == 3'd0) || ((kept_count == 3'd1) && !kept[0][BURST]))) begin
+      view[0] = first_rec;
+    end
     for (int i = 1; i < 4; i++) begin
       view[i] = kept[i];
       if (take_any && base == 3'(i)) begin
@@ -169,8 +172,20 @@ module bdm_sched_queue (
   end
 
   // invariants the writer and the scheduler keep
+  // Checks wait for a reset to have acted, because the synchronized reset itself can start high in
+  // simulation. The flag is two-state and starts at 0 from any initial state.
+  bit   reset_seen;
+  logic in_reset;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assign in_reset = !rst_n || !reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!in_reset) begin
       assert (view_count <= 3'd4)
         else $error("queue over four records");
       assert (!(pop && view_count == 3'd0))
