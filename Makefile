@@ -217,19 +217,89 @@ signoff:
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
-# Hand-off views of the final layout, each corner's timing model in a session of its own
+# Hand-off views of the final layout, in $(VIEWS): the GDS, the LEF abstract and a Liberty model at
+# each corner in the pin order of $(VIEW_TABLE), the netlists, the parasitics at each corner and the
+# integration SDC of each mode. Each corner's model comes from a session of its own.
 VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
+VIEW_WORK := $(BUILD)/views_work
+VIEW_TABLE ?= doc/integration.rst
+VIEW_TAGS := SS TT FF
+VIEW_MODES := func shift
+VIEW_TOLERANCE ?= 30
+view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
-.PHONY: views $(addprefix view-,$(VIEW_CORNERS))
-views: $(addprefix view-,$(VIEW_CORNERS))
+.PHONY: views views-check views-check-fails
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(foreach tag,$(VIEW_TAGS),$(VIEWS)/$(TOP)_$(tag).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) views-check
 
-$(addprefix view-,$(VIEW_CORNERS)): view-%: $(BUILD)/final/bdm.odb flow/views.tcl
+$(VIEWS)/$(TOP).gds: $(BUILD)/final/bdm.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the flow's functional SDC without port drivers, for the models
+$(VIEW_WORK)/model_func.sdc: $(SDC_FILES) scripts/integration_sdc.py
+	@mkdir -p $(@D)
+	python3 scripts/integration_sdc.py model $(SDC_FUNC) $@
+
+# one session a corner: parasitics, model, the budgets' reference arrival, and at SS the LEF and netlists
+$(VIEW_WORK)/%.done: $(BUILD)/final/bdm.odb flow/views.tcl $(FLOW_COMMON) $(VIEW_WORK)/model_func.sdc
 	@mkdir -p $(VIEWS)
-	@echo "views $*"
-	@env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) FLOW_CORNERS=$* \
-	    FLOW_IN=$< FLOW_VIEWS=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -30 $(VIEWS)/$*.log; exit 1; }
-	@$(LOG_CHECK) $(VIEWS)/$*.log
+	@echo "views $(call view_corner,$*)"
+	@env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(VIEW_WORK)/model_func.sdc FLOW_BUDGET_SDC=$(SDC_FUNC) \
+	    FLOW_TOP=$(TOP) FLOW_CORNERS=$(call view_corner,$*) FLOW_IN=$< FLOW_VIEWS=$(VIEWS) FLOW_VIEWS_RAW=$(VIEW_WORK) \
+	    $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 || { tail -30 $(VIEW_WORK)/$*.log; exit 1; }
+	@$(LOG_CHECK) $(VIEW_WORK)/$*.log
+	@touch $@
+$(VIEW_WORK)/$(TOP)_%.lib $(VIEW_WORK)/arrival_%.txt $(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/%.done ;
+$(VIEW_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v: $(VIEW_WORK)/SS.done ;
+.SECONDARY: $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/$(tag).done $(VIEW_WORK)/$(TOP)_$(tag).lib $(VIEW_WORK)/arrival_$(tag).txt \
+    $(VIEWS)/$(TOP)_$(tag).spef)
+
+# pin order of the abstract and the models; a view that fails it is removed
+$(VIEWS)/$(TOP).lef $(foreach tag,$(VIEW_TAGS),$(VIEWS)/$(TOP)_$(tag).lib): $(VIEWS)/%: $(VIEW_WORK)/% $(VIEW_TABLE) \
+    scripts/order_pins.py
+	cp $< $@
+	python3 scripts/order_pins.py $(VIEW_TABLE) $@ || { rm -f $@; exit 1; }
+
+$(VIEWS)/$(TOP)_%.sdc: constraints/bdm_%.sdc $(SDC_FILES) $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/arrival_$(tag).txt) \
+    scripts/integration_sdc.py
+	python3 scripts/integration_sdc.py integration $< $@ $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/arrival_$(tag).txt)
+
+# Model check: the port groups' setup at SS and hold at FF, from the models under a wrapper with the
+# integration SDC, against the flat routed block with its extracted parasitics.
+$(VIEW_WORK)/wrapper.v: $(VIEWS)/$(TOP).v scripts/model_wrapper.py
+	python3 scripts/model_wrapper.py $< $(TOP) $@
+
+# $(call view_ports,SOURCE,TAG,SDC,extra variables)
+define view_ports
+@env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_TOP=$(TOP) FLOW_IN=$(BUILD)/final/bdm.odb \
+    FLOW_CORNERS=$(call view_corner,$(2)) FLOW_SDC=$(3) PORTS_SOURCE=$(1) PORTS_OUT=$@ $(4) \
+    $(PNR_RUN) scripts/port_timing.tcl > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
+@$(LOG_CHECK) $(basename $@).log
+endef
+
+$(VIEW_WORK)/flat_%.txt: $(BUILD)/final/bdm.odb $(VIEWS)/$(TOP)_%.spef scripts/port_timing.tcl $(FLOW_COMMON)
+	@echo "flat port timing $*"
+	$(call view_ports,flat,$*,$(SDC_FUNC),PORTS_SPEF=$(VIEWS)/$(TOP)_$*.spef)
+
+$(VIEW_WORK)/model_%.txt: $(VIEWS)/$(TOP)_%.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc scripts/port_timing.tcl
+	@echo "model port timing $*"
+	$(call view_ports,model,$*,$(VIEWS)/$(TOP)_func.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
+
+VIEW_RESULTS := $(foreach tag,SS FF,$(VIEW_WORK)/flat_$(tag).txt $(VIEW_WORK)/model_$(tag).txt)
+
+views-check: $(VIEW_RESULTS) scripts/compare_views.py
+	python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_RESULTS) | tee $(VIEWS)/check.rst
+
+# The check must fail when the fast model stands in for the slow one.
+$(VIEW_WORK)/model_SS_fast.txt: $(VIEWS)/$(TOP)_FF.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc scripts/port_timing.tcl
+	$(call view_ports,model,SS,$(VIEWS)/$(TOP)_func.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
+
+views-check-fails: $(VIEW_RESULTS) $(VIEW_WORK)/model_SS_fast.txt scripts/compare_views.py
+	@if python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_WORK)/flat_SS.txt $(VIEW_WORK)/model_SS_fast.txt \
+	    $(VIEW_WORK)/flat_FF.txt $(VIEW_WORK)/model_FF.txt > $(VIEW_WORK)/check_fails.rst; then \
+	    echo "compare_views passed the fast model at the slow corner"; exit 1; \
+	else tail -1 $(VIEW_WORK)/check_fails.rst; echo "compare_views failed on the fast model at the slow corner, as it must"; fi
 
 # layout picture, and a copy in 16 colours small enough for runs/ and the README
 picture: $(PLACED).def
