@@ -288,7 +288,12 @@ $(VIEW_WORK)/model_%.txt: $(VIEWS)/$(TOP)_%.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/
 
 VIEW_RESULTS := $(foreach tag,SS FF,$(VIEW_WORK)/flat_$(tag).txt $(VIEW_WORK)/model_$(tag).txt)
 
-views-check: $(VIEW_RESULTS) scripts/compare_views.py
+# The shift SDC is only read on the SS model, for names that match nothing: the models are written in
+# functional mode, so their figures say nothing of shift.
+$(VIEW_WORK)/model_shift_SS.txt: $(VIEWS)/$(TOP)_SS.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_shift.sdc scripts/port_timing.tcl
+	$(call view_ports,model,SS,$(VIEWS)/$(TOP)_shift.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
+
+views-check: $(VIEW_RESULTS) $(VIEW_WORK)/model_shift_SS.txt scripts/compare_views.py
 	python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_RESULTS) | tee $(VIEWS)/check.rst
 
 # The check must fail when the fast model stands in for the slow one.

@@ -20,6 +20,7 @@ NOT_COMPARED = {("reset", "in", "setup"): "bound set with -ignore_clock_latency;
 def read(path, source, tag):
     ports = {}
     arrivals = {}
+    srams = {}
     with open(path) as handle:
         lines = [line.split() for line in handle if line.strip()]
     if not lines or lines[0] != ["#", source, tag]:
@@ -28,13 +29,15 @@ def read(path, source, tag):
         if fields[0] == "port" and len(fields) in (5, 6):
             group, side, check, slack = fields[1:5]
             ports[(group, side, check)] = None if slack == "none" else (float(slack), fields[5])
+        elif fields[0] == "sram" and len(fields) == 5:
+            srams[tuple(fields[1:4])] = None if fields[4] == "none" else float(fields[4])
         elif fields[0] == "arrival" and len(fields) == 7:
             arrivals[(fields[1], fields[2])] = (int(fields[3]), *map(float, fields[4:]))
         else:
             raise SystemExit(f"compare_views: {path}: unparsed line: {' '.join(fields)}")
     if not ports:
         raise SystemExit(f"compare_views: {path} has no port figures")
-    return ports, arrivals
+    return ports, arrivals, srams
 
 
 def table(header, rows):
@@ -56,11 +59,10 @@ def main(argv):
         argv = argv[2:]
     if len(argv) != 4:
         raise SystemExit(__doc__)
-    flat_ss, _ = read(argv[0], "flat", "SS")
-    model_ss, _ = read(argv[1], "model", "SS")
-    flat_ff, arrivals_ff = read(argv[2], "flat", "FF")
-    model_ff, _ = read(argv[3], "model", "FF")
-    arrivals_ss = read(argv[0], "flat", "SS")[1]
+    flat_ss, arrivals_ss, srams_ss = read(argv[0], "flat", "SS")
+    model_ss = read(argv[1], "model", "SS")[0]
+    flat_ff, arrivals_ff, srams_ff = read(argv[2], "flat", "FF")
+    model_ff = read(argv[3], "model", "FF")[0]
 
     failures = []
     notes = []
@@ -101,6 +103,15 @@ def main(argv):
         print()
         print(table(["Clock", "Sinks", "Pins", "SS min", "SS mean", "SS max", "FF min", "FF mean", "FF max"],
                     arrival_rows))
+    if not srams_ss or not srams_ff:
+        failures.append("no figures of port paths through the SRAMs")
+    through = [(key, slack, tag) for tag, srams in (("SS", srams_ss), ("FF", srams_ff))
+               for key, slack in sorted(srams.items()) if slack is not None]
+    for key, slack, tag in through:
+        notes.append(f"{' '.join(key)}: paths through an SRAM, worst {slack:.1f} ps at {tag}, rest on its "
+                     "typical-only view (estimate)")
+    if srams_ss and srams_ff and not through:
+        notes.append("no port path starts or ends at an SRAM")
     for note in notes:
         print(f"\nnote: {note}")
     if failures:

@@ -70,10 +70,30 @@ foreach {group sides} $port_groups {
     }
 }
 
-# clock arrival, late and rising, at the flops and at the SRAM clock pins
 if {$source eq "flat"} {
-    set sram_pins [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*"] -filter "is_clock==1"]
+    set srams [get_cells -filter "ref_name=~fakeram*"]
+    set sram_pins [get_pins -of_objects $srams -filter "is_clock==1"]
     if {[llength $sram_pins] != 6} { error "[llength $sram_pins] SRAM clock pins, the block has six SRAMs" }
+
+    # Port paths into or out of an SRAM rest on its typical-only view.
+    set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+    foreach {group sides} $port_groups {
+        foreach side {in out} ports $sides {
+            if {![llength $ports]} continue
+            set ends [expr {$side eq "in" ? [list -from $ports -to $sram_inputs] : [list -from $srams -to $ports]}]
+            foreach {check delay} {setup max hold min} {
+                set paths [find_timing_paths {*}$ends -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                set slacks [lmap path $paths { sta::time_sta_ui [$path slack] }]
+                if {[llength $slacks]} {
+                    puts $result [format "sram %s %s %s %.1f" $group $side $check [tcl::mathfunc::min {*}$slacks]]
+                } else {
+                    puts $result "sram $group $side $check none"
+                }
+            }
+        }
+    }
+
+    # clock arrival, late and rising, at the flops and at the SRAM clock pins
     set flop_pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {![get_property [get_cells -of_objects $pin] is_macro]} { lappend flop_pins $pin }
