@@ -15,35 +15,179 @@ edge pair. The block's trees are built from the north edge and balanced to each
 other, with at most 350 ps of insertion delay to every flop and SRAM clock pin.
 The channelizer and the framer run at that latency from the shared spine.
 
-Port timing
------------
+Clock insertion
+---------------
+
+The spine balances the block against its neighbours by the clock arrival at the block's registers.
+The table gives the late arrival of the rising edge from each clock pin to the flops and to the
+SRAM clock pins of the final layout, on extracted wires with the 5% late derate (run
+`views_0810338 <../runs/views_0810338.rst>`_, on the layout of the RTL of 508f019).
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Clock
+     - Sinks
+     - Pins
+     - SS min (ps)
+     - SS mean (ps)
+     - SS max (ps)
+     - FF min (ps)
+     - FF mean (ps)
+     - FF max (ps)
+   * - ``core_clk``
+     - flops
+     - 14,359
+     - 276.8
+     - 289.8
+     - 305.7
+     - 163.3
+     - 173.3
+     - 183.3
+   * - ``core_clk``
+     - SRAMs
+     - 6
+     - 298.4 (estimate)
+     - 299.9 (estimate)
+     - 302.9 (estimate)
+     - 177.4 (estimate)
+     - 178.9 (estimate)
+     - 180.0 (estimate)
+   * - ``ctl_clk``
+     - flops
+     - 408
+     - 308.8
+     - 309.8
+     - 311.1
+     - 178.6
+     - 179.9
+     - 181.1
+
+The SRAM figures are estimates because the SRAMs' clock pin loads come from their typical-only
+views.
+
+Port timing
+-----------
+
+Every input enters a register and every output leaves one (see the interface), so each port group
+is budgeted as a share of one clock's period. A budget counts from the clock arrival at the block's
+registers, where the spine also clocks the neighbours' registers, and the chip's logic outside the
+block gets the rest of the period. In functional mode the budgets are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
      - Clock
-     - Budget inside the block
+     - At the pin
+     - Chip's logic outside
    * - ``smp_valid``, ``smp_data``
      - ``core_clk``
      - input arrives 400 ps after the clock
+     - 400 ps from the neighbour's register to the pin
+   * - ``dec_ready``
+     - ``core_clk``
+     - input arrives 450 ps after the clock, drives only the skid buffer's enables
+     - 450 ps from the neighbour's register to the pin
    * - ``dec_valid``, ``dec_data``
      - ``core_clk``
      - output leaves 450 ps before the next clock
-   * - ``dec_ready``
-     - ``core_clk``
-     - input arrives 450 ps after the clock, drives only the skid buffer's
-       enables
+     - 450 ps from the pin to the neighbour's register, its setup included
    * - ``axil_*``
      - ``ctl_clk``
-     - 1.0 ns in and out, 10 fF load on outputs
-   * - ``scan_*``
-     - the clock they are timed against
-     - 40% of its period in every mode
+     - 1.0 ns in and out
+     - 1.0 ns either way
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``, ``scan_mode``, ``scan_en``
+     - ``core_clk``
+     - 40% of the period in and out
+     - 400 ps either way
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ctl_clk``
+     - 40% of the period in and out
+     - 800 ps either way
+   * - ``core_rst_n``, ``ctl_rst_n``
+     - none
+     - at most 1 ns from the pin to the first synchronizer stage
+     - any time, no hold relation to either clock
 
-Budgets count from the mean clock arrival at the block's registers. Inputs are
-assumed to be driven by ``BUFx2_ASAP7_75t_L`` and outputs to see 4 fF unless
-stated.
+Shift mode gives every timed port 40% of its 10 ns period. The budgets assume that
+``BUFx2_ASAP7_75t_L`` drives every input, that every output sees 4 fF (10 fF on the ``axil_*``
+outputs), 30 ps of setup and 10 ps of hold uncertainty, and that an input may change from the clock
+edge on (a minimum delay of 0) while an output must be held until then.
+
+The slack of each group in functional mode follows, from the flat routed block with extracted wires
+(flat) and from the Liberty models under the integration SDC (model), setup at SS and hold at FF
+(run `views_0810338 <../runs/views_0810338.rst>`_). No port path starts or ends at an SRAM, so none
+of these figures rests on the SRAMs' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Setup, flat (ps)
+     - Setup, model (ps)
+     - Hold, flat (ps)
+     - Hold, model (ps)
+   * - ``smp_*``
+     - in
+     - 361.1
+     - 361.4
+     - 22.7
+     - 22.8
+   * - ``dec_*``
+     - in
+     - 206.6
+     - 206.8
+     - 19.2
+     - 19.3
+   * - ``dec_*``
+     - out
+     - 291.5
+     - 304.1
+     - 55.8
+     - 52.6
+   * - ``axil_*``
+     - in
+     - 787.6
+     - 787.7
+     - 16.1
+     - 16.1
+   * - ``axil_*``
+     - out
+     - 773.1
+     - 766.9
+     - 43.6
+     - 40.3
+   * - ``scan_*``
+     - in
+     - 286.7
+     - 287.0
+     - 20.6
+     - 20.7
+   * - ``scan_*``
+     - out
+     - 364.6
+     - 376.1
+     - 38.2
+     - 43.6
+   * - resets
+     - in
+     - 930.1
+     - 1181.1 (not valid)
+     - none
+     - none
+
+On the inputs the models agree with the flat block to 0.3 ps. On the outputs they differ by up to
+12.6 ps either way, from two causes. The models' clock-to-output arcs lack the 5% derate of the SDC
+they were written with (``dec_data[12]`` at SS takes 462.5 ps on the model and 485.3 ps flat, and
+485.3 / 1.05 is 462.2), which flatters the model. The flat run credits the clock path that the
+launching register shares with the budget's reference register (10.2 ps on that path), which the
+model's virtual clock cannot, so this works against the model. Chip timing with the models should
+therefore keep 15 ps of margin on the block's outputs. The reset bound is set with
+``-ignore_clock_latency``, which the models cannot follow because their clock tree stays in the
+capture time, so they read it by the insertion delay too kindly. Only the flat figure holds for the
+resets.
 
 Resets
 ------
@@ -78,3 +222,74 @@ Test
 ``scan_mode`` and ``scan_en`` must be low in functional operation. In shift
 mode both clocks run at 100 MHz. The eight chains each stay inside one clock
 domain.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block to ``build/flow/views``, from the
+final database of the layout flow (``build/flow/final/bdm.odb``). Each corner's model and
+parasitics come from a timer session of its own, because with several corners loaded the fast model
+took the slow clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``bdm.gds``
+     - the layout that sign-off judges
+     - a copy of ``build/flow/final/bdm.gds``
+   * - ``bdm.lef``
+     - abstract with pins, and obstructions over every layer in use
+     - ``write_abstract_lef -bloat_occupied_layers``, pins then put in the pin order
+   * - ``bdm_SS.lib``, ``bdm_TT.lib``, ``bdm_FF.lib``
+     - timing model at each corner
+     - ``write_timing_model`` from the functional SDC without ``set_driving_cell``, pins then put in
+       the pin order
+   * - ``bdm.v``
+     - final netlist
+     - ``write_verilog``
+   * - ``bdm_supplies.v``
+     - final netlist with ``VDD`` and ``VSS``, for the chip's LVS
+     - ``write_verilog -include_pwr_gnd``
+   * - ``bdm_SS.spef``, ``bdm_TT.spef``, ``bdm_FF.spef``
+     - parasitics of every net
+     - ``extract_parasitics`` in each corner's session
+   * - ``bdm_func.sdc``, ``bdm_shift.sdc``
+     - each mode's constraints as the chip reads them with the models
+     - ``scripts/integration_sdc.py`` from ``constraints/``
+   * - ``check.rst``
+     - the model check's tables
+     - ``scripts/compare_views.py``
+
+The kit has one set of extraction rules, which sign-off also takes at every corner, so the three
+SPEF files hold the same values (two nets differ in the last digit). The models come from the functional mode only. Without the port
+drivers of the flow's SDC, every arc would carry the clock port's driver and the chip would read
+the block's hold too kindly.
+
+The integration SDC of a mode is the flow's SDC flattened, less two parts. The sign-off's budget
+procedures are dropped because they need the block's registers, and the derates because the models
+were written with them. Budgets count from a virtual clock for each clock (``core_clk_registers``,
+``ctl_clk_registers``), whose source latency is the early and late arrival of the register that
+the flow's budgets count from (250.2 and 290.1 ps on ``core_clk`` at SS). The SDC holds these for
+each corner, and ``bdm_corner`` chooses one (``slow`` unless set before the file is read). The
+clocks must be propagated, as the SDC sets them, because the models carry the clock tree as arcs
+that only a propagated clock takes up. On an ideal clock the timer puts the edge at the registers
+and the virtual clocks' latency counts twice. Driving cells and loads stay as the budgets assume
+them. Every exception keeps its comment from ``constraints/``.
+
+The LEF lists its pins in the order of the pin table, one bit at a time. The Liberty models list
+their pins in the same order and each bus's bits in it too, but keep every bus whole at the place
+of its first bit, since Liberty cannot split a bus. ``scripts/order_pins.py`` reports each bus that
+the table splits, and fails, leaving no view behind, if a pin of a view is missing from the table
+or a pin of the table is missing from a view. ``make views`` therefore fails until the table
+exists.
+
+``make views-check`` times the SS and FF models under a wrapper that has the block's ports, with
+the functional integration SDC, and compares each port group's worst setup (SS) and hold (FF) with
+the flat routed block's on its extracted wires. It fails if any figure is more than 30 ps apart or
+missing on one side, except the reset bound for the reason above. ``make views-check-fails`` shows
+it failing when the fast model stands in for the slow one. The shift SDC is only read on the SS
+model, to find names that match nothing. Not checked: the LEF in a parent's placement and routing,
+the supplies netlist by LVS, the TT model, and the shift mode's timing through any model.
