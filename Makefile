@@ -294,7 +294,8 @@ $(VIEW_WORK)/model_shift_SS.txt: $(VIEWS)/$(TOP)_SS.lib $(VIEW_WORK)/wrapper.v $
 	$(call view_ports,model,SS,$(VIEWS)/$(TOP)_shift.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
 
 views-check: $(VIEW_RESULTS) $(VIEW_WORK)/model_shift_SS.txt scripts/compare_views.py
-	python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_RESULTS) | tee $(VIEWS)/check.rst
+	@python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_RESULTS) > $(VIEWS)/check.rst; \
+	    status=$$?; cat $(VIEWS)/check.rst; exit $$status
 
 # The check must fail when the fast model stands in for the slow one.
 $(VIEW_WORK)/model_SS_fast.txt: $(VIEWS)/$(TOP)_FF.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc scripts/port_timing.tcl

@@ -106,16 +106,16 @@ def read_arrivals(paths):
 
 
 def virtual_clocks(clocks, arrivals):
-    table = " ".join(
-        "%s {%s}" % (corner, " ".join("%s {%.1f %.1f}" % (clock, *arrivals[corner][clock]) for clock in clocks))
-        for corner in CORNERS.values())
+    table = [
+        "    %s {%s}" % (corner, " ".join("%s {%.1f %.1f}" % (clock, *arrivals[corner][clock]) for clock in clocks))
+        for corner in CORNERS.values()]
     lines = [
         "# clocks of the neighbours' registers",
         "# The port budgets count from the clock arrival at the block's registers, where the spine also",
         "# clocks the neighbours' registers. Each virtual clock carries as source latency the early and",
         "# late arrival (ps) at the register nearest the mean, at each corner of the final layout. Set",
         "# bdm_corner to typical or fast before reading this file to time those corners.",
-        f"set register_arrival {{{table}}}",
+        "set register_arrival {", *table, "}",
         "if {![info exists bdm_corner]} { set bdm_corner slow }",
     ]
     for clock, period in clocks.items():
