@@ -250,6 +250,8 @@ $(VIEW_WORK)/%.done: $(BUILD)/final/bdm.odb flow/views.tcl $(FLOW_COMMON) $(VIEW
 	    $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 || { tail -30 $(VIEW_WORK)/$*.log; exit 1; }
 	@$(LOG_CHECK) $(VIEW_WORK)/$*.log
 	@touch $@
+	@touch $(VIEW_WORK)/$(TOP)_$*.lib $(VIEW_WORK)/arrival_$*.txt $(VIEWS)/$(TOP)_$*.spef \
+	    $(if $(filter SS,$*),$(VIEW_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v)
 $(VIEW_WORK)/$(TOP)_%.lib $(VIEW_WORK)/arrival_%.txt $(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/%.done ;
 $(VIEW_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v: $(VIEW_WORK)/SS.done ;
 .SECONDARY: $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/$(tag).done $(VIEW_WORK)/$(TOP)_$(tag).lib $(VIEW_WORK)/arrival_$(tag).txt \
