@@ -257,11 +257,19 @@ $(VIEW_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v: $(VIEW_WOR
 .SECONDARY: $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/$(tag).done $(VIEW_WORK)/$(TOP)_$(tag).lib $(VIEW_WORK)/arrival_$(tag).txt \
     $(VIEWS)/$(TOP)_$(tag).spef)
 
-# pin order of the abstract and the models; a view that fails it is removed
-$(VIEWS)/$(TOP).lef $(foreach tag,$(VIEW_TAGS),$(VIEWS)/$(TOP)_$(tag).lib): $(VIEWS)/%: $(VIEW_WORK)/% $(VIEW_TABLE) \
-    scripts/order_pins.py
-	cp $< $@
-	python3 scripts/order_pins.py $(VIEW_TABLE) $@ || { rm -f $@; exit 1; }
+# Pin order of the abstract and the models, all at once: if any view fails it, none is left.
+VIEW_ORDERED := $(VIEWS)/$(TOP).lef $(foreach tag,$(VIEW_TAGS),$(VIEWS)/$(TOP)_$(tag).lib)
+
+$(VIEW_WORK)/table.stamp: $(VIEW_TABLE) FORCE
+	$(call stamp,$(VIEW_TABLE),$(VIEW_TABLE))
+
+$(VIEW_WORK)/ordered.done: $(patsubst $(VIEWS)/%,$(VIEW_WORK)/%,$(VIEW_ORDERED)) $(VIEW_WORK)/table.stamp scripts/order_pins.py
+	@rm -f $@ $(VIEW_ORDERED)
+	cp $(patsubst $(VIEWS)/%,$(VIEW_WORK)/%,$(VIEW_ORDERED)) $(VIEWS)/
+	python3 scripts/order_pins.py $(VIEW_TABLE) $(VIEW_ORDERED) || { rm -f $(VIEW_ORDERED); exit 1; }
+	@touch $@
+	@touch $(VIEW_ORDERED)
+$(VIEW_ORDERED): $(VIEW_WORK)/ordered.done ;
 
 $(VIEWS)/$(TOP)_%.sdc: constraints/bdm_%.sdc $(SDC_FILES) $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/arrival_$(tag).txt) \
     scripts/integration_sdc.py
