@@ -10,7 +10,9 @@ run took about 5 minutes on 4 threads::
 
     make views views-check-fails THREADS=4 VIEW_TABLE=build/pin_draft/integration.rst
 
-It wrote every view of the integration notes' list, and the model check passed::
+It wrote every view of the integration notes' list, and the model check passed. The same command
+at c0939b5, from an empty views folder (3 minutes 18 seconds), gave the same figures to the last
+digit, after changes to the make rules and the layout of the integration SDC only::
 
     note: reset in setup: not compared, bound set with -ignore_clock_latency; the model's clock tree path stays in its capture time
     note: no port path starts or ends at an SRAM
@@ -140,10 +142,13 @@ follows it bit by bit. The draft splits six ``axil_*`` buses on the north edge (
 other pins, for example), which the models cannot follow, so they list each of those buses whole at
 its first bit and the script notes it. The ordered LEF was read back into OpenROAD by hand with the technology LEF: one cell of 226.044
 by 150.93 um with 183 pins (the 181 of the table, then ``VDD`` and ``VSS``), in the table's order.
-With ``dec_valid`` taken out of the table, the script failed
-and ``make`` removed the view::
+With ``dec_valid`` taken out of the table, the script failed,
+and at c0939b5 ``make`` removed the LEF and all three models::
 
     order_pins: FAIL, build/flow/views/bdm.lef: 1 pins of the view not in the table: dec_valid
+
+With the committed integration notes, which have no pin table yet, ``make views`` fails the same
+way (``order_pins: FAIL, no section 'Pin order'``).
 
 With ``dec_valid`` renamed ``dec_spare`` in the table, it failed on both sides::
 
