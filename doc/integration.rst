@@ -69,10 +69,11 @@ views.
 Port timing
 -----------
 
-Every input enters a register and every output leaves one (see the interface), so each port group
-is budgeted as a share of one clock's period. A budget counts from the clock arrival at the block's
-registers, where the spine also clocks the neighbours' registers, and the chip's logic outside the
-block gets the rest of the period. In functional mode the budgets are these:
+Every input enters a register and every output leaves one (see `interface.rst <interface.rst>`_),
+so each port group is budgeted as a share of one clock's period. A budget counts from the clock
+arrival at the block's registers, where the spine also clocks the neighbours' registers. The chip's
+logic outside the block takes the share in the last column, and the block keeps the rest of the
+period. In functional mode the budgets are these:
 
 .. list-table::
    :header-rows: 1
@@ -178,9 +179,9 @@ of these figures rests on the SRAMs' typical-only views.
      - none
      - none
 
-On the inputs the models agree with the flat block to 0.3 ps. On the outputs they differ by up to
-12.6 ps either way, from two causes. The models' clock-to-output arcs lack the 5% derate of the SDC
-they were written with (``dec_data[12]`` at SS takes 462.5 ps on the model and 485.3 ps flat, and
+On the inputs the models agree with the flat block to 0.3 ps. On the outputs the models read from
+6.2 ps worse to 12.6 ps better, for two causes. Their clock-to-output arcs lack the 5% derate of
+the SDC they were written with (``dec_data[12]`` at SS takes 462.5 ps on the model and 485.3 ps flat, and
 485.3 / 1.05 is 462.2), which flatters the model. The flat run credits the clock path that the
 launching register shares with the budget's reference register (10.2 ps on that path), which the
 model's virtual clock cannot, so this works against the model. Chip timing with the models should
@@ -264,9 +265,9 @@ took the slow clock-to-output.
      - ``scripts/compare_views.py``
 
 The kit has one set of extraction rules, which sign-off also takes at every corner, so the three
-SPEF files hold the same values (two nets differ in the last digit). The models come from the functional mode only. Without the port
-drivers of the flow's SDC, every arc would carry the clock port's driver and the chip would read
-the block's hold too kindly.
+SPEF files hold the same values (two nets differ in the last digit). The models are written in
+functional mode only, and without the port drivers of the flow's SDC, because with them every arc
+would carry the clock port's driver and the chip would read the block's hold too kindly.
 
 The integration SDC of a mode is the flow's SDC flattened, less two parts. The sign-off's budget
 procedures are dropped because they need the block's registers, and the derates because the models
