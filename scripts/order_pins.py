@@ -7,7 +7,8 @@ The order is the list-table under the heading "Pin order" of TABLE.rst, with the
 Layer and Offset (um), one row per pin bit, edges west, north, east and south. Each VIEW (.lef or
 .lib) is rewritten in place. The script fails, and leaves the view as it was, if a pin of the view
 is not in the table or a pin of the table is not in the view. Supply pins that the table leaves out
-follow the signal pins.
+follow the signal pins of the LEF, and those it lists stand in the LEF alone, since Liberty keeps
+them apart.
 """
 
 import re
@@ -249,6 +250,9 @@ def order_liberty(text, order, view):
             entries.append((names, (item, inner_start, inner_end, inner, bits)))
     if not entries:
         raise OrderError(f"{view}: the cell has no pins")
+    supplies = [item[1] for item in items if item[0] == "pg_pin"]
+    order = [pin for pin in order if pin not in supplies]
+    rank = {pin: position for position, pin in enumerate(order)}
     check_sets(view, pins, order)
 
     # A bus is listed whole, at the place of its first bit in the table.
