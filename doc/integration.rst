@@ -183,8 +183,8 @@ On the inputs the models agree with the flat block to 0.3 ps. On the outputs the
 6.2 ps worse to 12.6 ps better, for two causes. Their clock-to-output arcs lack the 5% derate of
 the SDC they were written with (``dec_data[12]`` at SS takes 462.5 ps on the model and 485.3 ps flat, and
 485.3 / 1.05 is 462.2), which flatters the model. The flat run credits the clock path that the
-launching register shares with the budget's reference register (10.2 ps on that path), which the
-model's virtual clock cannot, so this works against the model. Chip timing with the models should
+launching register shares with the budget's reference register (10.2 ps on that path, 30.9 ps on
+``axil_rdata[7]``), which the model's virtual clock cannot, so this works against the model. Chip timing with the models should
 therefore keep 15 ps of margin on the block's outputs. The reset bound is set with
 ``-ignore_clock_latency``, which the models cannot follow because their clock tree stays in the
 capture time, so they read it by the insertion delay too kindly. Only the flat figure holds for the

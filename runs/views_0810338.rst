@@ -88,13 +88,15 @@ models from the register's arrival measured without the clock ports' drivers, an
      - none
 
 Slack is in ps. The outputs differ by up to 12.6 ps. On ``dec_data[12]`` at SS the model's
-clock-to-output arc is 462.5 ps against 485.3 ps flat (488.9 ps less the 3.6 ps of the clock
-port's driver), and 485.3 / 1.05 is 462.2, so the model's arc lacks the 5% late derate. The flat run also credits 10.2 ps of common
-clock path between the launching register and the budget's reference register, which the model's
-virtual clock lacks, and 22.8 less 10.2 is the 12.6 ps seen. The ``axil_*`` outputs, where the
-model is 6.2 ps worse, were not traced path by path. On the reset pins the model's clock tree stays
-in the capture time despite ``-ignore_clock_latency``, so the model reads the 1 ns bound by the
-insertion delay too kindly (251 ps at SS, 152 ps at FF).
+clock-to-output arc is 462.5 ps against 485.3 ps flat (488.9 ps less the 3.6 ps of the clock port's
+driver), and 485.3 / 1.05 is 462.2, so the model's arc lacks the 5% late derate. The flat run also
+credits 10.2 ps of common clock path between the launching register and the budget's reference
+register, which the model's virtual clock lacks, and 22.8 less 10.2 is the 12.6 ps seen. The same
+two causes make the ``axil_*`` outputs 6.2 ps worse on the model. On ``axil_rdata[7]`` the model's
+arc is 474.4 ps against 498.0 ps flat (474.3 without the derate), but the flat run credits 30.9 ps
+of common clock path there. On the reset pins the model's clock tree stays in the capture time
+despite ``-ignore_clock_latency``, so the model reads the 1 ns bound by the insertion delay too
+kindly (251 ps at SS, 152 ps at FF).
 
 Clock insertion
 ---------------
