@@ -64,7 +64,7 @@ Samples, whitened samples, slicer inputs, decisions and errors are complex
 16-bit values with 13 fractional bits, so 1.0 is 8192. Products are formed at
 full width and accumulated in 32-bit two's-complement registers that wrap.
 
-Three helper functions are used below. All shifts of signed values are
+Three functions are used below. All shifts of signed values are
 arithmetic.
 
 * ``rnd13(a)`` is ``(a + 4096) >> 13``, computed without overflow. This rounds
