@@ -639,11 +639,17 @@ in progress and picks no other.
 Floorplan
 ---------
 
-The outline is a rectangle, 1.5 times as wide east-west as it is tall, with
-cells and SRAMs covering 52% of the core at the floorplan. The flow derives it
-from the synthesized area, so the frozen netlist (73,066 cells, 10,682.7 um2 of
-standard-cell footprint and 7,022.4 um2 of SRAM) gives a core of 226.04 by
-150.93 um. The die and the core coincide.
+The outline is fixed at 226.044 by 150.930 um, 4186 sites of 0.054 um by 559
+rows of 0.270 um (34,116.8 um2), and the die and the core coincide. It was
+derived once from the frozen netlist, for cells and SRAMs covering 52% of the
+core at 1.5 to 1, wider east-west. The netlist has 10,682.7 um2 of standard-cell
+footprint and 7,022.4 um2 of SRAM, 17,705.1 um2 together, so at 52% the core
+needs 17,705.1 / 0.52 = 34,048 um2. At 1.5 to 1 that is a width of
+sqrt(1.5 x 34,048) = 225.99 um, rounded up to 4186 whole sites, and a height of
+226.044 / 1.5 = 150.70 um, rounded up to 559 whole rows. The frozen netlist
+then starts at 51.9% utilization, and the floorplan check fails outside 51 to
+53%. A new synthesis keeps the outline, so the SRAMs and pins that the
+neighbours see stay where they are.
 
 The four sample RAMs stand flush on the south edge as two pairs whose pins face
 each other across a 16.2 um channel: S0 (mirrored), C1, S1, then S2 (mirrored),

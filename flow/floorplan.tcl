@@ -2,27 +2,21 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# outline from the synthesized area: 52% of the core at 1.5 to 1, wide east-west
+# outline
+# The outline is fixed with the frozen RTL at 4186 sites by 559 rows (226.044 by 150.930 um), so
+# a new synthesis no longer moves the pins and SRAMs that the neighbours see.
 set site_width 0.054
 set row_height 0.270
-set cell_area 0.0
-set macro_area 0.0
+set core_width [expr {4186 * $site_width}]
+set core_height [expr {559 * $row_height}]
+
+set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
+    set placed_area [expr {$placed_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set utilization 0.52
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-          $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: core %.3f x %.3f um, cells and SRAMs %.1f um2, utilization %.1f%%" \
+          $core_width $core_height $placed_area [expr {100 * $placed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t

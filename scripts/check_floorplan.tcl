@@ -23,23 +23,26 @@ proc setting {file pattern} {
     if {![regexp $pattern $text -> value]} { error "check_floorplan: no match for $pattern in $file" }
     return $value
 }
-set target_utilization [setting flow/floorplan.tcl {\nset utilization ([0-9.]+)}]
-set target_aspect [setting flow/floorplan.tcl {\nset aspect ([0-9.]+)}]
 set halo [setting flow/floorplan.tcl {\nset halo ([0-9.]+)}]
 set signal_layers [setting flow/setup.tcl {set_routing_layers -signal (M[0-9]-M[0-9])}]
 set chain_clocks [setting flow/scan_stitch.tcl {\nset chain_clocks \{([^\}]*)\}}]
 
-judge [expr {abs($target_utilization - 0.52) < 1e-6}] "flow starts at 52% utilization ($target_utilization)"
-judge [expr {abs($target_aspect - 1.5) < 1e-6}] "flow sets an aspect of 1.5 ($target_aspect)"
 lassign [split [string map {M ""} $signal_layers] -] bottom_layer top_layer
 judge [expr {$bottom_layer >= 1 && $top_layer <= 7}] "signals routed on $signal_layers, within M1 to M7"
 
 # outline
-set core [$block getCoreArea]
+# The outline is fixed with the frozen RTL at 4186 sites by 559 rows, die and core alike.
+set outline_sites 4186
+set outline_rows 559
+set site [[lindex [$block getRows] 0] getSite]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
-judge [expr {abs($width / $height - 1.5) < 0.02}] [format "core %.2f x %.2f um, 1.5 to 1 wide east-west" $width $height]
+judge [expr {[$die dx] == $outline_sites * [$site getWidth] && [$die dy] == $outline_rows * [$site getHeight]
+             && [$core dx] == [$die dx] && [$core dy] == [$die dy]}] \
+    [format "outline %.3f x %.3f um, core %.3f x %.3f um, fixed at %d sites by %d rows" \
+         [um [$die dx]] [um [$die dy]] $width $height $outline_sites $outline_rows]
 
 proc utilization {block} {
     set area 0
@@ -60,7 +63,8 @@ if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
     }
     odb::read_def [$floorplan_db getTech] $::env(CHECK_FLOORPLAN_DEF)
     set start [utilization [[$floorplan_db getChip] getBlock]]
-    judge [expr {abs($start - 0.52) < 0.01}] [format "utilization %.1f%% at the floorplan stage (cells and SRAMs over the core)" [expr {100 * $start}]]
+    judge [expr {$start >= 0.51 && $start <= 0.53}] \
+        [format "utilization %.1f%% at the floorplan stage (synthesized cells and SRAMs over the core), within 51 to 53%%" [expr {100 * $start}]]
     puts [format "note: utilization %.1f%% once placed, scan and repair included" [expr {100 * $placed_utilization}]]
 } else {
     judge 0 "no floorplan DEF given for the starting utilization"
