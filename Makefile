@@ -87,7 +87,7 @@ $(BUILD)/1_floorplan.stamp: $(BUILD)/synth/bdm.v flow/floorplan.tcl $(FLOW_COMMO
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.stamp
 	$(call pnr_stage,floorplan,$(BUILD)/synth/bdm.v)
 
-$(BUILD)/2_power_grid.stamp: $(BUILD)/1_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/2_power_grid.stamp: $(BUILD)/1_floorplan.odb flow/power_grid.tcl flow/pins.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
 $(BUILD)/2_power_grid.odb: $(BUILD)/2_power_grid.stamp
 	$(call pnr_stage,power_grid,$(BUILD)/1_floorplan.odb)

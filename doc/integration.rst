@@ -45,6 +45,780 @@ Budgets count from the mean clock arrival at the block's registers. Inputs are
 assumed to be driven by ``BUFx2_ASAP7_75t_L`` and outputs to see 4 fF unless
 stated.
 
+Pin order
+---------
+
+The block sets its own pin order, so that the channelizer on the west edge and
+the framer on the east edge can line their pins up with ours, and the LEF and
+Liberty views list the pins in that order. The flow's pin script
+(``flow/pins.tcl``) places every pin from a fixed sequence of interfaces on
+each edge, in the direction of increasing offset:
+
+* West, on M4, from y = 88 um: ``smp_data[0]`` to ``smp_data[31]``, then
+  ``smp_valid``. The samples enter just above the sample RAMs, beside the
+  writer's port registers and the RAMs' pin channels.
+* North, on M5, from x = 114 um: the AXI4-Lite write address, write data,
+  write response, read address and read data channels, each with its address
+  or data bits first, then its strobe or response bits, valid and ready. They
+  lie over the configuration block. The clocks and resets follow from
+  x = 145.5 um at a 1.92 um pitch (``core_rst_n``, ``core_clk``, ``ctl_clk``,
+  ``ctl_rst_n``), over the middle of the engine's registers, where both clock
+  trees start.
+* East, on M4, from y = 119 um: ``dec_data[0]`` to ``dec_data[15]``, then
+  ``dec_valid`` and ``dec_ready``, level with the output stage at the slicer's
+  end of the engine.
+* South, on M5, from x = 125 um: ``scan_in[0]`` to ``scan_in[7]``,
+  ``scan_out[0]`` to ``scan_out[7]``, ``scan_en`` and ``scan_mode``, east of
+  the SRAM columns.
+
+Bus bits are 0.096 um apart (every second track of M4 or M5) and interfaces
+five pitches apart. The M5 supply straps cross the north and south edges every
+5.4 um, and the pin placer keeps pins two tracks away from them, so an interface
+that would meet a strap starts after it and a bus never straddles one. Every
+offset is on its layer's track grid and on the 1 nm manufacturing grid.
+
+The table is generated from the layout. ``scripts/pin_table.tcl`` writes it
+from the pins of the power grid stage (``openroad -exit -no_init
+scripts/pin_table.tcl``), and the floorplan check (``make check-floorplan``)
+fails on a layout whose pins differ from it by more than 5 nm in offset or in
+edge or layer. We keep the sequence in the pin script rather than have the flow
+read this document, so a change of order is made there and the table written
+again, and the neighbours' views follow. Offsets are pin centres measured along
+the edge from the die's south-west corner (y on the west and east edges, x on
+the north and south edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Layer
+     - Offset (um)
+   * - ``smp_data[0]``
+     - west
+     - M4
+     - 88.044
+   * - ``smp_data[1]``
+     - west
+     - M4
+     - 88.140
+   * - ``smp_data[2]``
+     - west
+     - M4
+     - 88.236
+   * - ``smp_data[3]``
+     - west
+     - M4
+     - 88.332
+   * - ``smp_data[4]``
+     - west
+     - M4
+     - 88.428
+   * - ``smp_data[5]``
+     - west
+     - M4
+     - 88.524
+   * - ``smp_data[6]``
+     - west
+     - M4
+     - 88.620
+   * - ``smp_data[7]``
+     - west
+     - M4
+     - 88.716
+   * - ``smp_data[8]``
+     - west
+     - M4
+     - 88.812
+   * - ``smp_data[9]``
+     - west
+     - M4
+     - 88.908
+   * - ``smp_data[10]``
+     - west
+     - M4
+     - 89.004
+   * - ``smp_data[11]``
+     - west
+     - M4
+     - 89.100
+   * - ``smp_data[12]``
+     - west
+     - M4
+     - 89.196
+   * - ``smp_data[13]``
+     - west
+     - M4
+     - 89.292
+   * - ``smp_data[14]``
+     - west
+     - M4
+     - 89.388
+   * - ``smp_data[15]``
+     - west
+     - M4
+     - 89.484
+   * - ``smp_data[16]``
+     - west
+     - M4
+     - 89.580
+   * - ``smp_data[17]``
+     - west
+     - M4
+     - 89.676
+   * - ``smp_data[18]``
+     - west
+     - M4
+     - 89.772
+   * - ``smp_data[19]``
+     - west
+     - M4
+     - 89.868
+   * - ``smp_data[20]``
+     - west
+     - M4
+     - 89.964
+   * - ``smp_data[21]``
+     - west
+     - M4
+     - 90.060
+   * - ``smp_data[22]``
+     - west
+     - M4
+     - 90.156
+   * - ``smp_data[23]``
+     - west
+     - M4
+     - 90.252
+   * - ``smp_data[24]``
+     - west
+     - M4
+     - 90.348
+   * - ``smp_data[25]``
+     - west
+     - M4
+     - 90.444
+   * - ``smp_data[26]``
+     - west
+     - M4
+     - 90.540
+   * - ``smp_data[27]``
+     - west
+     - M4
+     - 90.636
+   * - ``smp_data[28]``
+     - west
+     - M4
+     - 90.732
+   * - ``smp_data[29]``
+     - west
+     - M4
+     - 90.828
+   * - ``smp_data[30]``
+     - west
+     - M4
+     - 90.924
+   * - ``smp_data[31]``
+     - west
+     - M4
+     - 91.020
+   * - ``smp_valid``
+     - west
+     - M4
+     - 91.116
+   * - ``axil_awaddr[0]``
+     - north
+     - M5
+     - 114.060
+   * - ``axil_awaddr[1]``
+     - north
+     - M5
+     - 114.156
+   * - ``axil_awaddr[2]``
+     - north
+     - M5
+     - 114.252
+   * - ``axil_awaddr[3]``
+     - north
+     - M5
+     - 114.348
+   * - ``axil_awaddr[4]``
+     - north
+     - M5
+     - 114.444
+   * - ``axil_awaddr[5]``
+     - north
+     - M5
+     - 114.540
+   * - ``axil_awaddr[6]``
+     - north
+     - M5
+     - 114.636
+   * - ``axil_awaddr[7]``
+     - north
+     - M5
+     - 114.732
+   * - ``axil_awaddr[8]``
+     - north
+     - M5
+     - 114.828
+   * - ``axil_awaddr[9]``
+     - north
+     - M5
+     - 114.924
+   * - ``axil_awaddr[10]``
+     - north
+     - M5
+     - 115.020
+   * - ``axil_awaddr[11]``
+     - north
+     - M5
+     - 115.116
+   * - ``axil_awaddr[12]``
+     - north
+     - M5
+     - 115.212
+   * - ``axil_awvalid``
+     - north
+     - M5
+     - 115.308
+   * - ``axil_awready``
+     - north
+     - M5
+     - 115.404
+   * - ``axil_wdata[0]``
+     - north
+     - M5
+     - 119.484
+   * - ``axil_wdata[1]``
+     - north
+     - M5
+     - 119.580
+   * - ``axil_wdata[2]``
+     - north
+     - M5
+     - 119.676
+   * - ``axil_wdata[3]``
+     - north
+     - M5
+     - 119.772
+   * - ``axil_wdata[4]``
+     - north
+     - M5
+     - 119.868
+   * - ``axil_wdata[5]``
+     - north
+     - M5
+     - 119.964
+   * - ``axil_wdata[6]``
+     - north
+     - M5
+     - 120.060
+   * - ``axil_wdata[7]``
+     - north
+     - M5
+     - 120.156
+   * - ``axil_wdata[8]``
+     - north
+     - M5
+     - 120.252
+   * - ``axil_wdata[9]``
+     - north
+     - M5
+     - 120.348
+   * - ``axil_wdata[10]``
+     - north
+     - M5
+     - 120.444
+   * - ``axil_wdata[11]``
+     - north
+     - M5
+     - 120.540
+   * - ``axil_wdata[12]``
+     - north
+     - M5
+     - 120.636
+   * - ``axil_wdata[13]``
+     - north
+     - M5
+     - 120.732
+   * - ``axil_wdata[14]``
+     - north
+     - M5
+     - 120.828
+   * - ``axil_wdata[15]``
+     - north
+     - M5
+     - 120.924
+   * - ``axil_wdata[16]``
+     - north
+     - M5
+     - 121.020
+   * - ``axil_wdata[17]``
+     - north
+     - M5
+     - 121.116
+   * - ``axil_wdata[18]``
+     - north
+     - M5
+     - 121.212
+   * - ``axil_wdata[19]``
+     - north
+     - M5
+     - 121.308
+   * - ``axil_wdata[20]``
+     - north
+     - M5
+     - 121.404
+   * - ``axil_wdata[21]``
+     - north
+     - M5
+     - 121.500
+   * - ``axil_wdata[22]``
+     - north
+     - M5
+     - 121.596
+   * - ``axil_wdata[23]``
+     - north
+     - M5
+     - 121.692
+   * - ``axil_wdata[24]``
+     - north
+     - M5
+     - 121.788
+   * - ``axil_wdata[25]``
+     - north
+     - M5
+     - 121.884
+   * - ``axil_wdata[26]``
+     - north
+     - M5
+     - 121.980
+   * - ``axil_wdata[27]``
+     - north
+     - M5
+     - 122.076
+   * - ``axil_wdata[28]``
+     - north
+     - M5
+     - 122.172
+   * - ``axil_wdata[29]``
+     - north
+     - M5
+     - 122.268
+   * - ``axil_wdata[30]``
+     - north
+     - M5
+     - 122.364
+   * - ``axil_wdata[31]``
+     - north
+     - M5
+     - 122.460
+   * - ``axil_wstrb[0]``
+     - north
+     - M5
+     - 122.556
+   * - ``axil_wstrb[1]``
+     - north
+     - M5
+     - 122.652
+   * - ``axil_wstrb[2]``
+     - north
+     - M5
+     - 122.748
+   * - ``axil_wstrb[3]``
+     - north
+     - M5
+     - 122.844
+   * - ``axil_wvalid``
+     - north
+     - M5
+     - 122.940
+   * - ``axil_wready``
+     - north
+     - M5
+     - 123.036
+   * - ``axil_bresp[0]``
+     - north
+     - M5
+     - 123.516
+   * - ``axil_bresp[1]``
+     - north
+     - M5
+     - 123.612
+   * - ``axil_bvalid``
+     - north
+     - M5
+     - 123.708
+   * - ``axil_bready``
+     - north
+     - M5
+     - 123.804
+   * - ``axil_araddr[0]``
+     - north
+     - M5
+     - 124.860
+   * - ``axil_araddr[1]``
+     - north
+     - M5
+     - 124.956
+   * - ``axil_araddr[2]``
+     - north
+     - M5
+     - 125.052
+   * - ``axil_araddr[3]``
+     - north
+     - M5
+     - 125.148
+   * - ``axil_araddr[4]``
+     - north
+     - M5
+     - 125.244
+   * - ``axil_araddr[5]``
+     - north
+     - M5
+     - 125.340
+   * - ``axil_araddr[6]``
+     - north
+     - M5
+     - 125.436
+   * - ``axil_araddr[7]``
+     - north
+     - M5
+     - 125.532
+   * - ``axil_araddr[8]``
+     - north
+     - M5
+     - 125.628
+   * - ``axil_araddr[9]``
+     - north
+     - M5
+     - 125.724
+   * - ``axil_araddr[10]``
+     - north
+     - M5
+     - 125.820
+   * - ``axil_araddr[11]``
+     - north
+     - M5
+     - 125.916
+   * - ``axil_araddr[12]``
+     - north
+     - M5
+     - 126.012
+   * - ``axil_arvalid``
+     - north
+     - M5
+     - 126.108
+   * - ``axil_arready``
+     - north
+     - M5
+     - 126.204
+   * - ``axil_rdata[0]``
+     - north
+     - M5
+     - 130.284
+   * - ``axil_rdata[1]``
+     - north
+     - M5
+     - 130.380
+   * - ``axil_rdata[2]``
+     - north
+     - M5
+     - 130.476
+   * - ``axil_rdata[3]``
+     - north
+     - M5
+     - 130.572
+   * - ``axil_rdata[4]``
+     - north
+     - M5
+     - 130.668
+   * - ``axil_rdata[5]``
+     - north
+     - M5
+     - 130.764
+   * - ``axil_rdata[6]``
+     - north
+     - M5
+     - 130.860
+   * - ``axil_rdata[7]``
+     - north
+     - M5
+     - 130.956
+   * - ``axil_rdata[8]``
+     - north
+     - M5
+     - 131.052
+   * - ``axil_rdata[9]``
+     - north
+     - M5
+     - 131.148
+   * - ``axil_rdata[10]``
+     - north
+     - M5
+     - 131.244
+   * - ``axil_rdata[11]``
+     - north
+     - M5
+     - 131.340
+   * - ``axil_rdata[12]``
+     - north
+     - M5
+     - 131.436
+   * - ``axil_rdata[13]``
+     - north
+     - M5
+     - 131.532
+   * - ``axil_rdata[14]``
+     - north
+     - M5
+     - 131.628
+   * - ``axil_rdata[15]``
+     - north
+     - M5
+     - 131.724
+   * - ``axil_rdata[16]``
+     - north
+     - M5
+     - 131.820
+   * - ``axil_rdata[17]``
+     - north
+     - M5
+     - 131.916
+   * - ``axil_rdata[18]``
+     - north
+     - M5
+     - 132.012
+   * - ``axil_rdata[19]``
+     - north
+     - M5
+     - 132.108
+   * - ``axil_rdata[20]``
+     - north
+     - M5
+     - 132.204
+   * - ``axil_rdata[21]``
+     - north
+     - M5
+     - 132.300
+   * - ``axil_rdata[22]``
+     - north
+     - M5
+     - 132.396
+   * - ``axil_rdata[23]``
+     - north
+     - M5
+     - 132.492
+   * - ``axil_rdata[24]``
+     - north
+     - M5
+     - 132.588
+   * - ``axil_rdata[25]``
+     - north
+     - M5
+     - 132.684
+   * - ``axil_rdata[26]``
+     - north
+     - M5
+     - 132.780
+   * - ``axil_rdata[27]``
+     - north
+     - M5
+     - 132.876
+   * - ``axil_rdata[28]``
+     - north
+     - M5
+     - 132.972
+   * - ``axil_rdata[29]``
+     - north
+     - M5
+     - 133.068
+   * - ``axil_rdata[30]``
+     - north
+     - M5
+     - 133.164
+   * - ``axil_rdata[31]``
+     - north
+     - M5
+     - 133.260
+   * - ``axil_rresp[0]``
+     - north
+     - M5
+     - 133.356
+   * - ``axil_rresp[1]``
+     - north
+     - M5
+     - 133.452
+   * - ``axil_rvalid``
+     - north
+     - M5
+     - 133.548
+   * - ``axil_rready``
+     - north
+     - M5
+     - 133.644
+   * - ``core_rst_n``
+     - north
+     - M5
+     - 145.500
+   * - ``core_clk``
+     - north
+     - M5
+     - 147.420
+   * - ``ctl_clk``
+     - north
+     - M5
+     - 149.340
+   * - ``ctl_rst_n``
+     - north
+     - M5
+     - 151.260
+   * - ``dec_data[0]``
+     - east
+     - M4
+     - 119.004
+   * - ``dec_data[1]``
+     - east
+     - M4
+     - 119.100
+   * - ``dec_data[2]``
+     - east
+     - M4
+     - 119.196
+   * - ``dec_data[3]``
+     - east
+     - M4
+     - 119.292
+   * - ``dec_data[4]``
+     - east
+     - M4
+     - 119.388
+   * - ``dec_data[5]``
+     - east
+     - M4
+     - 119.484
+   * - ``dec_data[6]``
+     - east
+     - M4
+     - 119.580
+   * - ``dec_data[7]``
+     - east
+     - M4
+     - 119.676
+   * - ``dec_data[8]``
+     - east
+     - M4
+     - 119.772
+   * - ``dec_data[9]``
+     - east
+     - M4
+     - 119.868
+   * - ``dec_data[10]``
+     - east
+     - M4
+     - 119.964
+   * - ``dec_data[11]``
+     - east
+     - M4
+     - 120.060
+   * - ``dec_data[12]``
+     - east
+     - M4
+     - 120.156
+   * - ``dec_data[13]``
+     - east
+     - M4
+     - 120.252
+   * - ``dec_data[14]``
+     - east
+     - M4
+     - 120.348
+   * - ``dec_data[15]``
+     - east
+     - M4
+     - 120.444
+   * - ``dec_valid``
+     - east
+     - M4
+     - 120.540
+   * - ``dec_ready``
+     - east
+     - M4
+     - 120.636
+   * - ``scan_in[0]``
+     - south
+     - M5
+     - 125.004
+   * - ``scan_in[1]``
+     - south
+     - M5
+     - 125.100
+   * - ``scan_in[2]``
+     - south
+     - M5
+     - 125.196
+   * - ``scan_in[3]``
+     - south
+     - M5
+     - 125.292
+   * - ``scan_in[4]``
+     - south
+     - M5
+     - 125.388
+   * - ``scan_in[5]``
+     - south
+     - M5
+     - 125.484
+   * - ``scan_in[6]``
+     - south
+     - M5
+     - 125.580
+   * - ``scan_in[7]``
+     - south
+     - M5
+     - 125.676
+   * - ``scan_out[0]``
+     - south
+     - M5
+     - 125.772
+   * - ``scan_out[1]``
+     - south
+     - M5
+     - 125.868
+   * - ``scan_out[2]``
+     - south
+     - M5
+     - 125.964
+   * - ``scan_out[3]``
+     - south
+     - M5
+     - 126.060
+   * - ``scan_out[4]``
+     - south
+     - M5
+     - 126.156
+   * - ``scan_out[5]``
+     - south
+     - M5
+     - 126.252
+   * - ``scan_out[6]``
+     - south
+     - M5
+     - 126.348
+   * - ``scan_out[7]``
+     - south
+     - M5
+     - 126.444
+   * - ``scan_en``
+     - south
+     - M5
+     - 126.540
+   * - ``scan_mode``
+     - south
+     - M5
+     - 126.636
+
 Resets
 ------
 

@@ -670,9 +670,12 @@ lanes and the tap banks meet the small RAMs.
      - ``dec_valid``, ``dec_data``, ``dec_ready``
    * - north
      - ``axil_*``, ``core_clk``, ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n`` (the
-       clocks near x = 148 um, over the engine's registers)
+       clocks and resets from x = 145.5 um, over the engine's registers)
    * - south
      - ``scan_*``, east of the SRAMs
+
+Every pin has a fixed place on its edge, in an order that the block sets, which
+the pin order table of :doc:`integration` gives pin by pin.
 
 The supply grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 strap pairs
 at 10.8 um, and M8 and M9 straps at 10.8 um that carry the chip's grid. The M9

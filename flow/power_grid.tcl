@@ -39,38 +39,6 @@ foreach net {VDD VSS} {
 }
 
 # pins
-set core [$block getCoreArea]
-set core_width [ord::dbu_to_microns [$core dx]]
-set core_height [ord::dbu_to_microns [$core dy]]
-set macro_east 0
-set macro_north 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set macro_east [expr {max($macro_east, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
-    set macro_north [expr {max($macro_north, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
-}
-
-# Clocks and resets sit on the north edge over the engine, near the middle of its registers.
-set clock_x [expr {0.657 * $core_width}]
-foreach port {core_rst_n core_clk ctl_clk ctl_rst_n} offset {-3 -1 1 3} {
-    place_pin -pin_name $port -layer M5 -location [list [expr {$clock_x + $offset}] $core_height] -force_to_die_boundary
-}
-
-proc ports_like {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-    }
-    return $names
-}
-proc span {edge from to} { format %s:%.2f-%.2f $edge $from $to }
-
-# Samples enter the north band from the west, the configuration block lies under the AXI4-Lite pins
-# west of the clocks, decisions leave in the middle of the east edge and test pins go south-east.
-set_io_pin_constraint -pin_names [ports_like smp_*] -region [span left [expr {$macro_north + 2}] [expr {$core_height - 2}]]
-set_io_pin_constraint -pin_names [ports_like dec_*] -region [span right [expr {0.2 * $core_height}] [expr {0.8 * $core_height}]]
-set_io_pin_constraint -pin_names [ports_like axil_*] -region [span top [expr {$macro_east - 40}] [expr {$clock_x - 6}]]
-set_io_pin_constraint -pin_names [ports_like scan_*] -region [span bottom [expr {$macro_east + 4}] [expr {$core_width - 4}]]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+source [file join [file dirname [info script]] pins.tcl]
 
 save_stage
