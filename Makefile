@@ -180,13 +180,24 @@ early: $(PLACED).def
 
 # floorplan and scan targets
 check-floorplan: $(PLACED).def
-	CHECK_DEF=$(PLACED).def CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	CHECK_DEF=$(PLACED).def CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECK_PIN_TABLE=doc/integration.rst openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-# The check must fail on a layout whose clock pin has left the north edge.
+# The check must fail on a layout whose clock pin has left the north edge, and on one with two bits of
+# the sample bus swapped, where only the pin order may fail and it must name both bits.
 check-floorplan-fails: $(PLACED).def
 	@sed -e '/- core_clk + NET/,/;/ s/FIXED ( \([0-9]*\) [0-9]* ) N/FIXED ( \1 42 ) N/' $(PLACED).def > $(BUILD)/moved_pin.def
 	@if CHECK_DEF=$(BUILD)/moved_pin.def CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a moved pin"; exit 1; else echo "check_floorplan failed on the moved pin, as it must"; fi
+	@sed -e '/^PINS/,/^END PINS/ { s/smp_data\[3\]/smp_data[swap]/g; s/smp_data\[4\]/smp_data[3]/g; s/smp_data\[swap\]/smp_data[4]/g }' \
+	    $(PLACED).def > $(BUILD)/swapped_bits.def
+	@if CHECK_DEF=$(BUILD)/swapped_bits.def CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECK_PIN_TABLE=doc/integration.rst \
+	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/swapped_bits.log 2>&1; then \
+	    echo "check_floorplan passed two swapped bits"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/swapped_bits.log | tee $(BUILD)/swapped_bits.fail
+	@test "$$(wc -l < $(BUILD)/swapped_bits.fail)" = 1 && grep -q 'of the pin table.*smp_data\[3\] west' $(BUILD)/swapped_bits.fail && \
+	    grep -q 'smp_data\[4\] west' $(BUILD)/swapped_bits.fail || \
+	    { echo "check_floorplan failed on the swapped bits, but not on their pin order alone"; exit 1; }
+	@echo "check_floorplan failed on the swapped bits, as it must"
 
 # CI: the model's unit tests, sign-off's checks on the sources and the bench, then the flow
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage

@@ -1,5 +1,8 @@
-# Holds the placed layout and the flow's settings to the floorplan and scan targets.
-# CHECK_DEF names the placed DEF; CHECK_FLOORPLAN_DEF, if set, the DEF of the floorplan stage.
+# Holds the placed layout and the flow's settings to the floorplan, pin order and scan targets.
+# CHECK_DEF names the placed DEF, CHECK_FLOORPLAN_DEF the DEF of the floorplan stage and
+# CHECK_PIN_TABLE the document with the pin order table (default doc/integration.rst).
+
+source [file join [file dirname [info script]] pin_rows.tcl]
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -154,6 +157,97 @@ foreach bterm [$block getBTerms] {
     }
 }
 judge [expr {![llength $misplaced]}] "pins on their edges: smp_ west, dec_ east, axil_, clocks and resets north, scan_ south east of the SRAMs [lrange $misplaced 0 5]"
+
+# pin order
+# Every pin as the table gives it, to within 5 nm, which is far less than the pitch, so two swapped
+# bits fail.
+set table_file [expr {[info exists ::env(CHECK_PIN_TABLE)] ? $::env(CHECK_PIN_TABLE) : "doc/integration.rst"}]
+set table [table_pin_rows $table_file]
+set layout [layout_pin_rows $block]
+judge [expr {[llength $table] > 0 && $table eq [sort_pin_rows $table]}] \
+    "pin table of $table_file in edge order, west, north, east, south, and by offset along each edge ([llength $table] rows)"
+
+set table_pins [dict create]
+foreach row $table {
+    lassign $row pin edge layer offset
+    if {[dict exists $table_pins $pin]} { judge 0 "$pin listed twice in the pin table" }
+    dict set table_pins $pin [list $edge $layer $offset]
+}
+set tolerance 0.005
+set differ {}
+foreach row $layout {
+    lassign $row pin edge layer offset
+    if {![dict exists $table_pins $pin]} { lappend differ "$pin not in the table"; continue }
+    lassign [dict get $table_pins $pin] table_edge table_layer table_offset
+    if {$edge ne $table_edge || $layer ne $table_layer || abs($offset - $table_offset) > $tolerance} {
+        lappend differ "$pin $edge $layer $offset, table $table_edge $table_layer $table_offset"
+    }
+    dict unset table_pins $pin
+}
+foreach pin [dict keys $table_pins] { lappend differ "$pin in the table, not in the layout" }
+judge [expr {![llength $differ]}] "[llength $layout] pins at their edge, layer and offset of the pin table, within $tolerance um [lrange $differ 0 5]"
+
+# Bus bits in index order at one pitch, from the table.
+set buses [dict create]
+foreach row $table {
+    if {[regexp {^(.*)\[([0-9]+)\]$} [lindex $row 0] -> bus index]} { dict lappend buses $bus [list $index {*}[lrange $row 1 3]] }
+}
+set uneven {}
+dict for {bus bits} $buses {
+    set bits [lsort -integer -index 0 $bits]
+    set pitches {}
+    for {set index 1} {$index < [llength $bits]} {incr index} {
+        lappend pitches [format %.3f [expr {[lindex $bits $index 3] - [lindex $bits [expr {$index - 1}] 3]}]]
+    }
+    set edges [lsort -unique [lmap bit $bits { lindex $bit 1 }]]
+    if {[llength $edges] != 1 || [llength [lsort -unique $pitches]] > 1 || [lindex $pitches 0] <= 0} {
+        lappend uneven "$bus ([lsort -unique $pitches] on $edges)"
+    }
+}
+judge [expr {![llength $uneven]}] "[dict size $buses] buses in index order at one pitch $uneven"
+
+# Pins on their layer's tracks and manufacturing grid, and clear of the supply straps by the
+# layer's spacing.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set straps [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { dict lappend straps [[$box getTechLayer] getName] $box }
+        }
+    }
+}
+set off_grid {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set layer [$shape getTechLayer]
+            set track_grid [$block findTrackGrid $layer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set tracks [$track_grid getGridY]
+            } else {
+                set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set tracks [$track_grid getGridX]
+            }
+            if {[lsearch -integer -sorted $tracks $centre] < 0} { lappend off_grid "[$bterm getName] off the [$layer getName] tracks" }
+            foreach edge [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+                if {$edge % $grid} { lappend off_grid "[$bterm getName] off the manufacturing grid" }
+            }
+            set space [$layer getSpacing]
+            set on_layer [expr {[dict exists $straps [$layer getName]] ? [dict get $straps [$layer getName]] : {}}]
+            foreach strap $on_layer {
+                if {[$strap xMin] < [$shape xMax] + $space && [$shape xMin] < [$strap xMax] + $space &&
+                    [$strap yMin] < [$shape yMax] + $space && [$shape yMin] < [$strap yMax] + $space} {
+                    lappend off_grid "[$bterm getName] within [um $space] um of a [$layer getName] strap"
+                }
+            }
+        }
+    }
+}
+judge [expr {![llength $off_grid]}] "pins on their tracks and the manufacturing grid, clear of the straps [lrange [lsort -unique $off_grid] 0 5]"
 
 # clock pins over the registers
 set sum_x 0.0
