@@ -54,9 +54,10 @@ Liberty views list the pins in that order. The flow's pin script
 (``flow/pins.tcl``) places every pin from a fixed sequence of interfaces on
 each edge, in the direction of increasing offset:
 
-* West, on M4, from y = 88 um: ``smp_data[0]`` to ``smp_data[31]``, then
-  ``smp_valid``. The samples enter just above the sample RAMs, beside the
-  writer's port registers and the RAMs' pin channels.
+* West, on M4, from y = 98 um: ``smp_data[0]`` to ``smp_data[31]``, then
+  ``smp_valid``. The samples enter level with the middle of the writer, 14 um
+  above the sample RAMs, because the writer's port registers fan the channel
+  field out to the state of every channel.
 * North, on M5, from x = 114 um: the AXI4-Lite write address, write data,
   write response, read address and read data channels, each with its address
   or data bits first, then its strobe or response bits, valid and ready. They
@@ -97,135 +98,135 @@ the north and south edges).
    * - ``smp_data[0]``
      - west
      - M4
-     - 88.044
+     - 98.028
    * - ``smp_data[1]``
      - west
      - M4
-     - 88.140
+     - 98.124
    * - ``smp_data[2]``
      - west
      - M4
-     - 88.236
+     - 98.220
    * - ``smp_data[3]``
      - west
      - M4
-     - 88.332
+     - 98.316
    * - ``smp_data[4]``
      - west
      - M4
-     - 88.428
+     - 98.412
    * - ``smp_data[5]``
      - west
      - M4
-     - 88.524
+     - 98.508
    * - ``smp_data[6]``
      - west
      - M4
-     - 88.620
+     - 98.604
    * - ``smp_data[7]``
      - west
      - M4
-     - 88.716
+     - 98.700
    * - ``smp_data[8]``
      - west
      - M4
-     - 88.812
+     - 98.796
    * - ``smp_data[9]``
      - west
      - M4
-     - 88.908
+     - 98.892
    * - ``smp_data[10]``
      - west
      - M4
-     - 89.004
+     - 98.988
    * - ``smp_data[11]``
      - west
      - M4
-     - 89.100
+     - 99.084
    * - ``smp_data[12]``
      - west
      - M4
-     - 89.196
+     - 99.180
    * - ``smp_data[13]``
      - west
      - M4
-     - 89.292
+     - 99.276
    * - ``smp_data[14]``
      - west
      - M4
-     - 89.388
+     - 99.372
    * - ``smp_data[15]``
      - west
      - M4
-     - 89.484
+     - 99.468
    * - ``smp_data[16]``
      - west
      - M4
-     - 89.580
+     - 99.564
    * - ``smp_data[17]``
      - west
      - M4
-     - 89.676
+     - 99.660
    * - ``smp_data[18]``
      - west
      - M4
-     - 89.772
+     - 99.756
    * - ``smp_data[19]``
      - west
      - M4
-     - 89.868
+     - 99.852
    * - ``smp_data[20]``
      - west
      - M4
-     - 89.964
+     - 99.948
    * - ``smp_data[21]``
      - west
      - M4
-     - 90.060
+     - 100.044
    * - ``smp_data[22]``
      - west
      - M4
-     - 90.156
+     - 100.140
    * - ``smp_data[23]``
      - west
      - M4
-     - 90.252
+     - 100.236
    * - ``smp_data[24]``
      - west
      - M4
-     - 90.348
+     - 100.332
    * - ``smp_data[25]``
      - west
      - M4
-     - 90.444
+     - 100.428
    * - ``smp_data[26]``
      - west
      - M4
-     - 90.540
+     - 100.524
    * - ``smp_data[27]``
      - west
      - M4
-     - 90.636
+     - 100.620
    * - ``smp_data[28]``
      - west
      - M4
-     - 90.732
+     - 100.716
    * - ``smp_data[29]``
      - west
      - M4
-     - 90.828
+     - 100.812
    * - ``smp_data[30]``
      - west
      - M4
-     - 90.924
+     - 100.908
    * - ``smp_data[31]``
      - west
      - M4
-     - 91.020
+     - 101.004
    * - ``smp_valid``
      - west
      - M4
-     - 91.116
+     - 101.100
    * - ``axil_awaddr[0]``
      - north
      - M5

@@ -106,8 +106,9 @@ proc pin_run {edge layer start args} {
     }
 }
 
-# Samples enter just above the sample RAMs, next to the writer and the pin channels of the RAMs.
-pin_run west M4 88.044 $samples
+# Samples enter level with the middle of the writer, since its port registers fan the channel field
+# out to the state of every channel.
+pin_run west M4 98.004 $samples
 
 # The AXI4-Lite channels sit over the configuration block, the clocks and resets east of them over
 # the middle of the engine's registers.
