@@ -9,9 +9,9 @@ edge for wirelength, so a new layout could reorder the bits that the channelizer
 line up with. The netlist is the frozen one of 508f019 (73,066 cells), the same as before, so the
 starting utilization is unchanged at 51.9%.
 
-Both layouts ran ``make route THREADS=6`` on the frozen netlist. "Before" is the flow at 5719288,
+Both layouts ran ``make eco THREADS=6`` on the frozen netlist. "Before" is the flow at 5719288,
 whose placed figures we reran in this worktree and which match the main build exactly, whose clock
-tree and routing figures come from the main build's reports. "After" is the flow at 87414ee. The
+tree, routing and ECO figures come from the main build's reports. "After" is the flow at 87414ee, run here. The
 port rows are the worst slack of each interface against its budget in the constraints (smp_* in
 at 400 ps, dec_ready in at 450 ps, dec_* out at 450 ps, axil_* 1.0 ns), at the slow corner.
 
@@ -48,6 +48,12 @@ at 400 ps, dec_ready in at 450 ps, dec_* out at 450 ps, axil_* 1.0 ns), at the s
    * - Routed WNS core_clk / ctl_clk, extracted (ps)
      - +43.5 / +413.8
      - +38.4 / +305.4
+   * - After the ECO stage, extracted: WNS core_clk / ctl_clk, hold (ps)
+     - +43.5 / +392.7, +13.8
+     - +38.4 / +286.1, +14.0
+   * - After the ECO stage: slew and load violations, router violations
+     - 0 and 0, 0
+     - 0 and 0, 0
    * - Placed port slack smp_* / dec_ready / dec_* out / axil_* in / axil_* out (ps)
      - +459.6 / +236.0 / +314.3 / +863.6 / +763.3
      - +458.9 / +229.4 / +301.1 / +869.6 / +763.7
@@ -93,6 +99,6 @@ Checks on the placed layout of 87414ee:
 * ``make early THREADS=6``: placement, exceptions, constrained and sdc passed (SIGNOFF PARTIAL, as
   an early run is). ``make equivalence THREADS=6``: EQUIVALENT, 50 s.
 
-Not run: the ECO stage, the final database and GDS, the hand-off views, the whole sign-off
+Not run: the final database and GDS, the hand-off views, the whole sign-off
 (sign-off timing, DRC, LVS, IR) and the shift mode's slack. The views and the sign-off figures of
 the README belong to the layout of 5719288 until they are rebuilt from this flow.
