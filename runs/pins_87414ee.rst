@@ -9,11 +9,12 @@ edge for wirelength, so a new layout could reorder the bits that the channelizer
 line up with. The netlist is the frozen one of 508f019 (73,066 cells), the same as before, so the
 starting utilization is unchanged at 51.9%.
 
-Both layouts ran ``make eco THREADS=6`` on the frozen netlist. "Before" is the flow at 5719288,
-whose placed figures we reran in this worktree and which match the main build exactly, whose clock
-tree, routing and ECO figures come from the main build's reports. "After" is the flow at 87414ee, run here. The
-port rows are the worst slack of each interface against its budget in the constraints (smp_* in
-at 400 ps, dec_ready in at 450 ps, dec_* out at 450 ps, axil_* 1.0 ns), at the slow corner.
+Both layouts went from the frozen netlist through the ECO stage (``make eco``). "Before" is the
+flow at 5719288. We reran its placement in this worktree, which matched the main build exactly, and
+took its clock tree, routing and ECO figures from the main build's reports (8 threads). "After" is
+the flow at 87414ee, run here with ``make eco THREADS=6``. The port rows are the worst slack of
+each interface against its budget in the constraints (smp_* in at 400 ps, dec_ready in at 450 ps,
+dec_* out at 450 ps, axil_* 1.0 ns), at the slow corner.
 
 .. list-table::
    :header-rows: 1
