@@ -68,8 +68,8 @@ dec_* out at 450 ps, axil_* 1.0 ns), at the slow corner.
 The routed WNS rows marked extracted come from a separate session on each routed database
 (``extract_parasitics`` with the kit's rules, propagated clocks). The others are the flow's own
 summaries, which at the routing stage still use wires estimated from the global route. Every port
-budget is met with at least 216 ps to spare, and no failing endpoint was left at any stage. Both
-worst routed paths of core_clk lie in the engine's lanes, as before:
+budget is met with at least 216 ps to spare, and no failing endpoint was left at any stage. The
+worst routed core_clk path lies in the engine's lanes, as it did before:
 
 ::
 
@@ -81,9 +81,9 @@ The worst ctl_clk path, ``u_window.core_in_reset`` to ``u_cfg.axil_rdata[15]``, 
 core domain with the 1 ns of the worst edge pair. It lost 112 ps at the route but keeps +288.9 ps.
 
 A first pin order (71a3f30) started the samples at y = 88 um, just above the sample RAMs. It placed
-at +61.7 ps and routed at +24.7 ps on core_clk, and the routed worst path then started at a port
-register of the writer (``u_writer.port_data[24]`` to ``u_writer.limit_near``, +87.2 ps extracted,
-against +112.2 before). The writer's port registers fan the channel field out to the state of all
+at +61.7 ps and routed at +24.7 ps on core_clk, and the flow's worst routed path then started at a
+port register of the writer (``u_writer.port_data[24]`` to ``u_writer.limit_near``). Extracted, the
+worst path from those registers had +87.2 ps, against +112.2 before. The writer's port registers fan the channel field out to the state of all
 16 channels, so we moved the samples to y = 98 um, level with the middle of the writer, and the
 paths from those registers came back to +111.5 ps. The core_clk figures of the two orders differ
 by about as much as a small change of the placer's input can move them, so the 5 to 8 ps lost
