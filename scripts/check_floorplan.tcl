@@ -1,5 +1,8 @@
-# Holds the placed layout and the flow's settings to the floorplan and scan targets.
-# CHECK_DEF names the placed DEF; CHECK_FLOORPLAN_DEF, if set, the DEF of the floorplan stage.
+# Holds the placed layout and the flow's settings to the floorplan, pin order and scan targets.
+# CHECK_DEF names the placed DEF, CHECK_FLOORPLAN_DEF the DEF of the floorplan stage and
+# CHECK_PIN_TABLE the document with the pin order table (default doc/integration.rst).
+
+source [file join [file dirname [info script]] pin_rows.tcl]
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -23,23 +26,26 @@ proc setting {file pattern} {
     if {![regexp $pattern $text -> value]} { error "check_floorplan: no match for $pattern in $file" }
     return $value
 }
-set target_utilization [setting flow/floorplan.tcl {\nset utilization ([0-9.]+)}]
-set target_aspect [setting flow/floorplan.tcl {\nset aspect ([0-9.]+)}]
 set halo [setting flow/floorplan.tcl {\nset halo ([0-9.]+)}]
 set signal_layers [setting flow/setup.tcl {set_routing_layers -signal (M[0-9]-M[0-9])}]
 set chain_clocks [setting flow/scan_stitch.tcl {\nset chain_clocks \{([^\}]*)\}}]
 
-judge [expr {abs($target_utilization - 0.52) < 1e-6}] "flow starts at 52% utilization ($target_utilization)"
-judge [expr {abs($target_aspect - 1.5) < 1e-6}] "flow sets an aspect of 1.5 ($target_aspect)"
 lassign [split [string map {M ""} $signal_layers] -] bottom_layer top_layer
 judge [expr {$bottom_layer >= 1 && $top_layer <= 7}] "signals routed on $signal_layers, within M1 to M7"
 
 # outline
-set core [$block getCoreArea]
+# The outline is fixed with the frozen RTL at 4186 sites by 559 rows, die and core alike.
+set outline_sites 4186
+set outline_rows 559
+set site [[lindex [$block getRows] 0] getSite]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
-judge [expr {abs($width / $height - 1.5) < 0.02}] [format "core %.2f x %.2f um, 1.5 to 1 wide east-west" $width $height]
+judge [expr {[$die dx] == $outline_sites * [$site getWidth] && [$die dy] == $outline_rows * [$site getHeight]
+             && [$core dx] == [$die dx] && [$core dy] == [$die dy]}] \
+    [format "outline %.3f x %.3f um, core %.3f x %.3f um, fixed at %d sites by %d rows" \
+         [um [$die dx]] [um [$die dy]] $width $height $outline_sites $outline_rows]
 
 proc utilization {block} {
     set area 0
@@ -60,7 +66,8 @@ if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
     }
     odb::read_def [$floorplan_db getTech] $::env(CHECK_FLOORPLAN_DEF)
     set start [utilization [[$floorplan_db getChip] getBlock]]
-    judge [expr {abs($start - 0.52) < 0.01}] [format "utilization %.1f%% at the floorplan stage (cells and SRAMs over the core)" [expr {100 * $start}]]
+    judge [expr {$start >= 0.51 && $start <= 0.53}] \
+        [format "utilization %.1f%% at the floorplan stage (synthesized cells and SRAMs over the core), within 51 to 53%%" [expr {100 * $start}]]
     puts [format "note: utilization %.1f%% once placed, scan and repair included" [expr {100 * $placed_utilization}]]
 } else {
     judge 0 "no floorplan DEF given for the starting utilization"
@@ -150,6 +157,97 @@ foreach bterm [$block getBTerms] {
     }
 }
 judge [expr {![llength $misplaced]}] "pins on their edges: smp_ west, dec_ east, axil_, clocks and resets north, scan_ south east of the SRAMs [lrange $misplaced 0 5]"
+
+# pin order
+# Every pin as the table gives it, to within 5 nm, which is far less than the pitch, so two swapped
+# bits fail.
+set table_file [expr {[info exists ::env(CHECK_PIN_TABLE)] ? $::env(CHECK_PIN_TABLE) : "doc/integration.rst"}]
+set table [table_pin_rows $table_file]
+set layout [layout_pin_rows $block]
+judge [expr {[llength $table] > 0 && $table eq [sort_pin_rows $table]}] \
+    "pin table of $table_file in edge order, west, north, east, south, and by offset along each edge ([llength $table] rows)"
+
+set table_pins [dict create]
+foreach row $table {
+    lassign $row pin edge layer offset
+    if {[dict exists $table_pins $pin]} { judge 0 "$pin listed twice in the pin table" }
+    dict set table_pins $pin [list $edge $layer $offset]
+}
+set tolerance 0.005
+set differ {}
+foreach row $layout {
+    lassign $row pin edge layer offset
+    if {![dict exists $table_pins $pin]} { lappend differ "$pin not in the table"; continue }
+    lassign [dict get $table_pins $pin] table_edge table_layer table_offset
+    if {$edge ne $table_edge || $layer ne $table_layer || abs($offset - $table_offset) > $tolerance} {
+        lappend differ "$pin $edge $layer $offset, table $table_edge $table_layer $table_offset"
+    }
+    dict unset table_pins $pin
+}
+foreach pin [dict keys $table_pins] { lappend differ "$pin in the table, not in the layout" }
+judge [expr {![llength $differ]}] "[llength $layout] pins at their edge, layer and offset of the pin table, within $tolerance um [lrange $differ 0 5]"
+
+# Bus bits in index order at one pitch, from the table.
+set buses [dict create]
+foreach row $table {
+    if {[regexp {^(.*)\[([0-9]+)\]$} [lindex $row 0] -> bus index]} { dict lappend buses $bus [list $index {*}[lrange $row 1 3]] }
+}
+set uneven {}
+dict for {bus bits} $buses {
+    set bits [lsort -integer -index 0 $bits]
+    set pitches {}
+    for {set index 1} {$index < [llength $bits]} {incr index} {
+        lappend pitches [format %.3f [expr {[lindex $bits $index 3] - [lindex $bits [expr {$index - 1}] 3]}]]
+    }
+    set edges [lsort -unique [lmap bit $bits { lindex $bit 1 }]]
+    if {[llength $edges] != 1 || [llength [lsort -unique $pitches]] > 1 || [lindex $pitches 0] <= 0} {
+        lappend uneven "$bus ([lsort -unique $pitches] on $edges)"
+    }
+}
+judge [expr {![llength $uneven]}] "[dict size $buses] buses in index order at one pitch $uneven"
+
+# Pins on their layer's tracks and manufacturing grid, and clear of the supply straps by the
+# layer's spacing.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set straps [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { dict lappend straps [[$box getTechLayer] getName] $box }
+        }
+    }
+}
+set off_grid {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set layer [$shape getTechLayer]
+            set track_grid [$block findTrackGrid $layer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set tracks [$track_grid getGridY]
+            } else {
+                set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set tracks [$track_grid getGridX]
+            }
+            if {[lsearch -integer -sorted $tracks $centre] < 0} { lappend off_grid "[$bterm getName] off the [$layer getName] tracks" }
+            foreach edge [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+                if {$edge % $grid} { lappend off_grid "[$bterm getName] off the manufacturing grid" }
+            }
+            set space [$layer getSpacing]
+            set on_layer [expr {[dict exists $straps [$layer getName]] ? [dict get $straps [$layer getName]] : {}}]
+            foreach strap $on_layer {
+                if {[$strap xMin] < [$shape xMax] + $space && [$shape xMin] < [$strap xMax] + $space &&
+                    [$strap yMin] < [$shape yMax] + $space && [$shape yMin] < [$strap yMax] + $space} {
+                    lappend off_grid "[$bterm getName] within [um $space] um of a [$layer getName] strap"
+                }
+            }
+        }
+    }
+}
+judge [expr {![llength $off_grid]}] "pins on their tracks and the manufacturing grid, clear of the straps [lrange [lsort -unique $off_grid] 0 5]"
 
 # clock pins over the registers
 set sum_x 0.0
