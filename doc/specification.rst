@@ -541,29 +541,27 @@ the delay lines. The planned 32 entries were set against an estimate of 50,000
 cells, but the first synthesis of the whole RTL at the slow corner gave more at
 every size, so the smallest size was taken:
 
-.. list-table:: Synthesis by register-file size (commit 382baf2, slow corner, LVT)
+.. list-table:: Synthesis by register-file size (RTL of 508f019, slow corner, LVT; ``make rf-sizes``)
    :header-rows: 1
 
    * - ``RF_ENTRIES``
      - Cells
-     - Registers
-     - Area (um2, with SRAMs)
+     - Cells of the register file
    * - 24
-     - 71,646
-     - 14,664
-     - 17,463.6
+     - 73,066
+     - 4,126
    * - 32
-     - 73,501
-     - 14,856
-     - 17,662.2
+     - 73,724
+     - 5,039
    * - 40
-     - 74,648
-     - 15,048
-     - 17,875.4
+     - 76,158
+     - 6,386
 
-The register file is a small share of the block. The writer and scheduler
-(about 21,500 cells) and the engine's lanes, tap banks and LMS path (about
-42,000) hold most of it.
+The register file is a small share of the block (5.6% of the cells at
+synthesis). The writer and scheduler (about 21,600 cells) and the rest of the
+engine (about 38,300, of which the lanes, tap banks and LMS path take 23,600)
+hold most of it. :doc:`register_file` gives the cells by unit and the read
+ports' slack.
 
 The decision loop closes in one slot. With ``z[n]`` registered at edge *E*, the
 slicer decision is registered at *E*\ +1, the noise estimate ``v[n]`` is written
@@ -715,5 +713,12 @@ symbols), each shown failing by a bench run or a layout check first, and it is
 frozen again at commit 508f019. Synthesis at the slow corner with the
 constraints of 5a60c5c gives 73,066 cells (14,761 registers) and 17,562.4 um2
 including the SRAMs, against 71,113 cells at 1741135, and 52% starting
-utilization at 1.5:1 gives a die of 226.04 by 150.93 um. A later RTL change needs a reason from a report, a review or a
+utilization at 1.5:1 gives the fixed outline of 226.044 by 150.930 um (see
+the floorplan). A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit message.
+
+Since 508f019 the RTL has changed only in its assertions, which now wait for
+their domain's reset, and in the span queue, whose ``view`` array has one
+driver (ab69337). Synthesis of ab69337 gives the netlist of 508f019 byte for
+byte, and the equivalence tool proves that netlist equal to the RTL of
+ab69337 (``make equivalence-frozen``, run record ``assertions_ab69337``).
