@@ -28,6 +28,12 @@ COUNTERS = {0x020: "discarded", 0x024: "dropped", 0x028: "aborted", 0x02C: "skip
 # the specification does not fix the order against a window access
 RAM_MARGIN = 64
 
+# end sequence: edges after E at which the RAMs take tap word i (E+12+i), the
+# burst state or word 14 after them, and lag word k (E+8+2k), while no start
+# sequence shares the filter-state port
+TAP_WRITE_EDGE = 12
+LAG_WRITE_EDGE = 8
+
 
 class Ambiguous(Exception):
     """The case depends on a point that the specification leaves open."""
@@ -167,6 +173,9 @@ class Block:
         self.fs_ram = [None] * 256
         self.lag_ram = [None] * 256
         self.ram_busy = {}
+        self.end_writes = []
+        self.end_shared = None
+        self.either = {}
         self.channels = [Channel(c) for c in range(16)]
         self.record_serial = 0
         self.burst_serial = 0
@@ -180,8 +189,6 @@ class Block:
         self.bus_index = 0
         self.bus_state = None
         self.bus_prev_end = 0
-        self.read_hold = 0
-        self.write_hold = 0
         self.max_region = [0] * 16
         self.now = 0
         self.finished = []
@@ -194,6 +201,9 @@ class Block:
         self.mu = 0
         self.modulation = 0
         self.ctl_view = (0, 0, 0)
+        if not self.options.without("holds_kept") or not hasattr(self, "read_hold"):
+            self.read_hold = 0
+            self.write_hold = 0
 
     def enable(self):
         return self.ctl_view[0] & 1
@@ -537,6 +547,8 @@ class Block:
 
         record.history_in = cycle + HISTORY_READ
         self.touch_ram(record.channel, cycle)
+        if any(entry[0] > cycle for entry in self.end_writes):
+            self.end_shared = cycle
         taps = [unpack_tap(self.fs_word(16 * record.channel + i) >> (32 * half))
                 for i in range(12) for half in (0, 1)]
         history = []
@@ -580,6 +592,8 @@ class Block:
         return entry
 
     def fs_word(self, address):
+        if (id(self.fs_ram), address) in self.either:
+            raise AssertionError("the engine reads filter-state word %d after a cut write" % address)
         value = self.fs_ram[address]
         if value is None:
             raise AssertionError("filter-state word %d read before it was written" % address)
@@ -679,16 +693,23 @@ class Block:
         run = engine["run"]
         taps = run.finish()
         base = 16 * record.channel
+        self.end_writes = [entry for entry in self.end_writes if entry[0] > cycle]
+        self.end_shared = None
         for i in range(12):
-            self.fs_ram[base + i] = pack_tap(taps[2 * i]) | (pack_tap(taps[2 * i + 1]) << 32)
+            self.end_write(self.fs_ram, base + i, pack_tap(taps[2 * i]) | (pack_tap(taps[2 * i + 1]) << 32),
+                           cycle + TAP_WRITE_EDGE + i)
         if record.burst:
             v_line = run.v_line
-            self.fs_ram[base + 12] = pack_sample12(v_line[0]) | (pack_sample12(v_line[1]) << 32)
-            self.fs_ram[base + 13] = pack_sample12(v_line[2]) | (pack_sample12(v_line[3]) << 32)
-            self.fs_ram[base + 15] = run.lfsr & 0x7F
+            self.end_write(self.fs_ram, base + 12, pack_sample12(v_line[0]) | (pack_sample12(v_line[1]) << 32),
+                           cycle + TAP_WRITE_EDGE + 12)
+            self.end_write(self.fs_ram, base + 13, pack_sample12(v_line[2]) | (pack_sample12(v_line[3]) << 32),
+                           cycle + TAP_WRITE_EDGE + 13)
+            self.end_write(self.fs_ram, base + 15, run.lfsr & 0x7F, cycle + TAP_WRITE_EDGE + 14)
         else:
             for k in range(16):
                 old = self.lag_ram[base + k]
+                if (id(self.lag_ram), base + k) in self.either:
+                    raise AssertionError("the engine adds into lag word %d after a cut write" % (base + k))
                 if old is None:
                     raise AssertionError("lag word %d read before it was written" % (base + k))
                 lag_i = sat32(to_signed(old, 32) + run.bank[k][0])
@@ -696,13 +717,16 @@ class Block:
                 if self.options.without("lag_wrap"):
                     lag_i = to_signed(old, 32) + run.bank[k][0]
                     lag_q = to_signed(old >> 32, 32) + run.bank[k][1]
-                self.lag_ram[base + k] = (lag_i & 0xFFFFFFFF) | ((lag_q & 0xFFFFFFFF) << 32)
+                self.end_write(self.lag_ram, base + k, (lag_i & 0xFFFFFFFF) | ((lag_q & 0xFFFFFFFF) << 32),
+                               cycle + LAG_WRITE_EDGE + 2 * k)
             count = self.fs_word(base + 14) & 0xFFFFFFFF
-            self.fs_ram[base + 14] = min(0xFFFFFFFF, count + run.symbols)
+            total = min(0xFFFFFFFF, count + run.symbols)
             if self.options.without("lag_wrap"):
-                self.fs_ram[base + 14] = (count + run.symbols) & 0xFFFFFFFF
+                total = (count + run.symbols) & 0xFFFFFFFF
+            self.end_write(self.fs_ram, base + 14, total, cycle + TAP_WRITE_EDGE + 12)
             if self.lag_clear_pending & (1 << record.channel):
                 self.clear_lags(record.channel, cycle)
+                self.end_shared = cycle
         self.touch_ram(record.channel, cycle)
         self.log(cycle, "end %s after %d symbols" % (record.describe(), run.symbols))
 
@@ -710,6 +734,36 @@ class Block:
             self.send_aborted(record, cycle + 4, engine["settings"])
         self.engine = None
         self.engine_free = cycle
+
+    def drop_end_writes(self, cycle):
+        # Words of an end sequence that the RAM takes at the edge the domain enters
+        # reset or earlier stay written, and the later ones are never written.
+        last = cycle
+        if self.options.without("write_at_reset"):
+            last = cycle - 1
+        if self.options.without("write_stops"):
+            last = cycle + 1
+        dropped = [entry for entry in self.end_writes if entry[0] > last]
+        self.end_writes = []
+        if not dropped:
+            return
+        if self.end_shared is not None:
+            self.ambiguous(cycle, "core reset while a start sequence shares the filter-state port with "
+                                  "the end sequence of %d" % self.end_shared)
+        edge, ram, address, _ = dropped[0]
+        stray = ram[address]
+        for edge, ram, address, old in reversed(dropped):
+            ram[address] = old
+        if self.options.without("address_kept"):
+            # the request survives the reset with its address cleared
+            ram[0] = stray
+        self.log(cycle, "core reset drops %d end-sequence writes from edge %d" % (len(dropped), dropped[0][0]))
+
+    def end_write(self, ram, address, value, edge):
+        # written at once, with the RAM edge kept so that a core reset can take back later words
+        self.end_writes.append((edge, ram, address, ram[address]))
+        ram[address] = value
+        self.either.pop((id(ram), address), None)
 
     def finish_record(self, record, cycle):
         record.ended = cycle
@@ -774,7 +828,7 @@ class Block:
     def bus_access(self, cycle, op):
         """Returns (response, read data); response 0 OKAY, 2 SLVERR."""
         address = op.addr
-        write = op.op in ("WRITE", "WRITE_ERR", "WRITE_HELD")
+        write = op.op in ("WRITE", "WRITE_ERR", "WRITE_HELD", "WRITE_CUT")
         strobe = (op.arg & 0xF) if op.op == "WRITE_ERR" else 0xF
         core_reset = self.in_reset(self.core_reset_edges, cycle)
         if write and strobe != 0xF:
@@ -789,19 +843,38 @@ class Block:
             high = (address >> 2) & 1
             ram = self.lag_ram if lag else self.fs_ram
             channel = word // 16
+            key = (id(ram), word)
             if write:
                 if high:
+                    if op.op == "WRITE_CUT":
+                        raise AssertionError("a cut write must be a low half")
                     self.write_hold = op.data
                 else:
                     self.ram_hazard(channel, cycle, "window write")
+                    if op.op == "WRITE_CUT":
+                        # a control reset may take it back whole, so later reads allow both words
+                        if key in self.either:
+                            raise AssertionError("second cut write to word %d" % word)
+                        self.either[key] = ram[word]
+                    else:
+                        self.either.pop(key, None)
                     ram[word] = op.data | (self.write_hold << 32)
                 return 0, 0
+            either = op.op == "READ_EITHER"
             if high:
+                if isinstance(self.read_hold, tuple) != either:
+                    raise AssertionError("high half of word %d read with %s" % (word, op.op))
                 return 0, self.read_hold
             self.ram_hazard(channel, cycle, "window read")
             value = ram[word]
             if value is None:
                 raise AssertionError("window read of word %d before it was written" % word)
+            if either:
+                other = self.either.get(key, value)
+                self.read_hold = (value >> 32, other >> 32)
+                return 0, (value & 0xFFFFFFFF, other & 0xFFFFFFFF)
+            if key in self.either:
+                raise AssertionError("word %d after a cut write needs READ_EITHER" % word)
             self.read_hold = value >> 32
             return 0, value & 0xFFFFFFFF
         if address == 0x000:
@@ -858,7 +931,10 @@ class Block:
                 op = self.bus_ops[self.bus_index]
                 start = max(op.cycle, self.bus_prev_end + 2)
                 start += start % 2
-                state = {"op": op, "start": start, "effect": start + latency // 2,
+                # A cut operation acts at its start, so that a control reset later in
+                # it finds the kept halves and the RAM as the operation left them.
+                effect = start if op.op in ("WRITE_CUT", "READ_CUT") else start + latency // 2
+                state = {"op": op, "start": start, "effect": effect,
                          "end": start + latency, "result": None}
                 self.bus_state = state
             if cycle < state["effect"] and state["result"] is None:
@@ -867,7 +943,7 @@ class Block:
             if state["result"] is None:
                 # the testbench drives the request after the start edge, so
                 # the port first samples it one ctl_clk edge later
-                if self.in_reset(self.ctl_reset_edges, state["start"] + 2):
+                if self.in_reset(self.ctl_reset_edges, state["start"] + 2) and op.op not in ("WRITE_CUT", "READ_CUT"):
                     self.ambiguous(cycle, "bus operation %r starts while the control port is in reset" % op)
                 if op.op == "WAIT_DEC":
                     if self.transfers < op.data:
@@ -882,8 +958,9 @@ class Block:
                         state["end"] = retry + latency
                         return
                     state["result"] = (response, data)
-                    self.log(cycle, "bus %s %#x -> %s %#x" % (op.op, op.addr,
-                                                             "OKAY" if response == 0 else "SLVERR", data))
+                    shown = "%#x or %#x" % data if isinstance(data, tuple) else "%#x" % data
+                    self.log(cycle, "bus %s %#x -> %s %s" % (op.op, op.addr,
+                                                            "OKAY" if response == 0 else "SLVERR", shown))
             if cycle < state["end"]:
                 return
             self.bus_results.append((op, state["result"], state["start"], state["effect"]))
@@ -948,14 +1025,11 @@ class Block:
         if cycle > 1:
             if self.output and self.output[0].load is not None and self.output[0].load < cycle + 2:
                 self.ambiguous(cycle, "core reset while a decision word is at the port")
-            for channel in range(16):
-                for moment in self.ram_busy.get(channel, ()):
-                    if 0 <= cycle - moment <= 2 * RAM_MARGIN:
-                        self.ambiguous(cycle, "core reset during the engine's RAM access of ch%d" % channel)
             for offset in range(1, 5):
                 if cycle - offset in self.samples:
                     self.ambiguous(cycle, "sample just before the core reset")
             self.log(cycle, "core reset")
+            self.drop_end_writes(cycle)
         if self.options.without("span_kept") and cycle > 1:
             kept = [(channel.span, channel.burst_id, channel.opened_piece) for channel in self.channels]
             word_sent = self.word_sent
@@ -1040,6 +1114,12 @@ def main(argv=None):
             status = 1
         if op.op in ("WRITE", "WRITE_HELD") and response != 0:
             print("write %#x answered SLVERR in the model" % op.addr)
+            status = 1
+        if op.op == "READ_CUT" and data != op.data:
+            print("read %#x: model %#x, file %#x" % (op.addr, data, op.data))
+            status = 1
+        if op.op == "READ_EITHER" and (response != 0 or data != (op.data, op.arg)):
+            print("read %#x: model %r, file %#x or %#x" % (op.addr, data, op.data, op.arg))
             status = 1
         if op.op == "READ_MASK" and (response != 0 or (data & op.arg) != op.data):
             print("masked read %#x: model %#x, file %#x under %#x" % (op.addr, data, op.data, op.arg))

@@ -15,11 +15,15 @@ OPS = {
     "READ_MASK": 0x15,
     "WAIT_DEC": 0x16,
     "WRITE_HELD": 0x17,
+    "WRITE_CUT": 0x18,
+    "READ_CUT": 0x19,
+    "READ_EITHER": 0x1A,
     "FIGURE": 0x20,
 }
 NAMES = {code: name for name, code in OPS.items()}
 TIMED = {"SAMPLE", "READY", "CORE_RESET", "CTL_RESET"}
-BUS = {"WRITE", "WRITE_ERR", "READ", "READ_ERR", "POLL", "READ_MASK", "WAIT_DEC", "WRITE_HELD"}
+BUS = {"WRITE", "WRITE_ERR", "READ", "READ_ERR", "POLL", "READ_MASK", "WAIT_DEC", "WRITE_HELD",
+       "WRITE_CUT", "READ_CUT", "READ_EITHER"}
 END_LINE = "F" * 32
 
 

@@ -171,6 +171,18 @@ class Scenario:
         """Write whose response the master leaves pending until a control reset drops it."""
         self.bus("WRITE_HELD", cycle, addr=address, data=data)
 
+    def write_cut(self, address, data, cycle=0):
+        """Window write of a low half that a control reset may cut."""
+        self.bus("WRITE_CUT", cycle, addr=address, data=data)
+
+    def read_cut(self, address, cycle=0):
+        """Read that a control reset may cut, checked only if it is answered."""
+        self.bus("READ_CUT", cycle, addr=address)
+
+    def read_either(self, address, cycle=0):
+        """Read of a word after a cut write: the word as written or as before."""
+        self.bus("READ_EITHER", cycle, addr=address)
+
     def write_error(self, address, data, strobes=0xF, cycle=0):
         self.bus("WRITE_ERR", cycle, addr=address, arg=strobes, data=data)
 
@@ -323,7 +335,15 @@ class Scenario:
                     event.data = data
                 else:
                     event.data = data & event.arg
-            elif event.op in ("WRITE", "WRITE_ERR", "WRITE_HELD", "READ_ERR", "POLL", "WAIT_DEC"):
+            elif event.op == "READ_CUT":
+                op, (response, data), _, _ = next(results)
+                assert op.op == event.op and op.addr == event.addr
+                event.data = data
+            elif event.op == "READ_EITHER":
+                op, (response, data), _, _ = next(results)
+                assert op.op == event.op and op.addr == event.addr
+                event.data, event.arg = data
+            elif event.op in ("WRITE", "WRITE_ERR", "WRITE_HELD", "WRITE_CUT", "READ_ERR", "POLL", "WAIT_DEC"):
                 next(results)
 
         for check in self.checks:
