@@ -27,6 +27,9 @@ module bdm_tb;
   localparam logic [7:0] OP_READ_MASK = 8'h15;
   localparam logic [7:0] OP_WAIT_DEC = 8'h16;
   localparam logic [7:0] OP_WRITE_HELD = 8'h17;
+  localparam logic [7:0] OP_WRITE_CUT = 8'h18;
+  localparam logic [7:0] OP_READ_CUT = 8'h19;
+  localparam logic [7:0] OP_READ_EITHER = 8'h1A;
   localparam logic [7:0] OP_FIGURE = 8'h20;
 
   localparam logic [12:0] ADDRESS_ID = 13'h000;
@@ -38,6 +41,9 @@ module bdm_tb;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam logic [1:0] CUT_DONE = 2'b01;
+  localparam logic [1:0] CUT_DROPPED = 2'b10;
 
   // clocks
   real period_ns = 1.0;
@@ -163,6 +169,12 @@ module bdm_tb;
   bit r_waiting = 1'b0;
   bit read_again = 1'b0;
 
+  // outcomes of the last cut write that later reads still allow, and how the cuts fell
+  logic [1:0] cut_allowed = 2'b00;
+  int cuts_answered = 0;
+  int cuts_pending = 0;
+  int cuts_refused = 0;
+
   // configuration registers as last written, read back once the case is done
   logic [31:0] shadow_ctrl = '0;
   logic [31:0] shadow_mu = '0;
@@ -194,7 +206,19 @@ module bdm_tb;
   endfunction
 
   function automatic bit is_axi_op(input logic [7:0] op);
-    return op >= OP_WRITE && op <= OP_WRITE_HELD;
+    return op >= OP_WRITE && op <= OP_READ_EITHER;
+  endfunction
+
+  function automatic bit is_cut_op(input logic [7:0] op);
+    return op == OP_WRITE_CUT || op == OP_READ_CUT;
+  endfunction
+
+  // the next bus operation is a cut operation due by this edge
+  function automatic bit next_is_cut(input int edge_number);
+    for (int i = axi_pointer; i < event_count; i++)
+      if (is_axi_op(event_op(i)))
+        return is_cut_op(event_op(i)) && int'(event_cycle(i)) <= edge_number;
+    return 1'b0;
   endfunction
 
   function automatic bit core_low(input int edge_number);
@@ -230,6 +254,9 @@ module bdm_tb;
       OP_POLL: return "POLL";
       OP_READ_MASK: return "READ_MASK";
       OP_WRITE_HELD: return "WRITE_HELD";
+      OP_WRITE_CUT: return "WRITE_CUT";
+      OP_READ_CUT: return "READ_CUT";
+      OP_READ_EITHER: return "READ_EITHER";
       default: return "WAIT_DEC";
     endcase
   endfunction
@@ -402,16 +429,24 @@ module bdm_tb;
 
     // The master keeps every valid low while the reset port is low. It also keeps both response readies low
     // until the domain leaves reset, so that a response valid that the reset fails to clear stays visible.
+    // A cut operation, unlike the others, can start while the port is low and goes on as usual up to the edge
+    // at which the domain is in reset. There it ends with the outcome that its handshakes so far allow.
     if (ctl_low(edge_number)) begin
       shadow_ctrl = '0;
       shadow_mu = '0;
       shadow_modulation = '0;
-      if (aw_pending || w_pending || ar_pending || b_waiting || r_waiting)
+      if (operation_active && is_cut_op(operation_code)) begin
+        if (ctl_in_reset(edge_number))
+          end_cut(edge_number);
+      end else if (aw_pending || w_pending || ar_pending || b_waiting || r_waiting) begin
         fail({operation_text(), " is still in flight when the control reset is asserted"});
-      axil_awvalid = 1'b0;
-      axil_wvalid = 1'b0;
-      axil_arvalid = 1'b0;
-      return;
+      end
+      if (ctl_in_reset(edge_number) || !(operation_active || next_is_cut(edge_number))) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_arvalid = 1'b0;
+        return;
+      end
     end
 
     // next operation
@@ -421,6 +456,8 @@ module bdm_tb;
         continue;
       end
       if (int'(event_cycle(axi_pointer)) > edge_number)
+        break;
+      if (ctl_low(edge_number) && !is_cut_op(event_op(axi_pointer)))
         break;
 
       operation_active = 1'b1;
@@ -433,7 +470,7 @@ module bdm_tb;
       axi_pointer++;
 
       case (operation_code)
-        OP_WRITE, OP_WRITE_ERR, OP_WRITE_HELD: begin
+        OP_WRITE, OP_WRITE_ERR, OP_WRITE_HELD, OP_WRITE_CUT: begin
           if (b_held && operation_code != OP_WRITE_HELD)
             fail({operation_text(), " starts while a write response is held"});
           aw_pending = 1'b1;
@@ -457,7 +494,8 @@ module bdm_tb;
       finish_operation(edge_number);
 
     // register read-back after the last operation of the case
-    if (!operation_active && axi_pointer >= event_count && readback_index < READBACK_COUNT) begin
+    if (!operation_active && axi_pointer >= event_count && readback_index < READBACK_COUNT && !ctl_low(edge_number))
+    begin
       operation_active = 1'b1;
       operation_index = 0;
       operation_code = OP_READ_MASK;
@@ -505,6 +543,46 @@ module bdm_tb;
     last_progress_edge = edge_number;
   endtask
 
+  // A cut write whose address or data was not taken before the reset is dropped. One that was taken but not
+  // answered may be carried out or dropped, each whole. A cut read only loses its response.
+  task automatic end_cut(input int edge_number);
+    string outcome;
+    if (operation_code == OP_WRITE_CUT) begin
+      if (aw_pending || w_pending) begin
+        cut_allowed = CUT_DROPPED;
+        cuts_refused++;
+        outcome = "not taken, so dropped";
+      end else begin
+        cut_allowed = CUT_DONE | CUT_DROPPED;
+        cuts_pending++;
+        outcome = "taken without a response, so carried out or dropped";
+      end
+    end else begin
+      if (ar_pending)
+        cuts_refused++;
+      else
+        cuts_pending++;
+      outcome = ar_pending ? "not taken" : "taken without a response";
+    end
+    $display("bench: %s cut by the control reset at cycle %0d, %s", operation_text(), edge_number, outcome);
+    aw_pending = 1'b0;
+    w_pending = 1'b0;
+    ar_pending = 1'b0;
+    b_waiting = 1'b0;
+    r_waiting = 1'b0;
+    finish_operation(edge_number);
+  endtask
+
+  function automatic string allowed_text();
+    case (cut_allowed)
+      CUT_DONE: return $sformatf("0x%08x (cut write carried out)", operation_data);
+      CUT_DROPPED: return $sformatf("0x%08x (cut write dropped)", operation_argument);
+      2'b11: return $sformatf("0x%08x or 0x%08x (cut write carried out or dropped)", operation_data,
+                              operation_argument);
+      default: return "nothing (no cut write before)";
+    endcase
+  endfunction
+
   // control domain outputs at ctl_clk edge `edge_number`
   task automatic check_ctl(input int edge_number);
     bit aw_handshake;
@@ -540,6 +618,9 @@ module bdm_tb;
     if (!b_held && !b_waiting && axil_bvalid === 1'b1)
       fail("write response valid with no write outstanding");
 
+    if (ctl_in_reset(edge_number) && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
+      fail($sformatf("AXI4-Lite ready high while the control domain is in reset (aw %b w %b ar %b)", axil_awready,
+                     axil_wready, axil_arready));
     if (ctl_in_reset(edge_number) && (aw_handshake || w_handshake || ar_handshake || b_handshake || r_handshake))
       fail($sformatf("AXI4-Lite handshake while the control domain is in reset (aw %0d w %0d ar %0d b %0d r %0d)",
                      aw_handshake, w_handshake, ar_handshake, b_handshake, r_handshake));
@@ -563,8 +644,12 @@ module bdm_tb;
       if (!b_waiting)
         fail("write response with no write outstanding");
       b_waiting = 1'b0;
-      if (operation_code == OP_WRITE && axil_bresp != RESP_OKAY)
+      if ((operation_code == OP_WRITE || operation_code == OP_WRITE_CUT) && axil_bresp != RESP_OKAY)
         fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_bresp));
+      if (operation_code == OP_WRITE_CUT) begin
+        cut_allowed = CUT_DONE;
+        cuts_answered++;
+      end
       if (operation_code == OP_WRITE_ERR && axil_bresp != RESP_SLVERR)
         fail($sformatf("%s answered %0d, expected SLVERR", operation_text(), axil_bresp));
       if (operation_code == OP_WRITE && operation_address == ADDRESS_CTRL)
@@ -581,11 +666,25 @@ module bdm_tb;
         fail("read response with no read outstanding");
       r_waiting = 1'b0;
       case (operation_code)
-        OP_READ: begin
+        OP_READ, OP_READ_CUT: begin
           if (axil_rresp != RESP_OKAY)
             fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_rresp));
           if (axil_rdata != operation_data)
             fail($sformatf("%s read 0x%08x, expected 0x%08x", operation_text(), axil_rdata, operation_data));
+          if (operation_code == OP_READ_CUT)
+            cuts_answered++;
+          finish_operation(edge_number);
+        end
+        OP_READ_EITHER: begin
+          logic [1:0] matching;
+          if (axil_rresp != RESP_OKAY)
+            fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_rresp));
+          matching = {axil_rdata == operation_argument, axil_rdata == operation_data};
+          if ((matching & cut_allowed) == 2'b00)
+            fail($sformatf("%s read 0x%08x, expected %s", operation_text(), axil_rdata, allowed_text()));
+          if (cut_allowed == (CUT_DONE | CUT_DROPPED) && (matching & cut_allowed) != cut_allowed)
+            $display("bench: %s finds the cut write %0s", operation_text(), matching[0] ? "carried out" : "dropped");
+          cut_allowed &= matching;
           finish_operation(edge_number);
         end
         OP_READ_ERR: begin
@@ -800,6 +899,9 @@ module bdm_tb;
       if (tail_end_edge != 0 && next_edge >= tail_end_edge) begin
         check_end();
         $display("bench: %0d decisions, %0d AXI operations, %0d cycles", received_count, axi_done_count, next_edge);
+        if (cuts_answered + cuts_pending + cuts_refused > 0)
+          $display("bench: cut operations %0d answered, %0d taken without a response, %0d not taken", cuts_answered,
+                   cuts_pending, cuts_refused);
         $display("BENCH PASS");
         $finish;
       end
