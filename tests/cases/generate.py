@@ -1469,6 +1469,145 @@ def held_response(folder, seed=149):
     return scenario
 
 
+# resets in the middle of an access
+
+RESET_BURST_PHASES = range(10, 28)
+RESET_IDLE_PHASES = range(0, 41)
+RESET_POINT_CYCLES = 1800
+
+
+def core_reset_access(folder, seed=151):
+    scenario = Scenario("core_reset_access", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    scenario.write(MU, mu_word(12, 11, 10))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+    lines = channel_lines(rng)
+
+    # One record at a time on an idle engine, each followed by a core reset at
+    # its own edge from the end E of its last slot: bursts from E+10 (the last
+    # decision word has left) to E+27, across the write-back of words 0 to 15,
+    # and idle spans from E to E+40, across the lag addition and word 14.
+    points = [(True, phase) for phase in RESET_BURST_PHASES] + [(False, phase) for phase in RESET_IDLE_PHASES]
+    length = 60
+    begin = start + 400
+    bases = []
+    for number, (burst, phase) in enumerate(points):
+        channel = number % 16
+        base = begin + RESET_POINT_CYCLES * number
+        stream = Stream(channel, lines[channel], rng)
+        if burst:
+            stream.burst(4, 4)
+        else:
+            # 16 idle symbols of history, so that every lag of the 4-symbol span grows
+            stream.idle(16, first=False, last=False)
+            stream.idle(4)
+        scenario.place(stream, base, spacing=6)
+        bases.append((base, channel, burst, phase))
+
+    def place_resets(block):
+        if any(event.op == "CORE_RESET" for event in scenario.events):
+            return
+        # bus operations keep their file order, so these go before the end of the run
+        added = len(scenario.events)
+        for base, channel, burst, phase in bases:
+            record = [r for r in block.finished if r.channel == channel and r.picked >= base][0]
+            entered = record.ended + phase
+            low = entered - 2
+            scenario.core_reset(low, length)
+            released = low + length
+            # A window write while the domain is in reset is refused and changes nothing.
+            scenario.write_error(FS_BASE + 8 * (16 * channel + 13), 0x5A5A5A5A, cycle=entered + 6)
+            # The samples at edges 1 and 2 after the release would each add a decision
+            # word, and the one at edge 3 must be taken.
+            for offset, other in ((0, 5), (1, 6), (2, 8)):
+                scenario.sample(released + offset, (channel + other) % 16, PAYLOAD, (700, -700),
+                                first=True, last=True)
+            first = released + 60
+            if burst:
+                words = [(FS_BASE, 16 * channel + index) for index in range(16)]
+            else:
+                words = [(FS_BASE, 16 * channel + index) for index in (0, 1, 2, 3, 14)]
+                words += [(LAG_BASE, 16 * channel + k) for k in range(16)]
+            for number, (window_base, word) in enumerate(words):
+                scenario.read_word(window_base, word, cycle=first if number == 0 else 0)
+        placed = scenario.events[added:]
+        del scenario.events[added:]
+        scenario.events[end_of_points:end_of_points] = placed
+    scenario.probes.append(place_resets)
+
+    def access_checks(block):
+        # a reset at E itself leaves the record unfinished
+        for base, channel, burst, phase in bases:
+            if phase == 0:
+                continue
+            record = [r for r in block.finished if r.channel == channel and r.picked >= base][0]
+            assert record.burst == burst and record.length == (8 if burst else 4), record.describe()
+    scenario.checks.append(access_checks)
+
+    end_of_points = len(scenario.events)
+    scenario.settle(cycle=begin + RESET_POINT_CYCLES * len(points))
+    for word in range(256):
+        scenario.read_word(FS_BASE, word)
+    for word in range(256):
+        scenario.read_word(LAG_BASE, word)
+    return scenario
+
+
+def ctl_reset_access(folder, seed=157):
+    scenario = Scenario("ctl_reset_access", seed)
+    rng = scenario.rng
+    scenario.initialise()
+
+    # Each point issues one window access at a pinned cycle X and lowers ctl_rst_n
+    # at X-2 to X+16, so the domain enters reset from X+2 to X+20, before the
+    # address is taken, before, at and after the access's RAM edge and after its
+    # response. At X-2 a second point starts the access one ctl_clk edge later,
+    # so that one of the two finds the port's readies low. The first operation
+    # after the release is presented at ctl_clk edge 2 and taken at edge 3.
+    length = 30
+    phases = [(0, offset) for offset in range(-2, 18, 2)] + [(2, 0), (4, 2), (6, 4)]
+    period = 700
+    cycle = scenario.bus_deadline() + 200
+    for window_base, window in ((FS_BASE, 0), (LAG_BASE, 1)):
+        for kind in ("write", "read"):
+            for step, (delay, offset) in enumerate(phases):
+                channel = (2 * step + window) % 16
+                word = 16 * channel + (13 if window_base == FS_BASE else 7)
+                address = window_base + 8 * word
+                access = cycle + 100 + delay
+                if kind == "write":
+                    value = rng.getrandbits(64) | (1 << 63) | 1
+                    scenario.write(address + 4, value >> 32, cycle=cycle)
+                    scenario.write_cut(address, value & 0xFFFFFFFF, cycle=access)
+                else:
+                    scenario.read_cut(address, cycle=access)
+                low = cycle + 100 + offset
+                scenario.ctl_reset(low, length)
+                # Both kept halves are cleared by the reset, so the high half reads
+                # zero and a low half written alone gets a zero high half.
+                scenario.read(address + 4, cycle=low + length + 2)
+                scratch = word + 1
+                scenario.write(window_base + 8 * scratch, 0x0F0F0F0F)
+                if kind == "write":
+                    scenario.read_either(address)
+                    scenario.read_either(address + 4)
+                    # a known word again, so that the final read-back is exact
+                    scenario.write_word(window_base, word, rng.getrandbits(64))
+                else:
+                    scenario.read_word(window_base, word)
+                scenario.read_word(window_base, scratch)
+                cycle += period
+
+    scenario.settle(cycle=cycle)
+    for word in range(256):
+        scenario.read_word(FS_BASE, word)
+    for word in range(256):
+        scenario.read_word(LAG_BASE, word)
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "short_spans": short_spans,
@@ -1490,6 +1629,8 @@ RUNS = {
     "idle_pieces": idle_pieces,
     "idle_banks": idle_banks,
     "held_response": held_response,
+    "core_reset_access": core_reset_access,
+    "ctl_reset_access": ctl_reset_access,
 }
 
 
