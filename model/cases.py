@@ -310,10 +310,11 @@ class Scenario:
                 ways.append("figure")
         return ways
 
-    def build(self, folder):
+    def build(self, folder, fault=None):
+        """Writes the run; with a fault, from a model without that fix, as a bad input for the bench."""
         self.prepare()
-        variants = [dict(latency=NOMINAL_LATENCY)]
-        variants += [dict(latency=latency) for latency in BUS_LATENCIES]
+        variants = [dict(latency=NOMINAL_LATENCY, fault=fault)]
+        variants += [dict(latency=latency, fault=fault) for latency in BUS_LATENCIES]
         blocks = [self.run_model(**variant) for variant in variants]
         nominal = blocks[0]
         reference = observed(nominal)

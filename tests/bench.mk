@@ -18,7 +18,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 -include tools/sim.mk
 
-.PHONY: bench bench-rf24 bench-rf40 bench-fourstate
+.PHONY: bench bench-rf24 bench-rf40 bench-fourstate bench-reset-fails
 
 bench: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP)
 	$(BENCH_RUN) $(BENCH_DIR)/rtl/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" $<
@@ -35,8 +35,25 @@ bench-fourstate: $(BENCH_DIR)/fourstate/files.f
 	$(BENCH_RUN) $(BENCH_DIR)/fourstate/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" \
 		$(call BENCH_SIM_COMMAND,$<,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_DIR)/fourstate/cache)
 
+# The reset-access runs must fail on bad inputs: expected data from a model that moves the reset
+# edge by one or writes a second word or keeps the window halves over a control reset, read-backs
+# that allow only one outcome of a cut write, and a control block whose readies are not cut by
+# its reset.
+BENCH_BAD_DIR := $(BENCH_DIR)/bad
+BENCH_BAD_CASES := core_reset_access-write_at_reset core_reset_access-write_stops core_reset_access-address_kept \
+	ctl_reset_access-holds_kept ctl_reset_access-always_dropped ctl_reset_access-always_done
+
+bench-reset-fails: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP) $(BENCH_DIR)/readies/obj/V$(BENCH_TOP)
+	rm -rf $(BENCH_BAD_DIR)/cases && mkdir -p $(BENCH_BAD_DIR)/cases
+	python3 -c 'import sys; sys.path.insert(0, "tests/cases"); import generate; \
+		generate.reset_access_variants("$(BENCH_BAD_DIR)/cases")'
+	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_BAD_DIR)/logs $(BENCH_PERIOD_NS) \
+		"$(addprefix ../../$(BENCH_BAD_DIR)/cases/,$(BENCH_BAD_CASES))" $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP)
+	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/readies/logs $(BENCH_PERIOD_NS) "ctl_reset_access" \
+		$(BENCH_DIR)/readies/obj/V$(BENCH_TOP)
+
 # file lists
-.SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f
+.SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f $(BENCH_DIR)/readies/files.f
 
 $(BENCH_DIR)/rtl/files.f: rtl/files.f
 	mkdir -p $(@D)
@@ -51,6 +68,14 @@ $(BENCH_DIR)/rf%/files.f: rtl/files.f rtl/bdm.sv
 	grep -qE 'RF_ENTRIES[[:space:]]*=[[:space:]]*$*\b' $(@D)/bdm.sv
 	sed 's#^rtl/bdm\.sv$$#$(@D)/bdm.sv#' $< > $@
 	grep -qx '$(@D)/bdm.sv' $@
+
+# a copy of the control block whose AXI4-Lite readies ignore the synchronized reset
+$(BENCH_DIR)/readies/files.f: rtl/files.f rtl/bdm_cfg.sv
+	mkdir -p $(@D)
+	sed -E 's/^(  assign axil_(aw|w|ar)ready = [a-z_]+) && rst_n;/\1;/' rtl/bdm_cfg.sv > $(@D)/bdm_cfg.sv
+	test "$$(grep -cE '^  assign axil_(aw|w|ar)ready = [a-z_]+;' $(@D)/bdm_cfg.sv)" = 3
+	sed 's#^rtl/bdm_cfg\.sv$$#$(@D)/bdm_cfg.sv#' $< > $@
+	grep -qx '$(@D)/bdm_cfg.sv' $@
 
 $(BENCH_DIR)/fourstate/files.f: rtl/files.f $(BENCH_MODELS) $(BENCH_FILES)
 	mkdir -p $(@D)

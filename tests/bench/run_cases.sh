@@ -1,8 +1,10 @@
 #!/bin/bash
 # Runs the testbench once per case and counts the runs whose last line is BENCH PASS.
 # Usage: run_cases.sh LOG_DIR PERIOD_NS "CASE..." COMMAND [ARGUMENT...]
+# With BENCH_EXPECT=fail every run must fail, as it must on a bad input.
 
 set -u
+expect=${BENCH_EXPECT:-pass}
 
 log_dir=$1
 period_ns=$2
@@ -20,7 +22,7 @@ if [ -z "$cases" ]; then
 fi
 
 for name in $cases; do
-    log=$log_dir/$name.log
+    log=$log_dir/$(basename "$name").log
     start=$(date +%s%N)
     "$@" +test="$name" +period_ns="$period_ns" > "$log" 2>&1
     status=$?
@@ -42,4 +44,9 @@ for name in $cases; do
 done
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+if [ "$expect" = fail ]; then
+    [ "$passed" -eq 0 ] && echo "every run failed on its bad input, as it must"
+    [ "$passed" -eq 0 ]
+else
+    [ "$failed" -eq 0 ]
+fi

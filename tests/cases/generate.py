@@ -14,6 +14,7 @@ from model.cases import (  # noqa: E402
     IDLE, LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, PREAMBLE, STATUS, Line, Scenario, Stream,
     clip12, default_taps, grid_cycle, mu_word, readback_taps)
 from model.arith import cmul_conj, to_signed  # noqa: E402
+from model.caseio import Event  # noqa: E402
 
 GRID_START = 40
 ALL_ADAPT = ENABLE | ADAPT_INGRESS | ADAPT_EQ | ADAPT_PRED
@@ -1517,8 +1518,10 @@ def core_reset_access(folder, seed=151):
             low = entered - 2
             scenario.core_reset(low, length)
             released = low + length
-            # A window write while the domain is in reset is refused and changes nothing.
-            scenario.write_error(FS_BASE + 8 * (16 * channel + 13), 0x5A5A5A5A, cycle=entered + 6)
+            # A window write while the domain is in reset is refused and changes
+            # nothing, which the read-back of the channel's words below shows.
+            target = 16 * channel + (13 if burst else 14)
+            scenario.write_error(FS_BASE + 8 * target, 0x5A5A5A5A, cycle=entered + 6)
             # The samples at edges 1 and 2 after the release would each add a decision
             # word, and the one at edge 3 must be taken.
             for offset, other in ((0, 5), (1, 6), (2, 8)):
@@ -1606,6 +1609,36 @@ def ctl_reset_access(folder, seed=157):
     for word in range(256):
         scenario.read_word(LAG_BASE, word)
     return scenario
+
+
+def reset_access_variants(out):
+    """Bad inputs for the reset-access runs, each of which the bench must fail."""
+    names = []
+    for name, fault in (("core_reset_access", "write_at_reset"), ("core_reset_access", "write_stops"),
+                        ("core_reset_access", "address_kept"), ("ctl_reset_access", "holds_kept")):
+        folder = os.path.join(out, "%s-%s" % (name, fault))
+        RUNS[name](None).build(folder, fault=fault)
+        names.append(folder)
+
+    # every cut write read back as dropped, or as carried out
+    for outcome in ("dropped", "done"):
+        folder = os.path.join(out, "ctl_reset_access-always_" + outcome)
+        scenario = ctl_reset_access(None)
+        scenario.build(folder)
+        with open(os.path.join(folder, "events.hex")) as handle:
+            lines = handle.read().split()
+        for number, line in enumerate(lines[:-1]):
+            event = Event.decode(line)
+            if event.op == "READ_EITHER":
+                if outcome == "dropped":
+                    event.data = event.arg
+                else:
+                    event.arg = event.data
+                lines[number] = event.encode()
+        with open(os.path.join(folder, "events.hex"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        names.append(folder)
+    return names
 
 
 RUNS = {
