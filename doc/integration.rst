@@ -61,6 +61,15 @@ The framer, which is not reset with the core domain, treats a word with
 ``first`` set as the end of any unfinished burst of its channel and counts that
 burst as aborted.
 
+Neither reset clears the filter-state or lag RAM, and a reset in the middle of
+an access leaves every word whole, either with its new value or with its old
+one. A core reset during the end of a record can leave that channel with some
+tap and lag words updated and the others not, and a control reset can drop a
+window write that firmware had started and clears the kept window halves.
+After a core reset, firmware that needs exact taps and lags therefore writes
+the taps again and clears the lags with ``LAG_CLEAR``. After a control reset,
+it repeats every window write that had not been answered, both halves.
+
 Firmware start-up
 -----------------
 

@@ -332,3 +332,43 @@ Where requests meet
    * - window access while the core domain is in reset
      - Answered SLVERR, reads return zero, the RAM is not touched, and a
        high-half write is not kept.
+
+Resets
+------
+
+While the control domain is in reset, ``axil_awready``, ``axil_wready``,
+``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low, so the port takes
+no transfer and gives no response. The port takes its first transfer at
+``ctl_clk`` edge 3 after ``ctl_rst_n`` rises. A response that was pending when
+the domain entered reset is never given.
+
+A control reset can cut a window access that firmware has started. The outcome
+depends on how far the access had come at the edge at which the domain enters
+reset:
+
+.. list-table:: Window access cut by a control reset
+   :header-rows: 1
+
+   * - Progress at that edge
+     - Low-half write
+     - Low-half read
+   * - Address or data not yet taken
+     - Dropped, the RAM word keeps its value
+     - Not made
+   * - Address and data taken, no response given
+     - Carried out or dropped, either way whole
+     - Made or not, the response is lost
+   * - Response given
+     - Carried out
+     - Made
+
+In the middle row the request may or may not have reached the core domain,
+because the time a window access takes is not fixed here. A read never changes
+a RAM word. The reset also clears both kept halves. A high half written before
+the reset is lost, so a low half written after it alone writes zero into bits
+63..32, and a high half read after the reset returns zero until a low half has
+been read. Firmware that was writing a word when the control domain was reset
+therefore writes both halves again.
+
+The engine's own RAM writes that a core reset cuts are described under clocks
+and resets in :doc:`specification`.

@@ -64,7 +64,7 @@ Samples, whitened samples, slicer inputs, decisions and errors are complex
 16-bit values with 13 fractional bits, so 1.0 is 8192. Products are formed at
 full width and accumulated in 32-bit two's-complement registers that wrap.
 
-Three helper functions are used below. All shifts of signed values are
+Three functions are used below. All shifts of signed values are
 arithmetic.
 
 * ``rnd13(a)`` is ``(a + 4096) >> 13``, computed without overflow. This rounds
@@ -635,6 +635,47 @@ window accesses end with SLVERR and the counters read zero. While the control
 domain is in reset, the AXI4-Lite port accepts nothing and the registers return
 to their defaults, which clear ``ENABLE`` so that the engine finishes the record
 in progress and picks no other.
+
+**Accesses cut by a reset.** A reset of one domain can come in the middle of an
+access to the filter-state or lag RAM. Every such access either completes or
+is dropped, and either way whole: a RAM word takes all 64 bits of its new value
+or keeps its old value, and no other word or channel is written. No port takes
+a transfer while the logic behind it is in reset. Below, *R* is the edge at
+which the domain enters reset, edge 3 with the port low.
+
+A control reset alone cuts firmware accesses through the windows. Their
+outcome is given with the AXI4-Lite port in :doc:`interface`. The core domain
+runs on, so a window access that has already reached it finishes there.
+
+A core reset alone cuts the end sequence of a record. The end sequence writes
+its words one at a time, and the RAM takes each of them at a fixed edge after
+the end *E* of the last slot, one edge after the engine registers the request
+(see :doc:`slot_schedule`). A word whose edge is *R* or earlier is written, and
+a word whose edge comes after *R* is not written at all:
+
+.. list-table:: End-sequence writes, with no start sequence sharing the filter-state port
+   :header-rows: 1
+
+   * - Word
+     - RAM edge
+   * - filter-state words 0 to 11 (taps), burst and idle
+     - *E*\ +12 to *E*\ +23
+   * - words 12, 13 and 15 (burst state)
+     - *E*\ +24, *E*\ +25, *E*\ +26
+   * - word 14 (idle count, read at *E*\ +3)
+     - *E*\ +24
+   * - lag word *k* (read at *E*\ +5+2\ *k*)
+     - *E*\ +8+2\ *k*, so *E*\ +8 to *E*\ +38
+
+A lag word is added whole from the value read, so a reset between its read
+and its write leaves the old sum. A reset at *E* or earlier ends the record in
+progress, and nothing of it is written. A reset in the middle of a write-back
+therefore leaves the channel with the new values in the words written so far
+and the values from before in the others. When a record picked at *E* or later
+loads its taps during the end sequence, the start sequence goes first on the
+filter-state port and the write-back words move to the cycles it leaves free.
+Their edges then depend on both records, so the outcome at a given *R* is not
+fixed here, only that each word is written whole or not at all.
 
 Floorplan
 ---------
