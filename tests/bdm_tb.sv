@@ -171,6 +171,8 @@ module bdm_tb;
 
   // outcomes of the last cut write that later reads still allow, and how the cuts fell
   logic [1:0] cut_allowed = 2'b00;
+  int cut_taken_edge = 0;
+  int cut_reset_edge = 0;
   int cuts_answered = 0;
   int cuts_pending = 0;
   int cuts_refused = 0;
@@ -564,6 +566,7 @@ module bdm_tb;
         cuts_pending++;
       outcome = ar_pending ? "not taken" : "taken without a response";
     end
+    cut_reset_edge = edge_number;
     $display("bench: %s cut by the control reset at cycle %0d, %s", operation_text(), edge_number, outcome);
     aw_pending = 1'b0;
     w_pending = 1'b0;
@@ -683,7 +686,8 @@ module bdm_tb;
           if ((matching & cut_allowed) == 2'b00)
             fail($sformatf("%s read 0x%08x, expected %s", operation_text(), axil_rdata, allowed_text()));
           if (cut_allowed == (CUT_DONE | CUT_DROPPED) && (matching & cut_allowed) != cut_allowed)
-            $display("bench: %s finds the cut write %0s", operation_text(), matching[0] ? "carried out" : "dropped");
+            $display("bench: %s finds the cut write %0s (taken at cycle %0d, in reset from cycle %0d)", operation_text(),
+                     matching[0] ? "carried out" : "dropped", cut_taken_edge, cut_reset_edge);
           cut_allowed &= matching;
           finish_operation(edge_number);
         end
@@ -720,8 +724,11 @@ module bdm_tb;
       w_pending = 1'b0;
     if (ar_handshake)
       ar_pending = 1'b0;
-    if ((aw_handshake || w_handshake) && !aw_pending && !w_pending)
+    if ((aw_handshake || w_handshake) && !aw_pending && !w_pending) begin
       b_waiting = 1'b1;
+      if (operation_code == OP_WRITE_CUT)
+        cut_taken_edge = edge_number;
+    end
     if (ar_handshake)
       r_waiting = 1'b1;
     if (aw_handshake || w_handshake || ar_handshake)

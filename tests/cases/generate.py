@@ -1601,7 +1601,9 @@ def ctl_reset_access(folder, seed=157):
                 else:
                     scenario.read_word(window_base, word)
                 scenario.read_word(window_base, scratch)
-                cycle += period
+                # The readies toggle from the release on, so an odd ctl_clk edge
+                # every second point moves the handshake against the reset.
+                cycle += period + 2 * (step % 2)
 
     scenario.settle(cycle=cycle)
     for word in range(256):
