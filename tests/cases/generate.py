@@ -1499,6 +1499,8 @@ def core_reset_access(folder, seed=151):
         base = begin + RESET_POINT_CYCLES * number
         stream = Stream(channel, lines[channel], rng)
         if burst:
+            # with history the preamble trains every equalizer tap, so each tap word changes
+            stream.gap(12)
             stream.burst(4, 4)
         else:
             # 16 idle symbols of history, so that every lag of the 4-symbol span grows
