@@ -4,7 +4,7 @@ module bdm_tb;
 
   localparam int EVENT_DEPTH = 1 << 18;
   localparam int EXPECTED_DEPTH = 1 << 18;
-  localparam int WINDOW_DEPTH = 64;
+  localparam int WINDOW_DEPTH = 128;
   localparam int FIGURE_DEPTH = 16;
 
   localparam int RELEASE_EDGE = 21;
@@ -172,10 +172,12 @@ module bdm_tb;
   // outcomes of the last cut write that later reads still allow, and how the cuts fell
   logic [1:0] cut_allowed = 2'b00;
   int cut_taken_edge = 0;
+  bit cut_core_reset = 1'b0;
   int cut_reset_edge = 0;
   int cuts_answered = 0;
   int cuts_pending = 0;
   int cuts_refused = 0;
+  int cuts_core_error = 0;
 
   // configuration registers as last written, read back once the case is done
   logic [31:0] shadow_ctrl = '0;
@@ -473,6 +475,7 @@ module bdm_tb;
 
       case (operation_code)
         OP_WRITE, OP_WRITE_ERR, OP_WRITE_HELD, OP_WRITE_CUT: begin
+          cut_core_reset = 1'b0;
           if (b_held && operation_code != OP_WRITE_HELD)
             fail({operation_text(), " starts while a write response is held"});
           aw_pending = 1'b1;
@@ -647,12 +650,18 @@ module bdm_tb;
       if (!b_waiting)
         fail("write response with no write outstanding");
       b_waiting = 1'b0;
-      if ((operation_code == OP_WRITE || operation_code == OP_WRITE_CUT) && axil_bresp != RESP_OKAY)
-        fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_bresp));
-      if (operation_code == OP_WRITE_CUT) begin
+      // A cut write that the core domain's reset met may be answered SLVERR, carried out or not.
+      if (operation_code == OP_WRITE_CUT && axil_bresp == RESP_SLVERR && cut_core_reset) begin
+        cut_allowed = CUT_DONE | CUT_DROPPED;
+        cuts_core_error++;
+      end else if (operation_code == OP_WRITE_CUT) begin
+        if (axil_bresp != RESP_OKAY)
+          fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_bresp));
         cut_allowed = CUT_DONE;
         cuts_answered++;
       end
+      if (operation_code == OP_WRITE && axil_bresp != RESP_OKAY)
+        fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_bresp));
       if (operation_code == OP_WRITE_ERR && axil_bresp != RESP_SLVERR)
         fail($sformatf("%s answered %0d, expected SLVERR", operation_text(), axil_bresp));
       if (operation_code == OP_WRITE && operation_address == ADDRESS_CTRL)
@@ -827,6 +836,11 @@ module bdm_tb;
       fail($sformatf("decision word changed before it was taken (held 0x%04x, now valid %b data 0x%04x)", held_data,
                      dec_valid, dec_data));
 
+    if (core_in_reset(edge_number) && operation_active && operation_code == OP_WRITE_CUT && !cut_core_reset) begin
+      cut_core_reset = 1'b1;
+      cut_reset_edge = edge_number;
+    end
+
     transfer = dec_ready && dec_valid === 1'b1;
     held_valid = dec_valid === 1'b1 && !dec_ready && !core_in_reset(edge_number);
     held_data = dec_data;
@@ -906,9 +920,9 @@ module bdm_tb;
       if (tail_end_edge != 0 && next_edge >= tail_end_edge) begin
         check_end();
         $display("bench: %0d decisions, %0d AXI operations, %0d cycles", received_count, axi_done_count, next_edge);
-        if (cuts_answered + cuts_pending + cuts_refused > 0)
-          $display("bench: cut operations %0d answered, %0d taken without a response, %0d not taken", cuts_answered,
-                   cuts_pending, cuts_refused);
+        if (cuts_answered + cuts_pending + cuts_refused + cuts_core_error > 0)
+          $display("bench: cut operations %0d answered, %0d taken without a response, %0d not taken, %0d SLVERR in reset",
+                   cuts_answered, cuts_pending, cuts_refused, cuts_core_error);
         $display("BENCH PASS");
         $finish;
       end
