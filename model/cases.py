@@ -172,7 +172,7 @@ class Scenario:
         self.bus("WRITE_HELD", cycle, addr=address, data=data)
 
     def write_cut(self, address, data, cycle=0):
-        """Window write of a low half that a control reset may cut."""
+        """Window write of a low half that a reset may cut."""
         self.bus("WRITE_CUT", cycle, addr=address, data=data)
 
     def read_cut(self, address, cycle=0):

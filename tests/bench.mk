@@ -41,7 +41,8 @@ bench-fourstate: $(BENCH_DIR)/fourstate/files.f
 # its reset.
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
 BENCH_BAD_CASES := core_reset_access-write_at_reset core_reset_access-write_stops core_reset_access-address_kept \
-	ctl_reset_access-holds_kept ctl_reset_access-always_dropped ctl_reset_access-always_done
+	ctl_reset_access-holds_kept core_reset_access-always_dropped core_reset_access-always_done \
+	ctl_reset_access-always_dropped ctl_reset_access-always_done
 
 bench-reset-fails: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP) $(BENCH_DIR)/readies/obj/V$(BENCH_TOP)
 	rm -rf $(BENCH_BAD_DIR)/cases && mkdir -p $(BENCH_BAD_DIR)/cases

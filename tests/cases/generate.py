@@ -1510,8 +1510,6 @@ def core_reset_access(folder, seed=151):
         bases.append((base, channel, burst, phase))
 
     def place_resets(block):
-        if any(event.op == "CORE_RESET" for event in scenario.events):
-            return
         # bus operations keep their file order, so these go before the end of the run
         added = len(scenario.events)
         for base, channel, burst, phase in bases:
@@ -1552,7 +1550,22 @@ def core_reset_access(folder, seed=151):
     scenario.checks.append(access_checks)
 
     end_of_points = len(scenario.events)
-    scenario.settle(cycle=begin + RESET_POINT_CYCLES * len(points))
+
+    # Window writes that a core reset meets: the domain enters reset 2 to 15
+    # cycles after the low half is presented, before, at and after its RAM edge.
+    cycle = begin + RESET_POINT_CYCLES * len(points)
+    for step, delay in enumerate(range(2, 16)):
+        word = 16 * step + 13
+        value = rng.getrandbits(64) | (1 << 63) | 1
+        scenario.write(FS_BASE + 8 * word + 4, value >> 32, cycle=cycle)
+        scenario.write_cut(FS_BASE + 8 * word, value & 0xFFFFFFFF, cycle=cycle + 100)
+        scenario.core_reset(cycle + 100 + delay - 2, length)
+        scenario.read_either(FS_BASE + 8 * word, cycle=cycle + 100 + delay + length + 60)
+        scenario.read_either(FS_BASE + 8 * word + 4)
+        scenario.write_word(FS_BASE, word, rng.getrandbits(64))
+        cycle += 400
+
+    scenario.settle(cycle=cycle)
     for word in range(256):
         scenario.read_word(FS_BASE, word)
     for word in range(256):
@@ -1625,24 +1638,29 @@ def reset_access_variants(out):
         names.append(folder)
 
     # every cut write read back as dropped, or as carried out
-    for outcome in ("dropped", "done"):
-        folder = os.path.join(out, "ctl_reset_access-always_" + outcome)
-        scenario = ctl_reset_access(None)
-        scenario.build(folder)
-        with open(os.path.join(folder, "events.hex")) as handle:
-            lines = handle.read().split()
-        for number, line in enumerate(lines[:-1]):
-            event = Event.decode(line)
-            if event.op == "READ_EITHER":
-                if outcome == "dropped":
-                    event.data = event.arg
-                else:
-                    event.arg = event.data
-                lines[number] = event.encode()
-        with open(os.path.join(folder, "events.hex"), "w") as handle:
-            handle.write("\n".join(lines) + "\n")
-        names.append(folder)
+    for name in ("core_reset_access", "ctl_reset_access"):
+        for outcome in ("dropped", "done"):
+            folder = os.path.join(out, "%s-always_%s" % (name, outcome))
+            write_forced(folder, RUNS[name](None), outcome)
+            names.append(folder)
     return names
+
+
+def write_forced(folder, scenario, outcome):
+    """The run with every READ_EITHER allowing only one outcome of its cut write."""
+    scenario.build(folder)
+    with open(os.path.join(folder, "events.hex")) as handle:
+        lines = handle.read().split()
+    for number, line in enumerate(lines[:-1]):
+        event = Event.decode(line)
+        if event.op == "READ_EITHER":
+            if outcome == "dropped":
+                event.data = event.arg
+            else:
+                event.arg = event.data
+            lines[number] = event.encode()
+    with open(os.path.join(folder, "events.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 RUNS = {
