@@ -67,8 +67,9 @@ one. A core reset during the end of a record can leave that channel with some
 tap and lag words updated and the others not, and a control reset can drop a
 window write that firmware had started and clears the kept window halves.
 After a core reset, firmware that needs exact taps and lags therefore writes
-the taps again and clears the lags with ``LAG_CLEAR``. After a control reset,
-it repeats every window write that had not been answered, both halves.
+the taps again and clears the lags with ``LAG_CLEAR``, and it repeats every
+window write that was answered SLVERR. After a control reset, it repeats every
+window write that had not been answered, both halves.
 
 Firmware start-up
 -----------------

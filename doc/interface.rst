@@ -370,5 +370,10 @@ the reset is lost, so a low half written after it alone writes zero into bits
 been read. Firmware that was writing a word when the control domain was reset
 therefore writes both halves again.
 
-The engine's own RAM writes that a core reset cuts are described under clocks
-and resets in :doc:`specification`.
+A core reset that comes while a window access is under way, before it is
+answered, makes the answer SLVERR, as for an access made during the reset. A
+write answered so may still have been carried out, whole, because it can reach
+the RAM at the edge at which the core domain enters reset. Firmware therefore
+writes the word again after any SLVERR from a window. The engine's own RAM
+writes that a core reset cuts are described under clocks and resets in
+:doc:`specification`.
