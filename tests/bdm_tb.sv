@@ -631,6 +631,11 @@ module bdm_tb;
       fail($sformatf("AXI4-Lite handshake while the control domain is in reset (aw %0d w %0d ar %0d b %0d r %0d)",
                      aw_handshake, w_handshake, ar_handshake, b_handshake, r_handshake));
 
+    // a request presented during the reset is taken at the first edge out of it, edge 3 after the port rose
+    if (!ctl_in_reset(edge_number) && ctl_in_reset(edge_number - 2) &&
+        ((axil_awvalid && !aw_handshake) || (axil_wvalid && !w_handshake) || (axil_arvalid && !ar_handshake)))
+      fail("AXI4-Lite request not taken at the first edge out of the control reset");
+
     // responses, judged against the requests of earlier edges
     if (b_waiting && operation_code == OP_WRITE_HELD && axil_bvalid === 1'b1) begin
       b_waiting = 1'b0;

@@ -38,13 +38,14 @@ bench-fourstate: $(BENCH_DIR)/fourstate/files.f
 # The reset-access runs must fail on bad inputs: expected data from a model that moves the reset
 # edge by one or writes a second word or keeps the window halves over a control reset, read-backs
 # that allow only one outcome of a cut write, and a control block whose readies are not cut by
-# its reset.
+# its reset or come out of it low.
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
 BENCH_BAD_CASES := core_reset_access-write_at_reset core_reset_access-write_stops core_reset_access-address_kept \
 	ctl_reset_access-holds_kept core_reset_access-always_dropped core_reset_access-always_done \
 	ctl_reset_access-always_dropped ctl_reset_access-always_done
 
-bench-reset-fails: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP) $(BENCH_DIR)/readies/obj/V$(BENCH_TOP)
+bench-reset-fails: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP) $(BENCH_DIR)/readies/obj/V$(BENCH_TOP) \
+		$(BENCH_DIR)/late-readies/obj/V$(BENCH_TOP)
 	rm -rf $(BENCH_BAD_DIR)/cases && mkdir -p $(BENCH_BAD_DIR)/cases
 	python3 -c 'import sys; sys.path.insert(0, "tests/cases"); import generate; \
 		generate.reset_access_variants("$(BENCH_BAD_DIR)/cases")'
@@ -52,9 +53,12 @@ bench-reset-fails: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP) $(BENCH_DIR)/readies/obj/V
 		"$(addprefix ../../$(BENCH_BAD_DIR)/cases/,$(BENCH_BAD_CASES))" $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP)
 	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/readies/logs $(BENCH_PERIOD_NS) "ctl_reset_access" \
 		$(BENCH_DIR)/readies/obj/V$(BENCH_TOP)
+	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/late-readies/logs $(BENCH_PERIOD_NS) "ctl_reset_access" \
+		$(BENCH_DIR)/late-readies/obj/V$(BENCH_TOP)
 
 # file lists
-.SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f $(BENCH_DIR)/readies/files.f
+.SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f $(BENCH_DIR)/readies/files.f \
+	$(BENCH_DIR)/late-readies/files.f
 
 $(BENCH_DIR)/rtl/files.f: rtl/files.f
 	mkdir -p $(@D)
@@ -75,6 +79,14 @@ $(BENCH_DIR)/readies/files.f: rtl/files.f rtl/bdm_cfg.sv
 	mkdir -p $(@D)
 	sed -E 's/^(  assign axil_(aw|w|ar)ready = [a-z_]+) && rst_n;/\1;/' rtl/bdm_cfg.sv > $(@D)/bdm_cfg.sv
 	test "$$(grep -cE '^  assign axil_(aw|w|ar)ready = [a-z_]+;' $(@D)/bdm_cfg.sv)" = 3
+	sed 's#^rtl/bdm_cfg\.sv$$#$(@D)/bdm_cfg.sv#' $< > $@
+	grep -qx '$(@D)/bdm_cfg.sv' $@
+
+# a copy whose readies come out of the reset low, so the first transfer waits one ctl_clk edge
+$(BENCH_DIR)/late-readies/files.f: rtl/files.f rtl/bdm_cfg.sv
+	mkdir -p $(@D)
+	sed -E "s/^(      (aw|w|ar)_ready_reg <= )1'b1;/\11'b0;/" rtl/bdm_cfg.sv > $(@D)/bdm_cfg.sv
+	test "$$(grep -cE "^      (aw|w|ar)_ready_reg <= 1'b0;" $(@D)/bdm_cfg.sv)" = 3
 	sed 's#^rtl/bdm_cfg\.sv$$#$(@D)/bdm_cfg.sv#' $< > $@
 	grep -qx '$(@D)/bdm_cfg.sv' $@
 
