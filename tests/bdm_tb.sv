@@ -700,8 +700,8 @@ module bdm_tb;
           if ((matching & cut_allowed) == 2'b00)
             fail($sformatf("%s read 0x%08x, expected %s", operation_text(), axil_rdata, allowed_text()));
           if (cut_allowed == (CUT_DONE | CUT_DROPPED) && (matching & cut_allowed) != cut_allowed)
-            $display("bench: %s finds the cut write %0s (taken at cycle %0d, in reset from cycle %0d)", operation_text(),
-                     matching[0] ? "carried out" : "dropped", cut_taken_edge, cut_reset_edge);
+            $display("bench: %s finds the cut write %0s (taken at cycle %0d, in reset from cycle %0d)",
+                     operation_text(), matching[0] ? "carried out" : "dropped", cut_taken_edge, cut_reset_edge);
           cut_allowed &= matching;
           finish_operation(edge_number);
         end
@@ -926,8 +926,8 @@ module bdm_tb;
         check_end();
         $display("bench: %0d decisions, %0d AXI operations, %0d cycles", received_count, axi_done_count, next_edge);
         if (cuts_answered + cuts_pending + cuts_refused + cuts_core_error > 0)
-          $display("bench: cut operations %0d answered, %0d taken without a response, %0d not taken, %0d SLVERR in reset",
-                   cuts_answered, cuts_pending, cuts_refused, cuts_core_error);
+          $display("bench: cut operations %0d answered, %0d taken without a response, %0d not taken, %0d %s",
+                   cuts_answered, cuts_pending, cuts_refused, cuts_core_error, "SLVERR in reset");
         $display("BENCH PASS");
         $finish;
       end

@@ -1581,9 +1581,10 @@ def ctl_reset_access(folder, seed=157):
     # Each point issues one window access at a pinned cycle X and lowers ctl_rst_n
     # at X-2 to X+16, so the domain enters reset from X+2 to X+20, before the
     # address is taken, before, at and after the access's RAM edge and after its
-    # response. At X-2 a second point starts the access one ctl_clk edge later,
-    # so that one of the two finds the port's readies low. The first operation
-    # after the release is presented at ctl_clk edge 2 and taken at edge 3.
+    # response. Three more points present the access one to three ctl_clk edges
+    # later with the port falling two edges before it, so that some find the
+    # readies low and are never taken. The first operation after the release is
+    # presented at ctl_clk edge 2 and taken at edge 3.
     length = 30
     phases = [(0, offset) for offset in range(-2, 18, 2)] + [(2, 0), (4, 2), (6, 4)]
     period = 700
