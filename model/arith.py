@@ -1,4 +1,4 @@
-"""Number formats and arithmetic helpers of the datapath."""
+"""Number formats and arithmetic of the datapath."""
 
 MASK32 = (1 << 32) - 1
 
