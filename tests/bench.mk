@@ -18,7 +18,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 -include tools/sim.mk
 
-.PHONY: bench bench-rf24 bench-rf40 bench-fourstate bench-reset-fails
+.PHONY: bench bench-rf24 bench-rf40 bench-fourstate bench-reset-fails bench-runner-fails
 
 bench: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP)
 	$(BENCH_RUN) $(BENCH_DIR)/rtl/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" $<
@@ -55,6 +55,12 @@ bench-reset-fails: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP) $(BENCH_DIR)/readies/obj/V
 		$(BENCH_DIR)/readies/obj/V$(BENCH_TOP)
 	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/late-readies/logs $(BENCH_PERIOD_NS) "ctl_reset_access" \
 		$(BENCH_DIR)/late-readies/obj/V$(BENCH_TOP)
+
+# A simulator reports a failed assertion and still lets the bench print BENCH PASS; the run must
+# count as failed on its exit status alone.
+bench-runner-fails:
+	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/runner/logs $(BENCH_PERIOD_NS) "workload" \
+		sh -c 'echo "Error: assertion failed"; echo "BENCH PASS"; exit 1' run
 
 # file lists
 .SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f $(BENCH_DIR)/readies/files.f \

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the testbench once per case and counts the runs whose last line is BENCH PASS.
+# Runs the testbench once per case and counts the runs that exit 0 with BENCH PASS as their last line.
 # Usage: run_cases.sh LOG_DIR PERIOD_NS "CASE..." COMMAND [ARGUMENT...]
 # With BENCH_EXPECT=fail every run must fail, as it must on a bad input.
 
@@ -31,7 +31,7 @@ for name in $cases; do
 
     # Verilator closes every run with its own report lines, which start with a dash.
     last=$(grep -v '^- ' "$log" | tail -n 1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
         passed=$((passed + 1))
         printf 'PASS  %-28s %8s s\n' "$name" "$seconds"
     else
