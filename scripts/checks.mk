@@ -235,3 +235,15 @@ rf-units-fails: rf-inputs
 	@$(call CHECK_EXPECT_FAIL,unit_cells,a netlist with a cell of no known class,env FLOW_CORNERS=slow \
 	    FLOW_IN=$(RF_DIR)/stray_cell.v RF_UNITS_OUT=$(RF_DIR)/stray_cell.txt $(RF_RUN) scripts/unit_cells.tcl > $(RF_DIR)/stray_cell.log 2>&1)
 	@grep 'unit_cells: FAIL' $(RF_DIR)/stray_cell.log
+
+# Leakage of the final layout at the slow and typical corners, one session each
+LEAKAGE_DB ?= $(CHECK_BUILD)/final/bdm.odb
+.PHONY: leakage
+leakage:
+	@test -f $(LEAKAGE_DB) || { echo "leakage: $(LEAKAGE_DB) is missing"; exit 1; }
+	@for corner in slow typical; do \
+	    env PLATFORM_DIR=$(CHECK_PLATFORM) FLOW_VTS="$(CHECK_VTS)" FLOW_THREADS=2 FLOW_SDC=constraints/bdm_func.sdc FLOW_TOP=bdm \
+	        FLOW_CORNERS=$$corner FLOW_IN=$(LEAKAGE_DB) $(PNR_RUN) scripts/leakage.tcl > $(CHECK_BUILD)/leakage_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_BUILD)/leakage_$$corner.log; exit 1; }; \
+	    grep '^leakage' $(CHECK_BUILD)/leakage_$$corner.log; \
+	done
