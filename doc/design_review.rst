@@ -177,7 +177,15 @@ directed bench run or a layout check, run first on the design as it then stood
        asynchronous set or clear. It fails on the layout of 1741135 (four
        synchronizer flops) and in ``check-async-fails``. No bench run can show
        the hazard, since simulation resets every flop at one edge. The runs
-       ``core_reset`` and ``ctl_reset`` follow the new entry into reset.
+       ``core_reset`` and ``ctl_reset`` follow the new entry into reset. The
+       specification now settles an access met by a reset (completed or
+       dropped whole, no other word written, no port ready in reset). Run
+       ``core_reset_access`` steps a core reset edge by edge over tap
+       write-backs, lag writes and window writes, and run
+       ``ctl_reset_access`` steps a control reset over window writes and
+       reads. Both read the RAMs back through the windows and make an access
+       in the first cycle out of reset; ``bench-reset-fails`` shows each check
+       failing on a bad input.
    * - 14
      - At a 128-symbol cut the next piece used the update of the piece's last
        symbol only if another channel was served in between, because the
