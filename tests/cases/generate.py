@@ -492,12 +492,70 @@ def window(folder, seed=61):
     scenario.read(MU)
     scenario.read(MODULATION)
 
+    # LAG_CLEAR released around a window write. Each of 24 idle records of 24
+    # symbols gets a clear during its span, held back until its end sequence
+    # is done, and a window write whose low half starts 20 to 43 cycles after
+    # the record's last slot, one offset a record. The write may start a
+    # ctl_clk cycle later with the port's ready phase, so the offsets are
+    # consecutive rather than spread. The cleared lags and idle count are read
+    # back.
+    sweep_symbols = 24
+    sweep_offsets = range(20, 44)
+    sweep_first = first_index + 180
+    sweeps = []
+    for k in range(len(sweep_offsets)):
+        channel = busy[k % len(busy)]
+        span = Stream(channel, lines[channel], rng)
+        span.idle(sweep_symbols)
+        # spans end on odd and even cycles in turn, so records do too
+        index = sweep_first + 8 * k
+        while grid_cycle(GRID_START, channel, index + sweep_symbols - 1) % 2 != k % 2:
+            index += 1
+        cycles = scenario.place(span, GRID_START, first_index=index)
+        word = 16 * 15 + rng.randrange(16)
+        value = rng.getrandbits(64) | 1
+        scenario.write(LAG_CLEAR, 1 << channel, cycle=1)
+        clear = scenario.events[-1]
+        scenario.write(FS_BASE + 8 * word + 4, value >> 32)
+        scenario.write(FS_BASE + 8 * word, value & 0xFFFFFFFF, cycle=1)
+        low = scenario.events[-1]
+        scenario.read_word(FS_BASE, word)
+        scenario.poll(LAG_CLEAR, 1 << channel, 0)
+        scenario.read_word(LAG_BASE, 16 * channel, cycle=1)
+        readback = scenario.events[-2]
+        for lag in range(1, 16):
+            scenario.read_word(LAG_BASE, 16 * channel + lag)
+        scenario.read_word(FS_BASE, 16 * channel + 14)
+        sweeps.append((channel, cycles, clear, low, readback))
+
     def place_marks(block):
         burst = [r for r in block.finished if r.channel == 3 and r.burst][0]
         idle = [r for r in block.finished if r.channel == 9 and not r.burst][0]
         marks[0].cycle = burst.picked + 300
         marks[1].cycle = idle.picked + 400
         assert marks[1].cycle > marks[0].cycle + 200
+
+        # offsets of one parity go to records that end on a cycle of that parity
+        records = []
+        for channel, cycles, clear, low, readback in sweeps:
+            found = [r for r in block.finished if r.channel == channel and not r.burst
+                     and cycles[0] <= r.closed <= cycles[-1] + 8]
+            assert len(found) == 1 and found[0].length == sweep_symbols
+            records.append(found[0])
+        offsets = {parity: [o for o in sweep_offsets if o % 2 == parity] for parity in (0, 1)}
+        taken = {0: 0, 1: 0}
+        used = set()
+        for (channel, cycles, clear, low, readback), record in zip(sweeps, records):
+            assert record.picked > idle.ended + 1000
+            parity = record.ended % 2
+            offset = offsets[parity][taken[parity] % len(offsets[parity])]
+            taken[parity] += 1
+            used.add(offset)
+            clear.cycle = record.picked + 100
+            low.cycle = record.ended + offset
+            readback.cycle = record.ended + 160
+        missing = sorted(set(sweep_offsets) - used)
+        assert not missing, "window: no window write at offsets %s from a record end" % missing
     scenario.probes.append(place_marks)
 
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
