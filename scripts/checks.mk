@@ -156,3 +156,39 @@ check-xprop:
 check-xprop-fails:
 	@mkdir -p $(CHECK_XPROP_DIR)
 	@$(call CHECK_EXPECT_FAIL,check-xprop,an unknown dec_valid register,$(call CHECK_XPROP,$(CHECK_XPROP_DIR)/sim_fails.log,$(call CHECK_SIM_DEFINE,XPROP_FORCE_X=xprop_tb.dut.u_dec_out.dec_valid)))
+
+# Surviving mutants argued equivalent, each proved equal to the RTL from reset in the module given with
+# it, and a mutant that the bench catches, for which the proof must find a difference
+MUTANT_DIR := build/mutant-proofs
+MUTANT_THREADS ?= 4
+MUTANT_BUDGET_S ?= 1200
+
+# $(call MUTANT_PROOF,NAME,TOP,CLOCKS,RESETS,CONSTANTS) proves tools/mutants/NAME.patch, applied to a copy of
+# its RTL file; the status is the equivalence script's.
+MUTANT_PROOF = mkdir -p $(MUTANT_DIR)/$(1) && \
+    file=$$(sed -n '1s|^--- ||p' tools/mutants/$(1).patch) && \
+    patch -s -o - $$file tools/mutants/$(1).patch > $(MUTANT_DIR)/$(1)/$$(basename $$file) && \
+    tools/mutant_equiv.sh $(MUTANT_DIR)/$(1)/work $(MUTANT_DIR)/$(1)/$$(basename $$file) $(2) $(MUTANT_THREADS) \
+        $(MUTANT_BUDGET_S) "$(3)" "$(4)" "$(5)" > $(MUTANT_DIR)/$(1).log 2>&1
+
+.PHONY: mutant-proofs mutant-proofs-fail mutant-proof-bdm_writer_282 mutant-proof-bdm_engine_start_211
+
+mutant-proofs: mutant-proof-bdm_writer_282 mutant-proof-bdm_engine_start_211
+
+mutant-proof-bdm_writer_282:
+	@echo "mutant-proof: bdm_writer.sv:282 in bdm_writer"
+	@$(call MUTANT_PROOF,bdm_writer_282,bdm_writer,clk,rst_n=0,scan_en=0); status=$$?; \
+	    tail -2 $(MUTANT_DIR)/bdm_writer_282.log; exit $$status
+
+mutant-proof-bdm_engine_start_211:
+	@echo "mutant-proof: bdm_engine_start.sv:211 in bdm"
+	@$(call MUTANT_PROOF,bdm_engine_start_211,bdm,core_clk ctl_clk,core_rst_n=0 ctl_rst_n=0,scan_en=0 scan_mode=0); \
+	    status=$$?; tail -2 $(MUTANT_DIR)/bdm_engine_start_211.log; exit $$status
+
+# bdm_window.sv:139, which the window run catches, must end with a difference (status 1), not only with no proof.
+mutant-proofs-fail:
+	@echo "mutant-proofs-fail: bdm_window.sv:139 in bdm_window"
+	@$(call MUTANT_PROOF,bdm_window_139,bdm_window,clk,rst_n=0,); status=$$?; \
+	    tail -2 $(MUTANT_DIR)/bdm_window_139.log; \
+	    if [ $$status -eq 1 ]; then echo "mutant-proofs-fail: a difference, as there must be"; \
+	    else echo "mutant-proofs-fail: status $$status, where a difference was due"; exit 1; fi
