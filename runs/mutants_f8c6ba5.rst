@@ -20,7 +20,8 @@ offset of the range is used. A probe of the RTL (a scratch copy of the testbench
 showed the hold falling 39 cycles after the end of the last slot, and the write reaching the window
 7 or 9 cycles after its bus operation starts, with the port's ready phase. The records at offsets 30
 and 32 start the write in the very edge at which the clear becomes ready, and both fail with the
-mutant.
+mutant. The mutant shows when the write starts two edges before the clear becomes ready, one edge
+before or in the same edge, so offset 30 catches it at either ready phase.
 
 .. list-table::
    :header-rows: 1
