@@ -109,6 +109,12 @@ mutant-proofs-fail``).
      - 2
      - 574 s
      - no answer, no trace in which the two differ
+   * - ``bdm_writer.sv:282``
+     - ``bdm_writer``
+     - 1,500 s
+     - 2
+     - 1,401 s
+     - no answer, no relation between the registers found (3 threads)
    * - ``bdm_engine_start.sv:211``
      - ``bdm``
      - 1,200 s
