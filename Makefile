@@ -215,6 +215,7 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
 
 # Whole sign-off: the layout to GDS, every check of the sign-off command in both modes at every
 # corner, then the project's own checks. Both parts run even if the first fails; either failing
@@ -227,6 +228,14 @@ signoff:
 	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
+
+# Release: the hand-off views and their check, then the whole sign-off with the release bars, under
+# which nothing may stay open. Run after make signoff on the same checkout.
+.PHONY: release
+release:
+	$(MAKE) final
+	$(MAKE) views views-check
+	signoff run signoff/bdm.toml --release -j $(SIGNOFF_JOBS)
 
 # Hand-off views of the final layout, in $(VIEWS): the GDS, the LEF abstract and a Liberty model at
 # each corner in the pin order of $(VIEW_TABLE), the netlists, the parasitics at each corner and the
