@@ -20,8 +20,8 @@ Clock insertion
 
 The spine balances the block against its neighbours by the clock arrival at the block's registers.
 The table gives the late arrival of the rising edge from each clock pin to the flops and to the
-SRAM clock pins of the final layout, on extracted wires with the 5% late derate (run
-`views_0810338 <../runs/views_0810338.rst>`_, on the layout of the RTL of 508f019).
+SRAM clock pins of the final layout, on extracted wires with the 5% late derate (``make
+views-check`` on the release layout, run `release_1.0 <../runs/release_1.0.rst>`_).
 
 .. list-table::
    :header-rows: 1
@@ -38,30 +38,30 @@ SRAM clock pins of the final layout, on extracted wires with the 5% late derate 
    * - ``core_clk``
      - flops
      - 14,359
-     - 276.8
-     - 289.8
-     - 305.7
-     - 163.3
-     - 173.3
-     - 183.3
+     - 278.4
+     - 288.6
+     - 301.4
+     - 164.7
+     - 170.7
+     - 182.1
    * - ``core_clk``
      - SRAMs
      - 6
+     - 294.9 (estimate)
+     - 297.4 (estimate)
      - 298.4 (estimate)
-     - 299.9 (estimate)
-     - 302.9 (estimate)
-     - 177.4 (estimate)
-     - 178.9 (estimate)
-     - 180.0 (estimate)
+     - 172.4 (estimate)
+     - 175.3 (estimate)
+     - 177.6 (estimate)
    * - ``ctl_clk``
      - flops
      - 408
-     - 308.8
-     - 309.8
-     - 311.1
-     - 178.6
-     - 179.9
-     - 181.1
+     - 299.7
+     - 301.2
+     - 303.3
+     - 173.5
+     - 175.3
+     - 178.0
 
 The SRAM figures are estimates because the SRAMs' clock pin loads come from their typical-only
 views.
@@ -118,7 +118,8 @@ edge on (a minimum delay of 0) while an output must be held until then.
 
 The slack of each group in functional mode follows, from the flat routed block with extracted wires
 (flat) and from the Liberty models under the integration SDC (model), setup at SS and hold at FF
-(run `views_0810338 <../runs/views_0810338.rst>`_). No port path starts or ends at an SRAM, so none
+(``make views-check`` on the release layout, run `release_1.0 <../runs/release_1.0.rst>`_; the
+method is in `views_0810338 <../runs/views_0810338.rst>`_). No port path starts or ends at an SRAM, so none
 of these figures rests on the SRAMs' typical-only views.
 
 .. list-table::
@@ -132,56 +133,56 @@ of these figures rests on the SRAMs' typical-only views.
      - Hold, model (ps)
    * - ``smp_*``
      - in
-     - 361.1
-     - 361.4
-     - 22.7
-     - 22.8
+     - 343.1
+     - 343.3
+     - 23.6
+     - 23.6
    * - ``dec_*``
      - in
-     - 206.6
-     - 206.8
-     - 19.2
-     - 19.3
+     - 212.2
+     - 212.5
+     - 29.6
+     - 30.0
    * - ``dec_*``
      - out
-     - 291.5
-     - 304.1
-     - 55.8
-     - 52.6
+     - 273.7
+     - 279.7
+     - 63.4
+     - 61.8
    * - ``axil_*``
      - in
-     - 787.6
-     - 787.7
-     - 16.1
-     - 16.1
+     - 786.1
+     - 786.3
+     - 16.5
+     - 16.6
    * - ``axil_*``
      - out
-     - 773.1
-     - 766.9
-     - 43.6
-     - 40.3
+     - 751.9
+     - 745.7
+     - 43.0
+     - 40.0
    * - ``scan_*``
      - in
-     - 286.7
-     - 287.0
-     - 20.6
-     - 20.7
+     - 305.0
+     - 305.2
+     - 15.6
+     - 15.7
    * - ``scan_*``
      - out
-     - 364.6
-     - 376.1
-     - 38.2
-     - 43.6
+     - 317.7
+     - 332.5
+     - 41.3
+     - 46.2
    * - resets
      - in
-     - 930.1
-     - 1181.1 (not valid)
+     - 939.3
+     - 1183.6 (not valid)
      - none
      - none
 
-On the inputs the models agree with the flat block to 0.3 ps. On the outputs the models read from
-6.2 ps worse to 12.6 ps better, for two causes. Their clock-to-output arcs lack the 5% derate of
-the SDC they were written with (``dec_data[12]`` at SS takes 462.5 ps on the model and 485.3 ps flat, and
+On the inputs the models agree with the flat block to 0.4 ps. On the outputs the models read from
+6.2 ps worse to 14.8 ps better, for two causes. Their clock-to-output arcs lack the 5% derate of
+the SDC they were written with (on the layout of run ``views_0810338``, ``dec_data[12]`` at SS takes 462.5 ps on the model and 485.3 ps flat, and
 485.3 / 1.05 is 462.2), which flatters the model. The flat run credits the clock path that the
 launching register shares with the budget's reference register (10.2 ps on that path, 30.9 ps on
 ``axil_rdata[7]``), which the model's virtual clock cannot, so this works against the model. Chip timing with the models should
@@ -1009,6 +1010,54 @@ Test
 mode both clocks run at 100 MHz. The eight chains each stay inside one clock
 domain.
 
+Power
+-----
+
+The block's supply pins are its M9 straps, 1.6 um wide and running north-south over the whole
+height. ``VSS`` straps are centred at x = 2.0 + 10.8 *k* um and ``VDD`` straps at
+x = 5.2 + 10.8 *k* um (*k* = 0 to 20), so the chip's grid lands on the same 10.8 um pitch. M8 holds
+east-west straps of the same width and pitch under them, and the two top layers carry nothing else.
+Signals stay on M1 to M7, so M8 and M9 are left to the chip's grid apart from these straps. The
+block's own grid runs from the M1 and M2 rails through M5 and M6 at 5.4 um and M7 at 10.8 um (see
+``flow/power_grid.tcl``).
+
+The IR drop figure assumes the chip's bumps 50 um apart for each rail, one source point for each
+bump on the nearest strap of its rail: ``VDD`` at x = 26.8, 80.8, 124.0 and 178.0 um and ``VSS`` at
+x = 45.2, 99.2, 153.2 and 196.4 um, each at y = 25, 75 and 125 um (``[power]`` in
+``signoff/bdm.toml``). With these the static drop is 1.92% of the supply (13.5 mV), so the block
+uses about two thirds of the 3% budget and leaves 1.08% for the chip's grid down to the straps. A
+chip grid that feeds the block from fewer points must repeat this analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Total power, TT, workload activity
+     - 50.9 mW (estimate)
+     - sign-off power check, run `release_1.0 <../runs/release_1.0.rst>`_
+   * - of which the six SRAMs
+     - 32.9 mW (estimate)
+     - sign-off power check, from the SRAMs' typical-only views and the SRAM figures of
+       ``signoff/bdm.limits.toml``
+   * - of which the clock trees
+     - 5.3 mW
+     - sign-off power check
+   * - Leakage, TT (25 C)
+     - 0.90 mW
+     - ``make leakage``
+   * - Leakage, SS (0.63 V, 100 C)
+     - 1.89 mW
+     - ``make leakage``
+   * - Static IR drop
+     - 1.92% (estimate)
+     - sign-off IR check with the bump points above
+
+The activity comes from the ``workload`` bench run on the routed netlist without cell delays, so
+glitch power is left out. The SRAMs' power and the drop they cause rest on the kit's typical-only
+SRAM views and the fixed SRAM figures, so the totals and the drop are estimates.
+
 Views
 -----
 
@@ -1079,3 +1128,14 @@ missing on one side, except the reset bound for the reason above. ``make views-c
 it failing when the fast model stands in for the slow one. The shift SDC is only read on the SS
 model, to find names that match nothing. Not checked: the LEF in a parent's placement and routing,
 the supplies netlist by LVS, the TT model, and the shift mode's timing through any model.
+
+Estimates and checks not run
+----------------------------
+
+Every path into or out of an SRAM is timed on the kit's typical-only SRAM views, derated to the
+corners, so the SRAM rows of the clock insertion table, the slack on SRAM paths, the power and the IR
+drop are estimates. No port path of the block touches an SRAM. The sign-off DRC deck is run on
+sampled 10 um windows of the die, and the windows judged are listed in the release run's record.
+The SRAMs are black boxes in DRC and LVS. Not run for the hand-off: the LEF in a parent's placement
+and routing, LVS of the supplies netlist, any timing through the TT model, and shift-mode timing
+through a model.
