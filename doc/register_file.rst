@@ -38,10 +38,10 @@ make target behind every figure below are listed at the end.
 Size
 ----
 
-The file has 4,126 cells at synthesis and 4,107 in the routed layout, about one
+The file has 4,126 cells at synthesis and 4,114 in the routed layout, about one
 cell in twenty of the block. It is not the largest unit. The lanes and the
 scheduler are each more than three times its size, and in the routed layout the
-hold repair buffers alone outnumber it almost three to one.
+hold repair buffers alone outnumber it 2.8 to one.
 
 .. list-table:: Register file against the block
    :header-rows: 1
@@ -56,9 +56,9 @@ hold repair buffers alone outnumber it almost three to one.
      - 575.7
      - 5.6%
      - 5.4% (3.3% with SRAMs)
-   * - Routed layout, RTL of 508f019
-     - 4,107 of 89,033
-     - 635.1
+   * - Routed layout of 61045eb, RTL of 508f019
+     - 4,114 of 89,078
+     - 630.0
      - 4.6%
      - 4.8% (3.1% with SRAMs)
    * - The file synthesized on its own
@@ -70,12 +70,12 @@ hold repair buffers alone outnumber it almost three to one.
 Cells counted in the routed layout exclude taps, fill and decaps. Areas are
 the cells' footprints in the LEF, which sum to 17,705.1 um2 for the synthesized
 netlist, where synthesis counts 17,562.4 um2 from the Liberty areas. The routed
-layout's register file is 59.4 um2 larger than its synthesized netlist, mostly
+layout's register file is 54.3 um2 larger than its synthesized netlist, mostly
 because every one of its 624 flops becomes a scan flop (45.5 um2).
 
 The count depends on how unnamed logic is attributed (see below). Attributed by
-the units its output reaches first, the file has 3,117 cells in the routed
-layout, and with the repair buffers that drive it, 4,329. Synthesized on its own,
+the units its output reaches first, the file has 3,118 cells in the routed
+layout, and with the repair buffers that drive it, 4,367. Synthesized on its own,
 with nothing around it to prune unused mux inputs or to absorb its last gates,
 it has 5,642 cells. So the file holds between 3.5% and 8% of the block's cells
 by any of these counts.
@@ -103,7 +103,7 @@ a data pin of a user's register. Paths into scan inputs and the address
 register's own hold loop are left out. The second figure of each corner starts
 at the entry flops and ends at the same registers.
 
-.. list-table:: Worst slack of each read port, routed layout (ps)
+.. list-table:: Worst slack of each read port, routed layout of 61045eb (ps)
    :header-rows: 1
 
    * - Port
@@ -112,60 +112,61 @@ at the entry flops and ends at the same registers.
      - Hold at FF, from the address
      - Hold at FF, from the entries
    * - R0
-     - 95.2
-     - 259.2
-     - 105.0
-     - 56.3
+     - 88.6
+     - 286.7
+     - 105.9
+     - 57.8
    * - R1
-     - 83.3
-     - 226.8
-     - 100.9
-     - 66.4
+     - 99.4
+     - 288.1
+     - 99.5
+     - 72.9
    * - R2
-     - 92.7
-     - 246.4
-     - 97.0
-     - 63.3
+     - 92.9
+     - 279.4
+     - 107.4
+     - 59.0
    * - R3
-     - 122.0
-     - 273.7
-     - 98.1
-     - 57.7
+     - 122.5
+     - 270.3
+     - 111.1
+     - 76.8
    * - R4
-     - 318.8
-     - 491.8
-     - 94.4
-     - 59.4
+     - 341.2
+     - 585.7
+     - 79.2
+     - 61.9
    * - R5
-     - 141.7
-     - 328.7
-     - 97.3
-     - 71.2
+     - 140.2
+     - 332.4
+     - 93.9
+     - 71.8
    * - R6
-     - 338.1
-     - 597.8
-     - 94.4
-     - 56.8
+     - 324.7
+     - 530.3
+     - 79.6
+     - 57.0
    * - R7
-     - 248.3
-     - 533.7
-     - 114.7
-     - 75.5
+     - 254.5
+     - 540.9
+     - 102.6
+     - 67.2
 
 Every port meets setup at SS and hold at FF. The lane ports R0 to R3 are the
-tightest, with R1 the worst at +83.3 ps, well above the block's worst setup
-slack of +43.5 ps after the ECO, so the file does not limit the clock. Their
+tightest, with R0 the worst at +88.6 ps, well above the block's worst setup
+slack of +38.4 ps after the ECO, so the file does not limit the clock. Their
 paths are long because the lane negates the imaginary part of a conjugated
-operand before its register. In the worst R1 path the clock-to-output, the
-address decode and the mux take about 500 ps, and the last 340 ps are a chain
-of AND gates, which fits the carry of that negation. The
-R4, R6 and R7 users register the entry as it comes and have 248 ps or more to
-spare.
+operand before its register. In the worst R0 path the clock-to-output, the
+address decode and the mux take about 530 ps, and the last 310 ps are a chain
+of OR gates closed by an XNOR, which fits that negation. The
+R4, R6 and R7 users register the entry as it comes and have 254 ps or more to
+spare. Hold is tightest at R4 and R6, with +79.2 and +79.6 ps from the address,
+against +14.0 ps for the whole block.
 
 Cells by unit
 -------------
 
-.. list-table:: Cells and area by unit, RTL of 508f019
+.. list-table:: Cells and area by unit, RTL of 508f019, routed layout of 61045eb
    :header-rows: 1
 
    * - Unit
@@ -175,83 +176,83 @@ Cells by unit
      - Share of layout cells
    * - Register file (``u_engine.u_regfile``)
      - 4,126
-     - 4,107
-     - 635.1
+     - 4,114
+     - 630.0
      - 4.6%
    * - Lanes (``u_engine.g_lane``)
      - 14,437
-     - 14,277
-     - 2,126.5
-     - 16.0%
+     - 14,313
+     - 2,113.0
+     - 16.1%
    * - Lane sum
      - 1,641
-     - 1,636
-     - 240.9
+     - 1,634
+     - 239.7
      - 1.8%
    * - LMS update path
      - 3,475
-     - 3,421
-     - 483.1
-     - 3.8%
+     - 3,443
+     - 480.9
+     - 3.9%
    * - Loop (predictor and slicer)
      - 3,938
-     - 3,921
-     - 612.5
+     - 3,920
+     - 610.0
      - 4.4%
    * - Lag bank
      - 5,398
-     - 5,369
-     - 885.3
+     - 5,375
+     - 880.3
      - 6.0%
    * - Tap banks
      - 5,711
-     - 5,707
+     - 5,706
      - 938.3
      - 6.4%
    * - Engine control (slot, start and end sequences, other engine registers)
      - 3,690
-     - 3,627
-     - 534.6
+     - 3,621
+     - 528.4
      - 4.1%
    * - Writer
      - 8,343
-     - 8,286
-     - 1,673.4
+     - 8,281
+     - 1,650.8
      - 9.3%
    * - Scheduler
      - 13,281
-     - 13,208
-     - 2,139.8
+     - 13,219
+     - 2,132.2
      - 14.8%
    * - Reader
      - 1,687
-     - 1,674
-     - 276.9
+     - 1,676
+     - 276.5
      - 1.9%
    * - RAM arbiter
      - 2,599
-     - 2,578
+     - 2,579
      - 610.7
      - 2.9%
    * - Window
      - 641
-     - 641
-     - 105.2
+     - 640
+     - 105.3
      - 0.7%
    * - Configuration
      - 1,357
-     - 1,338
-     - 233.6
+     - 1,341
+     - 233.2
      - 1.5%
    * - Decision output
      - 530
      - 530
-     - 88.2
+     - 88.1
      - 0.6%
    * - Reset synchronizers and their reset fan-out
      - 172
-     - 113
-     - 10.5
+     - 112
+     - 10.4
      - 0.1%
    * - SRAMs
      - 6
@@ -260,49 +261,49 @@ Cells by unit
      - 0.0%
    * - Logic shared by several units
      - 2,034
-     - 1,991
-     - 215.4
+     - 1,996
+     - 213.7
      - 2.2%
    * - Clock trees
      -
-     - 656
-     - 121.7
-     - 0.7%
+     - 773
+     - 159.0
+     - 0.9%
    * - Hold repair buffers
      -
-     - 11,816
-     - 940.4
-     - 13.3%
+     - 11,446
+     - 910.3
+     - 12.8%
    * - Timing repair buffers and inverters
      -
-     - 3,942
-     - 336.0
-     - 4.4%
+     - 4,175
+     - 333.5
+     - 4.7%
    * - Slew and load repair buffers
      -
-     - 12
-     - 1.0
+     - 2
+     - 0.2
      - 0.0%
    * - Port buffers
      -
-     - 177
-     - 14.1
+     - 176
+     - 13.6
      - 0.2%
    * - Total
      - 73,066
-     - 89,033
-     - 20,245.6
+     - 89,078
+     - 20,180.6
      - 100%
    * - Taps, fill and decaps (not in the total)
      -
-     - 112,189
-     - 12,912.9
+     - 114,070
+     - 12,977.8
      -
 
-The routed layout has 15,967 cells more than the synthesized netlist, and 11,816
+The routed layout has 16,012 cells more than the synthesized netlist, and 11,446
 of its cells are hold buffers. Taken by the unit of the cells they drive, most
-repair buffers go to the writer (2,799), the scheduler (2,649), the RAM arbiter
-(1,476) and the lanes (1,392), and 3,365 drive cells of more than one unit.
+repair buffers go to the writer (2,823), the scheduler (2,565), the lanes
+(1,405) and the RAM arbiter (1,404), and 3,148 drive cells of more than one unit.
 
 How cells are attributed
 ------------------------
@@ -380,27 +381,29 @@ Runs
      - Input
      - Command
    * - Cells by unit, layout
-     - ``build/flow/final/bdm.odb`` from ``make final`` at f477024 (flow and RTL
-       as at 5719288, RTL frozen at 508f019)
-     - ``make rf-report`` at d894077
+     - ``build/flow/final/bdm.odb`` of the release layout (flow of 61045eb with
+       the pin order and fixed outline, RTL frozen at 508f019)
+     - ``make rf-report`` at 61045eb
    * - Cells by unit, synthesis
-     - frozen netlist of 508f019
-     - ``make rf-report RF_NETLIST=/var/cache/bdm-frozen/bdm_508f019.v`` at
-       d894077
+     - ``build/flow/synth/bdm.v``, byte-identical to the frozen netlist of
+       508f019
+     - ``make rf-report`` at 61045eb
    * - Read-port slack
      - as the layout above
-     - ``make rf-report`` (``make rf-ports``) at d894077
+     - ``make rf-report`` (``make rf-ports``) at 61045eb
    * - Register-file sizes
      - ``make synth RF_ENTRIES=N BUILD=build/rfN THREADS=4``
-     - ``make rf-report`` (``make rf-sizes``) at d894077
+     - ``make rf-report`` (``make rf-sizes``) at 61045eb
    * - The file on its own
      - ``rtl/bdm_regfile.sv`` with ``scripts/rf_alone.sdc``
-     - ``make rf-report`` (``make rf-alone``) at d894077
-   * - Floorplan picture ``runs/floorplan_508f019.png``
+     - ``make rf-report`` (``make rf-alone``) at 61045eb
+   * - Floorplan picture ``runs/floorplan_61045eb.png``
      - as the layout above
-     - ``make picture-units`` at 37afd3b
+     - ``make picture-units`` at 61045eb
 
-The output of the report is kept in ``runs/rf_d894077.rst``. The block's worst
-slack in the same sessions, +43.5 ps setup at SS and +13.8 ps hold at FF, is the
-ECO stage's own figure. The picture is made from the cell map of the layout
-count, with each repair buffer in the colour of the unit that it drives.
+The run is recorded in ``runs/rf_61045eb.rst``, with its figures against those
+of the layout built before the pin order and fixed outline
+(``runs/rf_d894077.rst``). The block's worst slack in the same sessions is the
+ECO stage's own figure, +38.4 ps setup at SS and +14.0 ps hold at FF. The
+picture is made from the cell map of the layout count, with each repair buffer
+in the colour of the unit that it drives.
