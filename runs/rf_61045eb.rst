@@ -78,8 +78,8 @@ imaginary operand register, as the R1 path did:
     ...
                                   88.6   slack (MET)
 
-From the launching clock edge (292.3 ps) the clock-to-output, the address decode and the mux take
-about 530 ps. The last 310 ps are a chain of OR gates closed by an XNOR, which is the usual form of a
+From the clock's arrival at the address register (292.3 ps) the clock-to-output, the address decode
+and the mux take about 530 ps. The last 310 ps are a chain of OR gates closed by an XNOR, which is the usual form of a
 two's complement negation, here the lane's negation of a conjugated operand. The hold slack from the
 address registers fell most at R4 and R6, from +94.4 to +79.2 and +79.6 ps, which is still 65 ps above
 the block's worst hold. The block's worst slack in the report's sessions, +38.4 ps setup at SS and
