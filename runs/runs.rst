@@ -177,3 +177,69 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 13,223
      - 89,027
+   * - `assertions_ab69337 <assertions_ab69337.rst>`_
+     - ab69337
+     - synthesis, equivalence with the frozen netlist, bench from random starts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 73,066
+   * - `rf_d894077 <rf_d894077.rst>`_
+     - 508f019
+     - register-file report on the layout of f477024
+     - +43.5 (extracted)
+     - n/a
+     - 0
+     - +13.8 (FF)
+     - n/a
+     - n/a
+     - 13,223
+     - 89,033
+   * - `views_0810338 <views_0810338.rst>`_
+     - 508f019
+     - hand-off views and model check on the layout of f477024
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `pins_87414ee <pins_87414ee.rst>`_
+     - 508f019 (netlist)
+     - ECO on extracted wires, pin order and fixed outline
+     - +38.4 (extracted)
+     - +286.1
+     - 0
+     - +14.0 (FF)
+     - 0.0996
+     - 0
+     - 13,158
+     - 89,072
+   * - `mutants_f8c6ba5 <mutants_f8c6ba5.rst>`_
+     - ab69337
+     - bench, design and mutant checks, mutant proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `rf_61045eb <rf_61045eb.rst>`_
+     - ab69337
+     - register-file report on the release layout
+     - +38.4 (extracted)
+     - n/a
+     - 0
+     - +14.0 (FF)
+     - n/a
+     - n/a
+     - 13,158
+     - 89,078
