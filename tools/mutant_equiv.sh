@@ -71,6 +71,12 @@ sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$lib_list|" -e "s|@THREADS@|$threads|" -e "
     -e "s|@CLOCKS@|$(yaml_list "$clocks")|" -e "s|@RESETS@|$(yaml_map "$resets")|" \
     -e "s|@CONSTANTS@|$(yaml_map "$constants")|" tools/mutant_eqcheck.yaml.in > "$work/job.yaml"
 
+# MUTANT_UNSET=chosen_after_reset lets registers without a reset take any value chosen once the reset
+# ends, the same in both designs; the pass line then names the key.
+if [ -n "${MUTANT_UNSET:-}" ]; then
+    echo "unset_registers: $MUTANT_UNSET" >> "$work/job.yaml"
+fi
+
 cd "$work"
 start=$(date +%s)
 status=0
