@@ -152,3 +152,40 @@ checks were not run with the longer ``window``, nor was ``make ci``. In the swee
 which the write and the clear meet in one edge was reached, twice. The phases with the write one or
 two edges ahead of the release fell between records, because the write moves by a ``ctl_clk`` cycle
 with the port's ready phase.
+
+Later attempts
+--------------
+
+Two more attempts on each mutant ran at 61045eb (the RTL is unchanged for both files), three
+threads each and niced, beside the whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Attempt
+     - Exit
+     - Time
+   * - engine ``:211``, whole block
+     - ``make mutant-proof-bdm_engine_start_211 MUTANT_BUDGET_S=4800 MUTANT_THREADS=3``
+     - 2
+     - 3,333 s
+   * - engine ``:211``, whole block
+     - the same job with ``unset_registers: chosen_after_reset``, budget 2,400 s
+     - 2
+     - 1,831 s
+   * - writer ``:282``, ``bdm_writer``
+     - the same job with ``unset_registers: chosen_after_reset``, budget 2,400 s
+     - 2
+     - 2,239 s
+
+The first engine run ended with the tool's remark that the reset leaves registers unset, so the
+equivalence might hold with ``unset_registers: chosen_after_reset``. With that key (now
+``MUTANT_UNSET=chosen_after_reset``) both proofs still ended with "no relation between the registers
+was found". A writer run with a budget of 4,800 s was stopped after 20 minutes to make room for the
+key's run. Every attempt is thus undecided, and both mutants stand in ``signoff/pending`` as
+``mutant_proofs``. The whole runs' mutant check passes (29 of 30 and 19 of 20), so the survivors do
+not fail sign-off's own bar.
+
+In the whole runs at 61045eb and 1ec9fc3 the gate-level and coverage checks ran with the longer
+``window`` and passed (24 of 24, 98.9% of lines and 97.4% of branches), and CI passed at 61045eb.
