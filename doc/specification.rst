@@ -763,3 +763,48 @@ their domain's reset, and in the span queue, whose ``view`` array has one
 driver (ab69337). Synthesis of ab69337 gives the netlist of 508f019 byte for
 byte, and the equivalence tool proves that netlist equal to the RTL of
 ab69337 (``make equivalence-frozen``, run record ``assertions_ab69337``).
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout of commit 1ec9fc3, the RTL of ab69337 with the flow, constraints and
+pin order of that commit. Its figures come from the whole sign-off runs on clean clones of 61045eb
+(``make signoff``) and of 1ec9fc3 (``make release``), which build the same layout (the final DEF is
+the same byte for byte). The README gives the targets against these figures, and the run records
+are ``signoff_61045eb`` and ``release_1.0`` in ``runs/``.
+
+Checks that were skipped, estimated or left unmet in this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - State
+     - Reason
+   * - DRC over the whole die
+     - unmet
+     - The sign-off deck judges 74 of the 368 windows a run, mostly over the logic. Five draws
+       judged 198 windows, with no marker outside the rules that stock blocks break, and the rest
+       would take some 30 runs (``drc_windows_61045eb``).
+   * - Proofs of the mutants ``bdm_engine_start.sv:211`` and ``bdm_writer.sv:282``
+     - unmet
+     - Argued equivalent, but the equivalence tool gave no answer within its budget
+       (``mutants_f8c6ba5``). No bench run can catch them if the arguments hold.
+   * - SRAM timing, power and IR drop
+     - estimated
+     - The kit's SRAM views are typical only, and the SRAMs are black boxes in DRC and LVS.
+   * - Power
+     - estimated
+     - The activity comes from the workload run without cell delays, so glitch power is left out.
+   * - RTL check
+     - in part
+     - 1,076 of 45,047 compare points rest on random cycles, not on a proof. The equivalence tool
+       proves the placed netlist equal to the RTL in every CI run.
+   * - Antenna, frozen layout, rebuilt views, levels, faults
+     - not applicable
+     - The kit has no antenna rules, and nothing is frozen, rebuilt, hardened below the block or
+       listed as a fault.
+   * - Hand-off views
+     - in part
+     - Not run: the LEF in a parent's placement and routing, LVS of the supplies netlist, timing
+       through the TT model, and shift-mode timing through any model.

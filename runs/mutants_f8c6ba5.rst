@@ -187,5 +187,5 @@ key's run. Every attempt is thus undecided, and both mutants stand in ``signoff/
 ``mutant_proofs``. The whole runs' mutant check passes (29 of 30 and 19 of 20), so the survivors do
 not fail sign-off's own bar.
 
-In the whole runs at 61045eb and 1ec9fc3 the gate-level and coverage checks ran with the longer
+In the whole run at 61045eb the gate-level and coverage checks ran with the longer
 ``window`` and passed (24 of 24, 98.9% of lines and 97.4% of branches), and CI passed at 61045eb.

@@ -7,69 +7,76 @@ ingress with an adaptive prediction-error filter, equalizes, removes residual
 interference with a decision-feedback predictor and slices QPSK to 64-QAM. It is
 one flat ASAP7 block with six SRAMs at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), and chip
+integration reads [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of the frozen RTL, signal wires on M2 to M4](runs/final_508f019.png)
+![Floorplan of the release layout: cells coloured by unit, the six SRAMs on the south edge, samples entering from the west, decisions leaving to the east, configuration and clocks on the north edge](runs/floorplan_61045eb.png)
+
+This is release 1.0, built from commit @REL@. Every figure below comes from
+the layout of that commit, built again from a clean clone.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, signed-off timing | 1.0 GHz | +50.3 ps setup, +13.2 ps hold (FF) | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Control clock, SS | 500 MHz | met (slack included above) | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Placed timing, SS | within 5% of the period | +56.3 ps on core_clk, +394.7 ps on ctl_clk | flow of 5a60c5c, detailed placement |
-| Payload throughput | at least 125.0 Msym/s | 125.0 | bench run `workload`, [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Standard cells | about 50,000 (estimate), at most 100,000 | 73,066 at synthesis | [RTL freeze](doc/specification.rst) |
-| Utilization and outline | 52% at the floorplan, 1.5:1 | 51.9%, 226.04 by 150.93 um | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| SLVT share | at most 28% of cells | 0.63% | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Insertion delay | at most 350 ps on both clocks | 308.3 ps on core_clk, 312.2 ps on ctl_clk | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Static IR drop | at most 3% per rail | 1.93% | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, DRC and LVS pass | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.4%, 29 of 30 and 18 of 20 (partial run at 9693727) | [signoff_87efd80](runs/signoff_87efd80.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | [signoff_0dc15da](runs/signoff_0dc15da.rst) |
+| Core clock, SS, signed-off timing | 1.0 GHz | @SETUP@ ps setup, @HOLD@ ps hold (FF) | [release_1.0](runs/release_1.0.rst) |
+| Control clock, SS | 500 MHz | met (slack included above) | [release_1.0](runs/release_1.0.rst) |
+| Placed timing, SS | within 5% of the period | +63.2 ps on core_clk, +363.6 ps on ctl_clk | [pins_87414ee](runs/pins_87414ee.rst) |
+| Payload throughput | at least 125.0 Msym/s | 125.0 | bench run `workload`, [release_1.0](runs/release_1.0.rst) |
+| Standard cells | about 50,000 (estimate), at most 100,000 | 73,066 at synthesis, 89,078 routed with repair and clock buffers | [rf_61045eb](runs/rf_61045eb.rst) |
+| Outline | 52% at the floorplan, 1.5:1, at most 34,117 um2 | 51.9%, 226.044 by 150.930 um, 34,116.8 um2 | [release_1.0](runs/release_1.0.rst) |
+| SLVT share | at most 28% of cells | @SLVT@ | [release_1.0](runs/release_1.0.rst) |
+| Insertion delay | at most 350 ps on both clocks | @INS@ | [release_1.0](runs/release_1.0.rst) |
+| Static IR drop | at most 3% per rail | @IR@ (estimate) | [release_1.0](runs/release_1.0.rst) |
+| Power, TT, workload | | @POWER@ mW (estimate) | [release_1.0](runs/release_1.0.rst) |
+| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, LVS passes, DRC passes on the windows judged (@DRCWIN@ of 368) | [release_1.0](runs/release_1.0.rst), [drc_windows_61045eb](runs/drc_windows_61045eb.rst) |
+| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | @COV@, 29 of 30 and 19 of 20 | [release_1.0](runs/release_1.0.rst), [mutants_f8c6ba5](runs/mutants_f8c6ba5.rst) |
+| Register file | largest share of the cells (estimate) | 5.6% of the cells, sixth unit by size; worst read port +88.6 ps at SS | [doc/register_file.rst](doc/register_file.rst), [rf_61045eb](runs/rf_61045eb.rst) |
+| Sign-off | SIGNOFF PASS | @VERDICT@ | [release_1.0](runs/release_1.0.rst) |
 
-The figures come from the whole run on the layout of the RTL frozen at 508f019,
-with the project checks on the same layout. Every run is listed in
-[runs/runs.rst](runs/runs.rst). Slack on paths through the SRAMs rests on the
-kit's typical-only SRAM views, so it is an estimate.
+Every run is listed in [runs/runs.rst](runs/runs.rst). Slack on paths through
+the SRAMs, the SRAMs' power and the IR drop rest on the kit's typical-only SRAM
+views, so they are estimates.
 
 ## Status
 
-The RTL was frozen at 1741135 and changed since only for four cases of a second
-reading of the plan (see [doc/design_review.rst](doc/design_review.rst), cases
-11 to 16): idle pieces take their history only from the idle symbols before
-them, waiting idle records no longer hold buffer space, the reset synchronizers
-sample assertion as well as release, and pieces cut at 128 symbols omit their
-last two tap updates. It is frozen again at 508f019.
-
-The block is signed off: the whole sign-off of the layout of that RTL, run on a
-clean clone of 0dc15da ([signoff_0dc15da](runs/signoff_0dc15da.rst)), gave
-SIGNOFF PASS with 29 checks passed and nothing pending. The run before it
-([signoff_87efd80](runs/signoff_87efd80.rst)) had left only the record open,
-and the project checks passed on the same layout. Later commits change tests
-and documents only. The design is about 45% larger than the planned 50,000
-cells.
+@STATUS@
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's unit checks, the
-sign-off's lock, design, bench, mutants and coverage checks, and the layout flow
-through detailed placement with its own checks: synthesis, floorplan, power
-grid, scan insertion and stitching, placement with timing repair, equivalence of
-the placed netlist with the RTL, the sign-off's early checks on the placed DEF,
-and the floorplan and scan check.
+The test command is `make ci`. It runs the reference model's unit checks, every
+testbench case, the sign-off's lock, design, bench, mutants and coverage checks,
+and the layout flow through detailed placement with its own checks: synthesis,
+floorplan, power grid, scan insertion and stitching, placement with timing
+repair, equivalence of the placed netlist with the RTL, the sign-off's early
+checks on the placed DEF, and the floorplan, pin order and scan check, which it
+also sees failing on a moved pin and on two swapped bits.
 
 `make signoff` builds the layout to GDS (the last stage, `make eco`, repairs
 the routed database on extracted wires) and runs the whole sign-off and the
 project's own checks (`make project-checks`: insertion delay, SLVT share,
 outline, scan shift through every chain, unknown outputs after reset, and no
 register with an asynchronous set or clear; `make project-checks-fail` shows
-each failing on a broken input). `make views` writes the hand-off views of the
-routed block to `build/flow/views`: a Liberty timing model at the slow, typical
-and fast corner (each written in a session of its own), the LEF abstract, the
-netlist and the parasitics. `make bench` runs the testbench, and `make
-bench-rf24` and `make bench-rf40` run it at both ends of the register-file
-range.
+each failing on a broken input). `make release` then builds the hand-off views,
+checks them and runs the whole sign-off with the release bars.
+
+`make views` writes the hand-off views of the routed block to
+`build/flow/views`: the GDS, the LEF abstract and Liberty models at SS, TT and
+FF (each corner in a session of its own) with their pins in the order of the
+pin table in the integration notes, the netlist with and without supplies,
+parasitics at each corner and an integration SDC for each mode. `make
+views-check` times the SS and FF models against the flat block's port slack
+(`make views-check-fails` shows it failing). `make rf-report` gives the
+register file's cells, area and read-port slack and the cells by unit, `make
+picture-units` draws the floorplan picture, and `make leakage` the leakage at
+SS and TT.
+
+`make bench` runs all 22 testbench cases (the sign-off's bench lists twelve of
+them), `make bench-fourstate` runs them in the four-state simulator, and `make
+bench-rf24` and `make bench-rf40` run them at both ends of the register-file
+range. `make bench-reset-fails` and `make bench-runner-fails` show the reset
+checks and the runner failing on bad inputs. `make mutant-proofs` tries to prove
+the two surviving mutants equivalent.
 
 Required tools:
 
