@@ -783,13 +783,14 @@ Checks that were skipped, estimated or left unmet in this release:
      - Reason
    * - DRC over the whole die
      - unmet
-     - The sign-off deck judges 74 of the 368 windows a run, mostly over the logic. Five draws
-       judged 198 windows, with no marker outside the rules that stock blocks break, and the rest
+     - The sign-off deck judges 74 of the 368 windows a run, mostly over the logic. Seven draws
+       judged 227 windows, with no marker outside the rules that stock blocks break, and the rest
        would take some 30 runs (``drc_windows_61045eb``).
    * - Proofs of the mutants ``bdm_engine_start.sv:211`` and ``bdm_writer.sv:282``
      - unmet
      - Argued equivalent, but the equivalence tool gave no answer within its budget
-       (``mutants_f8c6ba5``). No bench run can catch them if the arguments hold.
+       in three attempts each (``mutants_f8c6ba5``). No bench run can catch them if the arguments
+       hold.
    * - SRAM timing, power and IR drop
      - estimated
      - The kit's SRAM views are typical only, and the SRAMs are black boxes in DRC and LVS.
