@@ -243,3 +243,25 @@ router's own count of violations left; sign-off's DRC has not been run.
      - n/a
      - 13,158
      - 89,078
+   * - `signoff_61045eb <signoff_61045eb.rst>`_
+     - ab69337
+     - GDS, whole sign-off PASS on a clean clone, project checks pass
+     - +46.3 (extracted)
+     - met
+     - 0
+     - +13.2 (FF)
+     - 0.0996
+     - 0
+     - 13,158
+     - 89,072
+   * - `drc_windows_61045eb <drc_windows_61045eb.rst>`_
+     - ab69337
+     - DRC check with seven draws on the release layout, 227 of 368 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sign-off DRC)
+     - n/a
+     - n/a

@@ -12,25 +12,25 @@ integration reads [doc/integration.rst](doc/integration.rst).
 
 ![Floorplan of the release layout: cells coloured by unit, the six SRAMs on the south edge, samples entering from the west, decisions leaving to the east, configuration and clocks on the north edge](runs/floorplan_61045eb.png)
 
-This is release 1.0, built from commit @REL@. Every figure below comes from
+This is release 1.0, built from commit 1ec9fc3. Every figure below comes from
 the layout of that commit, built again from a clean clone.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, signed-off timing | 1.0 GHz | @SETUP@ ps setup, @HOLD@ ps hold (FF) | [release_1.0](runs/release_1.0.rst) |
+| Core clock, SS, signed-off timing | 1.0 GHz | +46.3 ps setup, +13.2 ps hold (FF) | [release_1.0](runs/release_1.0.rst) |
 | Control clock, SS | 500 MHz | met (slack included above) | [release_1.0](runs/release_1.0.rst) |
 | Placed timing, SS | within 5% of the period | +63.2 ps on core_clk, +363.6 ps on ctl_clk | [pins_87414ee](runs/pins_87414ee.rst) |
 | Payload throughput | at least 125.0 Msym/s | 125.0 | bench run `workload`, [release_1.0](runs/release_1.0.rst) |
 | Standard cells | about 50,000 (estimate), at most 100,000 | 73,066 at synthesis, 89,078 routed with repair and clock buffers | [rf_61045eb](runs/rf_61045eb.rst) |
 | Outline | 52% at the floorplan, 1.5:1, at most 34,117 um2 | 51.9%, 226.044 by 150.930 um, 34,116.8 um2 | [release_1.0](runs/release_1.0.rst) |
-| SLVT share | at most 28% of cells | @SLVT@ | [release_1.0](runs/release_1.0.rst) |
-| Insertion delay | at most 350 ps on both clocks | @INS@ | [release_1.0](runs/release_1.0.rst) |
-| Static IR drop | at most 3% per rail | @IR@ (estimate) | [release_1.0](runs/release_1.0.rst) |
-| Power, TT, workload | | @POWER@ mW (estimate) | [release_1.0](runs/release_1.0.rst) |
-| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, LVS passes, DRC passes on the windows judged (@DRCWIN@ of 368) | [release_1.0](runs/release_1.0.rst), [drc_windows_61045eb](runs/drc_windows_61045eb.rst) |
-| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | @COV@, 29 of 30 and 19 of 20 | [release_1.0](runs/release_1.0.rst), [mutants_f8c6ba5](runs/mutants_f8c6ba5.rst) |
+| SLVT share | at most 28% of cells | 2.63% | [release_1.0](runs/release_1.0.rst) |
+| Insertion delay | at most 350 ps on both clocks | 306.7 ps on core_clk, 303.8 ps on ctl_clk | [release_1.0](runs/release_1.0.rst) |
+| Static IR drop | at most 3% per rail | 1.92% (estimate) | [release_1.0](runs/release_1.0.rst) |
+| Power, TT, workload | | 50.9 mW (estimate) | [release_1.0](runs/release_1.0.rst) |
+| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, LVS passes, DRC passes on the windows judged (227 of 368) | [release_1.0](runs/release_1.0.rst), [drc_windows_61045eb](runs/drc_windows_61045eb.rst) |
+| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.4%, 29 of 30 and 19 of 20 | [release_1.0](runs/release_1.0.rst), [mutants_f8c6ba5](runs/mutants_f8c6ba5.rst) |
 | Register file | largest share of the cells (estimate) | 5.6% of the cells, sixth unit by size; worst read port +88.6 ps at SS | [doc/register_file.rst](doc/register_file.rst), [rf_61045eb](runs/rf_61045eb.rst) |
 | Sign-off | SIGNOFF PASS | @VERDICT@ | [release_1.0](runs/release_1.0.rst) |
 
