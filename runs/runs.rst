@@ -265,3 +265,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0 (sign-off DRC)
      - n/a
      - n/a
+   * - `release_1.0 <release_1.0.rst>`_
+     - ab69337 (commit 1ec9fc3)
+     - GDS, views, whole sign-off with the release bars PASS, project checks pass
+     - +46.3 (extracted)
+     - met
+     - 0
+     - +13.2 (FF)
+     - 0.0996
+     - 0
+     - 13,158
+     - 89,072

@@ -32,7 +32,7 @@ the layout of that commit, built again from a clean clone.
 | Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, LVS passes, DRC passes on the windows judged (227 of 368) | [release_1.0](runs/release_1.0.rst), [drc_windows_61045eb](runs/drc_windows_61045eb.rst) |
 | Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.4%, 29 of 30 and 19 of 20 | [release_1.0](runs/release_1.0.rst), [mutants_f8c6ba5](runs/mutants_f8c6ba5.rst) |
 | Register file | largest share of the cells (estimate) | 5.6% of the cells, sixth unit by size; worst read port +88.6 ps at SS | [doc/register_file.rst](doc/register_file.rst), [rf_61045eb](runs/rf_61045eb.rst) |
-| Sign-off | SIGNOFF PASS | @VERDICT@ | [release_1.0](runs/release_1.0.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | [release_1.0](runs/release_1.0.rst) |
 
 Every run is listed in [runs/runs.rst](runs/runs.rst). Slack on paths through
 the SRAMs, the SRAMs' power and the IR drop rest on the kit's typical-only SRAM
@@ -40,7 +40,40 @@ views, so they are estimates.
 
 ## Status
 
-@STATUS@
+Release 1.0 is signed off. The whole sign-off passed on a clean clone of
+61045eb ([signoff_61045eb](runs/signoff_61045eb.rst)), and the run with the
+release bars passed on a clean clone of 1ec9fc3 with the hand-off views built and
+checked ([release_1.0](runs/release_1.0.rst)). The project checks (insertion
+delay, SLVT share, outline, scan shift, unknowns after reset, no asynchronous
+set or clear) passed on the same layout. CI passed at 61045eb in 20 minutes.
+
+The RTL is that of ab69337. It differs from the RTL frozen at 508f019 only in
+its assertions, which wait for their domain's reset, and in one signal of the
+span queue that now has a single driver; synthesis gives the frozen netlist
+byte for byte, and the equivalence tool proves it equal to the RTL. Since the
+earlier sign-off at 0dc15da the block has its own pin order (a table in the integration
+notes, held by the CI floorplan check), a fixed outline, hand-off views with a
+model check, a register-file report ([doc/register_file.rst](doc/register_file.rst))
+and runs for resets in the middle of an access.
+
+Open, and listed in `signoff/pending`:
+
+* DRC over the whole die. Seven draws of the sign-off's DRC judged 227 of the
+  368 windows, with no marker outside the rules that stock blocks break
+  ([drc_windows_61045eb](runs/drc_windows_61045eb.rst)). Each draw takes 74
+  windows, mostly over the logic, so covering the die would take some 30 runs.
+* Proofs of the mutants `bdm_engine_start.sv:211` and `bdm_writer.sv:282`. Both
+  are argued equivalent, and three attempts each with the equivalence tool gave
+  no answer ([mutants_f8c6ba5](runs/mutants_f8c6ba5.rst)). If the arguments
+  hold, no bench run can catch them.
+
+Known weaknesses: the block has 73,066 cells against the 50,000 estimate (limit
+100,000), and the register file is 5.6% of them, not the largest share as
+estimated. Hold repair adds 11,446 buffers. A core reset can answer a window
+write SLVERR after the write has landed, which the interface allows (firmware
+writes the word again). The SRAMs' timing, power and IR drop rest on typical-only
+views. The checks that were skipped, estimated or left unmet are listed in the
+specification's release section.
 
 ## Building and testing
 
