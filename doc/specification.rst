@@ -770,8 +770,9 @@ Release 1.0
 Release 1.0 is the layout of commit 1ec9fc3, the RTL of ab69337 with the flow, constraints and
 pin order of that commit. Its figures come from the whole sign-off runs on clean clones of 61045eb
 (``make signoff``) and of 1ec9fc3 (``make release``), which build the same layout (the final DEF is
-the same byte for byte). The README gives the targets against these figures, and the run records
-are ``signoff_61045eb`` and ``release_1.0`` in ``runs/``.
+the same byte for byte). Both gave SIGNOFF PASS with 29 checks, the second with the release bars,
+and the project checks passed on the layout. The README gives the targets against these figures, and
+the run records are ``signoff_61045eb`` and ``release_1.0`` in ``runs/``.
 
 Checks that were skipped, estimated or left unmet in this release:
 
