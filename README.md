@@ -45,7 +45,8 @@ Release 1.0 is signed off. The whole sign-off passed on a clean clone of
 release bars passed on a clean clone of 1ec9fc3 with the hand-off views built and
 checked ([release_1.0](runs/release_1.0.rst)). The project checks (insertion
 delay, SLVT share, outline, scan shift, unknowns after reset, no asynchronous
-set or clear) passed on the same layout. CI passed at 61045eb in 20 minutes.
+set or clear) passed on the same layout. CI passed on clean clones at 61045eb
+and b6e38f5 (20 and 16 minutes).
 
 The RTL is that of ab69337. It differs from the RTL frozen at 508f019 only in
 its assertions, which wait for their domain's reset, and in one signal of the
