@@ -248,9 +248,9 @@ VIEW_MODES := func shift
 VIEW_TOLERANCE ?= 30
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
-.PHONY: views views-check views-check-fails
+.PHONY: views views-check views-check-fails abstract-check abstract-check-fails
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(foreach tag,$(VIEW_TAGS),$(VIEWS)/$(TOP)_$(tag).lib) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) views-check
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) views-check abstract-check
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final/bdm.gds
 	@mkdir -p $(@D)
@@ -294,6 +294,36 @@ $(VIEW_ORDERED): $(VIEW_WORK)/ordered.done ;
 $(VIEWS)/$(TOP)_%.sdc: constraints/bdm_%.sdc $(SDC_FILES) $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/arrival_$(tag).txt) \
     scripts/integration_sdc.py
 	python3 scripts/integration_sdc.py integration $< $@ $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/arrival_$(tag).txt)
+
+# Abstract check: the outline and every pin of the abstract as in release 1.0, so that the block
+# drops into the chip unchanged. ABSTRACT_LEF names another LEF to check.
+ABSTRACT_RECORD := tests/cases/abstract_1.0.txt
+ABSTRACT_LEF ?= $(VIEWS)/$(TOP).lef
+
+abstract-check: $(ABSTRACT_LEF) $(ABSTRACT_RECORD) scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py $(ABSTRACT_RECORD) $(ABSTRACT_LEF)
+
+# The check must fail on a copy with smp_data[5] one M4 track (0.048 um) higher, naming that pin
+# alone, and on one with smp_data[3] and smp_data[4] swapped, naming both and no other.
+abstract-check-fails: $(ABSTRACT_LEF) $(ABSTRACT_RECORD) scripts/compare_abstract.py
+	@mkdir -p $(VIEW_WORK)
+	@awk '/^ *PIN smp_data\[5\]$$/,/^ *END smp_data\[5\]$$/ { if ($$1 == "RECT") { $$3 = sprintf("%.3f", $$3 + 0.048); \
+	    $$5 = sprintf("%.3f", $$5 + 0.048) } } 1' $(ABSTRACT_LEF) > $(VIEW_WORK)/moved_pin.lef
+	@if python3 scripts/compare_abstract.py $(ABSTRACT_RECORD) $(VIEW_WORK)/moved_pin.lef > $(VIEW_WORK)/moved_pin.log; then \
+	    echo "compare_abstract passed a moved pin"; exit 1; fi
+	@grep '^FAIL' $(VIEW_WORK)/moved_pin.log
+	@test "$$(grep -c '^FAIL' $(VIEW_WORK)/moved_pin.log)" = 1 && grep -q '^FAIL pin smp_data\[5\]: moved by (+0.000, +0.048)' \
+	    $(VIEW_WORK)/moved_pin.log || { echo "compare_abstract failed on the moved pin, but not on that pin alone"; exit 1; }
+	@echo "compare_abstract failed on the moved pin, as it must"
+	@sed -e '/^MACRO/,/^END LIBRARY/ { s/smp_data\[3\]/smp_data[swap]/g; s/smp_data\[4\]/smp_data[3]/g; s/smp_data\[swap\]/smp_data[4]/g }' \
+	    $(ABSTRACT_LEF) > $(VIEW_WORK)/swapped_pins.lef
+	@if python3 scripts/compare_abstract.py $(ABSTRACT_RECORD) $(VIEW_WORK)/swapped_pins.lef > $(VIEW_WORK)/swapped_pins.log; then \
+	    echo "compare_abstract passed two swapped pins"; exit 1; fi
+	@grep '^FAIL' $(VIEW_WORK)/swapped_pins.log
+	@grep -q '^FAIL pin smp_data\[3\]: moved' $(VIEW_WORK)/swapped_pins.log && grep -q '^FAIL pin smp_data\[4\]: moved' \
+	    $(VIEW_WORK)/swapped_pins.log && ! grep '^FAIL' $(VIEW_WORK)/swapped_pins.log | grep -v 'smp_data\[[34]\]' | grep -q . \
+	    || { echo "compare_abstract failed on the swapped pins, but not on those two alone"; exit 1; }
+	@echo "compare_abstract failed on the swapped pins, as it must"
 
 # Model check: the port groups' setup at SS and hold at FF, from the models under a wrapper with the
 # integration SDC, against the flat routed block with its extracted parasitics.
