@@ -270,12 +270,17 @@ $(VIEW_WORK)/%.done: $(BUILD)/final/bdm.odb flow/views.tcl $(FLOW_COMMON) $(VIEW
 	    $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 || { tail -30 $(VIEW_WORK)/$*.log; exit 1; }
 	@$(LOG_CHECK) $(VIEW_WORK)/$*.log
 	@touch $@
-	@touch $(VIEW_WORK)/$(TOP)_$*.lib $(VIEW_WORK)/arrival_$*.txt $(VIEWS)/$(TOP)_$*.spef \
+	@touch $(VIEW_WORK)/written_$*.lib $(VIEW_WORK)/arrival_$*.txt $(VIEWS)/$(TOP)_$*.spef \
 	    $(if $(filter SS,$*),$(VIEW_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v)
-$(VIEW_WORK)/$(TOP)_%.lib $(VIEW_WORK)/arrival_%.txt $(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/%.done ;
+$(VIEW_WORK)/written_%.lib $(VIEW_WORK)/arrival_%.txt $(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/%.done ;
 $(VIEW_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v: $(VIEW_WORK)/SS.done ;
-.SECONDARY: $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/$(tag).done $(VIEW_WORK)/$(TOP)_$(tag).lib $(VIEW_WORK)/arrival_$(tag).txt \
-    $(VIEWS)/$(TOP)_$(tag).spef)
+.SECONDARY: $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/$(tag).done $(VIEW_WORK)/written_$(tag).lib $(VIEW_WORK)/$(TOP)_$(tag).lib \
+    $(VIEW_WORK)/arrival_$(tag).txt $(VIEWS)/$(TOP)_$(tag).spef)
+
+# The model's clock-to-output arcs take the derates of the SDC it was written with, as on the flat
+# block (see the integration notes).
+$(VIEW_WORK)/$(TOP)_%.lib: $(VIEW_WORK)/written_%.lib $(VIEW_WORK)/model_func.sdc scripts/derate_model.py
+	python3 scripts/derate_model.py $(VIEW_WORK)/model_func.sdc $< $@
 
 # Pin order of the abstract and the models, all at once: if any view fails it, none is left.
 VIEW_ORDERED := $(VIEWS)/$(TOP).lef $(foreach tag,$(VIEW_TAGS),$(VIEWS)/$(TOP)_$(tag).lib)

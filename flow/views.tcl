@@ -1,6 +1,7 @@
 # Hand-off views of the routed block at one corner: parasitics, Liberty model and the clock arrival
 # that the port budgets count from, and at the slow corner also the LEF abstract and the netlists.
-# The model, the LEF and the arrival go to FLOW_VIEWS_RAW, to be put in the pin order.
+# The model, the LEF and the arrival go to FLOW_VIEWS_RAW, where the model is derated and the model
+# and the LEF are put in the pin order.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -28,7 +29,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 1
 
-write_timing_model -library_name ${top}_$tag $raw/${top}_$tag.lib
+# The timer leaves the SDC's derates out of the model's clock-to-output arcs, though not out of its
+# input checks, so scripts/derate_model.py scales those arcs before the model is handed off.
+write_timing_model -library_name ${top}_$tag $raw/written_$tag.lib
 
 # The port budgets count from the register nearest the mean clock arrival, which is found with the
 # flow's port drivers, the clock ports' included. Its early and late arrival go to the integration
