@@ -245,7 +245,13 @@ VIEW_WORK := $(BUILD)/views_work
 VIEW_TABLE ?= doc/integration.rst
 VIEW_TAGS := SS TT FF
 VIEW_MODES := func shift
-VIEW_TOLERANCE ?= 30
+# Model check limits (ps): a model may read at most VIEW_KINDER kinder than the flat block, and more
+# pessimistic by at most the clock reconvergence credit that the flat block takes against the
+# budget's reference register and a model cannot (derived in the integration notes).
+VIEW_KINDER ?= 1
+VIEW_SETUP_PESSIMISM ?= 37
+VIEW_HOLD_PESSIMISM ?= 22
+VIEW_LIMITS = --kinder $(VIEW_KINDER) --setup-pessimism $(VIEW_SETUP_PESSIMISM) --hold-pessimism $(VIEW_HOLD_PESSIMISM)
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 .PHONY: views views-check views-check-fails abstract-check abstract-check-fails
@@ -359,18 +365,46 @@ $(VIEW_WORK)/model_shift_SS.txt: $(VIEWS)/$(TOP)_SS.lib $(VIEW_WORK)/wrapper.v $
 	$(call view_ports,model,SS,$(VIEWS)/$(TOP)_shift.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
 
 views-check: $(VIEW_RESULTS) $(VIEW_WORK)/model_shift_SS.txt scripts/compare_views.py
-	@python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_RESULTS) > $(VIEWS)/check.rst; \
+	@python3 scripts/compare_views.py $(VIEW_LIMITS) $(VIEW_RESULTS) > $(VIEWS)/check.rst; \
 	    status=$$?; cat $(VIEWS)/check.rst; exit $$status
 
-# The check must fail when the fast model stands in for the slow one.
-$(VIEW_WORK)/model_SS_fast.txt: $(VIEWS)/$(TOP)_FF.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc scripts/port_timing.tcl
+# The check must fail on the models as the timer wrote them, whose clock-to-output arcs lack the
+# derates, and only for reading too kindly. It must also fail on an SS model whose late
+# clock-to-output arcs are 10% too slow (derated by 1.15, not 1.05), and only for pessimism.
+VIEW_WRITTEN := $(foreach tag,SS FF,$(VIEW_WORK)/model_written_$(tag).txt)
+
+$(VIEW_WRITTEN): $(VIEW_WORK)/model_written_%.txt: $(VIEW_WORK)/written_%.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc \
+    scripts/port_timing.tcl
+	$(call view_ports,model,$*,$(VIEWS)/$(TOP)_func.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
+
+$(VIEW_WORK)/slow_arcs.sdc: $(VIEW_WORK)/model_func.sdc
+	sed -e 's/^set_timing_derate -late 1.05 /set_timing_derate -late 1.15 /' $< > $@
+	@test "$$(grep -c '^set_timing_derate -late 1.15 ' $@)" = 2 || { echo "$< has no late derate of 1.05"; rm $@; exit 1; }
+
+$(VIEW_WORK)/slow_arcs_SS.lib: $(VIEW_WORK)/written_SS.lib $(VIEW_WORK)/slow_arcs.sdc scripts/derate_model.py
+	python3 scripts/derate_model.py $(VIEW_WORK)/slow_arcs.sdc $< $@
+
+$(VIEW_WORK)/model_slow_arcs_SS.txt: $(VIEW_WORK)/slow_arcs_SS.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc \
+    scripts/port_timing.tcl
 	$(call view_ports,model,SS,$(VIEWS)/$(TOP)_func.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
 
-views-check-fails: $(VIEW_RESULTS) $(VIEW_WORK)/model_SS_fast.txt scripts/compare_views.py
-	@if python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_WORK)/flat_SS.txt $(VIEW_WORK)/model_SS_fast.txt \
-	    $(VIEW_WORK)/flat_FF.txt $(VIEW_WORK)/model_FF.txt > $(VIEW_WORK)/check_fails.rst; then \
-	    echo "compare_views passed the fast model at the slow corner"; exit 1; \
-	else tail -1 $(VIEW_WORK)/check_fails.rst; echo "compare_views failed on the fast model at the slow corner, as it must"; fi
+views-check-fails: $(VIEW_RESULTS) $(VIEW_WRITTEN) $(VIEW_WORK)/model_slow_arcs_SS.txt scripts/compare_views.py
+	@if python3 scripts/compare_views.py $(VIEW_LIMITS) $(VIEW_WORK)/flat_SS.txt $(VIEW_WORK)/model_written_SS.txt \
+	    $(VIEW_WORK)/flat_FF.txt $(VIEW_WORK)/model_written_FF.txt > $(VIEW_WORK)/check_written.rst; then \
+	    echo "compare_views passed the models as written"; exit 1; fi
+	@tail -1 $(VIEW_WORK)/check_written.rst
+	@grep -q '^compare_views: FAIL, .* kinder than' $(VIEW_WORK)/check_written.rst && \
+	    ! grep -q '^compare_views: FAIL, .*pessimistic' $(VIEW_WORK)/check_written.rst || \
+	    { echo "compare_views failed on the models as written, but not for reading too kindly alone"; exit 1; }
+	@echo "compare_views failed on the models as written, as it must"
+	@if python3 scripts/compare_views.py $(VIEW_LIMITS) $(VIEW_WORK)/flat_SS.txt $(VIEW_WORK)/model_slow_arcs_SS.txt \
+	    $(VIEW_WORK)/flat_FF.txt $(VIEW_WORK)/model_FF.txt > $(VIEW_WORK)/check_slow_arcs.rst; then \
+	    echo "compare_views passed the model with slow arcs"; exit 1; fi
+	@tail -1 $(VIEW_WORK)/check_slow_arcs.rst
+	@grep -q '^compare_views: FAIL, .*more pessimistic' $(VIEW_WORK)/check_slow_arcs.rst && \
+	    ! grep -q '^compare_views: FAIL, .*kinder' $(VIEW_WORK)/check_slow_arcs.rst || \
+	    { echo "compare_views failed on the model with slow arcs, but not for pessimism alone"; exit 1; }
+	@echo "compare_views failed on the model with slow arcs, as it must"
 
 # layout picture, and a copy in 16 colours small enough for runs/ and the README
 picture: $(PLACED).def

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Compare the port groups' slack of the timing models with the flat routed block's.
 
-Usage: compare_views.py [--tolerance PS] FLAT_SS MODEL_SS FLAT_FF MODEL_FF
+Usage: compare_views.py --kinder PS --setup-pessimism PS --hold-pessimism PS FLAT_SS MODEL_SS FLAT_FF MODEL_FF
 
 Each file is a result of scripts/port_timing.tcl. Setup is compared at the first pair's corner and
-hold at the second's. The check fails if a figure is missing on one side, if the model's slack
-differs from the flat block's by more than the tolerance (30 ps unless given), or if a file does not
-come from the source and corner that its place names. Tables in reStructuredText go to the output.
+hold at the second's. The check fails if a figure is missing on one side, if the model's slack is
+more than --kinder above the flat block's, if it is more than --setup-pessimism (setup) or
+--hold-pessimism (hold) below it, or if a file does not come from the source and corner that its
+place names. Tables in reStructuredText go to the output.
 """
 
 import sys
@@ -52,13 +53,22 @@ def figure(value):
     return "none" if value is None else f"{value[0]:.1f}"
 
 
-def main(argv):
-    tolerance = 30.0
-    if argv[:1] == ["--tolerance"]:
-        tolerance = float(argv[1])
+def limits(argv):
+    """The three limits in ps and the four files."""
+    names = {"--kinder": "kinder", "--setup-pessimism": "setup", "--hold-pessimism": "hold"}
+    found = {}
+    while argv[:1] and argv[0] in names:
+        if len(argv) < 2:
+            raise SystemExit(__doc__)
+        found[names[argv[0]]] = float(argv[1])
         argv = argv[2:]
-    if len(argv) != 4:
+    if set(found) != set(names.values()) or len(argv) != 4:
         raise SystemExit(__doc__)
+    return found, argv
+
+
+def main(argv):
+    limit, argv = limits(argv)
     flat_ss, arrivals_ss, srams_ss = read(argv[0], "flat", "SS")
     model_ss = read(argv[1], "model", "SS")[0]
     flat_ff, arrivals_ff, srams_ff = read(argv[2], "flat", "FF")
@@ -83,8 +93,12 @@ def main(argv):
             if key in NOT_COMPARED:
                 notes.append(f"{label}: not compared, {NOT_COMPARED[key]}")
                 difference += " (not compared)"
-            elif abs(right[0] - left[0]) > tolerance:
-                failures.append(f"{label}: model {right[0]:.1f} ps against flat {left[0]:.1f} ps")
+            elif right[0] - left[0] > limit["kinder"]:
+                failures.append(f"{label}: model {right[0]:.1f} ps, {right[0] - left[0]:.1f} ps kinder than "
+                                f"flat {left[0]:.1f} ps (limit {limit['kinder']:g} ps)")
+            elif left[0] - right[0] > limit[key[2]]:
+                failures.append(f"{label}: model {right[0]:.1f} ps, {left[0] - right[0]:.1f} ps more pessimistic "
+                                f"than flat {left[0]:.1f} ps (limit {limit[key[2]]:g} ps)")
         rows.append([f"``{key[0]}``", key[1], key[2], figure(left), figure(right), difference])
     missing = [" ".join(key) for key in list(model_ss) + list(model_ff)
                if key not in flat_ss and key not in flat_ff]
@@ -117,7 +131,8 @@ def main(argv):
     if failures:
         print("\ncompare_views: FAIL, " + "; ".join(failures))
         return 1
-    print(f"\ncompare_views: passed, every compared figure within {tolerance:.0f} ps")
+    print(f"\ncompare_views: passed, no compared figure more than {limit['kinder']:g} ps kinder than the flat "
+          f"block, nor more than {limit['setup']:g} ps (setup) or {limit['hold']:g} ps (hold) more pessimistic")
     return 0
 
 
