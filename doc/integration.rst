@@ -118,9 +118,9 @@ edge on (a minimum delay of 0) while an output must be held until then.
 
 The slack of each group in functional mode follows, from the flat routed block with extracted wires
 (flat) and from the Liberty models under the integration SDC (model), setup at SS and hold at FF
-(``make views-check`` on the release layout, run `release_1.0 <../runs/release_1.0.rst>`_; the
-method is in `views_0810338 <../runs/views_0810338.rst>`_). No port path starts or ends at an SRAM, so none
-of these figures rests on the SRAMs' typical-only views.
+(``make views-check`` on the release layout, run `views_1.1_models <../runs/views_1.1_models.rst>`_;
+the method is in `views_0810338 <../runs/views_0810338.rst>`_). No port path starts or ends at an
+SRAM, so none of these figures rests on the SRAMs' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +146,9 @@ of these figures rests on the SRAMs' typical-only views.
    * - ``dec_*``
      - out
      - 273.7
-     - 279.7
+     - 255.3
      - 63.4
-     - 61.8
+     - 49.8
    * - ``axil_*``
      - in
      - 786.1
@@ -158,9 +158,9 @@ of these figures rests on the SRAMs' typical-only views.
    * - ``axil_*``
      - out
      - 751.9
-     - 745.7
+     - 721.4
      - 43.0
-     - 40.0
+     - 28.8
    * - ``scan_*``
      - in
      - 305.0
@@ -170,9 +170,9 @@ of these figures rests on the SRAMs' typical-only views.
    * - ``scan_*``
      - out
      - 317.7
-     - 332.5
+     - 308.3
      - 41.3
-     - 46.2
+     - 35.0
    * - resets
      - in
      - 939.3
@@ -180,16 +180,17 @@ of these figures rests on the SRAMs' typical-only views.
      - none
      - none
 
-On the inputs the models agree with the flat block to 0.4 ps. On the outputs the models read from
-6.2 ps worse to 14.8 ps better, for two causes. Their clock-to-output arcs lack the 5% derate of
-the SDC they were written with (on the layout of run ``views_0810338``, ``dec_data[12]`` at SS takes 462.5 ps on the model and 485.3 ps flat, and
-485.3 / 1.05 is 462.2), which flatters the model. The flat run credits the clock path that the
-launching register shares with the budget's reference register (10.2 ps on that path, 30.9 ps on
-``axil_rdata[7]``), which the model's virtual clock cannot, so this works against the model. Chip timing with the models should
-therefore keep 15 ps of margin on the block's outputs. The reset bound is set with
-``-ignore_clock_latency``, which the models cannot follow because their clock tree stays in the
-capture time, so they read it by the insertion delay too kindly. Only the flat figure holds for the
-resets.
+On the inputs the models agree with the flat block to 0.4 ps. On the outputs they read from 6.3 to
+30.5 ps worse than the flat block and never better, because the flat run credits the clock path
+that the launching register shares with the budget's reference register (18.1 ps on
+``dec_data[7]`` and 30.1 ps on ``axil_awready`` at SS, 13.6 ps on ``dec_valid`` at FF). A model's
+virtual clock shares no path with the block's tree, and at the chip the neighbours' registers share
+none of it either, so chip timing with the models needs no margin of its own on the outputs. The
+models of release 1.0 lacked the 5% derates on their clock-to-output arcs and read the outputs up
+to 14.8 ps too kindly; the section on views below gives the cause and the fix. The reset bound is
+set with ``-ignore_clock_latency``, which the models cannot follow because their clock tree stays
+in the capture time, so they read it by the insertion delay too kindly. Only the flat figure holds
+for the resets.
 
 Pin order
 ---------
@@ -1080,8 +1081,8 @@ took the slow clock-to-output.
      - ``write_abstract_lef -bloat_occupied_layers``, pins then put in the pin order
    * - ``bdm_SS.lib``, ``bdm_TT.lib``, ``bdm_FF.lib``
      - timing model at each corner
-     - ``write_timing_model`` from the functional SDC without ``set_driving_cell``, pins then put in
-       the pin order
+     - ``write_timing_model`` from the functional SDC without ``set_driving_cell``, clock-to-output
+       arcs then derated by ``scripts/derate_model.py`` and pins put in the pin order
    * - ``bdm.v``
      - final netlist
      - ``write_verilog``
@@ -1105,7 +1106,7 @@ would carry the clock port's driver and the chip would read the block's hold too
 
 The integration SDC of a mode is the flow's SDC flattened, less two parts. The sign-off's budget
 procedures are dropped because they need the block's registers, and the derates because the models
-were written with them. Budgets count from a virtual clock for each clock (``core_clk_registers``,
+carry them. Budgets count from a virtual clock for each clock (``core_clk_registers``,
 ``ctl_clk_registers``), whose source latency is the early and late arrival of the register that
 the flow's budgets count from (250.2 and 290.1 ps on ``core_clk`` at SS). The SDC holds these for
 each corner, and ``bdm_corner`` chooses one (``slow`` unless set before the file is read). The
@@ -1121,13 +1122,52 @@ the table splits, and fails, leaving no view behind, if a pin of a view is missi
 or a pin of the table is missing from a view. ``make views`` therefore fails until the table
 exists.
 
+The timer that writes the models applies the SDC's derates to their input checks but leaves them
+out of their clock-to-output arcs, although the SDC of the session sets them. In release 1.0 this
+made the outputs read up to 14.8 ps too kindly. ``scripts/derate_model.py`` therefore scales the
+delay tables of every clock-to-output arc after the session: the late arcs by the SDC's late derate
+(1.05) and the early arcs, which the timer writes as the groups with an ``sdf_cond``, by its early
+derate (0.95). It takes the factors from the SDC the model was written with and names them in the
+Liberty header. Scaling the whole arc is exact, because every delay on such a path, from the clock
+pin through the tree and the launching register to the port, is a cell or net delay that the SDC
+derates by the same design-wide factor. The script fails if the SDC's cell and net derates differ.
+On the release layout the scaled arcs give the flat block's arrival at the port to 0.4 ps
+(``dec_data[7]`` at SS, 511.9 ps on the model against 511.5 ps flat, and ``dec_valid`` at FF,
+228.7 ps against 228.8 ps). We scale after the session rather than in it because the timer leaves
+these arcs without derates whatever its SDC says. The slews, the input checks and the clock tree
+path arcs stay as written, so the clock tree path arcs give the insertion delay without derates.
+The SRAMs' own 10% derate is not applied, which holds only while no port path passes through an
+SRAM, as the model check reports on every run.
+
 ``make views-check`` times the SS and FF models under a wrapper that has the block's ports, with
 the functional integration SDC, and compares each port group's worst setup (SS) and hold (FF) with
-the flat routed block's on its extracted wires. It fails if any figure is more than 30 ps apart or
-missing on one side, except the reset bound for the reason above. ``make views-check-fails`` shows
-it failing when the fast model stands in for the slow one. The shift SDC is only read on the SS
-model, to find names that match nothing. Not checked: the LEF in a parent's placement and routing,
-the supplies netlist by LVS, the TT model, and the shift mode's timing through any model.
+the flat routed block's on its extracted wires. A model may read at most 1 ps kinder than the flat
+block, and at most 37 ps (setup) or 22 ps (hold) more pessimistic. The pessimistic side is left
+open by the common clock path credit described under port timing, which the flat run takes and a
+model cannot. That credit cannot exceed the late minus early clock arrival of the budget's
+reference register, because the shared path is part of that register's own. On the release layout
+this spread is 37.0 ps on ``core_clk`` and 36.3 ps on ``ctl_clk`` at SS, and 21.5 ps and 20.2 ps
+at FF (the arrivals that the integration SDC holds), and the limits are the larger of each pair
+rounded up. The largest gaps measured are 30.5 ps for setup and 14.2 ps for hold, both on the
+``axil_*`` outputs. A model that falls further behind has lost accuracy that the credit does not
+explain. The check also fails on a figure missing on one side, and leaves out the reset bound for
+the reason above. ``make views-check-fails`` shows it failing on the models as the timer writes
+them, which read too kindly, and on an SS model whose late clock-to-output arcs are derated by 1.15
+instead of 1.05, which reads too pessimistically. The shift SDC is only read on the SS model, to find
+names that match nothing.
+
+``make views`` also runs ``make abstract-check``, which compares the LEF abstract with the record
+of the release 1.0 abstract in ``tests/cases/abstract_1.0.txt``, so that a later release drops into
+the chip where 1.0 did. It compares the outline (``SIZE`` and ``ORIGIN``) and every pin's
+direction, use, layers, rectangles and place in the order, and fails on each pin that is moved,
+missing, added or changed, naming it. The record was written from the 1.0 LEF by the same script
+(``scripts/compare_abstract.py --record``), and its header gives the command. ``make
+abstract-check-fails`` shows the check failing on a copy of the LEF with ``smp_data[5]`` one M4
+track (0.048 um) higher, and on one with ``smp_data[3]`` and ``smp_data[4]`` swapped, and
+``ABSTRACT_LEF=FILE`` points both targets at another LEF. Obstructions are not compared.
+
+Not checked: the LEF in a parent's placement and routing, the supplies netlist by LVS, the TT model
+(derated like the others but never timed), and the shift mode's timing through any model.
 
 Estimates and checks not run
 ----------------------------
@@ -1137,5 +1177,5 @@ corners, so the SRAM rows of the clock insertion table, the slack on SRAM paths,
 drop are estimates. No port path of the block touches an SRAM. The sign-off DRC deck is run on
 sampled 10 um windows of the die, and the windows judged are listed in the release run's record.
 The SRAMs are black boxes in DRC and LVS. Not run for the hand-off: the LEF in a parent's placement
-and routing, LVS of the supplies netlist, any timing through the TT model, and shift-mode timing
-through a model.
+and routing, LVS of the supplies netlist, any timing through the TT model, shift-mode timing
+through a model, and the reset bound through a model.

@@ -276,3 +276,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 13,158
      - 89,072
+   * - `views_1.1_models <views_1.1_models.rst>`_
+     - ab69337 (layout of 1ec9fc3)
+     - hand-off views with derated models, model and abstract checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

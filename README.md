@@ -100,7 +100,9 @@ FF (each corner in a session of its own) with their pins in the order of the
 pin table in the integration notes, the netlist with and without supplies,
 parasitics at each corner and an integration SDC for each mode. `make
 views-check` times the SS and FF models against the flat block's port slack
-(`make views-check-fails` shows it failing). `make rf-report` gives the
+(`make views-check-fails` shows it failing), and `make abstract-check`, which
+`make views` runs, holds the LEF abstract's outline and pins to those of release
+1.0 (`make abstract-check-fails` shows it failing). `make rf-report` gives the
 register file's cells, area and read-port slack and the cells by unit, `make
 picture-units` draws the floorplan picture, and `make leakage` the leakage at
 SS and TT.
