@@ -245,12 +245,18 @@ VIEW_WORK := $(BUILD)/views_work
 VIEW_TABLE ?= doc/integration.rst
 VIEW_TAGS := SS TT FF
 VIEW_MODES := func shift
-VIEW_TOLERANCE ?= 30
+# Model check limits (ps): a model may read at most VIEW_KINDER kinder than the flat block, and more
+# pessimistic by at most the clock reconvergence credit that the flat block takes against the
+# budget's reference register and a model cannot (derived in the integration notes).
+VIEW_KINDER ?= 1
+VIEW_SETUP_PESSIMISM ?= 37
+VIEW_HOLD_PESSIMISM ?= 22
+VIEW_LIMITS = --kinder $(VIEW_KINDER) --setup-pessimism $(VIEW_SETUP_PESSIMISM) --hold-pessimism $(VIEW_HOLD_PESSIMISM)
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
-.PHONY: views views-check views-check-fails
+.PHONY: views views-check views-check-fails abstract-check abstract-check-fails
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(foreach tag,$(VIEW_TAGS),$(VIEWS)/$(TOP)_$(tag).lib) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) views-check
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) views-check abstract-check
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final/bdm.gds
 	@mkdir -p $(@D)
@@ -270,12 +276,17 @@ $(VIEW_WORK)/%.done: $(BUILD)/final/bdm.odb flow/views.tcl $(FLOW_COMMON) $(VIEW
 	    $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 || { tail -30 $(VIEW_WORK)/$*.log; exit 1; }
 	@$(LOG_CHECK) $(VIEW_WORK)/$*.log
 	@touch $@
-	@touch $(VIEW_WORK)/$(TOP)_$*.lib $(VIEW_WORK)/arrival_$*.txt $(VIEWS)/$(TOP)_$*.spef \
+	@touch $(VIEW_WORK)/written_$*.lib $(VIEW_WORK)/arrival_$*.txt $(VIEWS)/$(TOP)_$*.spef \
 	    $(if $(filter SS,$*),$(VIEW_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v)
-$(VIEW_WORK)/$(TOP)_%.lib $(VIEW_WORK)/arrival_%.txt $(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/%.done ;
+$(VIEW_WORK)/written_%.lib $(VIEW_WORK)/arrival_%.txt $(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/%.done ;
 $(VIEW_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v: $(VIEW_WORK)/SS.done ;
-.SECONDARY: $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/$(tag).done $(VIEW_WORK)/$(TOP)_$(tag).lib $(VIEW_WORK)/arrival_$(tag).txt \
-    $(VIEWS)/$(TOP)_$(tag).spef)
+.SECONDARY: $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/$(tag).done $(VIEW_WORK)/written_$(tag).lib $(VIEW_WORK)/$(TOP)_$(tag).lib \
+    $(VIEW_WORK)/arrival_$(tag).txt $(VIEWS)/$(TOP)_$(tag).spef)
+
+# The model's clock-to-output arcs take the derates of the SDC it was written with, as on the flat
+# block (see the integration notes).
+$(VIEW_WORK)/$(TOP)_%.lib: $(VIEW_WORK)/written_%.lib $(VIEW_WORK)/model_func.sdc scripts/derate_model.py
+	python3 scripts/derate_model.py $(VIEW_WORK)/model_func.sdc $< $@
 
 # Pin order of the abstract and the models, all at once: if any view fails it, none is left.
 VIEW_ORDERED := $(VIEWS)/$(TOP).lef $(foreach tag,$(VIEW_TAGS),$(VIEWS)/$(TOP)_$(tag).lib)
@@ -294,6 +305,36 @@ $(VIEW_ORDERED): $(VIEW_WORK)/ordered.done ;
 $(VIEWS)/$(TOP)_%.sdc: constraints/bdm_%.sdc $(SDC_FILES) $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/arrival_$(tag).txt) \
     scripts/integration_sdc.py
 	python3 scripts/integration_sdc.py integration $< $@ $(foreach tag,$(VIEW_TAGS),$(VIEW_WORK)/arrival_$(tag).txt)
+
+# Abstract check: the outline and every pin of the abstract as in release 1.0, so that the block
+# drops into the chip unchanged. ABSTRACT_LEF names another LEF to check.
+ABSTRACT_RECORD := tests/cases/abstract_1.0.txt
+ABSTRACT_LEF ?= $(VIEWS)/$(TOP).lef
+
+abstract-check: $(ABSTRACT_LEF) $(ABSTRACT_RECORD) scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py $(ABSTRACT_RECORD) $(ABSTRACT_LEF)
+
+# The check must fail on a copy with smp_data[5] one M4 track (0.048 um) higher, naming that pin
+# alone, and on one with smp_data[3] and smp_data[4] swapped, naming both and no other.
+abstract-check-fails: $(ABSTRACT_LEF) $(ABSTRACT_RECORD) scripts/compare_abstract.py
+	@mkdir -p $(VIEW_WORK)
+	@awk '/^ *PIN smp_data\[5\]$$/,/^ *END smp_data\[5\]$$/ { if ($$1 == "RECT") { $$3 = sprintf("%.3f", $$3 + 0.048); \
+	    $$5 = sprintf("%.3f", $$5 + 0.048) } } 1' $(ABSTRACT_LEF) > $(VIEW_WORK)/moved_pin.lef
+	@if python3 scripts/compare_abstract.py $(ABSTRACT_RECORD) $(VIEW_WORK)/moved_pin.lef > $(VIEW_WORK)/moved_pin.log; then \
+	    echo "compare_abstract passed a moved pin"; exit 1; fi
+	@grep '^FAIL' $(VIEW_WORK)/moved_pin.log
+	@test "$$(grep -c '^FAIL' $(VIEW_WORK)/moved_pin.log)" = 1 && grep -q '^FAIL pin smp_data\[5\]: moved by (+0.000, +0.048)' \
+	    $(VIEW_WORK)/moved_pin.log || { echo "compare_abstract failed on the moved pin, but not on that pin alone"; exit 1; }
+	@echo "compare_abstract failed on the moved pin, as it must"
+	@sed -e '/^MACRO/,/^END LIBRARY/ { s/smp_data\[3\]/smp_data[swap]/g; s/smp_data\[4\]/smp_data[3]/g; s/smp_data\[swap\]/smp_data[4]/g }' \
+	    $(ABSTRACT_LEF) > $(VIEW_WORK)/swapped_pins.lef
+	@if python3 scripts/compare_abstract.py $(ABSTRACT_RECORD) $(VIEW_WORK)/swapped_pins.lef > $(VIEW_WORK)/swapped_pins.log; then \
+	    echo "compare_abstract passed two swapped pins"; exit 1; fi
+	@grep '^FAIL' $(VIEW_WORK)/swapped_pins.log
+	@grep -q '^FAIL pin smp_data\[3\]: moved' $(VIEW_WORK)/swapped_pins.log && grep -q '^FAIL pin smp_data\[4\]: moved' \
+	    $(VIEW_WORK)/swapped_pins.log && ! grep '^FAIL' $(VIEW_WORK)/swapped_pins.log | grep -v 'smp_data\[[34]\]' | grep -q . \
+	    || { echo "compare_abstract failed on the swapped pins, but not on those two alone"; exit 1; }
+	@echo "compare_abstract failed on the swapped pins, as it must"
 
 # Model check: the port groups' setup at SS and hold at FF, from the models under a wrapper with the
 # integration SDC, against the flat routed block with its extracted parasitics.
@@ -324,18 +365,46 @@ $(VIEW_WORK)/model_shift_SS.txt: $(VIEWS)/$(TOP)_SS.lib $(VIEW_WORK)/wrapper.v $
 	$(call view_ports,model,SS,$(VIEWS)/$(TOP)_shift.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
 
 views-check: $(VIEW_RESULTS) $(VIEW_WORK)/model_shift_SS.txt scripts/compare_views.py
-	@python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_RESULTS) > $(VIEWS)/check.rst; \
+	@python3 scripts/compare_views.py $(VIEW_LIMITS) $(VIEW_RESULTS) > $(VIEWS)/check.rst; \
 	    status=$$?; cat $(VIEWS)/check.rst; exit $$status
 
-# The check must fail when the fast model stands in for the slow one.
-$(VIEW_WORK)/model_SS_fast.txt: $(VIEWS)/$(TOP)_FF.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc scripts/port_timing.tcl
+# The check must fail on the models as the timer wrote them, whose clock-to-output arcs lack the
+# derates, and only for reading too kindly. It must also fail on an SS model whose late
+# clock-to-output arcs are 10% too slow (derated by 1.15, not 1.05), and only for pessimism.
+VIEW_WRITTEN := $(foreach tag,SS FF,$(VIEW_WORK)/model_written_$(tag).txt)
+
+$(VIEW_WRITTEN): $(VIEW_WORK)/model_written_%.txt: $(VIEW_WORK)/written_%.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc \
+    scripts/port_timing.tcl
+	$(call view_ports,model,$*,$(VIEWS)/$(TOP)_func.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
+
+$(VIEW_WORK)/slow_arcs.sdc: $(VIEW_WORK)/model_func.sdc
+	sed -e 's/^set_timing_derate -late 1.05 /set_timing_derate -late 1.15 /' $< > $@
+	@test "$$(grep -c '^set_timing_derate -late 1.15 ' $@)" = 2 || { echo "$< has no late derate of 1.05"; rm $@; exit 1; }
+
+$(VIEW_WORK)/slow_arcs_SS.lib: $(VIEW_WORK)/written_SS.lib $(VIEW_WORK)/slow_arcs.sdc scripts/derate_model.py
+	python3 scripts/derate_model.py $(VIEW_WORK)/slow_arcs.sdc $< $@
+
+$(VIEW_WORK)/model_slow_arcs_SS.txt: $(VIEW_WORK)/slow_arcs_SS.lib $(VIEW_WORK)/wrapper.v $(VIEWS)/$(TOP)_func.sdc \
+    scripts/port_timing.tcl
 	$(call view_ports,model,SS,$(VIEWS)/$(TOP)_func.sdc,PORTS_MODEL=$< PORTS_WRAPPER=$(VIEW_WORK)/wrapper.v)
 
-views-check-fails: $(VIEW_RESULTS) $(VIEW_WORK)/model_SS_fast.txt scripts/compare_views.py
-	@if python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) $(VIEW_WORK)/flat_SS.txt $(VIEW_WORK)/model_SS_fast.txt \
-	    $(VIEW_WORK)/flat_FF.txt $(VIEW_WORK)/model_FF.txt > $(VIEW_WORK)/check_fails.rst; then \
-	    echo "compare_views passed the fast model at the slow corner"; exit 1; \
-	else tail -1 $(VIEW_WORK)/check_fails.rst; echo "compare_views failed on the fast model at the slow corner, as it must"; fi
+views-check-fails: $(VIEW_RESULTS) $(VIEW_WRITTEN) $(VIEW_WORK)/model_slow_arcs_SS.txt scripts/compare_views.py
+	@if python3 scripts/compare_views.py $(VIEW_LIMITS) $(VIEW_WORK)/flat_SS.txt $(VIEW_WORK)/model_written_SS.txt \
+	    $(VIEW_WORK)/flat_FF.txt $(VIEW_WORK)/model_written_FF.txt > $(VIEW_WORK)/check_written.rst; then \
+	    echo "compare_views passed the models as written"; exit 1; fi
+	@tail -1 $(VIEW_WORK)/check_written.rst
+	@grep -q '^compare_views: FAIL, .* kinder than' $(VIEW_WORK)/check_written.rst && \
+	    ! grep -q '^compare_views: FAIL, .*pessimistic' $(VIEW_WORK)/check_written.rst || \
+	    { echo "compare_views failed on the models as written, but not for reading too kindly alone"; exit 1; }
+	@echo "compare_views failed on the models as written, as it must"
+	@if python3 scripts/compare_views.py $(VIEW_LIMITS) $(VIEW_WORK)/flat_SS.txt $(VIEW_WORK)/model_slow_arcs_SS.txt \
+	    $(VIEW_WORK)/flat_FF.txt $(VIEW_WORK)/model_FF.txt > $(VIEW_WORK)/check_slow_arcs.rst; then \
+	    echo "compare_views passed the model with slow arcs"; exit 1; fi
+	@tail -1 $(VIEW_WORK)/check_slow_arcs.rst
+	@grep -q '^compare_views: FAIL, .*more pessimistic' $(VIEW_WORK)/check_slow_arcs.rst && \
+	    ! grep -q '^compare_views: FAIL, .*kinder' $(VIEW_WORK)/check_slow_arcs.rst || \
+	    { echo "compare_views failed on the model with slow arcs, but not for pessimism alone"; exit 1; }
+	@echo "compare_views failed on the model with slow arcs, as it must"
 
 # layout picture, and a copy in 16 colours small enough for runs/ and the README
 picture: $(PLACED).def
