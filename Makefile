@@ -367,3 +367,6 @@ clean:
 
 # bench targets
 -include tests/bench.mk
+
+# cells and power of a signed-off layout
+-include scripts/recovery.mk
