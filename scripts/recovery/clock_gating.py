@@ -164,6 +164,25 @@ def main():
             lay_mod.fail(f"no activity for the pins of {name}")
         row[2] += output[0] / (clock[0] / 2.0)
     ungated_total = sum(row[1] for row in groups.values())
+
+    # all ungated registers by how often their output changes, and the gated ones for comparison
+    bins = [(0.0, 0.001), (0.001, 0.01), (0.01, 0.1), (0.1, 2.0)]
+    binned = collections.defaultdict(lambda: [0, 0.0])
+    for name, (root, gate) in registers.items():
+        output = activity.get(f"{name}.QN") or activity.get(f"{name}.Q")
+        changes = output[0] / (activity[root][0] / 2.0)
+        for low, high in bins:
+            if low <= changes < high:
+                binned[(bool(gate), low)][0] += 1
+                binned[(bool(gate), low)][1] += power[name]
+    rows = []
+    for gated in (False, True):
+        for low, high in bins:
+            n, p = binned[(gated, low)]
+            rows.append(["gated" if gated else "ungated", f"{1000 * low:g} to {1000 * high:g}", n, f"{1e3 * p:.3f}",
+                         f"{1e6 * p / n:.3f}" if n else ""])
+    text += "\n" + lay_mod.table(["registers", "changes per 1000 cycles", "bits", "mW", "uW per bit"], rows,
+                                 "Registers by how often their output changes on the workload")
     rows = []
     for (signal, root), (n, p, changes) in sorted(groups.items(), key=lambda item: -item[1][1])[:TOP_GROUPS]:
         rows.append([signal, root, n, f"{1e3 * p:.3f}", f"{1e6 * p / n:.2f}", f"{1e3 * changes / n:.1f}"])
