@@ -144,8 +144,8 @@ def main():
     rows = []
     for family, members in sorted(families.items(), key=lambda item: -sum(m[4] for m in item[1])):
         duties = [m[1] for m in members]
-        rows.append([family, len(members), sum(m[0] for m in members), f"{min(duties):.3f}",
-                     f"{sum(duties) / len(duties):.3f}", f"{max(duties):.3f}",
+        rows.append([family, len(members), sum(m[0] for m in members), f"{min(duties):.4f}",
+                     f"{sum(duties) / len(duties):.4f}", f"{max(duties):.4f}",
                      f"{1e3 * sum(m[3] for m in members):.3f}", f"{1e3 * sum(m[4] for m in members):.3f}"])
     text += "\n" + lay_mod.table(["clock gates", "gates", "registers", "duty min", "mean", "max", "gates mW",
                                   "registers mW"], rows, "Clock gates by family, enable duty on the workload")
@@ -185,7 +185,7 @@ def main():
                                  "Registers by how often their output changes on the workload")
     rows = []
     for (signal, root), (n, p, changes) in sorted(groups.items(), key=lambda item: -item[1][1])[:TOP_GROUPS]:
-        rows.append([signal, root, n, f"{1e3 * p:.3f}", f"{1e6 * p / n:.2f}", f"{1e3 * changes / n:.1f}"])
+        rows.append([signal, root, n, f"{1e3 * p:.3f}", f"{1e6 * p / n:.2f}", f"{1e3 * changes / n:.2f}"])
     text += "\n" + lay_mod.table(["register", "clock", "bits", "mW", "uW per bit", "changes per 1000 cycles"],
                                  rows, f"The {TOP_GROUPS} ungated register groups of highest TT power "
                                        f"(all ungated registers: {1e3 * ungated_total:.3f} mW)")
