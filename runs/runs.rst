@@ -276,3 +276,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 13,158
      - 89,072
+   * - `cells_power_1.0 <cells_power_1.0.rst>`_
+     - ab69337 (commit 1ec9fc3)
+     - tables of the release layout and sign-off run: hold and repair buffers, power by group, clock
+       gating, SRAM use
+     - n/a
+     - n/a
+     - n/a
+     - +13.2 (FF, recomputed)
+     - n/a
+     - n/a
+     - 13,158
+     - 89,072
