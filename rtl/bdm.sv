@@ -229,6 +229,7 @@ module bdm #(
   bdm_sched u_sched (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .push_valid        (push_valid),
     .push_hold         (push_hold),
     .push_rec_a        (push_rec_a),

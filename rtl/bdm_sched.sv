@@ -7,6 +7,7 @@
 module bdm_sched (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // records from the writer, both of one channel, a before b
   input  logic [1:0]   push_valid,
@@ -200,6 +201,7 @@ module bdm_sched (
     bdm_sched_queue u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .push_here   (push_here[c]),
       .push_valid  (push_valid),
       .push_hold   (push_hold),

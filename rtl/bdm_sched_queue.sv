@@ -9,6 +9,7 @@
 module bdm_sched_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // writer's push register, already matched to this channel
   input  logic        push_here,
@@ -61,6 +62,8 @@ module bdm_sched_queue (
   logic [2:0]  view_count;
   logic        hold_a;
   logic        hold_b;
+  logic        entry_clk;
+  logic        held_clk;
 
   // stored records less a head picked at the last edge
   always_comb begin
@@ -140,33 +143,59 @@ module bdm_sched_queue (
   assign idle_word = tail[32:27];
 
   // stored records
-  always_ff @(posedge clk) begin
+  // The view equals the stored records unless a head was picked or a record joins, so the entries
+  // are clocked only then. The queues idle most of the time and were the largest ungated registers.
+  clock_gate u_entry_cg (
+    .clk         (clk),
+    .enable      (popped || take_any || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         entry[i] <= '0;
       end
-      stored <= '0;
-      popped <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         entry[i] <= view[i];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored <= '0;
+      popped <= 1'b0;
+    end else begin
       stored <= view_count;
       popped <= pop;
     end
   end
 
   // held record
+  clock_gate u_held_cg (
+    .clk         (clk),
+    .enable      (hold_a || hold_b || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      held_rec <= '0;
+    end else if (hold_a) begin
+      held_rec <= push_rec_a;
+    end else if (hold_b) begin
+      held_rec <= push_rec_b;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_stored <= 1'b0;
-      held_rec <= '0;
     end else begin
-      if (hold_a) begin
-        held_rec <= push_rec_a;
-      end else if (hold_b) begin
-        held_rec <= push_rec_b;
-      end
       held_stored <= (held_stored && !take_held) || hold_a || hold_b;
     end
   end
