@@ -675,6 +675,36 @@ filter-state port and the write-back words move to the cycles it leaves free.
 Their edges then depend on both records, so the outcome at a given *R* is not
 fixed here, only that each word is written whole or not at all.
 
+Clock gating
+------------
+
+Registers that hold their value in most cycles sit behind clock gates of the
+kit (``clock_gate``), each enabled whenever its registers may load and in
+reset, so every register takes the same value at every edge as it would on the
+free clock. The gates take ``scan_en`` on their test enable.
+
+.. list-table:: Clock gates and their enables
+   :header-rows: 1
+
+   * - Registers
+     - Enabled when
+   * - lane registers, tap banks, lag bank, register-file entries, writer's
+       sample slots, RAM arbiter's holding stages and forwarded data
+     - the unit's own load condition (a lane while busy)
+   * - each scheduler queue's four entries
+     - a head was picked at the last edge, or a record joins at this edge
+   * - each scheduler queue's held record
+     - a length-0 record is held at this edge
+   * - each SRAM's clock
+     - the SRAM is accessed (``ce``)
+
+The scheduler queues and the SRAM clocks were gated in release 1.1. The power
+report of release 1.0 showed the 16 queues as the largest ungated registers
+(2,640 bits, 3.3 mW at TT on the workload) and the SRAM macros drawing their
+clock power at every edge although each is accessed in under 7% of cycles. An
+SRAM whose clock is stopped keeps its read data, where the macro's model makes
+it unknown after an edge without access. No logic reads it in that cycle.
+
 Floorplan
 ---------
 

@@ -2,14 +2,23 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# The SRAM clock pins leave the clock net while the tree is built, so that the tree builder gives them
-# no macro tree of their own clocked far ahead of the registers. They join the register tree after.
-set sram_clocks {}
+# Each SRAM is clocked through its own clock gate. The gates leave the clock net while the tree is
+# built, so that the tree builder gives the SRAMs no macro tree of their own clocked far ahead of the
+# registers. They join the register tree after.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend sram_clocks $pin [$pin getNet]
-    $pin disconnect
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock tree: [$inst getName] is not clocked through a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates $pin $gate [$gate_clock getNet]
+    $gate_clock disconnect
 }
 
 # Clock wires go on M5, which has a third of the resistance that the platform estimates for clocks.
@@ -17,9 +26,10 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 30
 
-# Each SRAM clock pin gets a buffer of its own beside the nearest tree buffer that drives registers of
-# its clock, fed from that buffer's input. Hung on the leaf net itself, an SRAM pin of 25 fF and its
-# wire slowed the leaf's register clocks past the clock slew limit.
+# Each SRAM's clock gate moves beside its clock pin and is fed from the input of the nearest tree
+# buffer that drives registers of its clock. Hung on the leaf net itself, an SRAM pin of 25 fF and its
+# wire slowed the leaf's register clocks past the clock slew limit; a gate of four times the drive
+# keeps the SRAM clock edge sharp.
 proc tree_leaves {net} {
     set leaves {}
     set nets [list $net]
@@ -42,9 +52,8 @@ proc tree_leaves {net} {
     }
     return $leaves
 }
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set sram_index 0
-foreach {pin root} $sram_clocks {
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach {pin gate root} $sram_gates {
     lassign [$pin getAvgXY] found x y
     set best ""
     foreach {buffer net} [tree_leaves $root] {
@@ -54,17 +63,11 @@ foreach {pin root} $sram_clocks {
     }
     if {$best eq ""} { error "clock tree: no register leaf for [[$pin getInst] getName]" }
 
-    set name clkbuf_sram_$sram_index
-    set sram_buffer [odb::dbInst_create $block $sram_buffer_master $name]
-    [$sram_buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]
-    $sram_net setSigType CLOCK
-    [$sram_buffer findITerm Y] connect $sram_net
-    $pin connect $sram_net
-    $sram_buffer setLocation $x $y
-    $sram_buffer setPlacementStatus PLACED
-    puts "clock tree: [[$pin getInst] getName] on $name beside [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away"
-    incr sram_index
+    $gate swapMaster $sram_gate_master
+    [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "clock tree: [[$pin getInst] getName] gated by [$gate getName] beside [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away"
 }
 global_connect
 

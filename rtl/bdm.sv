@@ -473,6 +473,7 @@ module bdm #(
 
   sram_256x128 u_smp_ram0 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (smp_ram_ce[0]),
     .we    (smp_ram_we[0]),
     .addr  (smp_ram_addr[7:0]),
@@ -482,6 +483,7 @@ module bdm #(
 
   sram_256x128 u_smp_ram1 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (smp_ram_ce[1]),
     .we    (smp_ram_we[1]),
     .addr  (smp_ram_addr[15:8]),
@@ -491,6 +493,7 @@ module bdm #(
 
   sram_256x128 u_smp_ram2 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (smp_ram_ce[2]),
     .we    (smp_ram_we[2]),
     .addr  (smp_ram_addr[23:16]),
@@ -500,6 +503,7 @@ module bdm #(
 
   sram_256x128 u_smp_ram3 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (smp_ram_ce[3]),
     .we    (smp_ram_we[3]),
     .addr  (smp_ram_addr[31:24]),
@@ -511,6 +515,7 @@ module bdm #(
 
   sram_256x64 u_fs_ram (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (fs_ram_ce),
     .we    (fs_ram_we),
     .addr  (fs_ram_addr),
@@ -520,6 +525,7 @@ module bdm #(
 
   sram_256x64 u_lag_ram (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (lag_ram_ce),
     .we    (lag_ram_we),
     .addr  (lag_ram_addr),
