@@ -220,12 +220,14 @@ ci-flow:
 # Whole sign-off: the layout to GDS, every check of the sign-off command in both modes at every
 # corner, then the project's own checks. Both parts run even if the first fails; either failing
 # fails the target. Four jobs keep a whole run of this size within the machine's memory.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final
 	status=0; \
-	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
