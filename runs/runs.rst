@@ -299,3 +299,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - n/a
      - 13,158
      - 89,072
+   * - `clock_gating_1.1 <clock_gating_1.1.rst>`_
+     - 81518c9
+     - routed, partial sign-off
+     - +71.4
+     - n/a
+     - 0
+     - +13.1 (FF)
+     - n/a
+     - 0
+     - 13,379
+     - 89,521
