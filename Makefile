@@ -8,7 +8,7 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 THREADS ?= 8
 SYNTH_VTS ?= LVT
-FLOW_VTS ?= LVT SLVT
+FLOW_VTS ?= LVT SLVT RVT
 
 # RF_ENTRIES=N overrides the RTL's register-file size, for experiments only.
 RF_ENTRIES ?=
@@ -150,9 +150,11 @@ $(BUILD)/final/bdm.odb: $(BUILD)/final.stamp
 	$(call pnr_stage,final,$(BUILD)/9_eco.odb)
 $(BUILD)/final/bdm.def: $(BUILD)/final/bdm.odb
 
-FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %LVT,%L,$(vt))_1x_220121a.lef) \
+# the kit's file tag of each threshold: L, SL, R
+vt_tag = $(subst VT,,$(subst LVT,L,$(1)))
+FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-FINAL_GDS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %LVT,%L,$(vt))_220121a.gds)
+FINAL_GDS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 $(BUILD)/final/bdm.gds: $(BUILD)/final/bdm.def
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FINAL_LEFS),<lef-files>$(lef)</lef-files>)|' \

@@ -27,6 +27,10 @@ foreach corner $corners {
 
 if {[file extension $::env(FLOW_IN)] eq ".odb"} {
     read_db $::env(FLOW_IN)
+    foreach vt $::env(FLOW_VTS) {
+        set cell_lib asap7sc7p5t_28_[dict get $lef_tags $vt]_1x_220121a
+        if {[[ord::get_db] findLib $cell_lib] eq "NULL"} { read_lef $platform/lef/$cell_lib.lef }
+    }
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt $::env(FLOW_VTS) {
@@ -46,8 +50,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # The weakest sizes crowd the pins, and plain flops without a scan twin must not come back in repair.
-# SLVT cells are for setup repair alone (slvt_for_setup), to keep within the leakage budget.
+# SLVT cells are for setup repair alone (slvt_for_setup), to keep within the leakage budget. RVT cells
+# are never used by repair: only the leakage recovery stage swaps them in, where slack allows.
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* DHL* DLL* SDFL*}
+if {"RVT" in $::env(FLOW_VTS)} { lappend barred_cells *_ASAP7_75t_R }
 set_dont_use [concat $barred_cells {*_ASAP7_75t_SL}]
 proc slvt_for_setup {} {
     unset_dont_use {*_ASAP7_75t_SL}

@@ -11,7 +11,7 @@ CHECK_DIR := build/checks
 CHECK_THREADS ?= 4
 
 CHECK_PLATFORM := $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
-CHECK_VTS := $(or $(FLOW_VTS),LVT SLVT)
+CHECK_VTS := $(or $(FLOW_VTS),LVT SLVT RVT)
 CHECK_LIBS := $(foreach vt,$(CHECK_VTS),$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(lib)))
 CHECK_OPENROAD = env PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_VTS="$(CHECK_VTS)" openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
@@ -51,7 +51,7 @@ check-async: $(CHECK_DEF)
 check-async-fails: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
 	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	    inside && !done && $$3 ~ /^(SDFH|DFFHQN)x[0-9]_ASAP7_75t_L$$/ { sub(/ (SDFH|DFFHQN)x[0-9]_ASAP7_75t_L /, " DFFASRHQNx1_ASAP7_75t_L "); done = 1 } \
+	    inside && !done && $$3 ~ /^(SDFH|DFFHQN)x[0-9]_ASAP7_75t_[LR]$$/ { sub(/ (SDFH|DFFHQN)x[0-9]_ASAP7_75t_[LR] /, " DFFASRHQNx1_ASAP7_75t_L "); done = 1 } \
 	    { print }' $< > $(CHECK_DIR)/async_flop.def
 	@! cmp -s $< $(CHECK_DIR)/async_flop.def || { echo "check-async-fails: no plain flop in $<"; exit 1; }
 	@$(call CHECK_EXPECT_FAIL,check-async,a layout with an asynchronous flop,python3 scripts/check_async.py $(CHECK_DIR)/async_flop.def $(CHECK_SEQ_LIBS) > $(CHECK_DIR)/async_fails.log 2>&1)
@@ -85,11 +85,11 @@ check-vt: $(CHECK_DEF)
 	@echo "check-vt: $(CHECK_DEF)"
 	@$(call CHECK_VT,$(CHECK_DEF),$(CHECK_DIR)/vt.log)
 
-# Every third LVT cell swapped for its SLVT twin.
+# Every third LVT or RVT cell swapped for its SLVT twin.
 check-vt-fails: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
 	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	    inside && $$3 ~ /_ASAP7_75t_L$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && ++count % 3 == 0 { sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } \
+	    inside && $$3 ~ /_ASAP7_75t_[LR]$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && ++count % 3 == 0 { sub(/_ASAP7_75t_[LR] /, "_ASAP7_75t_SL ") } \
 	    { print }' $< > $(CHECK_DIR)/slvt_swapped.def
 	@! cmp -s $< $(CHECK_DIR)/slvt_swapped.def || { echo "check-vt-fails: no cell swapped in $<"; exit 1; }
 	@$(call CHECK_EXPECT_FAIL,check-vt,a netlist with SLVT swapped in,$(call CHECK_VT,$(CHECK_DIR)/slvt_swapped.def,$(CHECK_DIR)/vt_fails.log))
