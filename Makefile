@@ -36,8 +36,8 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 
 PLACED := $(BUILD)/6_detail_place
 
-.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route eco final early equivalence \
-        check-floorplan check-floorplan-fails ci ci-flow picture picture-final versions clean FORCE
+.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route eco leakage-recovery final \
+        early equivalence check-floorplan check-floorplan-fails ci ci-flow picture picture-final versions clean FORCE
 all: place
 
 # stamps
@@ -137,17 +137,25 @@ $(BUILD)/9_eco.stamp: $(BUILD)/8_route.odb flow/eco.tcl flow/report.tcl $(FLOW_C
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	$(call pnr_stage,eco,$(BUILD)/8_route.odb,slow fast)
 
+# leakage recovery: cells with setup slack to spare moved to a higher threshold, timed on extracted wires
+leakage-recovery: $(BUILD)/10_leakage.odb
+
+$(BUILD)/10_leakage.stamp: $(BUILD)/9_eco.odb flow/leakage.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/10_leakage.odb: $(BUILD)/10_leakage.stamp
+	$(call pnr_stage,leakage,$(BUILD)/9_eco.odb,slow fast)
+
 # final database, DEF and GDS
 # The stream-out joins the cells' layouts to the routed DEF. The kit ships no layout of the fakeram
 # SRAMs, so their cells stay empty in the GDS, and the run-time copy of the layer file names the
 # LEF files by their full paths, since its own paths count from the flow's folder.
 final: $(BUILD)/final/bdm.gds
 
-$(BUILD)/final.stamp: $(BUILD)/9_eco.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final.stamp: $(BUILD)/10_leakage.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
 $(BUILD)/final/bdm.odb: $(BUILD)/final.stamp
 	@mkdir -p $(@D)
-	$(call pnr_stage,final,$(BUILD)/9_eco.odb)
+	$(call pnr_stage,final,$(BUILD)/10_leakage.odb)
 $(BUILD)/final/bdm.def: $(BUILD)/final/bdm.odb
 
 # the kit's file tag of each threshold: L, SL, R

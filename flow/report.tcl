@@ -21,6 +21,7 @@ puts $summary "hold_slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd m
 set cells 0
 set area 0.0
 set slvt 0
+set rvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
@@ -28,6 +29,7 @@ foreach inst [$block getInsts] {
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+    if {[string match *_ASAP7_75t_R $name]} { incr rvt }
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set core [$block getCoreArea]
@@ -36,6 +38,7 @@ puts $summary "cells $cells"
 puts $summary "cell_area_um2 [format %.1f $area]"
 puts $summary "core_area_um2 [format %.1f $core_area]"
 puts $summary "slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]"
+puts $summary "rvt_pct [format %.1f [expr {100.0 * $rvt / max($cells, 1)}]]"
 close $summary
 
 report_checks -path_group core_clk -group_path_count 5 -fields {fanout} -digits 1 > $::env(FLOW_REPORTS)/$stage.core_clk.paths
