@@ -8,7 +8,10 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 THREADS ?= 8
 SYNTH_VTS ?= LVT
-FLOW_VTS ?= LVT SLVT RVT
+FLOW_VTS ?= LVT SLVT
+# RVT cells come in at the leakage recovery stage. The stages before it never load the RVT Liberty:
+# with it loaded, even as dont_use, timing-driven global placement took other decisions.
+FINAL_VTS ?= $(FLOW_VTS) RVT
 
 # RF_ENTRIES=N overrides the RTL's register-file size, for experiments only.
 RF_ENTRIES ?=
@@ -48,11 +51,11 @@ define stamp
     if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-# $(call pnr_stage,SCRIPT,INPUT[,CORNERS]) runs one layout stage from INPUT to $@ and checks its log.
+# $(call pnr_stage,SCRIPT,INPUT[,CORNERS[,THRESHOLDS]]) runs one layout stage from INPUT to $@ and checks its log.
 define pnr_stage
 @mkdir -p $(BUILD)/reports
 @echo "stage $(1)"
-@env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) FLOW_CORNERS="$(or $(3),slow)" \
+@env FLOW_VTS="$(or $(4),$(FLOW_VTS))" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) FLOW_CORNERS="$(or $(3),slow)" \
     FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(BUILD)/reports \
     $(PNR_RUN) flow/$(1).tcl > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 @$(LOG_CHECK) $(basename $@).log
@@ -141,9 +144,9 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 leakage-recovery: $(BUILD)/10_leakage.odb
 
 $(BUILD)/10_leakage.stamp: $(BUILD)/9_eco.odb flow/leakage.tcl flow/report.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+	$(call stamp,$(filter-out FORCE,$^),$(FINAL_VTS))
 $(BUILD)/10_leakage.odb: $(BUILD)/10_leakage.stamp
-	$(call pnr_stage,leakage,$(BUILD)/9_eco.odb,slow fast)
+	$(call pnr_stage,leakage,$(BUILD)/9_eco.odb,slow fast,$(FINAL_VTS))
 
 # final database, DEF and GDS
 # The stream-out joins the cells' layouts to the routed DEF. The kit ships no layout of the fakeram
@@ -152,17 +155,17 @@ $(BUILD)/10_leakage.odb: $(BUILD)/10_leakage.stamp
 final: $(BUILD)/final/bdm.gds
 
 $(BUILD)/final.stamp: $(BUILD)/10_leakage.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+	$(call stamp,$(filter-out FORCE,$^),$(FINAL_VTS))
 $(BUILD)/final/bdm.odb: $(BUILD)/final.stamp
 	@mkdir -p $(@D)
-	$(call pnr_stage,final,$(BUILD)/10_leakage.odb)
+	$(call pnr_stage,final,$(BUILD)/10_leakage.odb,,$(FINAL_VTS))
 $(BUILD)/final/bdm.def: $(BUILD)/final/bdm.odb
 
 # the kit's file tag of each threshold: L, SL, R
 vt_tag = $(subst VT,,$(subst LVT,L,$(1)))
-FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FINAL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-FINAL_GDS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+FINAL_GDS := $(foreach vt,$(FINAL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 $(BUILD)/final/bdm.gds: $(BUILD)/final/bdm.def
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FINAL_LEFS),<lef-files>$(lef)</lef-files>)|' \
@@ -275,7 +278,7 @@ $(VIEW_WORK)/model_func.sdc: $(SDC_FILES) scripts/integration_sdc.py
 $(VIEW_WORK)/%.done: $(BUILD)/final/bdm.odb flow/views.tcl $(FLOW_COMMON) $(VIEW_WORK)/model_func.sdc
 	@mkdir -p $(VIEWS)
 	@echo "views $(call view_corner,$*)"
-	@env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(VIEW_WORK)/model_func.sdc FLOW_BUDGET_SDC=$(SDC_FUNC) \
+	@env FLOW_VTS="$(FINAL_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(VIEW_WORK)/model_func.sdc FLOW_BUDGET_SDC=$(SDC_FUNC) \
 	    FLOW_TOP=$(TOP) FLOW_CORNERS=$(call view_corner,$*) FLOW_IN=$< FLOW_VIEWS=$(VIEWS) FLOW_VIEWS_RAW=$(VIEW_WORK) \
 	    $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 || { tail -30 $(VIEW_WORK)/$*.log; exit 1; }
 	@$(LOG_CHECK) $(VIEW_WORK)/$*.log
@@ -312,7 +315,7 @@ $(VIEW_WORK)/wrapper.v: $(VIEWS)/$(TOP).v scripts/model_wrapper.py
 
 # $(call view_ports,SOURCE,TAG,SDC,extra variables)
 define view_ports
-@env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_TOP=$(TOP) FLOW_IN=$(BUILD)/final/bdm.odb \
+@env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS="$(FINAL_VTS)" FLOW_THREADS=$(THREADS) FLOW_TOP=$(TOP) FLOW_IN=$(BUILD)/final/bdm.odb \
     FLOW_CORNERS=$(call view_corner,$(2)) FLOW_SDC=$(3) PORTS_SOURCE=$(1) PORTS_OUT=$@ $(4) \
     $(PNR_RUN) scripts/port_timing.tcl > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 @$(LOG_CHECK) $(basename $@).log

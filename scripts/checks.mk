@@ -11,7 +11,7 @@ CHECK_DIR := build/checks
 CHECK_THREADS ?= 4
 
 CHECK_PLATFORM := $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
-CHECK_VTS := $(or $(FLOW_VTS),LVT SLVT RVT)
+CHECK_VTS := $(or $(FINAL_VTS),LVT SLVT RVT)
 CHECK_LIBS := $(foreach vt,$(CHECK_VTS),$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(lib)))
 CHECK_OPENROAD = env PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_VTS="$(CHECK_VTS)" openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
