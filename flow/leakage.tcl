@@ -77,13 +77,15 @@ proc twin {master} {
 }
 
 # Candidates: placed cells with a timed path and a twin, neither in the clock network nor
-# dont_touch (the scan enable tree).
+# dont_touch (the scan enable tree). The reset synchronizer flops keep their threshold, as a higher one
+# resolves metastability more slowly.
 proc candidates {} {
     global block frozen
     set found {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [dict exists $frozen $inst]} continue
+        if {[regexp {^u_(core|ctl)_rst_sync[./]} [$inst getName]]} continue
         if {[twin $master] eq ""} continue
         set slack ""
         set clock 0
@@ -142,7 +144,9 @@ proc near_insts {path_end} {
             if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
         }
     }
-    set iterm [clock_input [lindex $insts end]]
+    set iterm ""
+    set end_pin [sta::sta_to_db_pin [[$path_end path] pin]]
+    if {$end_pin ne "" && $end_pin ne "NULL"} { set iterm [clock_input [$end_pin getInst]] }
     while {$iterm ne "" && ![dict exists $nets [$iterm getNet]]} {
         set net [$iterm getNet]
         dict set nets $net 1
