@@ -1,4 +1,4 @@
-# SLVT share of the standard cells in a layout, taps, fill and decap left out
+# Threshold mix of the standard cells in a layout and its SLVT share, taps, fill and decap left out
 
 set platform $::env(PLATFORM_DIR)
 set limit 28.0
@@ -43,6 +43,8 @@ if {$total == 0} {
 set share [expr {100.0 * [dict get $counts SLVT] / $total}]
 puts [format "cells: %d SLVT, %d LVT, %d RVT, %d taps, fill and decap left out" \
     [dict get $counts SLVT] [dict get $counts LVT] [dict get $counts RVT] $left_out]
+puts [format "thresholds: %.2f%% SLVT, %.2f%% LVT, %.2f%% RVT" $share [expr {100.0 * [dict get $counts LVT] / $total}] \
+    [expr {100.0 * [dict get $counts RVT] / $total}]]
 puts [format "SLVT share %.2f%% of %d standard cells (limit %.0f%%)" $share $total $limit]
 if {$share > $limit} {
     puts [format "check_vt: FAIL, SLVT share %.2f%% over %.0f%%" $share $limit]

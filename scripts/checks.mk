@@ -236,7 +236,7 @@ rf-units-fails: rf-inputs
 	    FLOW_IN=$(RF_DIR)/stray_cell.v RF_UNITS_OUT=$(RF_DIR)/stray_cell.txt $(RF_RUN) scripts/unit_cells.tcl > $(RF_DIR)/stray_cell.log 2>&1)
 	@grep 'unit_cells: FAIL' $(RF_DIR)/stray_cell.log
 
-# Leakage of the final layout at the slow and typical corners, one session each
+# Leakage of the final layout at the slow and typical corners, in all and by threshold, one session each
 LEAKAGE_DB ?= $(CHECK_BUILD)/final/bdm.odb
 .PHONY: leakage
 leakage:
