@@ -29,7 +29,7 @@ RTL_PARAMS := $(if $(RF_ENTRIES),RF_ENTRIES=$(RF_ENTRIES))
 
 SDC_FUNC := constraints/bdm_func.sdc
 SDC_FILES := $(wildcard constraints/bdm_*.sdc)
-FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
+FLOW_COMMON := flow/setup.tcl tools/layout_options.tcl $(SDC_FILES)
 
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \

@@ -44,7 +44,7 @@ repair_scan_enable -case_ports
 # 99% of the ends near the worst, so its hold stays above 0 and mostly above 3 ps.
 slvt_for_setup
 repair_timing -setup -setup_margin 40
-repair_hold -hold_margin 5 -hold_missed_only
+repair_hold -hold_margin 5
 
 set locked {}
 dict for {name was} $placed {
