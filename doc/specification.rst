@@ -744,6 +744,100 @@ synchronizer output. The clock gates take ``scan_en`` on their test enable.
 There are eight chains, each inside one clock domain and of about equal length,
 stitched by placement.
 
+Layout flow
+-----------
+
+The layout is built in stages. Each stage reads the database of the one before
+and writes its own (``build/flow/N_name.odb`` and a DEF beside it), and runs
+again only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Work
+   * - Floorplan
+     - ``1_floorplan``
+     - outline, SRAMs, rows and taps
+   * - Power grid
+     - ``2_power_grid``
+     - rails on M1 and M2, straps on M5 to M9, pins
+   * - Scan swap
+     - ``3_scan_swap``
+     - flops replaced by scan flops
+   * - Global placement
+     - ``4_global_place``
+     - cells placed
+   * - Scan stitch
+     - ``5_scan_stitch``
+     - eight chains stitched by placement
+   * - Detailed placement
+     - ``6_detail_place``
+     - legal rows, slew, load and setup repair
+   * - Clock trees
+     - ``7_clock_tree``
+     - both trees, hold repair at FF
+   * - Routing
+     - ``8_route``
+     - global and detailed routing, repair on global routes
+   * - ECO
+     - ``9_eco``
+     - slew, load, setup and hold repair on extracted wires, changed nets
+       routed again
+   * - Leakage recovery
+     - ``10_leakage``
+     - cells with setup slack to spare moved to a higher threshold
+   * - Final
+     - ``final/bdm``
+     - flow checks, DEF, GDS
+
+Synthesis maps to LVT cells. Repair may use SLVT cells for setup only, and at
+most 28% of the standard cells may be SLVT. RVT cells never come from repair.
+They enter only in the leakage recovery stage, and the stages before it do not
+even load the RVT Liberty (``FLOW_VTS`` against ``FINAL_VTS`` in the Makefile),
+because timing-driven global placement places differently with it loaded.
+
+**Leakage recovery.** The stage works on the routed database with extracted
+wires, timing setup at SS and hold at FF in one session. A cell may move one
+threshold up at a time (SLVT to LVT, LVT to RVT), and only to the twin of the
+same footprint, so no wire changes. Clock-tree buffers, clock gates, the
+``scan_en`` tree, the reset synchronizer flops and cells on no timed path keep
+their threshold. The cells are sorted by the worst setup slack through their
+pins and swapped in batches, first every cell with 400 ps or more, then from
+300, 200 ps and so on down to 40 ps. After each batch the stage times the
+layout again in full. A path that now misses a bar takes back the batch's
+swaps on it, or, where it has none, those on the nets it drives and on its
+capture clock path (a lighter load speeds up its driver, and a lighter flop
+clock pin makes its leaf earlier). The stage fails if the layout misses a bar
+at the end.
+
+.. list-table:: Bars of the leakage recovery stage
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+   * - Setup slack at SS, extracted wires
+     - at least +30 ps, or the ECO stage's figure if that is lower
+   * - Hold slack at FF, extracted wires
+     - at least +5 ps, or the ECO stage's figure if that is lower
+   * - Slew and load violations, ``scan_en`` case lifted
+     - no more than the ECO stage left
+   * - Setup slack at SS in sign-off
+     - at least +25 ps
+
+The stage's setup bar sits above the sign-off bar because the flow's own
+extraction reads setup lower than sign-off does. In release 1.0 the ECO stage
+gave +38.4 ps and sign-off +46.3 ps on the same layout. The gap is not fixed,
+though: after leakage recovery, +30.1 ps in the stage gave +33.9 ps in
+sign-off (run ``leakage_1.1``). Hold keeps the ECO stage's 5 ps margin. The
+stage times the ``func`` mode only, so shift-mode paths lose slack unseen (the
+reset tree under its 1 ns bound from ``core_rst_n`` went from +222 to +88 ps
+in the same run).
+
+Leakage at SS, as ``make leakage`` reports it, must be at most 1.51 mW. The six
+SRAMs take 0.773 mW of it whatever the cells do.
+
 RTL freeze
 ----------
 
