@@ -276,3 +276,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 13,158
      - 89,072
+   * - `leakage_1.1 <leakage_1.1.rst>`_
+     - ab69337 (flow of aa0e89e)
+     - GDS, leakage recovery, sign-off slack, electrical, power and LVS PASS, project checks
+       other than xprop pass; leakage at SS 1.180 mW
+     - +33.9 (extracted)
+     - met
+     - 0
+     - +13.5 (FF)
+     - 0.0996
+     - 0
+     - 13,158
+     - 89,072

@@ -86,9 +86,10 @@ repair, equivalence of the placed netlist with the RTL, the sign-off's early
 checks on the placed DEF, and the floorplan, pin order and scan check, which it
 also sees failing on a moved pin and on two swapped bits.
 
-`make signoff` builds the layout to GDS (the last stage, `make eco`, repairs
-the routed database on extracted wires) and runs the whole sign-off and the
-project's own checks (`make project-checks`: insertion delay, SLVT share,
+`make signoff` builds the layout to GDS (the last two stages repair the routed
+database on extracted wires, `make eco`, and then move cells with setup slack to
+spare to higher-threshold cells, `make leakage-recovery`) and runs the whole
+sign-off and the project's own checks (`make project-checks`: insertion delay, SLVT share,
 outline, scan shift through every chain, unknown outputs after reset, and no
 register with an asynchronous set or clear; `make project-checks-fail` shows
 each failing on a broken input). `make release` then builds the hand-off views,
@@ -103,7 +104,7 @@ views-check` times the SS and FF models against the flat block's port slack
 (`make views-check-fails` shows it failing). `make rf-report` gives the
 register file's cells, area and read-port slack and the cells by unit, `make
 picture-units` draws the floorplan picture, and `make leakage` the leakage at
-SS and TT.
+SS and TT, in all and by threshold.
 
 `make bench` runs all 22 testbench cases (the sign-off's bench lists twelve of
 them), `make bench-fourstate` runs them in the four-state simulator, and `make
