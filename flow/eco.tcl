@@ -36,11 +36,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_scan_enable -case_ports
 
-# Extraction here came within 1 ps of sign-off's hold at FF, so hold is kept to 5 ps, not the 15 ps
-# of the stages that time estimated wires.
+# Setup is repaired to 40 ps at the slow corner. Sign-off asks for 25 ps, and the flow keeps 35 ps
+# after the ECO for a later leakage stage to spend, with 5 ps for the ECO's own wires. Without this
+# margin the flow's setup after the ECO came out anywhere from 27 to 53 ps.
+# Hold is repaired to 5 ps on these wires, with no padding of ends that meet. End by end, sign-off
+# read hold at most 4.2 ps below this extraction (5.1 ps on the 1.0 layout), and within 1.8 ps for
+# 99% of the ends near the worst, so its hold stays above 0 and mostly above 3 ps.
 slvt_for_setup
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 40
+repair_hold -hold_margin 5
 
 set locked {}
 dict for {name was} $placed {

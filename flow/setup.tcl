@@ -27,6 +27,10 @@ foreach corner $corners {
 
 if {[file extension $::env(FLOW_IN)] eq ".odb"} {
     read_db $::env(FLOW_IN)
+    foreach vt $::env(FLOW_VTS) {
+        set cell_lib asap7sc7p5t_28_[dict get $lef_tags $vt]_1x_220121a
+        if {[[ord::get_db] findLib $cell_lib] eq "NULL"} { read_lef $platform/lef/$cell_lib.lef }
+    }
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt $::env(FLOW_VTS) {
@@ -46,12 +50,24 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # The weakest sizes crowd the pins, and plain flops without a scan twin must not come back in repair.
-# SLVT cells are for setup repair alone (slvt_for_setup), to keep within the leakage budget.
+# SLVT cells are for setup repair alone (slvt_for_setup), to keep within the leakage budget. RVT cells
+# are never used by repair: only the leakage recovery stage swaps them in, where slack allows.
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* DHL* DLL* SDFL*}
+if {"RVT" in $::env(FLOW_VTS)} { lappend barred_cells *_ASAP7_75t_R }
 set_dont_use [concat $barred_cells {*_ASAP7_75t_SL}]
 proc slvt_for_setup {} {
     unset_dont_use {*_ASAP7_75t_SL}
     set_dont_use $::barred_cells
+}
+
+# The kit's hold cells are freed for hold repair alone, which pads only the ends that miss. At FF an HB4xp67 delays about as much as three
+# BUFx2 in the footprint of one BUFx4, and the HB cells' pins stand where BUFx2 has its own.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+source [file join [file dirname [info script]] .. tools layout_options.tcl]
+proc repair_hold {args} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold {*}$args {*}$::hold_repair_options
+    set_dont_use $::hold_cells
 }
 
 # Fill and decap of each threshold that stands in the rows.
