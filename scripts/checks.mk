@@ -236,6 +236,25 @@ rf-units-fails: rf-inputs
 	    FLOW_IN=$(RF_DIR)/stray_cell.v RF_UNITS_OUT=$(RF_DIR)/stray_cell.txt $(RF_RUN) scripts/unit_cells.tcl > $(RF_DIR)/stray_cell.log 2>&1)
 	@grep 'unit_cells: FAIL' $(RF_DIR)/stray_cell.log
 
+# Hold cells of the layout by kind of end and the stage that added them, and the flow's hold slack per
+# end at FF on the ECO's extraction. With HOLD_SIGNOFF, the output folder of a sign-off slack run on the
+# same layout, the two are compared end by end.
+HOLD_DIR ?= build/hold
+HOLD_SIGNOFF ?=
+.PHONY: hold-report
+hold-report:
+	@for stage in 7_clock_tree 8_route 9_eco; do test -f $(CHECK_BUILD)/$$stage.def || { echo "hold-report: $(CHECK_BUILD)/$$stage.def is missing"; exit 1; }; done
+	@mkdir -p $(HOLD_DIR)
+	python3 scripts/hold_buffers.py $(foreach stage,7_clock_tree 8_route 9_eco,$(stage)=$(CHECK_BUILD)/$(stage).def) \
+	    > $(HOLD_DIR)/cells.txt && cat $(HOLD_DIR)/cells.txt
+	@env PLATFORM_DIR=$(CHECK_PLATFORM) FLOW_VTS="$(CHECK_VTS)" FLOW_THREADS=$(CHECK_THREADS) FLOW_SDC=constraints/bdm_func.sdc \
+	    FLOW_TOP=bdm FLOW_CORNERS="slow fast" FLOW_IN=$(CHECK_BUILD)/9_eco.odb HOLD_SLACK_OUT=$(HOLD_DIR)/flow.tsv \
+	    $(PNR_RUN) scripts/hold_slack.tcl > $(HOLD_DIR)/slack.log 2>&1 || { tail -5 $(HOLD_DIR)/slack.log; exit 1; }
+	@grep '^hold_slack' $(HOLD_DIR)/slack.log
+	$(if $(HOLD_SIGNOFF),python3 scripts/hold_correlation.py $(HOLD_DIR)/flow.tsv \
+	    $(or $(wildcard $(HOLD_SIGNOFF)/timing/*/FF/sta.tsv),$(HOLD_SIGNOFF)/timing/func/FF/sta.tsv) \
+	    > $(HOLD_DIR)/correlation.txt && cat $(HOLD_DIR)/correlation.txt)
+
 # Leakage of the final layout at the slow and typical corners, one session each
 LEAKAGE_DB ?= $(CHECK_BUILD)/final/bdm.odb
 .PHONY: leakage
