@@ -8,6 +8,9 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # placement and routing (takes OpenROAD's Tcl)
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -exit
+# Hold repair keeps nothing in hand at ends that already meet its margin. Without this option the
+# layout tool pads ends that meet narrowly, for up to 0.6% of the cell area in each call.
+PNR_HOLD_OPTIONS := -hold_missed_only
 
 # equivalence of the placed netlist with the RTL
 EQUIV_TOOL := eqcheck
