@@ -53,6 +53,7 @@ define pnr_stage
 @mkdir -p $(BUILD)/reports
 @echo "stage $(1)"
 @env FLOW_VTS="$(FLOW_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) FLOW_CORNERS="$(or $(3),slow)" \
+    FLOW_HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)" \
     FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(BUILD)/reports \
     $(PNR_RUN) flow/$(1).tcl > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 @$(LOG_CHECK) $(basename $@).log
@@ -117,7 +118,7 @@ $(PLACED).def $(PLACED).v: $(PLACED).odb
 clock-tree: $(BUILD)/7_clock_tree.odb
 
 $(BUILD)/7_clock_tree.stamp: $(PLACED).odb flow/clock_tree.tcl flow/report.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS) $(PNR_HOLD_OPTIONS))
 $(BUILD)/7_clock_tree.odb: $(BUILD)/7_clock_tree.stamp
 	$(call pnr_stage,clock_tree,$(PLACED).odb,slow fast)
 
@@ -125,7 +126,7 @@ $(BUILD)/7_clock_tree.odb: $(BUILD)/7_clock_tree.stamp
 route: $(BUILD)/8_route.odb
 
 $(BUILD)/8_route.stamp: $(BUILD)/7_clock_tree.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS) $(PNR_HOLD_OPTIONS))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.stamp
 	$(call pnr_stage,route,$(BUILD)/7_clock_tree.odb,slow fast)
 
@@ -133,7 +134,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.stamp
 eco: $(BUILD)/9_eco.odb
 
 $(BUILD)/9_eco.stamp: $(BUILD)/8_route.odb flow/eco.tcl flow/report.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS) $(PNR_HOLD_OPTIONS))
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	$(call pnr_stage,eco,$(BUILD)/8_route.odb,slow fast)
 

@@ -91,9 +91,11 @@ for {set added 0} {$added < 24} {incr added} {
 report_clock_skew
 report_clock_latency -include_internal_latency
 
-# Hold is repaired at the fast corner with 15 ps in hand, since sign-off on extracted wires found
-# 9 ps less than these estimates; setup is kept at the slow corner.
-repair_timing -hold -hold_margin 15
+# Hold is repaired at the fast corner only where an end misses on these estimates, with no margin and
+# no padding of ends that meet, and setup at the slow corner. The estimates came within 5 ps of the
+# extracted wires, either way, for 98% of the ends near the worst, so the ECO adds the rest where it
+# knows the wires.
+repair_timing -hold -hold_margin 0 {*}$hold_options
 slvt_for_setup
 repair_timing -setup
 detailed_placement

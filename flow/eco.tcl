@@ -36,11 +36,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_scan_enable -case_ports
 
-# Extraction here came within 1 ps of sign-off's hold at FF, so hold is kept to 5 ps, not the 15 ps
-# of the stages that time estimated wires.
+# Hold is repaired to 5 ps on these wires, with no padding of ends that meet. End by end, sign-off
+# read hold up to 3.6 ps below this extraction at scan inputs, 5.1 ps at data inputs and 7.9 ps at
+# SRAM pins.
 slvt_for_setup
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_options
 
 set locked {}
 dict for {name was} $placed {

@@ -10,7 +10,9 @@ global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -allow_
 estimate_parasitics -global_routing
 slvt_for_setup
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+# Hold only where an end misses on the global routes' estimates, with no margin and no padding of
+# ends that meet: the ECO adds the rest on extracted wires.
+repair_timing -hold -hold_margin 0 {*}$hold_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -54,6 +54,9 @@ proc slvt_for_setup {} {
     set_dont_use $::barred_cells
 }
 
+# Options of the layout tool's own for hold repair (tools/tools.mk).
+set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
+
 # Fill and decap of each threshold that stands in the rows.
 set fill_cells {}
 foreach vt {L SL} {
