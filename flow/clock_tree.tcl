@@ -1,4 +1,5 @@
-# Clock trees for core_clk and ctl_clk from the north edge, then hold repair at the fast corner.
+# Clock trees for core_clk and ctl_clk from the north edge, the scan chains stitched again by clock
+# leaf, then hold repair at the fast corner.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -90,6 +91,125 @@ for {set added 0} {$added < 24} {incr added} {
 }
 report_clock_skew
 report_clock_latency -include_internal_latency
+
+# scan chains stitched again by clock leaf
+# A shift path between two flops of one leaf net needs no hold cell, but a step to a leaf that the
+# clock reaches later may, so each chain takes the flops of a leaf one after another. A chain keeps
+# its flops, its first and last flop and, roughly, the way that the stitch by location gave it.
+proc scan_successor {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} { return "" }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
+            if {[regexp {^(BUF|INV)} $master]} { lappend nets [[$inst findITerm Y] getNet] }
+        }
+    }
+    error "scan: chain from [$net getName] ends nowhere"
+}
+
+# A repeater that drove nothing but a scan input goes, with its net.
+proc scan_drop_unloaded {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    scan_drop_unloaded $input
+}
+
+# Steps between leaves, and the length of the steps in um, along a chain.
+proc chain_steps {flops} {
+    set leaves 0
+    set length 0
+    foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr leaves }
+        lassign [$previous getLocation] x0 y0
+        lassign [$next getLocation] x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    list $leaves [ord::dbu_to_microns $length]
+}
+
+set restitched 0
+set before {0 0}
+set after {0 0}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops {}
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    while {[set flop [scan_successor $net]] ne ""} {
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+
+    # A run is the flops of one leaf that follow each other within 200 places on the first stitch, so
+    # that a leaf met again further on starts a run of its own and the chain takes no long way back.
+    # The runs go in the order of their flops' mean place, and within a run each step goes to the
+    # nearest flop left.
+    set runs [dict create]
+    set groups {}
+    set position 0
+    foreach flop [lrange $flops 1 end-1] {
+        incr position
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {[dict exists $runs $leaf] && $position - [lindex [dict get $runs $leaf] end 0] > 200} {
+            lappend groups [dict get $runs $leaf]
+            dict unset runs $leaf
+        }
+        dict lappend runs $leaf [list $position $flop]
+    }
+    lappend groups {*}[dict values $runs]
+    set groups [lmap run $groups {
+        set sum 0
+        foreach member $run { incr sum [lindex $member 0] }
+        list [expr {double($sum) / [llength $run]}] [lmap member $run { lindex $member 1 }]
+    }]
+    set order [list $first]
+    foreach group [lsort -real -index 0 $groups] {
+        set left [lindex $group 1]
+        while {[llength $left]} {
+            lassign [[lindex $order end] getLocation] x0 y0
+            set best ""
+            set index 0
+            foreach flop $left {
+                lassign [$flop getLocation] x y
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$best eq "" || $distance < $best} { set best $distance; set nearest $index }
+                incr index
+            }
+            lappend order [lindex $left $nearest]
+            set left [lreplace $left $nearest $nearest]
+        }
+    }
+    lappend order $last
+    if {[llength $order] != [llength $flops]} { error "scan: chain $chain lost flops while stitched again" }
+
+    set before [lmap total $before add [chain_steps $flops] { expr {$total + $add} }]
+    set after [lmap total $after add [chain_steps $order] { expr {$total + $add} }]
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+        set si [$next findITerm SI]
+        set old [$si getNet]
+        set new [[$previous findITerm QN] getNet]
+        if {$old eq $new} continue
+        $si disconnect
+        $si connect $new
+        incr restitched
+        scan_drop_unloaded $old
+    }
+}
+puts [format "scan: %d scan inputs stitched again; steps between leaves %d before, %d after; step length %.0f um before, %.0f um after" \
+          $restitched [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
 
 # Hold is repaired at the fast corner only where an end misses on these estimates, with no margin and
 # no padding of ends that meet, and setup at the slow corner. The estimates came within 5 ps of the
