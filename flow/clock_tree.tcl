@@ -215,7 +215,7 @@ puts [format "scan: %d scan inputs stitched again; steps between leaves %d befor
 # no padding of ends that meet, and setup at the slow corner. The estimates came within 5 ps of the
 # extracted wires, either way, for 98% of the ends near the worst, so the ECO adds the rest where it
 # knows the wires.
-repair_timing -hold -hold_margin 0 {*}$hold_options
+repair_hold -hold_margin 0
 slvt_for_setup
 repair_timing -setup
 detailed_placement

@@ -41,7 +41,7 @@ repair_scan_enable -case_ports
 # SRAM pins.
 slvt_for_setup
 repair_timing -setup
-repair_timing -hold -hold_margin 5 {*}$hold_options
+repair_hold -hold_margin 5
 
 set locked {}
 dict for {name was} $placed {

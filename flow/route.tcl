@@ -12,7 +12,7 @@ slvt_for_setup
 repair_timing -setup
 # Hold only where an end misses on the global routes' estimates, with no margin and no padding of
 # ends that meet: the ECO adds the rest on extracted wires.
-repair_timing -hold -hold_margin 0 {*}$hold_options
+repair_hold -hold_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

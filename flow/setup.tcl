@@ -57,6 +57,15 @@ proc slvt_for_setup {} {
 # Options of the layout tool's own for hold repair (tools/tools.mk).
 set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
 
+# The kit's hold cells are freed for hold repair alone. At FF an HB4xp67 delays about as much as three
+# BUFx2 in the footprint of one BUFx4, and the HB cells' pins stand where BUFx2 has its own.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {args} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold {*}$args {*}$::hold_options
+    set_dont_use $::hold_cells
+}
+
 # Fill and decap of each threshold that stands in the rows.
 set fill_cells {}
 foreach vt {L SL} {
