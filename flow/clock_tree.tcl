@@ -19,8 +19,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
     -max_skew 30
 
 # Each SRAM clock pin gets a buffer of its own beside the nearest tree buffer that drives registers of
-# its clock, fed from that buffer's input. Hung on the leaf net itself, an SRAM pin of 25 fF and its
-# wire slowed the leaf's register clocks past the clock slew limit.
+# its clock. Hung on the leaf net itself, an SRAM pin of 25 fF and its wire slowed the leaf's register
+# clocks past the clock slew limit. The buffer is fed two levels above that leaf's input, so that the
+# SRAM is clocked about 45 ps before the registers that feed it rather than 5 ps after. The fakeram
+# inputs ask for 50 ps of hold at every corner, which took over 500 hold cells with the SRAM at the
+# leaf's level, while their setup keeps over 120 ps to spare.
 proc tree_leaves {net} {
     set leaves {}
     set nets [list $net]
@@ -55,16 +58,26 @@ foreach {pin root} $sram_clocks {
     }
     if {$best eq ""} { error "clock tree: no register leaf for [[$pin getInst] getName]" }
 
+    set feed [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set feed [[[$iterm getInst] findITerm A] getNet]
+                break
+            }
+        }
+    }
+
     set name clkbuf_sram_$sram_index
     set sram_buffer [odb::dbInst_create $block $sram_buffer_master $name]
-    [$sram_buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$sram_buffer findITerm A] connect $feed
     set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]
     $sram_net setSigType CLOCK
     [$sram_buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
     $sram_buffer setLocation $x $y
     $sram_buffer setPlacementStatus PLACED
-    puts "clock tree: [[$pin getInst] getName] on $name beside [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away"
+    puts "clock tree: [[$pin getInst] getName] on $name beside [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away, fed from [$feed getName]"
     incr sram_index
 }
 global_connect
@@ -91,6 +104,23 @@ for {set added 0} {$added < 24} {incr added} {
 }
 report_clock_skew
 report_clock_latency -include_internal_latency
+
+# SRAM clocks against the registers that feed them
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "clock tree: no arrival at [get_full_name $pin]" }
+    expr {($early + $late) / 2}
+}
+foreach {pin root} $sram_clocks {
+    set ram [[$pin getInst] getName]
+    set clock_pin [get_pins $ram/clk]
+    set times {}
+    foreach start [get_fanin -to [get_pins $ram/* -filter "direction == input"] -startpoints_only] {
+        if {[get_property $start direction] eq "input" && $start ne $clock_pin} { lappend times [clock_arrival $start fast] }
+    }
+    puts [format "clock tree: %s clocked at %.1f ps, its %d feeding registers at %.1f ps on average, at the fast corner" \
+              $ram [clock_arrival $clock_pin fast] [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
 
 # scan chains stitched again by clock leaf
 # A shift path between two flops of one leaf net needs no hold cell, but a step to a leaf that the
