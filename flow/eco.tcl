@@ -36,11 +36,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_scan_enable -case_ports
 
+# Setup is repaired to 40 ps at the slow corner. Sign-off asks for 25 ps, and the flow keeps 35 ps
+# after the ECO for a later leakage stage to spend, with 5 ps for the ECO's own wires. Without this
+# margin the flow's setup after the ECO came out anywhere from 27 to 53 ps.
 # Hold is repaired to 5 ps on these wires, with no padding of ends that meet. End by end, sign-off
 # read hold up to 3.6 ps below this extraction at scan inputs, 5.1 ps at data inputs and 7.9 ps at
 # SRAM pins.
 slvt_for_setup
-repair_timing -setup
+repair_timing -setup -setup_margin 40
 repair_hold -hold_margin 5
 
 set locked {}
