@@ -40,8 +40,8 @@ repair_scan_enable -case_ports
 # after the ECO for a later leakage stage to spend, with 5 ps for the ECO's own wires. Without this
 # margin the flow's setup after the ECO came out anywhere from 27 to 53 ps.
 # Hold is repaired to 5 ps on these wires, with no padding of ends that meet. End by end, sign-off
-# read hold up to 3.6 ps below this extraction at scan inputs, 5.1 ps at data inputs and 7.9 ps at
-# SRAM pins.
+# read hold at most 4.2 ps below this extraction (5.1 ps on the 1.0 layout), and within 1.8 ps for
+# 99% of the ends near the worst, so its hold stays above 0 and mostly above 3 ps.
 slvt_for_setup
 repair_timing -setup -setup_margin 40
 repair_hold -hold_margin 5
