@@ -742,7 +742,76 @@ to a scan flop. No flop has an asynchronous set or clear. The synchronizer flops
 stay off the chains. ``scan_mode`` selects the reset port in place of the
 synchronizer output. The clock gates take ``scan_en`` on their test enable.
 There are eight chains, each inside one clock domain and of about equal length,
-stitched by placement.
+stitched by placement and ordered again by clock leaf once the clock tree is
+built (see the layout flow below).
+
+Layout flow
+-----------
+
+``make final`` builds the layout in stages, each of which writes a database and
+a DEF: floorplan, power grid, scan swap, global placement, scan stitch, detailed
+placement, clock tree, route, ECO and the final database with its GDS. Setup is
+repaired at the slow corner and hold at the fast corner, against the functional
+SDC with its 10 ps of hold uncertainty. The clock-tree and route stages time
+estimated wires, and only the ECO times extracted ones, so each stage keeps a
+margin of its own:
+
+.. list-table:: Repair margins
+   :header-rows: 1
+
+   * - Stage
+     - Wires timed
+     - Hold repair
+     - Setup repair
+   * - clock tree
+     - placement estimates
+     - ends that miss, to 0 ps
+     - to 0 ps
+   * - route
+     - global-route estimates
+     - ends that miss, to 0 ps
+     - to 0 ps
+   * - ECO
+     - extracted
+     - ends under 5 ps, to 5 ps
+     - to 40 ps
+
+Hold is repaired where the wires are known. On the final layout of run
+``hold_1.1``, the placement and global-route estimates came within 5 ps of the
+ECO's extraction, either way, for 98% of the ends near the worst, so a margin on
+the estimates would only buy cells for ends that turn out to meet. The clock-tree
+and route stages therefore repair only the ends that miss on their estimates,
+and the ECO adds the rest. Sign-off extracts the layout on its own, and it read
+hold at most 4.2 ps below the ECO's extraction at any end near the worst (5.1 ps
+on the 1.0 layout), and within 1.8 ps at 99% of them. The ECO's 5 ps thus keep
+sign-off's hold above 0, and above 3 ps at nearly every end. No hold repair pads
+ends that already meet the margin, which the repair otherwise does for up to
+0.6% of the cell area in each call.
+
+The ECO repairs setup to 40 ps. Sign-off asks for 25 ps, the flow keeps 35 ps
+after the ECO for a later leakage stage to spend, and the other 5 ps cover the
+ECO's own wiring. The flow reads setup lower than sign-off does (+42.8 against
++51.8 ps in run ``hold_1.1``).
+
+Three choices keep hold cells few:
+
+* The chains are stitched by location after global placement, before the clock
+  tree exists. A shift path from one flop's QN to the next flop's SI keeps 13 ps
+  of hold slack or more at FF when both flops hang on one leaf, and may miss when
+  the next flop's leaf is reached later. Once the tree is built, the clock-tree
+  stage orders each chain again so that the flops of a leaf follow one another,
+  keeping each chain's flops, its first and last flop and its ports.
+* Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which are barred
+  from every other repair. At FF an HB4xp67 delays about as much as three BUFx2,
+  in the footprint of one BUFx4.
+* Each SRAM clock pin hangs on a BUFx8 of its own beside the nearest register
+  leaf, fed two levels above that leaf, so that the SRAM is clocked about 45 ps
+  before the registers that feed it. The fakeram inputs ask for 50 ps of hold at
+  every corner, and their setup keeps over 120 ps at SS.
+
+The layout of run ``hold_1.1`` has 272 hold cells, against 11,446 in release 1.0.
+``make hold-report`` counts them by kind of end and stage, and with
+``HOLD_SIGNOFF`` compares the flow's hold slack with sign-off's end by end.
 
 RTL freeze
 ----------

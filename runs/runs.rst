@@ -276,3 +276,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 13,158
      - 89,072
+   * - `hold_1.1 <hold_1.1.rst>`_
+     - ab69337 (flow at a4dd5ce)
+     - GDS, sign-off slack, electrical and clocks PASS, 272 hold cells
+     - +51.8 (extracted)
+     - met
+     - 0
+     - +3.8 (FF)
+     - 0.0996
+     - 0
+     - 12,262
+     - 77,891
