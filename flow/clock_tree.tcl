@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 # Clock wires go on M5, which has a third of the resistance that the platform estimates for clocks.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 30
+    {*}[tree_skew_options 30]
 
 # Each SRAM's clock gate moves beside its clock pin and is fed two levels above the nearest tree buffer
 # that drives registers of its clock. Hung on the leaf net itself, an SRAM pin of 25 fF and its wire

@@ -19,7 +19,7 @@ foreach bterm [$block getBTerms] {
 # scan_en and the reset nets reach every register: design repair builds their buffer trees. It keeps a
 # fifth of each slew limit in hand, since the scan enable's long wires come out longer once routed.
 estimate_parasitics -placement
-repair_scan_enable -case_ports -slew_margin 20
+repair_scan_enable {*}$::case_port_options -slew_margin 20
 detailed_placement
 
 estimate_parasitics -placement

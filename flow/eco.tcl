@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 # extracted wires
 # The kit has one set of extraction rules, so it serves the slow and the fast corner.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::extraction_options
 
 # Electrical limits are counted with the scan enable's case lifted, as the tree is otherwise not timed.
 proc report_limits {when} {
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_scan_enable -case_ports
+repair_scan_enable {*}$::case_port_options
 
 # Setup is repaired to 40 ps at the slow corner. Sign-off asks for 25 ps, and the flow keeps 35 ps
 # after the ECO for a later leakage stage to spend, with 5 ps for the ECO's own wires. Without this
@@ -67,11 +67,11 @@ global_route -end_incremental -allow_congestion
 # fill and wires
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -droute_time_limit 1800
+detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt {*}[route_time_options 1800]
 check_placement
 save_stage
 
 # Extraction drops the router's patches, so the figures after the ECO come once the database is saved.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::extraction_options
 report_limits after
 source [file join [file dirname [info script]] report.tcl]

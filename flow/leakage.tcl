@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 
 # extracted wires, one set of rules for both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::extraction_options
 
 proc worst_slack {min_max} { return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]] }
 

@@ -21,7 +21,7 @@ global_route -end_incremental -allow_congestion
 filler_placement $fill_cells
 global_connect
 
-detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -droute_time_limit 1800
+detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt {*}[route_time_options 1800]
 check_placement
 
 source [file join [file dirname [info script]] report.tcl]

@@ -6,6 +6,9 @@
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
+# the layout tool's own options, by name
+source [file join [file dirname [info script]] .. tools layout_options.tcl]
+
 # corners, every threshold the flow may use, SRAMs last
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
 set corner_tags {slow SS typical TT fast FF}
@@ -60,10 +63,10 @@ proc slvt_for_setup {} {
     set_dont_use $::barred_cells
 }
 
-# The kit's hold cells are freed for hold repair alone, which pads only the ends that miss. At FF an HB4xp67 delays about as much as three
-# BUFx2 in the footprint of one BUFx4, and the HB cells' pins stand where BUFx2 has its own.
+# The kit's hold cells are freed for hold repair alone, which pads only the ends that miss. At FF an
+# HB4xp67 delays about as much as three BUFx2 in the footprint of one BUFx4, and the HB cells' pins
+# stand where BUFx2 has its own.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-source [file join [file dirname [info script]] .. tools layout_options.tcl]
 proc repair_hold {args} {
     unset_dont_use $::hold_cells
     repair_timing -hold {*}$args {*}$::hold_repair_options

@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 set wires [expr {[info exists ::env(HOLD_WIRES)] ? $::env(HOLD_WIRES) : "extracted"}]
 if {$wires eq "extracted"} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::extraction_options
 } elseif {$wires in {placement global_routing}} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -$wires

@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 
 # extracted wires, as in the flow's ECO
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::extraction_options
 
 # registers of the file by name
 set address {}
