@@ -952,6 +952,18 @@ driver (ab69337). Synthesis of ab69337 gives the netlist of 508f019 byte for
 byte, and the equivalence tool proves that netlist equal to the RTL of
 ab69337 (``make equivalence-frozen``, run record ``assertions_ab69337``).
 
+Release 1.1 changes the RTL in two places, each for a figure of the power report
+of release 1.0 (run record ``cells_power_1.0``), and the function not at all:
+the scheduler queues' entries and held records sit behind clock gates (bff0285),
+and each SRAM wrapper clocks its macro through a clock gate enabled by ``ce``
+(81518c9). See the clock gating section and run record ``clock_gating_1.1``.
+Every register and SRAM word takes the value that it took before at every edge.
+The locked testbench passes on the RTL in both simulators and on the
+synthesized and final netlists. Synthesis now gives 71,790 cells (14,761
+registers). The netlist of 508f019 is no longer that of the RTL, so the freeze
+ends with release 1.0 (ab69337 stays its RTL), and ``make equivalence`` proves
+each placed netlist equal to the RTL as it stands.
+
 Release 1.0
 -----------
 
