@@ -11,7 +11,7 @@ RECOVERY_JOBS ?= 4
 RECOVERY_DEF := $(RECOVERY_FLOW)/final/bdm.def
 RECOVERY_DB := $(RECOVERY_FLOW)/final/bdm.odb
 RECOVERY_PLATFORM := $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
-RECOVERY_VTS := $(or $(FLOW_VTS),LVT SLVT)
+RECOVERY_VTS := $(or $(FINAL_VTS),LVT SLVT RVT)
 RECOVERY_LIB := scripts/recovery/layout.py
 RECOVERY_PNR = env PLATFORM_DIR=$(RECOVERY_PLATFORM) FLOW_VTS="$(RECOVERY_VTS)" FLOW_THREADS=1 \
     FLOW_SDC=constraints/bdm_func.sdc FLOW_TOP=bdm FLOW_IN=$(RECOVERY_DB) $(PNR_RUN)

@@ -18,6 +18,8 @@ import layout as lay_mod  # noqa: E402
 
 STAGES = ["1_floorplan", "2_power_grid", "3_scan_swap", "4_global_place", "5_scan_stitch", "6_detail_place",
           "7_clock_tree", "8_route", "9_eco"]
+# read only where the flow has a leakage recovery stage
+LATE_STAGES = ["10_leakage"]
 
 
 def kind(name, master):
@@ -44,29 +46,30 @@ def main():
         sys.exit(__doc__)
     flow, out = sys.argv[1:]
     os.makedirs(out, exist_ok=True)
+    stages = STAGES + [stage for stage in LATE_STAGES if os.path.exists(f"{flow}/{stage}.def")]
     masters = {}
-    for stage in STAGES:
+    for stage in stages:
         cells = lay_mod.read_components(f"{flow}/{stage}.def")
         masters[stage] = {n: m for n, m in cells.items() if not lay_mod.is_physical(m)}
-    final = masters[STAGES[-1]]
+    final = masters[stages[-1]]
 
     # new cells by stage and kind, of those in the final layout
     kinds = sorted({kind(n, m) for n, m in final.items()} - {"other"}) + ["other"]
     added = collections.defaultdict(collections.Counter)
     first = {}
     for name in final:
-        for stage in STAGES:
+        for stage in stages:
             if name in masters[stage]:
                 first[name] = stage
                 break
         added[first[name]][kind(name, final[name])] += 1
-    rows = [[stage] + [added[stage].get(k, 0) or "" for k in kinds] for stage in STAGES]
+    rows = [[stage] + [added[stage].get(k, 0) or "" for k in kinds] for stage in stages]
     rows.append(["final"] + [sum(1 for n, m in final.items() if kind(n, m) == k) for k in kinds])
     text = lay_mod.table(["first in"] + kinds, rows, "Cells of the final layout by the stage that added them")
 
     # removals: names a stage had that the next one lacks
     removed = []
-    for before, after in zip(STAGES, STAGES[1:]):
+    for before, after in zip(stages, stages[1:]):
         gone = collections.Counter(kind(n, m) for n, m in masters[before].items() if n not in masters[after])
         removed.append([f"{before} to {after}", sum(gone.values()),
                         ", ".join(f"{k} {c}" for k, c in gone.most_common())])
@@ -74,7 +77,7 @@ def main():
 
     # cell changes of the same name, size apart from threshold
     changes = []
-    for before, after in zip(STAGES, STAGES[1:]):
+    for before, after in zip(stages, stages[1:]):
         sized = collections.Counter()
         swapped = collections.Counter()
         other = collections.Counter()
