@@ -38,10 +38,11 @@ make target behind every figure below are listed at the end.
 Size
 ----
 
-The file has 4,126 cells at synthesis and 4,114 in the routed layout, about one
-cell in twenty of the block. It is not the largest unit. The lanes and the
-scheduler are each more than three times its size, and in the routed layout the
-hold repair buffers alone outnumber it 2.8 to one.
+In release 1.1 the file has 4,080 cells at synthesis and 4,071 in the routed
+layout, about one cell in nineteen of the block. It is not the largest unit.
+The lanes and the scheduler are each more than three times its size. In
+release 1.0 the hold repair buffers alone outnumbered it 2.8 to one, and in
+1.1 they are 575.
 
 .. list-table:: Register file against the block
    :header-rows: 1
@@ -51,12 +52,17 @@ hold repair buffers alone outnumber it 2.8 to one.
      - Area (um2)
      - Share of cells
      - Share of cell area
-   * - Synthesis, RTL of 508f019
-     - 4,126 of 73,066
-     - 575.7
-     - 5.6%
+   * - Synthesis, RTL of 17320c3
+     - 4,080 of 71,790
+     - 575.1
+     - 5.7%
      - 5.4% (3.3% with SRAMs)
-   * - Routed layout of 61045eb, RTL of 508f019
+   * - Routed layout of release 1.1 (17320c3)
+     - 4,071 of 77,256
+     - 630.4
+     - 5.3%
+     - 5.1% (3.2% with SRAMs)
+   * - Routed layout of release 1.0 (61045eb)
      - 4,114 of 89,078
      - 630.0
      - 4.6%
@@ -64,34 +70,36 @@ hold repair buffers alone outnumber it 2.8 to one.
    * - The file synthesized on its own
      - 5,642
      - 796.9
-     - (7.7% of 73,066)
+     - (7.9% of 71,790)
      -
 
 Cells counted in the routed layout exclude taps, fill and decaps. Areas are
-the cells' footprints in the LEF, which sum to 17,705.1 um2 for the synthesized
-netlist, where synthesis counts 17,562.4 um2 from the Liberty areas. The routed
-layout's register file is 54.3 um2 larger than its synthesized netlist, mostly
-because every one of its 624 flops becomes a scan flop (45.5 um2).
+the cells' footprints in the LEF, which sum to 17,665.6 um2 for the
+synthesized netlist of 1.1, where synthesis counts 17,522.9 um2 from the
+Liberty areas. The routed layout's register file is 55.3 um2 larger than its
+synthesized netlist, mostly because every one of its 624 flops becomes a scan
+flop.
 
 The count depends on how unnamed logic is attributed (see below). Attributed by
-the units its output reaches first, the file has 3,118 cells in the routed
-layout, and with the repair buffers that drive it, 4,367. Synthesized on its own,
-with nothing around it to prune unused mux inputs or to absorb its last gates,
-it has 5,642 cells. So the file holds between 3.5% and 8% of the block's cells
-by any of these counts.
+the units its output reaches first, the file has 3,133 cells in the routed
+layout of 1.1, and with the repair buffers that drive it, 4,136. Synthesized on
+its own, with nothing around it to prune unused mux inputs or to absorb its
+last gates, it has 5,642 cells. So the file holds between 4% and 8% of the
+block's cells by any of these counts.
 
 Against the estimate
 --------------------
 
 The requirements estimated the block at about 50,000 cells and took the register
-file to hold the largest share of them. The frozen RTL has 73,066 cells at
-synthesis, and the file holds 5.6% of them, the sixth unit by size. Most of the
-extra cells sit in the lanes (14,437) and the scheduler (13,281), with the writer
-(8,343) and the tap and lag banks (5,711 and 5,398) next. These five units hold
-65% of the block. The specification's figures agree with this count: the writer
-and scheduler have 21,624 cells (about 21,500 in the specification) and the
-whole engine, register file, loop, lag bank and control included, has 42,416
-(about 42,000).
+file to hold the largest share of them. The RTL of release 1.0 has 73,066 cells
+at synthesis, and that of 1.1, with the scheduler queues and the SRAM clocks
+gated, 71,790. The file holds 5.7% of them, the sixth unit by size. Most of
+the extra cells sit in the lanes (14,399) and the scheduler (13,280), with the
+writer (8,246) and the lag and tap banks (5,372 and 4,780) next. These five
+units hold 64% of the block. The specification's figures agree with this
+count: the writer and scheduler have 21,526 cells (about 21,500 in the
+specification) and the whole engine, register file, loop, lag bank and control
+included, has 41,459 (about 42,000).
 
 Read-port timing
 ----------------
@@ -103,7 +111,7 @@ a data pin of a user's register. Paths into scan inputs and the address
 register's own hold loop are left out. The second figure of each corner starts
 at the entry flops and ends at the same registers.
 
-.. list-table:: Worst slack of each read port, routed layout of 61045eb (ps)
+.. list-table:: Worst slack of each read port, routed layout of release 1.1 (ps)
    :header-rows: 1
 
    * - Port
@@ -111,62 +119,77 @@ at the entry flops and ends at the same registers.
      - Setup at SS, from the entries
      - Hold at FF, from the address
      - Hold at FF, from the entries
+     - Setup at SS from the address, release 1.0
    * - R0
+     - 33.9
+     - 79.8
+     - 108.1
+     - 69.1
      - 88.6
-     - 286.7
-     - 105.9
-     - 57.8
    * - R1
+     - 30.9
+     - 239.6
+     - 87.5
+     - 62.6
      - 99.4
-     - 288.1
-     - 99.5
-     - 72.9
    * - R2
+     - 30.0
+     - 210.0
+     - 126.0
+     - 70.2
      - 92.9
-     - 279.4
-     - 107.4
-     - 59.0
    * - R3
+     - 36.8
+     - 114.2
+     - 101.6
+     - 69.7
      - 122.5
-     - 270.3
-     - 111.1
-     - 76.8
    * - R4
+     - 101.4
+     - 301.7
+     - 111.3
+     - 77.5
      - 341.2
-     - 585.7
-     - 79.2
-     - 61.9
    * - R5
+     - 32.8
+     - 46.7
+     - 132.6
+     - 86.9
      - 140.2
-     - 332.4
-     - 93.9
-     - 71.8
    * - R6
+     - 140.4
+     - 442.3
+     - 123.6
+     - 63.5
      - 324.7
-     - 530.3
-     - 79.6
-     - 57.0
    * - R7
+     - 32.3
+     - 363.3
+     - 111.6
+     - 75.1
      - 254.5
-     - 540.9
-     - 102.6
-     - 67.2
 
-Every port meets setup at SS and hold at FF. The lane ports R0 to R3 are the
-tightest, with R0 the worst at +88.6 ps, well above the block's worst setup
-slack of +38.4 ps after the ECO, so the file does not limit the clock. Their
-paths are long because the lane negates the imaginary part of a conjugated
-operand before its register. In the worst R0 path the clock-to-output, the
-address decode and the mux take about 530 ps, and the last 310 ps are a chain
-of OR gates closed by an XNOR, which fits that negation. The
-R4, R6 and R7 users register the entry as it comes and have 254 ps or more to
-spare. Hold is tightest at R4 and R6, with +79.2 and +79.6 ps from the address,
-against +14.0 ps for the whole block.
+Every port meets setup at SS and hold at FF. The leakage recovery stage, new in
+1.1, moves cells with setup slack to spare to RVT until paths come down to
++30 ps on the flow's extraction, and it took the read ports there as well. Six
+of the eight ports now lie within 7 ps of that bar, and R2 at +30.0 ps is as
+low as the block's worst path in the same session, where release 1.0 had
++88.6 ps at R0. In sign-off (the partial run ``so-int`` on the same layout) the
+block's worst setup path at SS is a lane path at +35.3 ps. Sign-off reports
+only the worst path, so it gives no figure for the read ports.
+
+The lane ports R0 to R3 have the longest paths because the lane negates the
+imaginary part of a conjugated operand before its register. In the worst R2
+path of 1.1 the address register and the decode, all RVT, take 360 ps from the
+clock to the decoder's select inverter (fan-out 26), and the lane register behind the lane's
+clock gate is clocked 40.7 ps before the address register, which the path pays
+as well. Hold is tightest at R1, with +87.5 ps from the address and +62.6 ps
+from the entries, against +5.1 ps for the whole block.
 
 Cells by unit
 -------------
 
-.. list-table:: Cells and area by unit, RTL of 508f019, routed layout of 61045eb
+.. list-table:: Cells and area by unit, RTL and routed layout of release 1.1 (17320c3), and the routed layout of release 1.0
    :header-rows: 1
 
    * - Unit
@@ -174,136 +197,165 @@ Cells by unit
      - Layout cells
      - Layout area (um2)
      - Share of layout cells
+     - Layout cells, release 1.0
    * - Register file (``u_engine.u_regfile``)
-     - 4,126
+     - 4,080
+     - 4,071
+     - 630.4
+     - 5.3%
      - 4,114
-     - 630.0
-     - 4.6%
    * - Lanes (``u_engine.g_lane``)
-     - 14,437
+     - 14,399
+     - 14,307
+     - 2,137.6
+     - 18.5%
      - 14,313
-     - 2,113.0
-     - 16.1%
    * - Lane sum
-     - 1,641
+     - 1,580
+     - 1,579
+     - 239.8
+     - 2.0%
      - 1,634
-     - 239.7
-     - 1.8%
    * - LMS update path
-     - 3,475
+     - 3,605
+     - 3,526
+     - 494.5
+     - 4.6%
      - 3,443
-     - 480.9
-     - 3.9%
    * - Loop (predictor and slicer)
-     - 3,938
+     - 3,933
+     - 3,924
+     - 612.4
+     - 5.1%
      - 3,920
-     - 610.0
-     - 4.4%
    * - Lag bank
-     - 5,398
+     - 5,372
+     - 5,368
+     - 883.9
+     - 6.9%
      - 5,375
-     - 880.3
-     - 6.0%
    * - Tap banks
-     - 5,711
+     - 4,780
+     - 4,780
+     - 909.0
+     - 6.2%
      - 5,706
-     - 938.3
-     - 6.4%
    * - Engine control (slot, start and end sequences, other engine registers)
-     - 3,690
+     - 3,710
+     - 3,659
+     - 540.3
+     - 4.7%
      - 3,621
-     - 528.4
-     - 4.1%
    * - Writer
-     - 8,343
+     - 8,246
+     - 8,200
+     - 1,646.7
+     - 10.6%
      - 8,281
-     - 1,650.8
-     - 9.3%
    * - Scheduler
-     - 13,281
+     - 13,280
+     - 13,216
+     - 2,138.2
+     - 17.1%
      - 13,219
-     - 2,132.2
-     - 14.8%
    * - Reader
-     - 1,687
+     - 1,628
+     - 1,625
+     - 274.1
+     - 2.1%
      - 1,676
-     - 276.5
-     - 1.9%
    * - RAM arbiter
-     - 2,599
+     - 2,616
+     - 2,589
+     - 614.9
+     - 3.4%
      - 2,579
-     - 610.7
-     - 2.9%
    * - Window
-     - 641
+     - 637
+     - 636
+     - 105.7
+     - 0.8%
      - 640
-     - 105.3
-     - 0.7%
    * - Configuration
-     - 1,357
+     - 1,352
+     - 1,344
+     - 236.0
+     - 1.7%
      - 1,341
-     - 233.2
-     - 1.5%
    * - Decision output
-     - 530
-     - 530
-     - 88.1
+     - 434
+     - 434
+     - 87.2
      - 0.6%
+     - 530
    * - Reset synchronizers and their reset fan-out
-     - 172
-     - 112
-     - 10.4
+     - 141
+     - 114
+     - 10.5
      - 0.1%
-   * - SRAMs
-     - 6
-     - 6
-     - 7,022.4
+     - 112
+   * - SRAMs, with their clock gates in 1.1
+     - 12
+     - 12
+     - 7,024.2
      - 0.0%
+     - 6
    * - Logic shared by several units
-     - 2,034
+     - 1,985
+     - 1,953
+     - 212.1
+     - 2.5%
      - 1,996
-     - 213.7
-     - 2.2%
    * - Clock trees
      -
+     - 903
+     - 164.5
+     - 1.2%
      - 773
-     - 159.0
-     - 0.9%
    * - Hold repair buffers
      -
+     - 575
+     - 45.4
+     - 0.7%
      - 11,446
-     - 910.3
-     - 12.8%
    * - Timing repair buffers and inverters
      -
+     - 4,260
+     - 378.9
+     - 5.5%
      - 4,175
-     - 333.5
-     - 4.7%
    * - Slew and load repair buffers
      -
-     - 2
-     - 0.2
+     - 4
+     - 0.6
      - 0.0%
+     - 2
    * - Port buffers
      -
-     - 176
-     - 13.6
+     - 177
+     - 14.5
      - 0.2%
+     - 176
    * - Total
-     - 73,066
-     - 89,078
-     - 20,180.6
+     - 71,790
+     - 77,256
+     - 19,401.7
      - 100%
+     - 89,078
    * - Taps, fill and decaps (not in the total)
      -
-     - 114,070
-     - 12,977.8
+     - 112,028
+     - 13,756.7
      -
+     - 114,070
 
-The routed layout has 16,012 cells more than the synthesized netlist, and 11,446
-of its cells are hold buffers. Taken by the unit of the cells they drive, most
-repair buffers go to the writer (2,823), the scheduler (2,565), the lanes
-(1,405) and the RAM arbiter (1,404), and 3,148 drive cells of more than one unit.
+The routed layout has 5,466 cells more than the synthesized netlist, against
+16,012 in release 1.0, mainly because hold repair now takes 575 cells instead
+of 11,446. Taken by the unit of the cells they drive, most repair buffers go to
+the lanes (837), the scheduler (688) and the writer (548), and 989 drive cells
+of more than one unit. At synthesis the tap banks have 931 cells fewer than in
+1.0 and the decision output 96 fewer, although their RTL did not change. We
+did not trace these to a cause.
 
 How cells are attributed
 ------------------------
@@ -315,7 +367,8 @@ About four cells in five are unnamed gates, and the layout adds buffers named
 after the step that made them. The rules are these:
 
 * A named cell belongs to the unit of its name, by the first matching prefix in
-  ``scripts/units.tcl``.
+  ``scripts/units.tcl``. The SRAMs' clock gates carry the names of the SRAM
+  wrappers and count with the SRAMs.
 * An unnamed gate, or a gate that the layout's restructuring remapped, belongs to
   the one unit whose named cells feed its input cone. If registers of several
   units feed it, it belongs to the one unit whose named cells its output cone
@@ -336,9 +389,9 @@ Register-file size
 ------------------
 
 ``RF_ENTRIES`` can be set from 24 to 40. Each size was synthesized with the
-same constraints and tool settings as the frozen netlist.
+same constraints and tool settings as the release netlist.
 
-.. list-table:: Synthesis by register-file size, RTL of 508f019
+.. list-table:: Synthesis by register-file size, RTL of release 1.1 (17320c3)
    :header-rows: 1
 
    * - ``RF_ENTRIES``
@@ -348,28 +401,29 @@ same constraints and tool settings as the frozen netlist.
      - Register file cells
      - Register file share
    * - 24
-     - 73,066
+     - 71,790
      - 14,761
-     - 17,562.4
-     - 4,126
-     - 5.6%
+     - 17,522.9
+     - 4,080
+     - 5.7%
    * - 32
-     - 73,724
+     - 73,165
      - 14,953
-     - 17,742.6
-     - 5,039
-     - 6.8%
+     - 17,724.4
+     - 5,047
+     - 6.9%
    * - 40
-     - 76,158
+     - 75,515
      - 15,145
-     - 18,020.3
-     - 6,386
+     - 17,958.7
+     - 6,352
      - 8.4%
 
-Synthesis at 24 entries gives exactly the frozen netlist's count. Each eight
-entries add 192 registers, and the whole block grows by 658 cells from 24 to 32
-and by 2,434 from 32 to 40 entries. Even at 40 entries the file is a twelfth of
-the block.
+Synthesis at 24 entries gives exactly the release netlist. Each eight entries
+add 192 registers, and the whole block grows by 1,375 cells from 24 to 32 and
+by 2,350 from 32 to 40 entries. Even at 40 entries the file is a twelfth of the
+block. With the RTL of release 1.0 the three sizes gave 73,066, 73,724 and
+76,158 cells.
 
 Runs
 ----
@@ -381,29 +435,31 @@ Runs
      - Input
      - Command
    * - Cells by unit, layout
-     - ``build/flow/final/bdm.odb`` of the release layout (flow of 61045eb with
-       the pin order and fixed outline, RTL frozen at 508f019)
-     - ``make rf-report`` at 61045eb
+     - ``build/flow/final/bdm.odb`` of the release 1.1 layout, built from
+       synthesis at 17320c3 (final DEF md5 1a74999df15eccd7d0519e1fe61b780e)
+     - ``make final THREADS=4``, then ``make rf-report THREADS=4``
    * - Cells by unit, synthesis
-     - ``build/flow/synth/bdm.v``, byte-identical to the frozen netlist of
-       508f019
-     - ``make rf-report`` at 61045eb
+     - ``build/flow/synth/bdm.v`` of the same build
+     - ``make rf-report`` at 17320c3
    * - Read-port slack
      - as the layout above
-     - ``make rf-report`` (``make rf-ports``) at 61045eb
+     - ``make rf-report`` (``make rf-ports``) at 17320c3
    * - Register-file sizes
      - ``make synth RF_ENTRIES=N BUILD=build/rfN THREADS=4``
-     - ``make rf-report`` (``make rf-sizes``) at 61045eb
+     - ``make rf-report`` (``make rf-sizes``) at 17320c3
    * - The file on its own
      - ``rtl/bdm_regfile.sv`` with ``scripts/rf_alone.sdc``
-     - ``make rf-report`` (``make rf-alone``) at 61045eb
+     - ``make rf-report`` (``make rf-alone``) at 17320c3
+   * - Release 1.0 figures
+     - the release 1.0 layout, RTL frozen at 508f019
+     - ``make rf-report`` at 61045eb
    * - Floorplan picture ``runs/floorplan_61045eb.png``
-     - as the layout above
+     - the release 1.0 layout
      - ``make picture-units`` at 61045eb
 
-The run is recorded in ``runs/rf_61045eb.rst``, with its figures against those
-of the layout built before the pin order and fixed outline
-(``runs/rf_d894077.rst``). The block's worst slack in the same sessions is the
-ECO stage's own figure, +38.4 ps setup at SS and +14.0 ps hold at FF. The
-picture is made from the cell map of the layout count, with each repair buffer
-in the colour of the unit that it drives.
+The 1.1 run is recorded in ``runs/rf_17320c3.rst``, with its figures against
+those of release 1.0 (``runs/rf_61045eb.rst``). The block's worst slack in the
+same sessions is the leakage recovery stage's own figure, +30.0 ps setup at SS
+and +5.1 ps hold at FF. The floorplan picture was not drawn again for 1.1. It
+is made from the cell map of the layout count, with each repair buffer in the
+colour of the unit that it drives.

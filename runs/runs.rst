@@ -333,3 +333,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,262
      - 77,891
+   * - `rf_17320c3 <rf_17320c3.rst>`_
+     - 17320c3
+     - register-file report on the release 1.1 layout
+     - +30.0 (extracted)
+     - n/a
+     - 0
+     - +5.1 (FF)
+     - n/a
+     - n/a
+     - 12,379
+     - 77,256
