@@ -139,8 +139,8 @@ recovery: recovery-sram
 recovery-sram: $(RECOVERY_OUT)/sram.rst
 	@cat $<
 
-# The power and SRAM tables must fail on a sign-off instance table that has lost a row and whose
-# filter-state RAM draws 1% more internal power.
+# The power and SRAM tables must fail on a sign-off instance table that has lost its first hold
+# buffer's row and whose filter-state RAM draws 1% more internal power.
 RECOVERY_BAD := $(RECOVERY_OUT)/bad_signoff
 
 .PHONY: recovery-fails
@@ -148,7 +148,7 @@ recovery-fails: $(RECOVERY_OUT)/leakage_slow.tsv $(RECOVERY_SIM)/$(RECOVERY_CASE
 	@rm -rf $(RECOVERY_BAD) && mkdir -p $(RECOVERY_BAD)/power
 	@ln -s $(abspath $(RECOVERY_SIGNOFF))/report.json $(abspath $(RECOVERY_SIGNOFF))/activity $(RECOVERY_BAD)/
 	@ln -s $(abspath $(RECOVERY_SIGNOFF))/power/macro0.lib $(abspath $(RECOVERY_SIGNOFF))/power/macro1.lib $(RECOVERY_BAD)/power/
-	@awk -F'\t' -v OFS='\t' '$$1 == "hold10000" { next } $$1 == "u_fs_ram.u_macro" { $$3 = $$3 * 1.01 } { print }' \
+	@awk -F'\t' -v OFS='\t' '$$1 ~ /^hold[0-9]+$$/ && !dropped { dropped = 1; next } $$1 == "u_fs_ram.u_macro" { $$3 = $$3 * 1.01 } { print }' \
 	    $(RECOVERY_SIGNOFF)/power/instances.tsv > $(RECOVERY_BAD)/power/instances.tsv
 	@$(call CHECK_EXPECT_FAIL,power_groups,an instance table without one row,python3 scripts/recovery/power_groups.py \
 	    $(RECOVERY_DEF) $(RECOVERY_PLATFORM) $(RECOVERY_BAD) signoff/bdm.limits.toml $< $(RECOVERY_BAD) > $(RECOVERY_BAD)/power.log 2>&1)

@@ -71,8 +71,12 @@ def main():
     power = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     parts = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     fixed_expected = 0.0
+    listed = set()
     for name, master, internal, switching, leakage in read_tsv(
             f"{signoff}/power/instances.tsv", ["instance", "cell", "internal_w", "switching_w", "leakage_w"]):
+        if name in listed:
+            lay_mod.fail(f"{name} has two rows in the power table")
+        listed.add(name)
         values = (float(internal), float(switching), float(leakage))
         group = group_of(name, master)
         for table, key in ((power, group), (parts, (group, subgroup(group, name, master)))):
@@ -82,6 +86,12 @@ def main():
                 row[i + 1] += value
         if lay_mod.is_sram(master):
             fixed_expected += fixed_per_macro.get(master, 0.0)
+
+    # A lost row of a cell that never toggles changes no sum, so the rows are matched to the layout.
+    unlisted = sorted(set(layout.cells) - listed)
+    if unlisted:
+        lay_mod.fail(f"the power table has no row for {len(unlisted)} of the {len(layout.cells)} instances of {def_path}, "
+                     f"such as {unlisted[:3]}")
 
     total = [sum(power[g][i] for g in GROUPS) for i in range(4)]
     computed_mw = sum(total[1:]) * 1e3
