@@ -344,3 +344,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - n/a
      - 12,379
      - 77,256
+   * - `views_17320c3 <views_17320c3.rst>`_
+     - 17320c3
+     - hand-off views, model and abstract checks on the release 1.1 layout, setup pessimism limit
+       38 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
