@@ -356,3 +356,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - n/a
      - n/a
      - n/a
+   * - `cells_power_1.1 <cells_power_1.1.rst>`_
+     - 17320c3
+     - tables of the release 1.1 layout and the partial sign-off so-int: hold and repair buffers,
+       power by group, leakage, clock gating, SRAM use, and 1.0 against 1.1
+     - +35.3 (extracted)
+     - met
+     - 0
+     - +5.2 (FF)
+     - n/a
+     - 0
+     - 12,379
+     - 77,250
