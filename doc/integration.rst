@@ -19,9 +19,11 @@ Clock insertion
 ---------------
 
 The spine balances the block against its neighbours by the clock arrival at the block's registers.
-The table gives the late arrival of the rising edge from each clock pin to the flops and to the
-SRAM clock pins of the final layout, on extracted wires with the 5% late derate (``make
-views-check`` on the release layout, run `release_1.0 <../runs/release_1.0.rst>`_).
+The table gives the late arrival of the rising edge from each clock pin to the registers and to the
+SRAM clock pins of the release 1.1 layout, on extracted wires with the 5% late derate (``make
+views-check`` on the layout of 17320c3, run `views_17320c3 <../runs/views_17320c3.rst>`_). The
+``core_clk`` row of the registers also counts the six SRAM clock pins, so its earliest figure is an
+SRAM's.
 
 .. list-table::
    :header-rows: 1
@@ -36,35 +38,40 @@ views-check`` on the release layout, run `release_1.0 <../runs/release_1.0.rst>`
      - FF mean (ps)
      - FF max (ps)
    * - ``core_clk``
-     - flops
+     - registers and SRAMs
      - 14,359
-     - 278.4
-     - 288.6
-     - 301.4
-     - 164.7
-     - 170.7
-     - 182.1
+     - 219.1
+     - 283.3
+     - 310.6
+     - 128.5
+     - 168.5
+     - 186.2
    * - ``core_clk``
      - SRAMs
      - 6
-     - 294.9 (estimate)
-     - 297.4 (estimate)
-     - 298.4 (estimate)
-     - 172.4 (estimate)
-     - 175.3 (estimate)
-     - 177.6 (estimate)
+     - 219.1 (estimate)
+     - 224.0 (estimate)
+     - 231.3 (estimate)
+     - 128.5 (estimate)
+     - 131.5 (estimate)
+     - 137.7 (estimate)
    * - ``ctl_clk``
-     - flops
+     - registers
      - 408
-     - 299.7
-     - 301.2
-     - 303.3
-     - 173.5
-     - 175.3
-     - 178.0
+     - 277.0
+     - 278.7
+     - 280.6
+     - 160.8
+     - 162.4
+     - 164.2
 
-The SRAM figures are estimates because the SRAMs' clock pin loads come from their typical-only
-views.
+Each SRAM is clocked through its own clock gate, which sits at the SRAM's clock pin and is fed two
+levels above the nearest register leaf. The SRAMs therefore see their clock about 59 ps before the
+mean register at SS (73 ps earlier than in release 1.0), which gives the SRAM inputs their hold
+without hold buffers. The SRAM figures are estimates because the SRAMs' clock pin loads come from
+their typical-only views. Without derates, ``make check-insertion`` on the sign-off parasitics of
+the same layout gives at most 312.8 ps on ``core_clk`` and 280.6 ps on ``ctl_clk``, within the 350
+ps limit (run `cells_power_1.1 <../runs/cells_power_1.1.rst>`_).
 
 Port timing
 -----------
@@ -118,9 +125,10 @@ edge on (a minimum delay of 0) while an output must be held until then.
 
 The slack of each group in functional mode follows, from the flat routed block with extracted wires
 (flat) and from the Liberty models under the integration SDC (model), setup at SS and hold at FF
-(``make views-check`` on the release layout, run `views_1.1_models <../runs/views_1.1_models.rst>`_;
+(``make views-check`` on the release 1.1 layout, run `views_17320c3 <../runs/views_17320c3.rst>`_;
 the method is in `views_0810338 <../runs/views_0810338.rst>`_). No port path starts or ends at an
-SRAM, so none of these figures rests on the SRAMs' typical-only views.
+SRAM, so none of these figures rests on the SRAMs' typical-only views. The last column gives the
+flat setup of release 1.0 for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -131,66 +139,80 @@ SRAM, so none of these figures rests on the SRAMs' typical-only views.
      - Setup, model (ps)
      - Hold, flat (ps)
      - Hold, model (ps)
+     - Setup, flat, release 1.0 (ps)
    * - ``smp_*``
      - in
+     - 308.4
+     - 308.6
+     - 22.6
+     - 22.7
      - 343.1
-     - 343.3
-     - 23.6
-     - 23.6
    * - ``dec_*``
      - in
+     - 85.8
+     - 86.0
+     - 22.5
+     - 22.5
      - 212.2
-     - 212.5
-     - 29.6
-     - 30.0
    * - ``dec_*``
      - out
+     - 224.3
+     - 206.5
+     - 56.7
+     - 51.1
      - 273.7
-     - 255.3
-     - 63.4
-     - 49.8
    * - ``axil_*``
      - in
+     - 752.6
+     - 752.7
+     - 14.4
+     - 14.5
      - 786.1
-     - 786.3
-     - 16.5
-     - 16.6
    * - ``axil_*``
      - out
+     - 715.1
+     - 691.8
+     - 57.5
+     - 41.7
      - 751.9
-     - 721.4
-     - 43.0
-     - 28.8
    * - ``scan_*``
      - in
+     - 303.7
+     - 304.0
+     - 20.3
+     - 20.4
      - 305.0
-     - 305.2
-     - 15.6
-     - 15.7
    * - ``scan_*``
      - out
+     - 200.1
+     - 189.4
+     - 45.1
+     - 37.7
      - 317.7
-     - 308.3
-     - 41.3
-     - 35.0
    * - resets
      - in
+     - 904.8
+     - 1152.1 (not valid)
+     - none
+     - none
      - 939.3
-     - 1183.6 (not valid)
-     - none
-     - none
 
-On the inputs the models agree with the flat block to 0.4 ps. On the outputs they read from 6.3 to
-30.5 ps worse than the flat block and never better, because the flat run credits the clock path
-that the launching register shares with the budget's reference register (18.1 ps on
-``dec_data[7]`` and 30.1 ps on ``axil_awready`` at SS, 13.6 ps on ``dec_valid`` at FF). A model's
-virtual clock shares no path with the block's tree, and at the chip the neighbours' registers share
-none of it either, so chip timing with the models needs no margin of its own on the outputs. The
-models of release 1.0 lacked the 5% derates on their clock-to-output arcs and read the outputs up
-to 14.8 ps too kindly; the section on views below gives the cause and the fix. The reset bound is
-set with ``-ignore_clock_latency``, which the models cannot follow because their clock tree stays
-in the capture time, so they read it by the insertion delay too kindly. Only the flat figure holds
-for the resets.
+Every group keeps at least 85 ps of setup and 14 ps of hold. The ``dec_ready`` input has the least
+setup margin, 85.8 ps against 212.2 ps in release 1.0, because the leakage recovery stage of release
+1.1 moves cells with setup to spare to higher thresholds down to a bar of 30 ps, and it does not
+keep the port paths' margin (the same layout before that stage gave 180.6 ps). A ``dec_ready``
+that arrives later than its 450 ps budget now has 86 ps in hand, where release 1.0 left 212 ps.
+
+On the inputs the models agree with the flat block to 0.3 ps. On the outputs they read from 5.6 to
+23.3 ps worse than the flat block and never better, because the flat run credits the clock path
+that the launching register shares with the budget's reference register (in release 1.0, for
+instance, 18.1 ps on ``dec_data[7]`` at SS). A model's virtual clock shares no path with the
+block's tree, and at the chip the neighbours' registers share none of it either, so chip timing
+with the models needs no margin of its own on the outputs. The models of release 1.0 lacked the 5%
+derates on their clock-to-output arcs and read the outputs up to 14.8 ps too kindly; the section on
+views below gives the cause and the fix. The reset bound is set with ``-ignore_clock_latency``,
+which the models cannot follow because their clock tree stays in the capture time, so they read it
+by the insertion delay too kindly. Only the flat figure holds for the resets.
 
 Pin order
 ---------
@@ -1025,39 +1047,61 @@ block's own grid runs from the M1 and M2 rails through M5 and M6 at 5.4 um and M
 The IR drop figure assumes the chip's bumps 50 um apart for each rail, one source point for each
 bump on the nearest strap of its rail: ``VDD`` at x = 26.8, 80.8, 124.0 and 178.0 um and ``VSS`` at
 x = 45.2, 99.2, 153.2 and 196.4 um, each at y = 25, 75 and 125 um (``[power]`` in
-``signoff/bdm.toml``). With these the static drop is 1.92% of the supply (13.5 mV), so the block
-uses about two thirds of the 3% budget and leaves 1.08% for the chip's grid down to the straps. A
-chip grid that feeds the block from fewer points must repeat this analysis.
+``signoff/bdm.toml``). With these the static drop on the release 1.1 layout is 1.25% of the supply
+(8.7 mV) on ``VSS`` and 1.04% (7.3 mV) on ``VDD``, so the block uses about two fifths of the 3%
+budget and leaves 1.75% for the chip's grid down to the straps. Release 1.0 dropped 1.92% (13.5 mV).
+A chip grid that feeds the block from fewer points must repeat this analysis.
+
+The figures below come from the release 1.1 layout (commit 17320c3). The sign-off figures are those
+of the partial sign-off run ``so-int`` of that layout, which ran the placement, routing, LVS,
+electrical, slack, power, IR and clock checks and passed them all. Its figures are recorded in
+`cells_power_1.1 <../runs/cells_power_1.1.rst>`_. The release figures will come from the whole
+sign-off of the same layout, run ``release_1.1``. The release 1.0 column is that of run
+`release_1.0 <../runs/release_1.0.rst>`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Source
+     - Release 1.1
+     - Release 1.0
+     - Source of the 1.1 figure
    * - Total power, TT, workload activity
+     - 29.9 mW (estimate)
      - 50.9 mW (estimate)
-     - sign-off power check, run `release_1.0 <../runs/release_1.0.rst>`_
+     - sign-off power check, partial run ``so-int``
    * - of which the six SRAMs
+     - 17.1 mW (estimate), 16.0 mW of it the fixed SRAM figures
      - 32.9 mW (estimate)
      - sign-off power check, from the SRAMs' typical-only views and the SRAM figures of
-       ``signoff/bdm.limits.toml``
+       ``signoff/bdm.limits.toml``, partial run ``so-int``
    * - of which the clock trees
+     - 3.8 mW
      - 5.3 mW
-     - sign-off power check
+     - sign-off power check, partial run ``so-int``
+   * - of which the registers
+     - 6.8 mW
+     - 10.2 mW
+     - sign-off power check, partial run ``so-int``
    * - Leakage, TT (25 C)
+     - 0.80 mW
      - 0.90 mW
-     - ``make leakage``
+     - ``make leakage``, run `cells_power_1.1 <../runs/cells_power_1.1.rst>`_
    * - Leakage, SS (0.63 V, 100 C)
+     - 1.08 mW (limit 1.51 mW)
      - 1.89 mW
-     - ``make leakage``
+     - ``make leakage``, run `cells_power_1.1 <../runs/cells_power_1.1.rst>`_
    * - Static IR drop
+     - 1.25% (estimate), ``VSS``
      - 1.92% (estimate)
-     - sign-off IR check with the bump points above
+     - sign-off IR check with the bump points above, partial run ``so-int``
 
 The activity comes from the ``workload`` bench run on the routed netlist without cell delays, so
 glitch power is left out. The SRAMs' power and the drop they cause rest on the kit's typical-only
-SRAM views and the fixed SRAM figures, so the totals and the drop are estimates.
+SRAM views and the fixed SRAM figures, so the totals and the drop are estimates. Of the SRAMs'
+17.1 mW, the limits' fixed figures make 16.0 mW whatever the block does. The SRAM model charges its
+clock energy at every clock edge, so the gated SRAM clocks took the computed part from 16.9 to
+1.1 mW.
 
 Views
 -----
@@ -1107,10 +1151,10 @@ would carry the clock port's driver and the chip would read the block's hold too
 The integration SDC of a mode is the flow's SDC flattened, less two parts. The sign-off's budget
 procedures are dropped because they need the block's registers, and the derates because the models
 carry them. Budgets count from a virtual clock for each clock (``core_clk_registers``,
-``ctl_clk_registers``), whose source latency is the early and late arrival of the register that
-the flow's budgets count from (250.2 and 290.1 ps on ``core_clk`` at SS). The SDC holds these for
-each corner, and ``bdm_corner`` chooses one (``slow`` unless set before the file is read). The
-clocks must be propagated, as the SDC sets them, because the models carry the clock tree as arcs
+``ctl_clk_registers``), whose source latency is the early and late arrival of the register that the
+flow's budgets count from (244.6 and 282.3 ps on ``core_clk`` at SS in release 1.1). The SDC holds
+these for each corner, and ``bdm_corner`` chooses one (``slow`` unless set before the file is read).
+The clocks must be propagated, as the SDC sets them, because the models carry the clock tree as arcs
 that only a propagated clock takes up. On an ideal clock the timer puts the edge at the registers
 and the virtual clocks' latency counts twice. Driving cells and loads stay as the budgets assume
 them. Every exception keeps its comment from ``constraints/``.
@@ -1131,7 +1175,7 @@ derate (0.95). It takes the factors from the SDC the model was written with and 
 Liberty header. Scaling the whole arc is exact, because every delay on such a path, from the clock
 pin through the tree and the launching register to the port, is a cell or net delay that the SDC
 derates by the same design-wide factor. The script fails if the SDC's cell and net derates differ.
-On the release layout the scaled arcs give the flat block's arrival at the port to 0.4 ps
+On the release 1.0 layout the scaled arcs give the flat block's arrival at the port to 0.4 ps
 (``dec_data[7]`` at SS, 511.9 ps on the model against 511.5 ps flat, and ``dec_valid`` at FF,
 228.7 ps against 228.8 ps). We scale after the session rather than in it because the timer leaves
 these arcs without derates whatever its SDC says. The slews, the input checks and the clock tree
@@ -1139,22 +1183,22 @@ path arcs stay as written, so the clock tree path arcs give the insertion delay 
 The SRAMs' own 10% derate is not applied, which holds only while no port path passes through an
 SRAM, as the model check reports on every run.
 
-``make views-check`` times the SS and FF models under a wrapper that has the block's ports, with
-the functional integration SDC, and compares each port group's worst setup (SS) and hold (FF) with
-the flat routed block's on its extracted wires. A model may read at most 1 ps kinder than the flat
-block, and at most 37 ps (setup) or 22 ps (hold) more pessimistic. The pessimistic side is left
-open by the common clock path credit described under port timing, which the flat run takes and a
-model cannot. That credit cannot exceed the late minus early clock arrival of the budget's
-reference register, because the shared path is part of that register's own. On the release layout
-this spread is 37.0 ps on ``core_clk`` and 36.3 ps on ``ctl_clk`` at SS, and 21.5 ps and 20.2 ps
-at FF (the arrivals that the integration SDC holds), and the limits are the larger of each pair
-rounded up. The largest gaps measured are 30.5 ps for setup and 14.2 ps for hold, both on the
-``axil_*`` outputs. A model that falls further behind has lost accuracy that the credit does not
-explain. The check also fails on a figure missing on one side, and leaves out the reset bound for
-the reason above. ``make views-check-fails`` shows it failing on the models as the timer writes
-them, which read too kindly, and on an SS model whose late clock-to-output arcs are derated by 1.15
-instead of 1.05, which reads too pessimistically. The shift SDC is only read on the SS model, to find
-names that match nothing.
+``make views-check`` times the SS and FF models under a wrapper that has the block's ports, with the
+functional integration SDC, and compares each port group's worst setup (SS) and hold (FF) with the
+flat routed block's on its extracted wires. A model may read at most 1 ps kinder than the flat
+block, and at most 38 ps (setup) or 22 ps (hold) more pessimistic. The pessimistic side is left open
+by the common clock path credit described under port timing, which the flat run takes and a model
+cannot. That credit cannot exceed the late minus early clock arrival of the budget's reference
+register, because the shared path is part of that register's own. On the release 1.1 layout this
+spread is 37.7 ps on ``core_clk`` and 33.5 ps on ``ctl_clk`` at SS, and 21.3 ps and 19.1 ps at FF
+(the arrivals that the integration SDC holds), and the limits are the larger of each pair rounded up
+(release 1.0 gave 37.0 and 21.5 ps). The largest gaps measured on release 1.1 are 23.3 ps for setup
+and 15.8 ps for hold, both on the ``axil_*`` outputs. A model that falls further behind has lost
+accuracy that the credit does not explain. The check also fails on a figure missing on one side, and
+leaves out the reset bound for the reason above. ``make views-check-fails`` shows it failing on the
+models as the timer writes them, which read too kindly, and on an SS model whose late
+clock-to-output arcs are derated by 1.15 instead of 1.05, which reads too pessimistically. The shift
+SDC is only read on the SS model, to find names that match nothing.
 
 ``make views`` also runs ``make abstract-check``, which compares the LEF abstract with the record
 of the release 1.0 abstract in ``tests/cases/abstract_1.0.txt``, so that a later release drops into
@@ -1164,7 +1208,10 @@ missing, added or changed, naming it. The record was written from the 1.0 LEF by
 (``scripts/compare_abstract.py --record``), and its header gives the command. ``make
 abstract-check-fails`` shows the check failing on a copy of the LEF with ``smp_data[5]`` one M4
 track (0.048 um) higher, and on one with ``smp_data[3]`` and ``smp_data[4]`` swapped, and
-``ABSTRACT_LEF=FILE`` points both targets at another LEF. Obstructions are not compared.
+``ABSTRACT_LEF=FILE`` points both targets at another LEF. Obstructions are not compared. The
+release 1.1 abstract passes, with the outline and pins of release 1.0 byte for byte, and its
+obstructions add the RVTN and RVTP layers over the whole outline to the LVT and SLVT layers, since
+84% of its cells are RVT.
 
 Not checked: the LEF in a parent's placement and routing, the supplies netlist by LVS, the TT model
 (derated like the others but never timed), and the shift mode's timing through any model.
@@ -1174,8 +1221,12 @@ Estimates and checks not run
 
 Every path into or out of an SRAM is timed on the kit's typical-only SRAM views, derated to the
 corners, so the SRAM rows of the clock insertion table, the slack on SRAM paths, the power and the IR
-drop are estimates. No port path of the block touches an SRAM. The sign-off DRC deck is run on
-sampled 10 um windows of the die, and the windows judged are listed in the release run's record.
+drop are estimates. No port path of the block touches an SRAM. For release 1.1 the views were
+written and checked on the layout of 17320c3 (run `views_17320c3 <../runs/views_17320c3.rst>`_), and
+the sign-off figures above come from the partial run ``so-int``, which passed its eight checks and
+left out 25 others, DRC, gate-level simulation and the equivalence check among them. The whole run
+``release_1.1`` covers those. The sign-off DRC deck is run on sampled 10 um windows of the die, and
+the windows judged are listed in the release run's record.
 The SRAMs are black boxes in DRC and LVS. Not run for the hand-off: the LEF in a parent's placement
 and routing, LVS of the supplies netlist, any timing through the TT model, shift-mode timing
 through a model, and the reset bound through a model.
