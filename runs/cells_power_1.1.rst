@@ -88,14 +88,14 @@ can be compared line by line.
      - 939.3 ps
      - 904.8 ps
 
-The 1.0 figures are those of `release_1.0 <release_1.0.rst>`_ and
-`cells_power_1.0 <cells_power_1.0.rst>`_, with the check's own extraction from
-`leakage_1.1 <leakage_1.1.rst>`_ and the port slack from the flat runs of the release build
-(``views_work/flat_SS.txt`` and ``flat_FF.txt``). The 1.1 port slack comes from the same files of
-run `views_17320c3 <views_17320c3.rst>`_. Power fell by 20.9 mW, of which 15.8 mW is the SRAM clocks,
-3.4 mW the registers (the scheduler queues alone 3.3 mW) and 1.5 mW the clock trees. The timing
-margins are what the leakage recovery stage left, down to its bars. The port groups lost setup for
-the same reason, the ``dec_ready`` input most (126 ps).
+The 1.0 figures are those of `release_1.0 <release_1.0.rst>`_ and `cells_power_1.0
+<cells_power_1.0.rst>`_, with the check's own extraction from `leakage_1.1 <leakage_1.1.rst>`_ and
+the port slack from the flat runs of the release build (``views_work/flat_SS.txt`` and
+``flat_FF.txt``). The 1.1 port slack comes from the same files of run `views_17320c3
+<views_17320c3.rst>`_. Power fell by 20.9 mW, of which 15.8 mW is the SRAM clocks, 3.4 mW the
+registers (the scheduler queues alone 3.3 mW) and 1.5 mW the clock trees. The timing margins are
+what the leakage recovery stage left, down to its bars. The port groups lost setup for the same
+reason, the ``dec_ready`` input most (126 ps).
 
 The layout and the sign-off run
 -------------------------------
@@ -119,10 +119,10 @@ passed all eight, and left the other 25 checks out::
 Its worst setup path at SS is a lane path (``u_engine.g_lane[2].u_lane.sample_i[7]`` to
 ``ii_high[21]``, +35.3 ps), and its worst hold at FF a shift step from the RAM arbiter's forwarded
 data into an entry's scan input (+5.2 ps). The IR drop is 1.04% on ``VDD`` and 1.25% on ``VSS``,
-both at the clock tree's top buffers.
+both at buffers near the root of the ``core_clk`` tree.
 
-The tables were made from a copy of that run (``build/so-int``) and this build's stage DEFs and final
-database, in a clean output folder::
+The tables were made from a copy of that run (``build/so-int``) and this build's stage DEFs and
+final database, in a clean output folder::
 
     make -j4 recovery-hold recovery-stages recovery-power recovery-gating RECOVERY_SIGNOFF=build/so-int
     make recovery-sram RECOVERY_SIGNOFF=build/so-int
