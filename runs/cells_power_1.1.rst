@@ -104,8 +104,9 @@ We built the release 1.1 layout at 17320c3 from synthesis with ``make final THRE
 DEF has md5 1a74999df15eccd7d0519e1fe61b780e and sha256 11cbab7a8e16588b..., the DEF that the
 partial sign-off ``so-int`` read (``layout/final.def`` there, and the hash in the inputs of its
 ``report.json``). That run checked placement, routing, LVS, electrical, slack, power, IR and clocks,
-passed all eight, and left the other 25 checks out::
+passed all eight, and left the other 25 checks out (from its log)::
 
+    PASS  placement    4 of 4 items passed, 39 s
     PASS  lvs          7 of 7 items passed, 279 s
     PASS  electrical   13 of 13 items passed, 1190 s
     PASS  slack        36 of 36 items passed, 1193 s
