@@ -178,13 +178,14 @@ low as the block's worst path in the same session, where release 1.0 had
 block's worst setup path at SS is a lane path at +35.3 ps. Sign-off reports
 only the worst path, so it gives no figure for the read ports.
 
-The lane ports R0 to R3 have the longest paths because the lane negates the
-imaginary part of a conjugated operand before its register. In the worst R2
-path of 1.1 the address register and the decode, all RVT, take 360 ps from the
-clock to the decoder's select inverter (fan-out 26), and the lane register behind the lane's
-clock gate is clocked 40.7 ps before the address register, which the path pays
-as well. Hold is tightest at R1, with +87.5 ps from the address and +62.6 ps
-from the entries, against +5.1 ps for the whole block.
+In release 1.0 the lane ports R0 to R3 were the tightest, because the lane
+negates the imaginary part of a conjugated operand before its register. In the
+worst R2 path of 1.1 the address register and the decode, all RVT, take 360 ps
+from the clock to the decoder's select inverter (fan-out 26), and the lane
+register behind the lane's clock gate is clocked 40.7 ps before the address
+register, which the path pays as well. Hold is tightest at R1, with +87.5 ps
+from the address and +62.6 ps from the entries, against +5.1 ps for the whole
+block.
 
 Cells by unit
 -------------
