@@ -333,3 +333,38 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,262
      - 77,891
+   * - `rf_17320c3 <rf_17320c3.rst>`_
+     - 17320c3
+     - register-file report on the release 1.1 layout
+     - +30.0 (extracted)
+     - n/a
+     - 0
+     - +5.1 (FF)
+     - n/a
+     - n/a
+     - 12,379
+     - 77,256
+   * - `views_17320c3 <views_17320c3.rst>`_
+     - 17320c3
+     - hand-off views, model and abstract checks on the release 1.1 layout, setup pessimism limit
+       38 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `cells_power_1.1 <cells_power_1.1.rst>`_
+     - 17320c3
+     - tables of the release 1.1 layout and the partial sign-off so-int: hold and repair buffers,
+       power by group, leakage, clock gating, SRAM use, and 1.0 against 1.1
+     - +35.3 (extracted)
+     - met
+     - 0
+     - +5.2 (FF)
+     - n/a
+     - 0
+     - 12,379
+     - 77,250
