@@ -264,7 +264,7 @@ VIEW_MODES := func shift
 # pessimistic by at most the clock reconvergence credit that the flat block takes against the
 # budget's reference register and a model cannot (derived in the integration notes).
 VIEW_KINDER ?= 1
-VIEW_SETUP_PESSIMISM ?= 38
+VIEW_SETUP_PESSIMISM ?= 37
 VIEW_HOLD_PESSIMISM ?= 22
 VIEW_LIMITS = --kinder $(VIEW_KINDER) --setup-pessimism $(VIEW_SETUP_PESSIMISM) --hold-pessimism $(VIEW_HOLD_PESSIMISM)
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))

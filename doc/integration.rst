@@ -1186,13 +1186,14 @@ SRAM, as the model check reports on every run.
 ``make views-check`` times the SS and FF models under a wrapper that has the block's ports, with the
 functional integration SDC, and compares each port group's worst setup (SS) and hold (FF) with the
 flat routed block's on its extracted wires. A model may read at most 1 ps kinder than the flat
-block, and at most 38 ps (setup) or 22 ps (hold) more pessimistic. The pessimistic side is left open
+block, and at most 37 ps (setup) or 22 ps (hold) more pessimistic. The pessimistic side is left open
 by the common clock path credit described under port timing, which the flat run takes and a model
 cannot. That credit cannot exceed the late minus early clock arrival of the budget's reference
 register, because the shared path is part of that register's own. On the release 1.1 layout this
 spread is 37.7 ps on ``core_clk`` and 33.5 ps on ``ctl_clk`` at SS, and 21.3 ps and 19.1 ps at FF
-(the arrivals that the integration SDC holds), and the limits are the larger of each pair rounded up
-(release 1.0 gave 37.0 and 21.5 ps). The largest gaps measured on release 1.1 are 23.3 ps for setup
+(the arrivals that the integration SDC holds). The limits are the larger of each pair rounded up on
+release 1.0 (37.0 and 21.5 ps), and release 1.1 keeps them, although its setup spread rounds up to
+38 ps, because its largest gaps lie far inside either. The largest gaps measured on release 1.1 are 23.3 ps for setup
 and 15.8 ps for hold, both on the ``axil_*`` outputs. A model that falls further behind has lost
 accuracy that the credit does not explain. The check also fails on a figure missing on one side, and
 leaves out the reset bound for the reason above. ``make views-check-fails`` shows it failing on the

@@ -253,9 +253,11 @@ arrivals:
      - 143.4, 162.5, 19.1
 
 The spread bounds the shared clock credit, and the model check's pessimism limits are the larger
-spread of each check rounded up. On this layout the setup limit comes to 38 ps, one more than the
-37 ps derived on release 1.0, so ``VIEW_SETUP_PESSIMISM`` is now 38. ``make views-check
-views-check-fails THREADS=4`` ran again with it, on the same timing results, and gave::
+spread of each check rounded up. On this layout the setup limit would come to 38 ps, one more than
+the 37 ps derived on release 1.0. ``make views-check views-check-fails THREADS=4`` ran again with
+``VIEW_SETUP_PESSIMISM`` at 38, on the same timing results, and gave the lines below. The release
+commit keeps the stricter 37 ps of release 1.0 (``make views views-check`` passed with it on the
+same layout), since the largest setup gap measured, 23.3 ps, is far from either limit::
 
     compare_views: passed, no compared figure more than 1 ps kinder than the flat block, nor more than 38 ps (setup) or 22 ps (hold) more pessimistic
     compare_views: FAIL, dec out setup: model 232.9 ps, 8.6 ps kinder than flat 224.3 ps (limit 1 ps); axil out setup: model 716.6 ps, 1.5 ps kinder than flat 715.1 ps (limit 1 ps); scan out setup: model 219.0 ps, 18.9 ps kinder than flat 200.1 ps (limit 1 ps); dec out hold: model 63.0 ps, 6.3 ps kinder than flat 56.7 ps (limit 1 ps); scan out hold: model 48.9 ps, 3.8 ps kinder than flat 45.1 ps (limit 1 ps)
