@@ -224,3 +224,44 @@ directed bench run or a layout check, run first on the design as it then stood
        a symbol-level copy of the buffer and checks every history and span
        sample it reads against it, which fails with the word alignment
        switched off.
+
+The clock gating of release 1.1 (the scheduler queues and the SRAM clocks) was
+reviewed in the same way before the release, by a reader who had no part in it.
+The 1.0 and 1.1 queues, driven side by side with the same random pushes, pops,
+holds, limit flags and resets, agreed on every output and stored record for
+2,000,000 cycles in Verilator and 300,000 in the four-state simulator, and
+differed at 1,854,592 compared values once ``popped`` was left out of the
+enable.
+Gate enables keep +253.8 ps of setup at SS and +134.9 ps of hold at FF on the
+release layout. Two findings remained, both in the documents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The start sequence's ``noise_hold`` loads filter-state read data at
+       start counts 15 and 17 also when the record reads no filter state, so
+       with the SRAM clock stopped it now holds an old word where the model gave
+       an unknown one. The specification said that no logic reads such data.
+     - minor
+     - None in the RTL: ``noise_data`` takes ``noise_hold`` only when the state
+       was read. The specification now names the register and why its value is
+       never used.
+     - A bench build whose SRAM wrappers invert the read data after every edge
+       without access passed all 22 cases, while inverting all filter-state
+       read data fails runs ``window`` and ``workload`` (not kept as a target).
+   * - 18
+     - The specification gave over 120 ps of setup into the SRAMs once they are
+       clocked ahead of their registers. With the clock gates the worst is
+       +47.5 ps at SS (write data of ``u_smp_ram0`` from the arbiter's
+       ``head``).
+     - minor
+     - Figure corrected in the specification and the clock-tree script.
+     - Sign-off's slack check at SS, which times every SRAM input.
+

@@ -32,7 +32,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # slowed the leaf's register clocks past the clock slew limit; a gate of four times the drive keeps the
 # SRAM clock edge sharp. Fed two levels up, the SRAM is clocked about 45 ps before the registers that
 # feed it rather than 5 ps after. The fakeram inputs ask for 50 ps of hold at every corner, which took
-# over 500 hold cells with the SRAM at the leaf's level, while their setup keeps over 120 ps to spare.
+# over 500 hold cells with the SRAM at the leaf's level, while their setup keeps over 45 ps to spare.
 proc tree_leaves {net} {
     set leaves {}
     set nets [list $net]

@@ -3,8 +3,8 @@ Clock gating of the scheduler queues and the SRAM clocks
 
 Two RTL changes, each taken from the power tables of the 1.0 layout
 (`cells_power_1.0 <cells_power_1.0.rst>`_, sections "Clock gating" and "SRAMs").
-Both leave every register and SRAM word at the same value at every edge, and the
-function is unchanged.
+Both leave every SRAM word and every register that the function uses at the same
+value at every edge, and the function is unchanged.
 
 Scheduler queues (commit bff0285)
 ---------------------------------
@@ -80,8 +80,10 @@ bench, coverage, mutants) pass. Mutants keep the same two survivors as 1.0. All
 22 bench cases pass in Verilator and in the four-state simulator.
 
 An SRAM whose clock stops keeps its read data, where the macro's model makes it
-unknown after an edge without access. No logic reads it in that cycle, and the
-bench and gate-level runs agree. The computed SRAM power rests on the kit's
+unknown after an edge without access. Only ``noise_hold`` in the start sequence
+loads such data, at start counts 15 and 17 of a record that reads no filter state,
+and ``noise_data`` takes it only when the state was read, so no result depends on
+it; the bench and gate-level runs agree. The computed SRAM power rests on the kit's
 model, which has one clock energy for every edge; a real macro's idle-edge power
 would differ, so this saving is an estimate as the SRAM power always was.
 
