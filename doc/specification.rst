@@ -703,7 +703,10 @@ report of release 1.0 showed the 16 queues as the largest ungated registers
 (2,640 bits, 3.3 mW at TT on the workload) and the SRAM macros drawing their
 clock power at every edge although each is accessed in under 7% of cycles. An
 SRAM whose clock is stopped keeps its read data, where the macro's model makes
-it unknown after an edge without access. No logic reads it in that cycle.
+it unknown after an edge without access. Only the start sequence's
+``noise_hold`` loads such data (at start counts 15 and 17 of a record that
+reads no filter state), and ``noise_data`` takes it only when the state was
+read, so nothing uses it.
 
 Floorplan
 ---------
@@ -879,7 +882,9 @@ Three choices keep hold cells few:
 * Each SRAM's clock gate (see Clock gating) sits at the SRAM's clock pin beside
   the nearest register leaf, fed two levels above that leaf, so that the SRAM is
   clocked about 40 ps before the registers that feed it. The fakeram inputs ask
-  for 50 ps of hold at every corner, and their setup keeps over 120 ps at SS.
+  for 50 ps of hold at every corner. Their setup keeps +47.5 ps at SS on the
+  release 1.1 layout (the write data of ``u_smp_ram0`` from the arbiter's
+  ``head``), an estimate on the SRAMs' typical-only views.
 
 The layout of run ``hold_1.1`` has 272 hold cells, against 11,446 in release 1.0,
 and the release 1.1 layout, with the SRAM clock gates, has 575.
@@ -957,7 +962,9 @@ of release 1.0 (run record ``cells_power_1.0``), and the function not at all:
 the scheduler queues' entries and held records sit behind clock gates (bff0285),
 and each SRAM wrapper clocks its macro through a clock gate enabled by ``ce``
 (81518c9). See the clock gating section and run record ``clock_gating_1.1``.
-Every register and SRAM word takes the value that it took before at every edge.
+Every SRAM word and every register takes the value that it took before at
+every edge, but for ``noise_hold`` in the start sequence, which may now hold an
+old word where the SRAM model gave an unknown one, and which no logic then uses.
 The locked testbench passes on the RTL in both simulators and on the
 synthesized and final netlists. Synthesis now gives 71,790 cells (14,761
 registers). The netlist of 508f019 is no longer that of the RTL, so the freeze
@@ -1010,3 +1017,89 @@ Checks that were skipped, estimated or left unmet in this release:
      - in part
      - Not run: the LEF in a parent's placement and routing, LVS of the supplies netlist, timing
        through the TT model, and shift-mode timing through any model.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit 17320c3: the RTL with the scheduler queues and SRAM clocks gated
+(81518c9), hold repaired where the wires are known, and the leakage recovery stage. Its pins,
+outline and abstract are those of release 1.0. Its figures come from a clean clone of 17320c3, where
+``make signoff`` (with ``--record``, renewing ``runs/signoff.csv``), the project checks, ``make
+views`` and ``make views-check`` ran, and then the whole sign-off with the release bars
+(run record ``release_1.1``). The whole run gave SIGNOFF PASS (28 checks), the project checks and the views' checks passed, and the run with the release bars gave SIGNOFF PASS with 29 checks.
+
+.. list-table:: Targets of release 1.1
+   :header-rows: 1
+
+   * - Target
+     - Bar
+     - Release 1.1
+   * - Hold buffers
+     - at most 5,723
+     - 575
+   * - Hold slack at FF, both modes (sign-off)
+     - not negative, hold uncertainty unchanged
+     - +5.2 ps in both modes
+   * - Leakage at SS (``make leakage``)
+     - at most 1.51 mW
+     - 1.080 mW
+   * - Power at TT on the workload (sign-off ``power_mw``)
+     - at most 49.07 mW
+     - 29.94 mW (estimate)
+   * - Cell area (sign-off ``cell_area_um2``)
+     - at most 12,763 um2
+     - 12,379 um2
+   * - Setup slack at SS (sign-off)
+     - at least +25 ps
+     - +35.3 ps
+   * - Insertion delay, both clocks
+     - at most 350 ps
+     - 312.8 and 280.6 ps (sign-off parasitics)
+   * - SLVT share
+     - at most 28% of cells
+     - 0.58%
+   * - IR drop
+     - within 3% per rail
+     - 1.25% (estimate)
+   * - Abstract, pin table
+     - those of release 1.0
+     - the same (``make abstract-check``)
+   * - Models against the flat block
+     - never more than 1 ps kinder
+     - at most 0.3 ps kinder
+
+Checks that were skipped, estimated or left unmet in this release, beyond those of release 1.0 that
+still hold (SRAM figures on typical-only views, power without glitches, the RTL check's random
+cycles, the views' untried uses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - State
+     - Reason
+   * - DRC over the whole die
+     - unmet
+     - Seven draws (the default and seeds 11 to 16) judged 233 of the 368 windows, with no marker
+       outside the rules that stock blocks break (``drc_windows_17320c3``).
+   * - Proofs of the mutants ``bdm_engine_start.sv:211`` and ``bdm_writer.sv:282``
+     - unmet
+     - As in release 1.0. The two lines did not change, and the mutants survive the bench again.
+   * - Threshold of each cell in LVS
+     - not checked
+     - The kit has no LVS deck, so sign-off traces metal and vias to the cells' pins and extracts no
+       device. A cell of the wrong threshold would pass. ``make check-vt`` counts the thresholds from
+       the DEF, and the GDS merge takes each threshold's own layouts.
+   * - Shift mode in the leakage recovery stage
+     - not timed there
+     - The stage times the functional mode only. Sign-off times shift at every corner, and the reset
+       tree under its 1 ns bound from ``core_rst_n`` keeps +88 ps.
+   * - SRAM power
+     - estimated
+     - The saving of the gated SRAM clocks rests on the kit model's single clock energy for every
+       edge that reaches the macro.
+   * - Scan enable at the SE pins
+     - not timed
+     - Both modes hold ``scan_en`` by case analysis, as in release 1.0. With the case lifted and the
+       1 ns functional clock it reads -37.5 ps at SS (``cells_power_1.1``). The tester's timing of
+       ``scan_en`` against the 10 ns shift clock was not studied.

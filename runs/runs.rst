@@ -346,8 +346,8 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 77,256
    * - `views_17320c3 <views_17320c3.rst>`_
      - 17320c3
-     - hand-off views, model and abstract checks on the release 1.1 layout, setup pessimism limit
-       38 ps
+     - hand-off views, model and abstract checks on the release 1.1 layout (limit 38 ps there; the
+       release keeps 37 ps)
      - n/a
      - n/a
      - n/a
@@ -368,3 +368,25 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,379
      - 77,250
+   * - `release_1.1 <release_1.1.rst>`_
+     - 81518c9 (commit 17320c3)
+     - GDS, whole sign-off PASS, project checks, views, whole sign-off with the release bars PASS
+     - +35.3 (extracted)
+     - met
+     - 0
+     - +5.2 (FF)
+     - n/a
+     - 0
+     - 12,379
+     - 77,250
+   * - `drc_windows_17320c3 <drc_windows_17320c3.rst>`_
+     - 81518c9 (commit 17320c3)
+     - DRC of the release 1.1 layout, default draw and seeds 11 to 16, 233 of 368 windows judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
