@@ -70,8 +70,8 @@ Release 1.1 is signed off. On a clean clone of 17320c3, `make signoff` gave
 SIGNOFF PASS (28 checks, with `--record` renewing `runs/signoff.csv`) and the
 project checks passed, `make views views-check` passed, and the run with the
 release bars then gave SIGNOFF PASS with 29 checks
-([release_1.1](runs/release_1.1.rst)). CI passed on a clean clone of 17320c3
-(21 minutes). Release 1.0 (1ec9fc3) stays
+([release_1.1](runs/release_1.1.rst)). CI passed on clean clones of 17320c3
+and 72534ca (21 and 18 minutes). Release 1.0 (1ec9fc3) stays
 signed off and buildable from its commit.
 
 Every target of the specification holds, and release 1.1 meets the recovery
