@@ -39,7 +39,7 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 
 PLACED := $(BUILD)/6_detail_place
 
-.PHONY: all synth floorplan power-grid scan-swap global-place scan-stitch place clock-tree route eco leakage-recovery final \
+.PHONY: all synth floorplan power-grid scan-swap global-place spares scan-stitch place clock-tree route eco leakage-recovery final \
         early equivalence check-floorplan check-floorplan-fails ci ci-flow picture picture-final versions clean FORCE
 all: place
 
@@ -82,6 +82,7 @@ floorplan: $(BUILD)/1_floorplan.odb
 power-grid: $(BUILD)/2_power_grid.odb
 scan-swap: $(BUILD)/3_scan_swap.odb
 global-place: $(BUILD)/4_global_place.odb
+spares: $(BUILD)/4_spares.odb
 scan-stitch: $(BUILD)/5_scan_stitch.odb
 place: $(PLACED).odb
 
@@ -105,10 +106,16 @@ $(BUILD)/4_global_place.stamp: $(BUILD)/3_scan_swap.odb flow/global_place.tcl $(
 $(BUILD)/4_global_place.odb: $(BUILD)/4_global_place.stamp
 	$(call pnr_stage,global_place,$(BUILD)/3_scan_swap.odb)
 
-$(BUILD)/5_scan_stitch.stamp: $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+# spare cells for metal-only fixes, off the scan chains
+$(BUILD)/4_spares.stamp: $(BUILD)/4_global_place.odb flow/spares.tcl scripts/units.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
+$(BUILD)/4_spares.odb: $(BUILD)/4_spares.stamp
+	$(call pnr_stage,spares,$(BUILD)/4_global_place.odb)
+
+$(BUILD)/5_scan_stitch.stamp: $(BUILD)/4_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
 $(BUILD)/5_scan_stitch.odb: $(BUILD)/5_scan_stitch.stamp
-	$(call pnr_stage,scan_stitch,$(BUILD)/4_global_place.odb)
+	$(call pnr_stage,scan_stitch,$(BUILD)/4_spares.odb)
 
 $(PLACED).stamp: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOW_VTS))
@@ -167,10 +174,11 @@ FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FINAL_
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 FINAL_GDS := $(foreach vt,$(FINAL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
-$(BUILD)/final/bdm.gds: $(BUILD)/final/bdm.def
+# The GDS follows the database, since the DEF beside it has no rule of its own that make could date.
+$(BUILD)/final/bdm.gds: $(BUILD)/final/bdm.odb
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FINAL_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
-	GDS_ALLOW_EMPTY='fakeram_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
+	GDS_ALLOW_EMPTY='fakeram_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final/bdm.def \
 	    -rd in_files="$(FINAL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/asap7.lyt \
 	    -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 

@@ -778,6 +778,98 @@ There are eight chains, each inside one clock domain and of about equal length,
 stitched by placement and ordered again by clock leaf once the clock tree is
 built (see the layout flow below).
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a fix found after the masks are made
+needs new metal masks only. The fixes we plan for are small: a gate added on an
+enable, select or clear, a signal inverted or taken from another source, a
+two-input mux, a register bit with a synchronous reset, and a new decode of a
+register address. Each of these needs a few gates, so the spares come in
+modules of sixteen gates, one flop and two tie cells:
+
+.. list-table:: Spare module
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Serves
+   * - ``INVx1``
+     - 2
+     - inversion, the select's complement of a mux
+   * - ``BUFx2``
+     - 1
+     - a wire of up to about 20 um
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating an enable or clear, decode terms
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - gating with the stronger drive
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a gated term joined to an existing one
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two terms at once, a mux with an inverted output
+   * - ``AO22x1``
+     - 1
+     - a two-input mux with ``INVx1`` on its select, or a hold mux in front of the flop
+   * - ``XOR2x2``
+     - 1
+     - a compare bit, a polarity change under control
+   * - ``NAND3x1``
+     - 1
+     - a decode of three address bits
+   * - ``DFFHQNx1``
+     - 1
+     - a register bit; with ``AND2x2`` or ``NOR2x1`` on D it resets synchronously
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the module
+   * - ``TIEHIx1``
+     - 1
+     - a 1 for the inputs that a fix leaves unused, such as the third of ``NAND3x1``
+
+A decode of an 8-bit register address takes two ``NAND3x1`` and a ``NAND2x1``
+on the address bits, with ``INVx1`` on the zero bits, and a three-input NOR of
+their outputs built from ``NOR2x1``, ``INVx1`` and ``AND2x2``, so it spans two
+or three modules. All spare cells are LVT, the threshold that synthesis maps to
+and that closes the 1.0 GHz paths. A metal fix cannot change a threshold, and a
+spare sits on whatever path the fix lands in, so it must be fast. The gates
+have the drive of the logic that synthesis builds (x1, and x2 for the cells that
+may drive a longer wire). The xp sizes, which the flow keeps out of repair
+because their pins crowd, are not used.
+
+The stage ``4_spares`` places the modules after the first global placement, on a
+24 um grid over the standard-cell area, skipping points within 3 um of an SRAM
+and points with no register within 20 um. A module belongs to the unit that
+owns most registers within 10 um of it. A register with no module within 20 um
+gets a module at its own place, and a unit with fewer than four modules gets
+more at its registers that lie farthest from its own modules, so that a fix of
+about 50 gates and 4 register bits fits inside the unit. Detailed placement
+then legalizes the modules with everything else. Each cell is named
+``spare_<unit>_<NN>_<kind>`` (``spare_sched_03_nand2_1``), and each module's tie
+net ``spare_<unit>_<NN>_tie``, so that a patch and the sign-off's frozen check
+can name them.
+
+The gates and tie cells are dont_touch, so no repair removes or resizes them.
+The flops cannot be, because the tree builder refuses a dont_touch sink. Each
+spare flop takes its clock from the ungated root of the clock that most
+registers around it use, before the tree is built. The tree builder then hangs it
+on a leaf with its neighbours, so its clock arrives with theirs, and a fix that
+needs an enable puts the ``AO22x1`` in front of D as a hold mux. The leakage
+recovery stage leaves every spare at LVT.
+
+The spare flops stay off the scan chains. Adding one to a chain in metal would
+change the chain's length, which the test patterns depend on, and a flop on a
+chain would need its SI and SE pins tied instead. A register added by a fix is
+thus not scan-tested, which a fix of four bits can accept.
+
+``make spares-table`` lists the spares of the final layout by unit and by
+kind, the distance from every register to its nearest module, and the clock
+leaf of every spare flop.
+
 Layout flow
 -----------
 
@@ -803,6 +895,9 @@ again only when the content of its inputs changes.
    * - Global placement
      - ``4_global_place``
      - cells placed
+   * - Spare cells
+     - ``4_spares``
+     - spare modules placed, inputs tied, flop clocks on the roots
    * - Scan stitch
      - ``5_scan_stitch``
      - eight chains stitched by placement

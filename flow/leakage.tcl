@@ -77,15 +77,15 @@ proc twin {master} {
 }
 
 # Candidates: placed cells with a timed path and a twin, neither in the clock network nor
-# dont_touch (the scan enable tree). The reset synchronizer flops keep their threshold, as a higher one
-# resolves metastability more slowly.
+# dont_touch (the scan enable tree, spare gates). The reset synchronizer flops keep their threshold, as
+# a higher one resolves metastability more slowly, and so do the spare flops, whose fixes need the speed.
 proc candidates {} {
     global block frozen
     set found {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [dict exists $frozen $inst]} continue
-        if {[regexp {^u_(core|ctl)_rst_sync[./]} [$inst getName]]} continue
+        if {[regexp {^u_(core|ctl)_rst_sync[./]|^spare_} [$inst getName]]} continue
         if {[twin $master] eq ""} continue
         set slack ""
         set clock 0

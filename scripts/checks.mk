@@ -302,3 +302,13 @@ mutant-proofs-fail:
 	    tail -2 $(MUTANT_DIR)/bdm_window_139.log; \
 	    if [ $$status -eq 1 ]; then echo "mutant-proofs-fail: a difference, as there must be"; \
 	    else echo "mutant-proofs-fail: status $$status, where a difference was due"; exit 1; fi
+
+# spare cells by unit and kind, their reach to the registers and their clock leaves
+SPARES_SPEF ?=
+.PHONY: spares-table
+spares-table: $(BUILD)/final/bdm.odb scripts/spares_table.tcl scripts/units.tcl
+	@mkdir -p $(BUILD)/reports
+	env FLOW_VTS="$(FINAL_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) FLOW_IN=$(BUILD)/final/bdm.odb \
+	    SPARES_SPEF=$(SPARES_SPEF) SPARES_OUT=$(BUILD)/reports/spares_table.txt \
+	    $(PNR_RUN) scripts/spares_table.tcl > $(BUILD)/reports/spares_table.log 2>&1 || { tail -20 $(BUILD)/reports/spares_table.log; exit 1; }
+	@cat $(BUILD)/reports/spares_table.txt

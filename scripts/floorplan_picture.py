@@ -57,6 +57,8 @@ def main(map_file, ppm_file, mvg_file, title):
                 sys.exit(f"floorplan_picture: unknown line in {map_file}: {line.strip()}")
     if die is None or not cells:
         sys.exit(f"floorplan_picture: no die or no cells in {map_file}")
+    spares = [cell for cell in cells if cell[4] == "spares"]
+    cells = [cell for cell in cells if cell[4] != "spares"]
     unknown = {cell[4] for cell in cells} - COLOURS.keys()
     if unknown:
         sys.exit(f"floorplan_picture: no colour for {sorted(unknown)}")
@@ -110,6 +112,14 @@ def main(map_file, ppm_file, mvg_file, title):
         draw.append(f"push graphic-context fill black stroke none translate {centre_x + 3:.1f},{centre_y:.1f} "
                     f"rotate -90 text {-len(label) * 2.6:.1f},0 '{label}' pop graphic-context")
 
+    # spare modules as small black squares on top of the units
+    marks = set()
+    for x0, y0, x1, y1, _ in spares:
+        px, py = to_pixel((x0 + x1) / 2, (y0 + y1) / 2)
+        marks.add((round(px / 4) * 4, round(py / 4) * 4))
+    for px, py in sorted(marks):
+        draw.append(f"fill black stroke white rectangle {px - 2:.1f},{py - 2:.1f} {px + 2:.1f},{py + 2:.1f}")
+
     # pins as ticks outside the die, with the port names of each edge
     edges = defaultdict(set)
     for x, y, name in pins:
@@ -156,6 +166,8 @@ def main(map_file, ppm_file, mvg_file, title):
     draw.append(f"fill black stroke none font-size 10 text {legend_x},{MARGIN + 4} '{title}' font-size 9")
     entries = [(name.replace("_", " "), f"rgb{colour}") for name, colour in COLOURS.items()]
     entries.append(("SRAM", f"rgb{SRAM}"))
+    if spares:
+        entries.append(("spare cells", "black"))
     for number, (label, colour) in enumerate(entries):
         y = MARGIN + ROW * (number + 1)
         draw.append(f"fill {colour} stroke black rectangle {legend_x},{y} {legend_x + 10},{y + 9}")

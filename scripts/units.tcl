@@ -20,6 +20,13 @@ set unit_patterns {
     {^u_(core|ctl)_rst_sync\.}        {reset synchronizers}
     {^u_(smp_ram[0-3]|fs_ram|lag_ram)\.} {SRAMs}
 }
+# short names of the units, for spare cells
+set unit_tags {
+    {register file} regfile lanes lanes {lane sum} lane_sum LMS lms loop loop {lag bank} lag_bank
+    {tap banks} tap_banks {engine control} engine writer writer scheduler sched reader reader
+    {RAM arbiter} ram_arb window window configuration cfg {decision output} dec_out
+}
+
 set units {}
 foreach {pattern unit} $unit_patterns {
     if {$unit ni $units} { lappend units $unit }
@@ -27,6 +34,7 @@ foreach {pattern unit} $unit_patterns {
 
 # Cells the layout adds carry the name of the step that made them.
 set added_patterns {
+    {^spare_}                                {spares}
     {^clkbuf_|^clkload|_clk_balance[0-9]+$}  {clock tree}
     {^hold[0-9]+$}                           {hold repair}
     {^(rebuffer|split|gain)[0-9]+$}          {timing repair}
@@ -48,7 +56,7 @@ proc cell_class {name master} {
     if {[regexp {^_[0-9]+_$|^remap[0-9]+$} $name]} { return logic }
     foreach {pattern row} $::added_patterns {
         if {[regexp $pattern $name]} {
-            return [expr {$row eq "clock tree" ? $row : "repair:$row"}]
+            return [expr {$row in {{clock tree} spares} ? $row : "repair:$row"}]
         }
     }
     return unknown
