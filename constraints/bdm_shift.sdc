@@ -7,9 +7,9 @@ set ctl_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
 
-# Shift holds the test controls: the reset ports drive every register and the clock gates are open.
+# Test mode is held, so the reset ports drive every register. The scan enable is timed from its port to
+# every SE pin and clock-gate test enable, since the tester switches it between shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] bdm_common.sdc]
 

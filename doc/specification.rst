@@ -768,7 +768,7 @@ Modes and scan
      - ``scan_mode`` = 0, ``scan_en`` = 0
    * - ``shift``
      - both 10 ns
-     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``scan_mode`` = 1
 
 Every flop but the four synchronizer flops has a synchronous reset, so it maps
 to a scan flop. No flop has an asynchronous set or clear. The synchronizer flops
@@ -777,6 +777,22 @@ synchronizer output. The clock gates take ``scan_en`` on their test enable.
 There are eight chains, each inside one clock domain and of about equal length,
 stitched by placement and ordered again by clock leaf once the clock tree is
 built (see the layout flow below).
+
+In shift mode ``scan_en`` is timed like the other scan inputs, from its port to
+every SE pin and clock-gate test enable, because the tester switches it between
+shift and capture. Its budget lets it change from the clock edge (minimum delay
+0) up to 4 ns after it (40% of the 10 ns test clock), both counted from the mean
+clock arrival at the registers, as for every port. The tester's timing of
+``scan_en`` therefore has to fall inside that window at the pin, and the
+integration notes turn it into an arrival against the clock at the block's
+pins. A change then reaches every SE pin well before the next edge, since the
+tree's slowest branch takes a few hundred picoseconds. Hold is the binding side:
+a change launched at the edge must not reach a flop whose clock arrives later
+than the mean, so no SE pin may sit right behind the port buffer. The tree is
+built by design repair from a port buffer, and the ECO stage repairs hold once
+more under the shift SDC, which puts delay cells in front of the SE pins
+nearest the port. Functional paths that shift mode times as well keep the hold
+margin of the functional mode.
 
 Spare cells
 -----------
@@ -943,7 +959,7 @@ margin of its own:
      - to 0 ps
    * - ECO
      - extracted
-     - ends under 5 ps, to 5 ps
+     - ends under 10 ps, to 10 ps
      - to 40 ps
 
 Hold is repaired where the wires are known. On the final layout of run
@@ -953,8 +969,10 @@ the estimates would only buy cells for ends that turn out to meet. The clock-tre
 and route stages therefore repair only the ends that miss on their estimates,
 and the ECO adds the rest. Sign-off extracts the layout on its own, and it read
 hold at most 4.2 ps below the ECO's extraction at any end near the worst (5.1 ps
-on the 1.0 layout), and within 1.8 ps at 99% of them. The ECO's 5 ps thus keep
-sign-off's hold above 0, and above 3 ps at nearly every end. No hold repair pads
+on the 1.0 layout), and within 1.8 ps at 99% of them. Release 1.1 repaired to
+5 ps and read +5.2 ps in sign-off. Since release 1.2 the ECO repairs to 10 ps,
+so that sign-off's hold stays at that figure or better, for some 40 more hold
+cells (fewer than 42 ends lay under 10 ps at FF in sign-off before the change). No hold repair pads
 ends that already meet the margin, which the repair otherwise does for up to
 0.6% of the cell area in each call.
 
@@ -1012,9 +1030,9 @@ at the end.
    * - Figure
      - Bar
    * - Setup slack at SS, extracted wires
-     - at least +30 ps, or the ECO stage's figure if that is lower
+     - at least +32 ps, or the ECO stage's figure if that is lower
    * - Hold slack at FF, extracted wires
-     - at least +5 ps, or the ECO stage's figure if that is lower
+     - at least +10 ps, or the ECO stage's figure if that is lower
    * - Slew and load violations, ``scan_en`` case lifted
      - no more than the ECO stage left
    * - Setup slack at SS in sign-off
@@ -1024,7 +1042,9 @@ The stage's setup bar sits above the sign-off bar because the flow's own
 extraction reads setup lower than sign-off does. In release 1.0 the ECO stage
 gave +38.4 ps and sign-off +46.3 ps on the same layout. The gap is not fixed,
 though: after leakage recovery, +30.1 ps in the stage gave +33.9 ps in
-sign-off (run ``leakage_1.1``). Hold keeps the ECO stage's 5 ps margin. The
+sign-off (run ``leakage_1.1``), and +30.0 ps gave +36.5 ps on a first layout
+with spares, so since release 1.2 the bar is 32 ps, to keep sign-off's setup at
+the +35.3 ps of release 1.1 or better. Hold keeps the ECO stage's 10 ps margin. The
 stage times the ``func`` mode only, so shift-mode paths lose slack unseen (the
 reset tree under its 1 ns bound from ``core_rst_n`` went from +222 to +88 ps
 in the same run).

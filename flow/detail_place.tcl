@@ -5,8 +5,11 @@ source [file join [file dirname [info script]] checks.tcl]
 
 # Every port that switches meets a buffer of its own, so that its load and drive stay as budgeted.
 # The port nets are then kept from repair, which once took the buffer off ctl_rst_n again to speed up
-# its synchronizer's paths. The clock ports are left to the tree builder.
+# its synchronizer's paths. The clock ports are left to the tree builder. The scan enable switches in
+# shift mode, so its case is lifted here, or it would get no buffer.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
+read_sdc $::env(FLOW_SDC)
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }

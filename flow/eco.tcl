@@ -39,12 +39,24 @@ repair_scan_enable {*}$::case_port_options
 # Setup is repaired to 40 ps at the slow corner. Sign-off asks for 25 ps, and the flow keeps 35 ps
 # after the ECO for a later leakage stage to spend, with 5 ps for the ECO's own wires. Without this
 # margin the flow's setup after the ECO came out anywhere from 27 to 53 ps.
-# Hold is repaired to 5 ps on these wires, with no padding of ends that meet. End by end, sign-off
-# read hold at most 4.2 ps below this extraction (5.1 ps on the 1.0 layout), and within 1.8 ps for
-# 99% of the ends near the worst, so its hold stays above 0 and mostly above 3 ps.
+# Hold is repaired to 10 ps on these wires, with no padding of ends that meet. End by end, sign-off
+# read hold at most 4.2 ps below this extraction (5.1 ps on the 1.0 layout), so its hold stays above
+# the +5.2 ps of release 1.1.
 slvt_for_setup
 repair_timing -setup -setup_margin 40
-repair_hold -hold_margin 5
+repair_hold -hold_margin 10
+
+# Shift mode times the scan enable from its port, which the tester may switch right at the clock edge,
+# so the SE pins nearest the port need hold that the functional SDC never asks for. One more hold
+# repair runs under the shift SDC, with the scan enable tree open to it.
+foreach object [scan_enable_tree] { $object setDoNotTouch 0 }
+read_sdc [file join [file dirname $::env(FLOW_SDC)] bdm_shift.sdc]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+repair_hold -hold_margin 10
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach object [scan_enable_tree] { $object setDoNotTouch 1 }
 
 set locked {}
 dict for {name was} $placed {

@@ -32,14 +32,14 @@ proc limit_violators {} {
     return [lsort -unique $pins]
 }
 
-# The flow's extracted setup at SS came 8 ps under sign-off's in release 1.0, so 30 ps here leaves
-# room over sign-off's 25 ps. Hold keeps the ECO's 5 ps margin at FF. A path meets a bar to within a
+# The flow's extracted setup at SS came 4 to 8 ps under sign-off's, so 32 ps here keeps sign-off's
+# setup at the +35.3 ps of release 1.1 or better. Hold keeps the ECO's 10 ps margin at FF. A path meets a bar to within a
 # thousandth of a ps, so that one that starts on it is not counted as failing.
 set setup_start [worst_slack max]
 set hold_start [worst_slack min]
 set limits_start [llength [limit_violators]]
-set setup_bar [expr {min(30.0, $setup_start)}]
-set hold_bar [expr {min(5.0, $hold_start)}]
+set setup_bar [expr {min(32.0, $setup_start)}]
+set hold_bar [expr {min(10.0, $hold_start)}]
 set leakage_start [leakage_mw]
 puts [format "leakage recovery: setup %.1f ps (bar %.1f), hold %.1f ps (bar %.1f), %d limit violations, leakage %.3f mW at SS" \
           $setup_start $setup_bar $hold_start $hold_bar $limits_start $leakage_start]

@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # four modules, so that a fix of about 50 gates and 4 register bits stays inside it, and every register
 # has a module within 20 um.
 set module_kinds {
-    dff DFFHQNx1 tie TIELOx1 tiehi TIEHIx1 inv0 INVx1 inv1 INVx1 buf BUFx2 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1
+    dff DFFHQNx1 tielo TIELOx1 tiehi TIEHIx1 inv0 INVx1 inv1 INVx1 buf BUFx2 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1
     nor2_1 NOR2x1 and2 AND2x2 or2 OR2x2 aoi21 AOI21x1 oai21 OAI21x1 aoi22 AOI22x1 oai22 OAI22x1
     ao22 AO22x1 xor2 XOR2x2 nand3 NAND3x1
 }
@@ -203,7 +203,7 @@ foreach module [lsort -index 2 $modules] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
             if {[$iterm isOutputSignal]} {
-                if {$kind eq "tie"} { $iterm connect $tie_net }
+                if {$kind eq "tielo"} { $iterm connect $tie_net }
             } elseif {[$mterm getSigType] eq "CLOCK"} {
                 $iterm connect [$block findNet $clock]
             } else {

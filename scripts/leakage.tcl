@@ -16,8 +16,14 @@ set scene [sta::cmd_scene]
 set power [dict create SRAM 0.0 SLVT 0.0 LVT 0.0 RVT 0.0]
 set cells [dict create SRAM 0 SLVT 0 LVT 0 RVT 0]
 set unknown {}
+set spare_power 0.0
+set spare_cells 0
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
+    if {[string match spare_* [get_full_name $inst]]} {
+        set spare_power [expr {$spare_power + [lindex [sta::instance_power $inst $scene] 2]}]
+        incr spare_cells
+    }
     switch -glob $master {
         fakeram_* { set vt SRAM }
         *_ASAP7_75t_SL { set vt SLVT }
@@ -41,6 +47,7 @@ foreach vt {SRAM SLVT LVT RVT} {
     set sum [expr {$sum + [dict get $power $vt]}]
     puts [format "leakage %s %-4s %.3f mW in %d cells" $corner $vt [expr {[dict get $power $vt] * 1e3}] [dict get $cells $vt]]
 }
+puts [format "leakage %s spares %.4f mW in %d cells, counted above by threshold" $corner [expr {$spare_power * 1e3}] $spare_cells]
 # The report gives four digits, so the cells' sum must come within a part in a thousand of it.
 if {abs($sum - $total) > 1e-3 * $total} {
     puts [format "leakage: FAIL, the cells sum to %.4f mW against %.4f mW in the report" [expr {$sum * 1e3}] [expr {$total * 1e3}]]
