@@ -79,3 +79,15 @@ found nothing in the windows judged.
 
 Not judged: the other 135 windows, most of them over the sample RAMs, whose macros are black boxes
 in the GDS anyway. Covering the die by seeds would take some 30 runs of about an hour each.
+
+Correction
+----------
+
+The six seed runs did not judge the release 1.1 layout. Their ``report.json`` lists the input
+hashes, and both differ from the release run's: the GDS they read (sha256 ``1105b6b7...``) and the
+DEF beside it (``a741d625...``) against ``633a1783...`` and ``11cbab7a...`` in the clean clone. The
+working build's GDS was stale, because the Makefile took the GDS to depend on the DEF, which has no
+rule of its own, so make never saw it change after a new final database (fixed in 7561a77: the GDS
+now follows the database). Of the release 1.1 layout, only the release run's default draw, 74
+windows, was judged by sign-off's DRC. The union and the marker counts above belong to an earlier
+layout of the same design.
