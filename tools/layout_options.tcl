@@ -18,3 +18,9 @@ proc tree_skew_options {skew} { list -max_skew $skew }
 
 # limit on the detailed router's run time, in seconds
 proc route_time_options {seconds} { list -droute_time_limit $seconds }
+
+# Detailed routing that adds no cell: antenna violations are cured with metal bridges alone
+set ::metal_only_route_options {-bridge_antennas}
+
+# count of opens, dead ends and rings in the routed metal
+proc wiring_fault_count {} { check_wiring }
