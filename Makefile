@@ -51,12 +51,13 @@ define stamp
     if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-# $(call pnr_stage,SCRIPT,INPUT[,CORNERS[,THRESHOLDS]]) runs one layout stage from INPUT to $@ and checks its log.
+# $(call pnr_stage,SCRIPT,INPUT[,CORNERS[,THRESHOLDS[,REPORTS]]]) runs one layout stage from INPUT to $@ and
+# checks its log.
 define pnr_stage
-@mkdir -p $(BUILD)/reports
+@mkdir -p $(or $(5),$(BUILD)/reports)
 @echo "stage $(1)"
 @env FLOW_VTS="$(or $(4),$(FLOW_VTS))" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) FLOW_TOP=$(TOP) FLOW_CORNERS="$(or $(3),slow)" \
-    FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(BUILD)/reports \
+    FLOW_IN=$(2) FLOW_OUT=$@ FLOW_REPORTS=$(or $(5),$(BUILD)/reports) \
     $(PNR_RUN) flow/$(1).tcl > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 @$(LOG_CHECK) $(basename $@).log
 endef
@@ -174,13 +175,86 @@ FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FINAL_
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 FINAL_GDS := $(foreach vt,$(FINAL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
+# $(call stream_gds,DEF) merges a routed DEF with the cells' layouts into $@.
+define stream_gds
+sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FINAL_LEFS),<lef-files>$(lef)</lef-files>)|' \
+    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
+GDS_ALLOW_EMPTY='fakeram_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(1) \
+    -rd in_files="$(FINAL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/asap7.lyt \
+    -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+endef
+
 # The GDS follows the database, since the DEF beside it has no rule of its own that make could date.
 $(BUILD)/final/bdm.gds: $(BUILD)/final/bdm.odb
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FINAL_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
-	GDS_ALLOW_EMPTY='fakeram_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final/bdm.def \
-	    -rd in_files="$(FINAL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/asap7.lyt \
-	    -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	$(call stream_gds,$(BUILD)/final/bdm.def)
+
+# Metal-only ECO: a patch from eco/ takes spare cells of the final layout and moves pins onto other
+# nets, and the touched nets are routed again. Each patch builds a layout of its own in
+# build/eco/NAME, with its reports there.
+ECO_PATCH ?= eco/rehearsal.patch
+ECO_NAME = $(basename $(notdir $(ECO_PATCH)))
+ECO_BUILD = build/eco/$(ECO_NAME)
+
+.PHONY: eco-metal eco-metal-check eco-metal-fails
+eco-metal: $(ECO_BUILD)/final/bdm.gds
+
+$(ECO_BUILD)/final.stamp: $(BUILD)/final/bdm.odb $(ECO_PATCH) flow/eco_metal.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FINAL_VTS))
+$(ECO_BUILD)/final/bdm.odb: export ECO_PATCH := $(ECO_PATCH)
+$(ECO_BUILD)/final/bdm.odb: $(ECO_BUILD)/final.stamp
+	@mkdir -p $(@D)
+	$(call pnr_stage,eco_metal,$(BUILD)/final/bdm.odb,slow fast,$(FINAL_VTS),$(ECO_BUILD)/reports)
+	@cat $(ECO_BUILD)/reports/eco_metal.summary
+$(ECO_BUILD)/final/bdm.def: $(ECO_BUILD)/final/bdm.odb
+
+$(ECO_BUILD)/final/bdm.gds: $(ECO_BUILD)/final/bdm.odb
+	$(call stream_gds,$(ECO_BUILD)/final/bdm.def)
+
+# the patch's names and spares against a layout (ECO_LAYOUT, the final one unless given), with no edit
+ECO_LAYOUT ?= $(BUILD)/final/bdm.odb
+eco_check = env ECO_PATCH=$(1) ECO_CHECK_ONLY=$(2) FLOW_VTS="$(FINAL_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) \
+    FLOW_TOP=$(TOP) FLOW_CORNERS=slow FLOW_IN=$(ECO_LAYOUT) FLOW_OUT=build/eco/check/none.odb FLOW_REPORTS=build/eco/check \
+    $(PNR_RUN) flow/eco_metal.tcl
+
+eco-metal-check: $(ECO_LAYOUT)
+	@mkdir -p build/eco/check
+	$(call eco_check,$(ECO_PATCH),1) > build/eco/check/$(ECO_NAME).log 2>&1 || { grep -A40 '^FLOW CHECK FAILED' build/eco/check/$(ECO_NAME).log; exit 1; }
+	@grep '^flow check passed: patch' build/eco/check/$(ECO_NAME).log
+
+# The patch check must fail on each marked line of a patch with wrong names and uses, and on no other,
+# and on the patch applied a second time to its own result, whose spares are then in use. The check of
+# the patched nets must fail on a patch that leaves a net with two drivers and an open input, and the
+# base-layer and route checks on a route after which a base cell has changed and a net lost its wires.
+ECO_BAD_PATCH := tests/cases/eco_bad_names.patch
+ECO_BAD_NETS := tests/cases/eco_bad_nets.patch
+ECO_DISTURBED := tests/cases/eco_disturbed_route.tcl
+eco-metal-fails: $(ECO_BUILD)/final/bdm.odb $(ECO_BAD_PATCH) $(ECO_BAD_NETS) $(ECO_DISTURBED)
+	@if $(MAKE) --no-print-directory eco-metal-check ECO_PATCH=$(ECO_BAD_PATCH) > build/eco/bad_names.out 2>&1; then \
+	    echo "the patch check passed $(ECO_BAD_PATCH)"; exit 1; fi
+	@grep '^$(ECO_BAD_PATCH):' build/eco/bad_names.out
+	@for line in $$(grep -n '# fails' $(ECO_BAD_PATCH) | cut -d: -f1); do \
+	    grep -q '^$(ECO_BAD_PATCH):'$$line': ' build/eco/bad_names.out || { echo "no fault on line $$line"; exit 1; }; done
+	@test "$$(grep -c '^$(ECO_BAD_PATCH):' build/eco/bad_names.out)" = "$$(grep -c '# fails' $(ECO_BAD_PATCH))" || \
+	    { echo "the patch check found other faults than those of the marked lines"; exit 1; }
+	@echo "the patch check failed on $(ECO_BAD_PATCH), as it must"
+	@if $(MAKE) --no-print-directory eco-metal-check ECO_LAYOUT=$(ECO_BUILD)/final/bdm.odb > build/eco/applied_twice.out 2>&1; then \
+	    echo "the patch check passed $(ECO_PATCH) on its own result"; exit 1; fi
+	@grep -q 'is in use: ' build/eco/applied_twice.out || { echo "the patch check failed on its own result, but found no spare in use"; exit 1; }
+	@echo "$$(grep -c 'is in use: ' build/eco/applied_twice.out) pins of spares in use"
+	@echo "the patch check failed on $(ECO_PATCH) applied to its own result, as it must"
+	@mkdir -p build/eco/check
+	@if $(call eco_check,$(ECO_BAD_NETS),0) > build/eco/bad_nets.out 2>&1; then echo "the stage passed $(ECO_BAD_NETS)"; exit 1; fi
+	@grep -A3 '^FLOW CHECK FAILED patched nets' build/eco/bad_nets.out
+	@grep -q '^_018017_ has 2 drivers' build/eco/bad_nets.out && grep -q '^_077757_/B is left open' build/eco/bad_nets.out || \
+	    { echo "the stage failed on $(ECO_BAD_NETS), but not on its two faulty nets"; exit 1; }
+	@echo "the check of the patched nets failed on $(ECO_BAD_NETS), as it must"
+	@if ECO_SWAPPED_CELL=_077757_ ECO_CUT_NET=_018017_ $(subst flow/eco_metal.tcl,$(ECO_DISTURBED),$(call eco_check,$(ECO_PATCH),0)) \
+	    > build/eco/disturbed.out 2>&1; then echo "the stage passed a disturbed route"; exit 1; fi
+	@grep -A2 '^FLOW CHECK FAILED' build/eco/disturbed.out
+	@grep -A1 '^FLOW CHECK FAILED check_base_layers' build/eco/disturbed.out | grep -q '^_077757_ changed' && \
+	    grep -A3 '^FLOW CHECK FAILED check_route' build/eco/disturbed.out | grep -q '^_018017_ has no wire' || \
+	    { echo "the stage failed on a disturbed route, but not on the changed cell and the cut net"; exit 1; }
+	@echo "the base-layer and route checks failed on a disturbed route, as they must"
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
