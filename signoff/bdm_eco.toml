@@ -13,6 +13,7 @@ synth = "build/flow/synth/bdm.v"
 def = "build/eco/rehearsal/final/bdm.def"
 gds = "build/eco/rehearsal/final/bdm.gds"
 
+# Taking a spare changes no cell or place, so the patch needs no except entry.
 [frozen]
 start = "build/flow/final/bdm.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
