@@ -1052,6 +1052,136 @@ in the same run).
 Leakage at SS, as ``make leakage`` reports it, must be at most 1.51 mW. The six
 SRAMs take 0.773 mW of it whatever the cells do.
 
+Metal-only ECO
+--------------
+
+A fix that comes after the base layers are made goes in as a patch, a plain
+file in ``eco/`` that takes spare cells (see Spare cells) and moves pins onto
+other nets. ``make eco-metal ECO_PATCH=eco/NAME.patch`` applies it to the
+final layout and writes the patched variant to ``build/eco/NAME/final``
+(``bdm.odb``, ``bdm.def`` and ``bdm.gds``, merged as for the final layout),
+with its reports in ``build/eco/NAME/reports``. The final layout is rebuilt
+first if its inputs have changed, like every other result. Cells, places and
+fill stay exactly as released, so only metal and via masks change.
+
+A patch is read line by line, and ``#`` starts a comment. Names are written as
+the database holds them, with the escapes of the DEF (``u_cfg.aw_addr\[3\]``).
+
+.. list-table:: Patch commands
+   :header-rows: 1
+
+   * - Command
+     - Meaning
+   * - ``use SPARE as CELL``
+     - The spare takes the function of base cell ``CELL``, or part of it.
+       ``use SPARE`` alone takes a spare for new logic.
+   * - ``net NAME``
+     - A new net, such as the join between two spares that stand in for
+       one base cell.
+   * - ``connect CELL/PIN NET``
+     - The pin leaves its net for ``NET``. A spare's input leaves its tie net.
+   * - ``disconnect CELL/PIN``
+     - The pin is left open.
+
+A gate that keeps the function moves onto spares like this, taking the
+output net of the base gate, which is left in place with its inputs and an
+open output:
+
+.. code-block:: text
+
+   # _077753_ AND2x2: _018013_ = _017500_ & _018012_, as NAND2 and AOI21 with all inputs on one net
+   use spare_cfg_01_nand2_1 as _077753_
+   use spare_cfg_01_aoi21 as _077753_
+   net eco_rehearsal_and2_n
+   disconnect _077753_/Y
+   connect spare_cfg_01_nand2_1/A _017500_
+   connect spare_cfg_01_nand2_1/B _018012_
+   connect spare_cfg_01_nand2_1/Y eco_rehearsal_and2_n
+   connect spare_cfg_01_aoi21/A1 eco_rehearsal_and2_n
+   connect spare_cfg_01_aoi21/A2 eco_rehearsal_and2_n
+   connect spare_cfg_01_aoi21/B eco_rehearsal_and2_n
+   connect spare_cfg_01_aoi21/Y _018013_
+
+The module's kinds are few, so a complex cell often takes two to four spares.
+Tying inputs together turns a gate into another: an ``AO22x1`` with both B
+inputs on one net is an AO21, a ``NAND2x1``, ``NOR2x1``, ``AOI21x1`` or
+``OAI21x1`` with all inputs on one net is an inverter, an ``OAI22x1`` with each
+pair on one net is a NAND2, and an ``XOR2x2`` with one input on the
+``TIEHIx1`` output inverts the other. Inputs left on the tie net read 0, so an
+``AO22x1`` with its B pair left there is an AND2.
+
+The stage works in this order. The times are those of run ``eco_rehearsal``
+on 8 threads.
+
+.. list-table:: Steps of the metal-only ECO
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Time
+   * - load
+     - final database, both corners, functional SDC
+     - 39.0 s
+   * - check
+     - names, spares and pins of the patch, as described below
+     - 0.004 s
+   * - timing before
+     - extraction, setup at SS and hold at FF, slack through every net the
+       patch names
+     - 6.4 s
+   * - edits and global route
+     - incremental global route around the edits, each touched net checked
+       for one driver and no open input of a patched cell, the wires of
+       every touched net removed
+     - 1.5 s
+   * - detailed route
+     - the touched nets routed again, metal only
+     - 2.8 s
+   * - checks and save
+     - base layers as at the start, router report empty, every touched net
+       wired, no wiring fault, no more antenna violations than at the start,
+       SRAMs and supplies
+     - 3.2 s
+   * - timing after
+     - extraction, the same figures
+     - 0.7 s
+
+The check step fails unless every cell, pin and net that the patch names exists
+and every spare it takes is unused. It also refuses to move a pin on a clock net
+or on a dont_touch base cell or net, and a pin of a spare that no earlier
+``use`` line takes. A spare is unused while every input but the flop's clock is
+on its module's tie net and no output is connected. A touched net is one that
+gained or lost a pin, so the tie nets of the modules in use are routed again
+too. The old wires of a touched net go before routing, because a piece left on a
+moved pin would short it to its old net. Spares and tie nets are dont_touch,
+which bars any change of their pins, so the stage lifts that for the edits alone
+and sets it again. If the router stops at a pin that it finds no way into on a
+net the patch did not touch, those nets lose their wires as well and the route
+runs once more.
+
+The stage repairs nothing, because timing repair would add or resize cells,
+which a metal fix cannot do. Where a fix needs more drive, the patch takes a
+spare ``BUFx2`` itself. The router cures antenna violations with metal bridges
+alone. The flow has no metal fill, and the filler cells stay where they are.
+
+``make eco-metal-check`` runs only the check step against the final layout (or
+``ECO_LAYOUT``) and changes nothing. ``make eco-metal-fails`` shows the checks
+failing: on a patch with a wrong name or use on each marked line, on the
+rehearsal patch applied to its own result, whose spares are then in use, on a
+patch that leaves a net with two drivers and an open input, and on a route
+after which a base cell has changed and a patched net has lost its wires.
+
+The patched layout is signed off with ``signoff/bdm_eco.toml``, which holds the
+settings of ``signoff/bdm.toml`` with the variant's DEF and GDS as the final
+layout. ``bdm.toml`` names its own files, and an included file may not set
+them again, so its other settings are repeated there and must be kept equal.
+The synthesized netlist stays the release netlist as long as the patch keeps
+the function. A patch that changes it needs the resynthesized netlist there.
+Its ``[frozen]`` check starts from the release DEF (``build/flow/final/bdm.def``)
+and keeps the base layers, pins, pin order and outline. Spares need no entry
+under ``except``, because taking one changes no cell or place. The rehearsal,
+a patch that keeps the function, is recorded in ``runs/eco_rehearsal.rst``.
+
 RTL freeze
 ----------
 

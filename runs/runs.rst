@@ -390,3 +390,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - n/a
      - n/a
+   * - `eco_rehearsal <eco_rehearsal.rst>`_
+     - f26e5f7
+     - metal-only ECO of 14 base gates onto 23 spares, sign-off frozen, equiv, routing, slack and
+       electrical PASS
+     - +37.4 (extracted)
+     - met
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 12,502
+     - 79,271

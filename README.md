@@ -141,6 +141,14 @@ sign-off run (`make recovery-fails` shows its sums failing on a damaged table),
 and `make hold-report` compares the flow's hold slack with sign-off's end by
 end. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
+`make eco-metal ECO_PATCH=eco/NAME.patch` applies a metal-only patch, which
+rewires spare cells of the final layout, and writes the patched layout to
+`build/eco/NAME/final`. `signoff/bdm_eco.toml` signs it off against the release
+layout with the frozen check (see the specification's Metal-only ECO section,
+and `runs/eco_rehearsal.rst` for the rehearsal patch `eco/rehearsal.patch`).
+`make eco-metal-check` checks a patch's names and spares without changing
+anything, and `make eco-metal-fails` shows the stage's checks failing.
+
 `make bench` runs all 22 testbench cases (the sign-off's bench lists twelve of
 them), `make bench-fourstate` runs them in the four-state simulator, and `make
 bench-rf24` and `make bench-rf40` run them at both ends of the register-file
