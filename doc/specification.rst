@@ -1173,7 +1173,8 @@ after which a base cell has changed and a patched net has lost its wires.
 
 The patched layout is signed off with ``signoff/bdm_eco.toml``, which holds the
 settings of ``signoff/bdm.toml`` with the variant's DEF and GDS as the final
-layout. ``bdm.toml`` names its own files, and an included file may not set
+layout (``signoff run signoff/bdm_eco.toml -D patch=NAME``, with ``rehearsal``
+as the default). ``bdm.toml`` names its own files, and an included file may not set
 them again, so its other settings are repeated there and must be kept equal.
 The synthesized netlist stays the release netlist as long as the patch keeps
 the function. A patch that changes it needs the resynthesized netlist there.

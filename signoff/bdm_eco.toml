@@ -7,11 +7,15 @@ design = "design.json"
 # ctl_clk is core_clk divided by two in the chip's clock unit and arrives edge-aligned
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# the patch's layout, make eco-metal ECO_PATCH=eco/NAME.patch (signoff run ... -D patch=NAME)
+[vars]
+patch = "rehearsal"
+
 # The patch keeps the function, so the release netlist stays the synthesized one.
 [files]
 synth = "build/flow/synth/bdm.v"
-def = "build/eco/rehearsal/final/bdm.def"
-gds = "build/eco/rehearsal/final/bdm.gds"
+def = "build/eco/$patch/final/bdm.def"
+gds = "build/eco/$patch/final/bdm.gds"
 
 # Taking a spare changes no cell or place, so the patch needs no except entry.
 [frozen]
