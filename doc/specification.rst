@@ -971,8 +971,10 @@ and the ECO adds the rest. Sign-off extracts the layout on its own, and it read
 hold at most 4.2 ps below the ECO's extraction at any end near the worst (5.1 ps
 on the 1.0 layout), and within 1.8 ps at 99% of them. Release 1.1 repaired to
 5 ps and read +5.2 ps in sign-off. Since release 1.2 the ECO repairs to 10 ps,
-so that sign-off's hold stays at that figure or better, for some 40 more hold
-cells (fewer than 42 ends lay under 10 ps at FF in sign-off before the change). No hold repair pads
+so that sign-off's hold stays at that figure or better. That costs more hold
+cells than sign-off's own figures suggest (42 ends lay under 10 ps at FF there
+before the change): on the flow's extraction the ECO inserted 393, and the
+release 1.2 layout has 802 hold cells against 575 in release 1.1. No hold repair pads
 ends that already meet the margin, which the repair otherwise does for up to
 0.6% of the cell area in each call.
 
