@@ -38,11 +38,12 @@ make target behind every figure below are listed at the end.
 Size
 ----
 
-In release 1.1 the file has 4,080 cells at synthesis and 4,071 in the routed
+In release 1.2 the file has 4,080 cells at synthesis and 4,075 in the routed
 layout, about one cell in nineteen of the block. It is not the largest unit.
 The lanes and the scheduler are each more than three times its size. In
 release 1.0 the hold repair buffers alone outnumbered it 2.8 to one, and in
-1.1 they are 575.
+1.2 they are 802. The RTL of 1.2 is that of 1.1, and so is its synthesized
+netlist, byte for byte.
 
 .. list-table:: Register file against the block
    :header-rows: 1
@@ -52,11 +53,16 @@ release 1.0 the hold repair buffers alone outnumbered it 2.8 to one, and in
      - Area (um2)
      - Share of cells
      - Share of cell area
-   * - Synthesis, RTL of 17320c3
+   * - Synthesis, RTL of 17320c3 and f26e5f7
      - 4,080 of 71,790
      - 575.1
      - 5.7%
      - 5.4% (3.3% with SRAMs)
+   * - Routed layout of release 1.2 (f26e5f7)
+     - 4,075 of 79,277
+     - 629.7
+     - 5.1%
+     - 5.0% (3.2% with SRAMs)
    * - Routed layout of release 1.1 (17320c3)
      - 4,071 of 77,256
      - 630.4
@@ -75,14 +81,15 @@ release 1.0 the hold repair buffers alone outnumbered it 2.8 to one, and in
 
 Cells counted in the routed layout exclude taps, fill and decaps. Areas are
 the cells' footprints in the LEF, which sum to 17,665.6 um2 for the
-synthesized netlist of 1.1, where synthesis counts 17,522.9 um2 from the
-Liberty areas. The routed layout's register file is 55.3 um2 larger than its
+synthesized netlist, where synthesis counts 17,522.9 um2 from the Liberty
+areas. The routed layout's register file is 54.6 um2 larger than its
 synthesized netlist, mostly because every one of its 624 flops becomes a scan
-flop.
+flop. The spare cells of 1.2 count in a row of their own, not in the units
+around them.
 
 The count depends on how unnamed logic is attributed (see below). Attributed by
 the units its output reaches first, the file has 3,133 cells in the routed
-layout of 1.1, and with the repair buffers that drive it, 4,136. Synthesized on
+layout of 1.2, and with the repair buffers that drive it, 4,162. Synthesized on
 its own, with nothing around it to prune unused mux inputs or to absorb its
 last gates, it has 5,642 cells. So the file holds between 4% and 8% of the
 block's cells by any of these counts.
@@ -92,8 +99,8 @@ Against the estimate
 
 The requirements estimated the block at about 50,000 cells and took the register
 file to hold the largest share of them. The RTL of release 1.0 has 73,066 cells
-at synthesis, and that of 1.1, with the scheduler queues and the SRAM clocks
-gated, 71,790. The file holds 5.7% of them, the sixth unit by size. Most of
+at synthesis, and that of 1.1 and 1.2, with the scheduler queues and the SRAM
+clocks gated, 71,790. The file holds 5.7% of them, the sixth unit by size. Most of
 the extra cells sit in the lanes (14,399) and the scheduler (13,280), with the
 writer (8,246) and the lag and tap banks (5,372 and 4,780) next. These five
 units hold 64% of the block. The specification's figures agree with this
@@ -111,7 +118,7 @@ a data pin of a user's register. Paths into scan inputs and the address
 register's own hold loop are left out. The second figure of each corner starts
 at the entry flops and ends at the same registers.
 
-.. list-table:: Worst slack of each read port, routed layout of release 1.1 (ps)
+.. list-table:: Worst slack of each read port, routed layout of release 1.2 (ps)
    :header-rows: 1
 
    * - Port
@@ -119,78 +126,77 @@ at the entry flops and ends at the same registers.
      - Setup at SS, from the entries
      - Hold at FF, from the address
      - Hold at FF, from the entries
-     - Setup at SS from the address, release 1.0
+     - Setup at SS from the address, release 1.1
    * - R0
+     - 32.2
+     - 66.4
+     - 112.0
+     - 78.6
      - 33.9
-     - 79.8
-     - 108.1
-     - 69.1
-     - 88.6
    * - R1
+     - 32.1
+     - 218.0
+     - 100.2
+     - 64.7
      - 30.9
-     - 239.6
-     - 87.5
-     - 62.6
-     - 99.4
    * - R2
+     - 42.0
+     - 192.3
+     - 125.5
+     - 63.4
      - 30.0
-     - 210.0
-     - 126.0
-     - 70.2
-     - 92.9
    * - R3
+     - 38.3
+     - 138.0
+     - 114.0
+     - 68.1
      - 36.8
-     - 114.2
-     - 101.6
-     - 69.7
-     - 122.5
    * - R4
+     - 184.4
+     - 379.1
+     - 104.3
+     - 61.1
      - 101.4
-     - 301.7
-     - 111.3
-     - 77.5
-     - 341.2
    * - R5
+     - 32.6
+     - 97.0
+     - 111.4
+     - 68.7
      - 32.8
-     - 46.7
-     - 132.6
-     - 86.9
-     - 140.2
    * - R6
+     - 117.6
+     - 455.8
+     - 115.1
+     - 59.7
      - 140.4
-     - 442.3
-     - 123.6
-     - 63.5
-     - 324.7
    * - R7
+     - 47.7
+     - 373.3
+     - 102.7
+     - 73.2
      - 32.3
-     - 363.3
-     - 111.6
-     - 75.1
-     - 254.5
 
-Every port meets setup at SS and hold at FF. The leakage recovery stage, new in
-1.1, moves cells with setup slack to spare to RVT until paths come down to
-+30 ps on the flow's extraction, and it took the read ports there as well. Six
-of the eight ports now lie within 7 ps of that bar, and R2 at +30.0 ps is as
-low as the block's worst path in the same session, where release 1.0 had
-+88.6 ps at R0. In sign-off (the partial run ``so-int`` on the same layout) the
-block's worst setup path at SS is a lane path at +35.3 ps. Sign-off reports
-only the worst path, so it gives no figure for the read ports.
+Every port meets setup at SS and hold at FF. The leakage recovery stage moves
+cells with setup slack to spare to RVT until paths come down to a bar on the
+flow's extraction, +30 ps in 1.1 and +32 ps since 1.2, and it takes the read
+ports there as well. R0, R1 and R5 lie within 1 ps of the bar, and R1 at
++32.1 ps is the block's worst path in the same session, where release 1.0 had
++88.6 ps at R0. In the partial sign-off ``so-12d`` of the same layout the
+block's worst setup path at SS is +37.4 ps. Sign-off reports only the worst
+path, so it gives no figure for the read ports.
 
 In release 1.0 the lane ports R0 to R3 were the tightest, because the lane
 negates the imaginary part of a conjugated operand before its register. In the
-worst R2 path of 1.1 the address register and the decode, all RVT, take 360 ps
-from the clock to the decoder's select inverter (fan-out 26), and the lane
-register behind the lane's clock gate is clocked 40.7 ps before the address
-register, which the path pays as well. Hold is tightest at R1, with +87.5 ps
-from the address and +62.6 ps from the entries, against +5.1 ps for the whole
-block.
+worst R1 path of 1.2 the address decode runs through RVT OR gates with fan-outs
+of 12 to 27, and the lane register behind the lane's clock gate is clocked
+56.8 ps before the address register, which the path pays as well (40.7 ps on
+the worst path of 1.1). Hold is tightest at R1 from the address (+100.2 ps)
+and at R6 from the entries (+59.7 ps), against +10.0 ps for the whole block.
 
 Cells by unit
 -------------
 
-.. list-table:: Cells and area by unit, RTL and routed layout of release 1.1 (17320c3), and the routed layout of release 1.0
+.. list-table:: Cells and area by unit, RTL and routed layout of release 1.2 (f26e5f7), and the routed layout of release 1.1
    :header-rows: 1
 
    * - Unit
@@ -198,165 +204,173 @@ Cells by unit
      - Layout cells
      - Layout area (um2)
      - Share of layout cells
-     - Layout cells, release 1.0
+     - Layout cells, release 1.1
    * - Register file (``u_engine.u_regfile``)
      - 4,080
+     - 4,075
+     - 629.7
+     - 5.1%
      - 4,071
-     - 630.4
-     - 5.3%
-     - 4,114
    * - Lanes (``u_engine.g_lane``)
      - 14,399
+     - 14,318
+     - 2,122.5
+     - 18.1%
      - 14,307
-     - 2,137.6
-     - 18.5%
-     - 14,313
    * - Lane sum
      - 1,580
      - 1,579
-     - 239.8
+     - 238.0
      - 2.0%
-     - 1,634
+     - 1,579
    * - LMS update path
      - 3,605
+     - 3,574
+     - 495.2
+     - 4.5%
      - 3,526
-     - 494.5
-     - 4.6%
-     - 3,443
    * - Loop (predictor and slicer)
      - 3,933
+     - 3,919
+     - 607.6
+     - 4.9%
      - 3,924
-     - 612.4
-     - 5.1%
-     - 3,920
    * - Lag bank
      - 5,372
+     - 5,366
+     - 880.6
+     - 6.8%
      - 5,368
-     - 883.9
-     - 6.9%
-     - 5,375
    * - Tap banks
      - 4,780
      - 4,780
-     - 909.0
-     - 6.2%
-     - 5,706
+     - 909.4
+     - 6.0%
+     - 4,780
    * - Engine control (slot, start and end sequences, other engine registers)
      - 3,710
+     - 3,668
+     - 536.4
+     - 4.6%
      - 3,659
-     - 540.3
-     - 4.7%
-     - 3,621
    * - Writer
      - 8,246
+     - 8,205
+     - 1,642.1
+     - 10.3%
      - 8,200
-     - 1,646.7
-     - 10.6%
-     - 8,281
    * - Scheduler
      - 13,280
+     - 13,221
+     - 2,129.2
+     - 16.7%
      - 13,216
-     - 2,138.2
-     - 17.1%
-     - 13,219
    * - Reader
      - 1,628
-     - 1,625
-     - 274.1
+     - 1,627
+     - 274.4
      - 2.1%
-     - 1,676
+     - 1,625
    * - RAM arbiter
      - 2,616
-     - 2,589
+     - 2,593
      - 614.9
-     - 3.4%
-     - 2,579
+     - 3.3%
+     - 2,589
    * - Window
      - 637
      - 636
-     - 105.7
+     - 105.5
      - 0.8%
-     - 640
+     - 636
    * - Configuration
      - 1,352
      - 1,344
-     - 236.0
+     - 233.3
      - 1.7%
-     - 1,341
+     - 1,344
    * - Decision output
      - 434
      - 434
      - 87.2
-     - 0.6%
-     - 530
+     - 0.5%
+     - 434
    * - Reset synchronizers and their reset fan-out
      - 141
-     - 114
+     - 113
      - 10.5
      - 0.1%
-     - 112
-   * - SRAMs, with their clock gates in 1.1
+     - 114
+   * - SRAMs, with their clock gates
      - 12
      - 12
      - 7,024.2
      - 0.0%
-     - 6
+     - 12
    * - Logic shared by several units
      - 1,985
      - 1,953
-     - 212.1
+     - 210.5
      - 2.5%
-     - 1,996
+     - 1,953
+   * - Spare cells
+     -
+     - 1,406
+     - 151.0
+     - 1.8%
+     -
    * - Clock trees
      -
+     - 895
+     - 164.8
+     - 1.1%
      - 903
-     - 164.5
-     - 1.2%
-     - 773
    * - Hold repair buffers
      -
+     - 802
+     - 56.2
+     - 1.0%
      - 575
-     - 45.4
-     - 0.7%
-     - 11,446
    * - Timing repair buffers and inverters
      -
+     - 4,574
+     - 386.6
+     - 5.8%
      - 4,260
-     - 378.9
-     - 5.5%
-     - 4,175
    * - Slew and load repair buffers
      -
-     - 4
-     - 0.6
+     - 5
+     - 0.9
      - 0.0%
-     - 2
+     - 4
    * - Port buffers
      -
-     - 177
-     - 14.5
+     - 178
+     - 13.1
      - 0.2%
-     - 176
+     - 177
    * - Total
      - 71,790
-     - 77,256
-     - 19,401.7
+     - 79,277
+     - 19,523.9
      - 100%
-     - 89,078
+     - 77,256
    * - Taps, fill and decaps (not in the total)
      -
-     - 112,028
-     - 13,756.7
+     - 112,181
+     - 13,634.5
      -
-     - 114,070
+     - 112,028
 
-The routed layout has 5,466 cells more than the synthesized netlist, against
-16,012 in release 1.0, mainly because hold repair now takes 575 cells instead
-of 11,446. Taken by the unit of the cells they drive, most repair buffers go to
-the lanes (837), the scheduler (688) and the writer (548), and 989 drive cells
-of more than one unit. At synthesis the tap banks have 931 cells fewer than in
-1.0 and the decision output 96 fewer, although their RTL did not change. We
-did not trace these to a cause.
+The routed layout has 7,487 cells more than the synthesized netlist, against
+5,466 in release 1.1 and 16,012 in release 1.0. Of the 2,021 cells that 1.2
+adds to 1.1, 1,406 are spare cells, 227 hold buffers (the ECO stage now repairs
+hold to 10 ps, and once more under the shift SDC) and 314 timing repair cells.
+Taken by the unit of the cells they drive, most repair buffers go to the lanes
+(927), the scheduler (765) and the writer (674), and 1,042 drive cells of more
+than one unit. At synthesis the tap banks have 931 cells fewer than in 1.0 and
+the decision output 96 fewer, although their RTL did not change. We did not
+trace these to a cause.
 
 How cells are attributed
 ------------------------
@@ -379,6 +393,8 @@ after the step that made them. The rules are these:
 * Cells the layout adds (clock tree, hold, timing, slew and port buffers) are
   rows of their own. For comparison they are also attributed to the one unit
   their output cone reaches.
+* Spare cells (``spare_*``) are a row of their own and are never attributed
+  to a unit, since their inputs are tied and they drive nothing.
 * Taps, fill and decaps are counted apart and left out of the totals.
 
 Because the read mux is fed only by the file's own flops, it stays in the file,
@@ -392,7 +408,7 @@ Register-file size
 ``RF_ENTRIES`` can be set from 24 to 40. Each size was synthesized with the
 same constraints and tool settings as the release netlist.
 
-.. list-table:: Synthesis by register-file size, RTL of release 1.1 (17320c3)
+.. list-table:: Synthesis by register-file size, RTL of releases 1.1 and 1.2 (f26e5f7)
    :header-rows: 1
 
    * - ``RF_ENTRIES``
@@ -420,7 +436,8 @@ same constraints and tool settings as the release netlist.
      - 6,352
      - 8.4%
 
-Synthesis at 24 entries gives exactly the release netlist. Each eight entries
+Synthesis at 24 entries gives exactly the release netlist, and the three sizes
+give the figures of 1.1 again. Each eight entries
 add 192 registers, and the whole block grows by 1,375 cells from 24 to 32 and
 by 2,350 from 32 to 40 entries. Even at 40 entries the file is a twelfth of the
 block. With the RTL of release 1.0 the three sizes gave 73,066, 73,724 and
@@ -436,31 +453,35 @@ Runs
      - Input
      - Command
    * - Cells by unit, layout
-     - ``build/flow/final/bdm.odb`` of the release 1.1 layout, built from
-       synthesis at 17320c3 (final DEF md5 1a74999df15eccd7d0519e1fe61b780e)
-     - ``make final THREADS=4``, then ``make rf-report THREADS=4``
+     - ``build/flow/final/bdm.odb`` of the release 1.2 layout of f26e5f7 (final
+       DEF md5 cfef9df5466c44c3cf885667f38e9953)
+     - ``make rf-report RF_THREADS=3 THREADS=3`` at f26e5f7
    * - Cells by unit, synthesis
      - ``build/flow/synth/bdm.v`` of the same build
-     - ``make rf-report`` at 17320c3
+     - ``make rf-report`` at f26e5f7
    * - Read-port slack
      - as the layout above
-     - ``make rf-report`` (``make rf-ports``) at 17320c3
+     - ``make rf-report`` (``make rf-ports``) at f26e5f7
    * - Register-file sizes
-     - ``make synth RF_ENTRIES=N BUILD=build/rfN THREADS=4``
-     - ``make rf-report`` (``make rf-sizes``) at 17320c3
+     - ``make synth RF_ENTRIES=N BUILD=build/rfN THREADS=3``
+     - ``make rf-report`` (``make rf-sizes``) at f26e5f7
    * - The file on its own
      - ``rtl/bdm_regfile.sv`` with ``scripts/rf_alone.sdc``
-     - ``make rf-report`` (``make rf-alone``) at 17320c3
+     - ``make rf-report`` (``make rf-alone``) at f26e5f7
+   * - Release 1.1 figures
+     - the release 1.1 layout of 17320c3 (final DEF md5
+       1a74999df15eccd7d0519e1fe61b780e)
+     - ``make rf-report THREADS=4`` at 17320c3
    * - Release 1.0 figures
      - the release 1.0 layout, RTL frozen at 508f019
      - ``make rf-report`` at 61045eb
-   * - Floorplan picture ``runs/floorplan_61045eb.png``
-     - the release 1.0 layout
-     - ``make picture-units`` at 61045eb
+   * - Floorplan picture ``runs/floorplan_1.2.png``
+     - the release 1.2 layout
+     - ``make picture-units`` at f26e5f7
 
-The 1.1 run is recorded in ``runs/rf_17320c3.rst``, with its figures against
-those of release 1.0 (``runs/rf_61045eb.rst``). The block's worst slack in the
-same sessions is the leakage recovery stage's own figure, +30.0 ps setup at SS
-and +5.1 ps hold at FF. The floorplan picture was not drawn again for 1.1. It
+The 1.2 run is recorded in ``runs/rf_f26e5f7.rst``, with its figures against
+those of release 1.1 (``runs/rf_17320c3.rst``), which compares 1.1 with 1.0.
+The block's worst slack in the same sessions is the leakage recovery stage's
+own figure, +32.1 ps setup at SS and +10.0 ps hold at FF. The floorplan picture
 is made from the cell map of the layout count, with each repair buffer in the
-colour of the unit that it drives.
+colour of the unit that it drives and the spare modules in black.

@@ -390,3 +390,14 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - n/a
      - n/a
+   * - `rf_f26e5f7 <rf_f26e5f7.rst>`_
+     - f26e5f7
+     - register-file report on the release 1.2 layout
+     - +32.1 (extracted)
+     - n/a
+     - 0
+     - +10.0 (FF)
+     - n/a
+     - n/a
+     - 12,502
+     - 79,277
