@@ -401,3 +401,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - n/a
      - 12,502
      - 79,277
+   * - `spares_1.2 <spares_1.2.rst>`_
+     - f26e5f7
+     - spare cells of the release 1.2 layout by unit and kind, reach, clock leaves and cost (1.8% of
+       the cells, 0.9% of the leakage at SS), floorplan picture
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,502
+     - 79,271
