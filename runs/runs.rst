@@ -413,3 +413,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - n/a
      - 12,502
      - 79,271
+   * - `cells_power_1.2 <cells_power_1.2.rst>`_
+     - f26e5f7
+     - tables of the release 1.2 layout and its whole sign-off run (SIGNOFF PASS, 28 checks): hold
+       and repair buffers, power by group, leakage, views and port slack, and 1.1 against 1.2
+     - +37.4 (extracted)
+     - met
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 12,502
+     - 79,271
