@@ -181,9 +181,10 @@ cells with setup slack to spare to RVT until paths come down to a bar on the
 flow's extraction, +30 ps in 1.1 and +32 ps since 1.2, and it takes the read
 ports there as well. R0, R1 and R5 lie within 1 ps of the bar, and R1 at
 +32.1 ps is the block's worst path in the same session, where release 1.0 had
-+88.6 ps at R0. In the partial sign-off ``so-12d`` of the same layout the
-block's worst setup path at SS is +37.4 ps. Sign-off reports only the worst
-path, so it gives no figure for the read ports.
++88.6 ps at R0. In the whole sign-off of the same layout (run
+``cells_power_1.2``) the block's worst setup path at SS is +37.4 ps, from the
+LMS update into a tap bank. Sign-off reports only the worst path, so it gives
+no figure for the read ports.
 
 In release 1.0 the lane ports R0 to R3 were the tightest, because the lane
 negates the imaginary part of a conjugated operand before its register. In the

@@ -98,6 +98,10 @@ figure is +100.2 ps at R1. The lowest hold from the entries is +59.7 ps at R6, 4
 block's worst.
 
 Not checked: the slacks come from the flow's extraction, not from sign-off's parasitics, and the
-report ran once. Sign-off reports only its worst path, which in ``so-12d`` is not a read port, so
-there is no sign-off figure for the ports. ``make picture-units`` ran on the same layout and gave
+report ran once. Sign-off reports only its worst path, which in the whole run is not a read port
+(+37.4 ps at SS, from the LMS update into a tap bank). Its timing tables keep the worst path of every
+endpoint, and where that path starts at a port's address register they read R0 to R3 at +49.3 to
++60.1 ps, R5 at +50.7 ps and R7 at +66.9 ps. These are only upper bounds of the ports' worst, since
+an endpoint whose worst path starts elsewhere hides its address path, but they lie 17 to 20 ps
+above the flow's figures for the same ports. ``make picture-units`` ran on the same layout and gave
 ``runs/floorplan_1.2.png`` (run record `spares_1.2 <spares_1.2.rst>`_).

@@ -159,6 +159,12 @@ The stages from detailed placement on warn in each repair that the 74 ``TIELOx1`
 many pins to be repaired. That is intended. Each ``TIELOx1`` holds every input of its module, and
 the gates are dont_touch, so repair may neither split the tie net nor buffer it.
 
+The table stops with a failure on a layout without spares. On the final database of release 1.1,
+copied into this build and kept from being remade (``make spares-table BUILD=build/r11flow -o
+build/r11flow/final/bdm.odb``), it gave::
+
+    spares_table: FAIL, no spare cells in build/r11flow/final/bdm.odb
+
 Not checked
 -----------
 
