@@ -165,9 +165,8 @@ computes without the fixed SRAM figures). Power rose by 0.087 mW, about what the
 another reason: the SLVT cells leak 0.091 mW more (below), while the LVT cells, the spares' 0.011 mW
 among them, leak 0.166 mW as in 1.1. Setup and hold gained from the new bars (32 ps of setup in the
 leakage stage, 10 ps of hold in the ECO), and the SE pins, which no run timed in 1.1, hold +16.0 ps
-at FF.
-The ``axil_*`` outputs lost 57 ps of setup and the ``scan_*`` outputs gained 60 ps. We did not
-trace either.
+at FF. The ``axil_*`` outputs lost 57 ps of setup and the ``scan_*`` outputs gained 60 ps. We did
+not trace either.
 
 The layout and the runs
 -----------------------

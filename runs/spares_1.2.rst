@@ -12,8 +12,9 @@ inputs, so nothing was built again, and ran::
     make picture-units RF_THREADS=3 THREADS=3
 
 The parasitics are those of the partial sign-off ``so-12d`` (slack and electrical), which read the
-same DEF. They equal those of the whole sign-off run of the layout but for the date in the header. The table took 14 s, and the picture is ``runs/floorplan_1.2.png`` (656 by 352 pixels,
-30 colours), with each spare module drawn as a black square.
+same DEF. They equal those of the whole sign-off run of the layout but for the date in the header.
+The table took 14 s, and the picture is ``runs/floorplan_1.2.png`` (656 by 352 pixels, 30 colours),
+with each spare module drawn as a black square.
 
 .. image:: floorplan_1.2.png
 
@@ -83,15 +84,15 @@ around it. A one-off count on the final DEF, with the unit names of ``scripts/un
 same module centres, gives the worst case of each unit. It reproduces the 14,757 registers and both
 figures above:
 
-===============  =========  ==============  ===============
-unit             registers  own module, um  beyond 20 um
-===============  =========  ==============  ===============
-writer               2,934            88.9               85
-lanes                1,656            47.0              120
-engine control         565            40.0               84
-scheduler            2,950            31.9               41
-other units          6,652  29.5 or less              178
-===============  =========  ==============  ===============
+===========  =========  ==============  ============
+unit         registers  own module, um  beyond 20 um
+===========  =========  ==============  ============
+writer           2,934            88.9            85
+lanes            1,656            47.0           120
+engine             565            40.0            84
+sched            2,950            31.9            41
+other units      6,652    29.5 or less           178
+===========  =========  ==============  ============
 
 A fix at such a register uses the module of the neighbouring unit, which is at most 19.1 um away.
 The units only name the modules, and nothing in the layout ties a module to its unit.
@@ -117,9 +118,9 @@ arrival against the leaf's mean           at most 2.7 ps, median 0.35 ps
 
 The two leaves without functional registers are ``clkbuf_leaf_150_core_clk`` (two flops of the
 lanes at 285.9 and 286.0 ps) and ``clkbuf_leaf_182_core_clk`` (two flops of the lag bank and two of
-the lanes, 282.4 to 283.1 ps). Their arrivals lie inside the range of the registers' leaves, so a
-fix flop on them talks to its neighbours across the skew of the tree, as any register on another
-leaf does. Of the 68 flops that share a leaf, 63 arrive within 1 ps of the leaf's mean.
+the lanes, 282.4 to 283.1 ps). Their arrivals lie within the spread of the other leaves in the
+table, so a fix flop on them talks to its neighbours across the skew of the tree, as any register
+on another leaf does. Of the 68 flops that share a leaf, 63 arrive within 1 ps of the leaf's mean.
 
 Cost
 ----
@@ -136,8 +137,9 @@ Power at TT on the workload, sign-off    0.089 mW        30.02 mW      0.3%
 =======================================  ==============  ============  =====
 
 The block's cells, area and power are the figures of the whole sign-off run of the layout, and its
-hold buffers the row of ``make rf-report`` (run `rf_f26e5f7 <rf_f26e5f7.rst>`_). No net of the final DEF joins a hold buffer to a
-spare cell, as expected of cells whose inputs are tied to their module's ``TIELOx1``.
+hold buffers the row of ``make rf-report`` (run `rf_f26e5f7 <rf_f26e5f7.rst>`_). No net of the
+final DEF joins a hold buffer to a spare cell, as expected of cells whose inputs are tied to their
+module's ``TIELOx1``.
 ``make leakage`` gave::
 
     leakage slow 1.167 mW
@@ -151,7 +153,7 @@ spare cell, as expected of cells whose inputs are tied to their module's ``TIELO
 The power at TT is the sum of the spares' rows in the instance table of the whole sign-off run of
 the same layout (``power/instances.tsv``, on the workload activity). Of the 88.9 uW, 87.6 uW is
 the internal power of the 74 flops, whose clock pins toggle every cycle (1.18 uW each), and
-1.2 uW the leakage of the gates. The tie cells draw nothing in the table. The switching power of
+1.2 uW leakage, 1.07 uW of it in the gates. The tie cells draw nothing in the table. The switching power of
 the leaf wires to the spare flops' clock pins is charged to the clock tree and was not split out.
 Against the 14.02 mW that sign-off computes without the fixed SRAM figures, the spares take 0.6%.
 
