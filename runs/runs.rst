@@ -402,3 +402,38 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,502
      - 79,271
+   * - `rf_f26e5f7 <rf_f26e5f7.rst>`_
+     - f26e5f7
+     - register-file report on the release 1.2 layout
+     - +32.1 (extracted)
+     - n/a
+     - 0
+     - +10.0 (FF)
+     - n/a
+     - n/a
+     - 12,502
+     - 79,277
+   * - `spares_1.2 <spares_1.2.rst>`_
+     - f26e5f7
+     - spare cells of the release 1.2 layout by unit and kind, reach, clock leaves and cost (1.8% of
+       the cells, 0.9% of the leakage at SS), floorplan picture
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,502
+     - 79,271
+   * - `cells_power_1.2 <cells_power_1.2.rst>`_
+     - f26e5f7
+     - tables of the release 1.2 layout and its whole sign-off run (SIGNOFF PASS, 28 checks): hold
+       and repair buffers, power by group, leakage, views and port slack, and 1.1 against 1.2
+     - +37.4 (extracted)
+     - met
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 12,502
+     - 79,271
