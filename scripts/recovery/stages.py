@@ -18,8 +18,8 @@ import layout as lay_mod  # noqa: E402
 
 STAGES = ["1_floorplan", "2_power_grid", "3_scan_swap", "4_global_place", "5_scan_stitch", "6_detail_place",
           "7_clock_tree", "8_route", "9_eco"]
-# read only where the flow has a leakage recovery stage
-LATE_STAGES = ["10_leakage"]
+# read only where the flow has them: spare cells and leakage recovery
+OPTIONAL_STAGES = {"4_spares": "4_global_place", "10_leakage": "9_eco"}
 
 
 def kind(name, master):
@@ -46,7 +46,10 @@ def main():
         sys.exit(__doc__)
     flow, out = sys.argv[1:]
     os.makedirs(out, exist_ok=True)
-    stages = STAGES + [stage for stage in LATE_STAGES if os.path.exists(f"{flow}/{stage}.def")]
+    stages = list(STAGES)
+    for stage, after in OPTIONAL_STAGES.items():
+        if os.path.exists(f"{flow}/{stage}.def"):
+            stages.insert(stages.index(after) + 1, stage)
     masters = {}
     for stage in stages:
         cells = lay_mod.read_components(f"{flow}/{stage}.def")
