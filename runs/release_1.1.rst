@@ -104,8 +104,9 @@ Power, the SRAM figures and IR drop are estimates, as the SRAM views are typical
 grew with the gated branches of the queues and SRAMs: the two steps of `clock_gating_1.1
 <clock_gating_1.1.rst>`_ read 33.5 and 37.3 ps on the flow of 1.0, and the clocks check passes. The same two mutants survive as
 in 1.0 (``bdm_engine_start.sv:211`` and ``bdm_writer.sv:282``), and the RTL check leaves 1,073 of
-45,053 compare points on random cycles. The DRC draws of seeds 11 to 16 on the same layout are in
-`drc_windows_17320c3 <drc_windows_17320c3.rst>`_, and the tables by group in `cells_power_1.1
+45,053 compare points on random cycles. The DRC draws of seeds 11 to 16 in
+`drc_windows_17320c3 <drc_windows_17320c3.rst>`_ read a stale GDS of an earlier layout (see the
+correction there), so only the default draw above judged this layout, and the tables by group in `cells_power_1.1
 <cells_power_1.1.rst>`_.
 
 CI (``.ci/run``) passed on a clean clone of 17320c3 in 21 minutes, beside these runs. Commits after
