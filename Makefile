@@ -174,6 +174,34 @@ $(BUILD)/final/bdm.gds: $(BUILD)/final/bdm.def
 	    -rd in_files="$(FINAL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/asap7.lyt \
 	    -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
+# DRC over the whole die with the flow's KLayout deck, its rules split into parts that run side by
+# side (scripts/drc_deck.py says why). DRC_GDS names another GDS to check, and DRC_DEF the DEF it was
+# streamed from, which tells the window check which sign-off draws judged the same layout.
+DRC_GDS ?= $(BUILD)/final/bdm.gds
+DRC_DEF ?= $(basename $(DRC_GDS)).def
+DRC_DIR := $(BUILD)/drc
+DRC_JOBS ?= $(THREADS)
+DRC_PARTS ?= $(DRC_JOBS)
+DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
+DRC_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+DRC_SECONDS ?= scripts/drc_deck_seconds.txt
+
+.PHONY: drc-deck
+drc-deck: $(DRC_DIR)/bdm.lyrdb
+
+$(BUILD)/drc.stamp: $(DRC_GDS) $(DRC_DECK) $(DRC_LAYERS) $(DRC_MACRO_LEFS) scripts/drc_layout.py scripts/drc_deck.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+$(DRC_DIR)/bdm.lyrdb: $(BUILD)/drc.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo "stage drc-deck"
+	@sha256sum $(DRC_GDS) $(wildcard $(DRC_DEF)) > $(@D)/source.txt
+	@python3 scripts/drc_layout.py $(DRC_GDS) $(@D)/bdm.gds $(DRC_LAYERS) $(@D)/black_boxes.txt $(DRC_MACRO_LEFS) \
+	    > $(@D)/layout.log 2>&1 || { cat $(@D)/layout.log; exit 1; }
+	@python3 scripts/drc_deck.py $(DRC_DECK) $(@D)/bdm.gds $(@D) $(DRC_JOBS) $(DRC_PARTS) $(DRC_SECONDS) \
+	    > $(@D)/deck.log 2>&1 || { tail -20 $(@D)/deck.log; exit 1; }
+	@tail -1 $(@D)/deck.log
+
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
 
