@@ -46,7 +46,8 @@ ELAPSED = re.compile(r"^\s*Elapsed: ([\d.]+)s")
 
 
 def fail(message):
-    raise SystemExit(f"drc_deck: FAIL, {message}")
+    print(f"drc_deck: FAIL, {message}", flush=True)
+    raise SystemExit(1)
 
 
 def statements(lines, start):
