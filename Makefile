@@ -187,7 +187,7 @@ DRC_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
 DRC_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 DRC_SECONDS ?= scripts/drc_deck_seconds.txt
 
-.PHONY: drc-deck
+.PHONY: drc-deck drc-windows drc-deck-fails
 drc-deck: $(DRC_DIR)/bdm.lyrdb
 
 $(BUILD)/drc.stamp: $(DRC_GDS) $(DRC_DECK) $(DRC_LAYERS) $(DRC_MACRO_LEFS) scripts/drc_layout.py scripts/drc_deck.py FORCE
@@ -201,6 +201,52 @@ $(DRC_DIR)/bdm.lyrdb: $(BUILD)/drc.stamp
 	@python3 scripts/drc_deck.py $(DRC_DECK) $(@D)/bdm.gds $(@D) $(DRC_JOBS) $(DRC_PARTS) $(DRC_SECONDS) \
 	    > $(@D)/deck.log 2>&1 || { tail -20 $(@D)/deck.log; exit 1; }
 	@tail -1 $(@D)/deck.log
+
+# Windows that sign-off's draws left unjudged, and the deck's markers in them. DRC_DRAWS lists the
+# draws' --out folders, each of a run on the same layout.
+DRC_GRID := 226.044 150.930 23 16
+DRC_DRAWS ?=
+
+drc-windows: $(DRC_DIR)/bdm.lyrdb scripts/drc_windows.py
+	@test -n "$(DRC_DRAWS)" || { echo "drc-windows: DRC_DRAWS names no sign-off drc folder"; exit 1; }
+	@python3 scripts/drc_windows.py --deck $(DRC_DIR) $(DRC_GRID) $(DRC_DRAWS) > $(DRC_DIR)/windows.txt 2>&1; \
+	    status=$$?; cat $(DRC_DIR)/windows.txt; exit $$status
+
+# The window check must fail on the deck's markers with an M2.S.1 marker added in the middle of every
+# window, on a deck run said to be of another layout, and on a marker database cut short.
+DRC_FAILS := $(DRC_DIR)/fails
+
+drc-deck-fails: $(DRC_DIR)/bdm.lyrdb scripts/drc_windows.py
+	@test -n "$(DRC_DRAWS)" || { echo "drc-deck-fails: DRC_DRAWS names no sign-off drc folder"; exit 1; }
+	@rm -rf $(DRC_FAILS) && mkdir -p $(DRC_FAILS)/injected $(DRC_FAILS)/other_layout $(DRC_FAILS)/cut_short
+	@cp $(DRC_DIR)/black_boxes.txt $(DRC_DIR)/source.txt $(DRC_FAILS)/injected/
+	@awk -v grid="$(DRC_GRID)" 'BEGIN { split(grid, g, " ") } \
+	    /^ <\/items>$$/ { for (c = 0; c < g[3]; c++) for (r = 0; r < g[4]; r++) { x = (c + 0.5) * g[1] / g[3]; \
+	    y = (r + 0.5) * g[2] / g[4]; printf "  <item>\n   <category>\047M2.S.1\047</category>\n   <cell>bdm</cell>\n" \
+	    "   <values>\n    <value>box: (%.3f,%.3f;%.3f,%.3f)</value>\n   </values>\n  </item>\n", x, y, x + 0.018, y + 0.018 } } \
+	    { print }' $(DRC_DIR)/bdm.lyrdb > $(DRC_FAILS)/injected/bdm.lyrdb
+	@if python3 scripts/drc_windows.py --deck $(DRC_FAILS)/injected $(DRC_GRID) $(DRC_DRAWS) > $(DRC_FAILS)/injected.log 2>&1; then \
+	    echo "drc_windows passed the injected M2.S.1 markers"; exit 1; fi
+	@tail -1 $(DRC_FAILS)/injected.log
+	@tail -1 $(DRC_FAILS)/injected.log | grep -q '^drc_windows: FAIL, .* outside the stock rules .*M2\.S\.1 [0-9]' || \
+	    { echo "drc_windows failed on the injected markers, but without naming them"; exit 1; }
+	@echo "drc_windows failed on the injected M2.S.1 markers, as it must"
+	@cp $(DRC_DIR)/bdm.lyrdb $(DRC_DIR)/black_boxes.txt $(DRC_FAILS)/other_layout/
+	@awk '{ print "0", $$2 }' $(DRC_DIR)/source.txt > $(DRC_FAILS)/other_layout/source.txt
+	@if python3 scripts/drc_windows.py --deck $(DRC_FAILS)/other_layout $(DRC_GRID) $(DRC_DRAWS) > $(DRC_FAILS)/other_layout.log 2>&1; then \
+	    echo "drc_windows passed draws of another layout"; exit 1; fi
+	@tail -1 $(DRC_FAILS)/other_layout.log
+	@tail -1 $(DRC_FAILS)/other_layout.log | grep -q '^drc_windows: FAIL, .* judged another layout' || \
+	    { echo "drc_windows failed on draws of another layout, but not for that"; exit 1; }
+	@echo "drc_windows failed on draws of another layout, as it must"
+	@cp $(DRC_DIR)/black_boxes.txt $(DRC_DIR)/source.txt $(DRC_FAILS)/cut_short/
+	@head -c $$(( $$(stat -c %s $(DRC_DIR)/bdm.lyrdb) / 2 )) $(DRC_DIR)/bdm.lyrdb > $(DRC_FAILS)/cut_short/bdm.lyrdb
+	@if python3 scripts/drc_windows.py --deck $(DRC_FAILS)/cut_short $(DRC_GRID) $(DRC_DRAWS) > $(DRC_FAILS)/cut_short.log 2>&1; then \
+	    echo "drc_windows passed a marker database cut short"; exit 1; fi
+	@tail -1 $(DRC_FAILS)/cut_short.log
+	@tail -1 $(DRC_FAILS)/cut_short.log | grep -q "^drc_windows: FAIL, .*bdm.lyrdb can't be read" || \
+	    { echo "drc_windows failed on a marker database cut short, but not for that"; exit 1; }
+	@echo "drc_windows failed on a marker database cut short, as it must"
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
