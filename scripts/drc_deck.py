@@ -169,7 +169,7 @@ def run(part, gds):
     return status, time.monotonic() - started
 
 
-def write_seconds(logs, target, digest, gds):
+def write_seconds(logs, target, digest):
     """Seconds per deck line over the parts' logs; a construction line timed in several parts counts once."""
     seconds = {}
     for log in logs:
@@ -188,7 +188,7 @@ def write_seconds(logs, target, digest, gds):
             merged[line] = max(merged.get(line, 0.0), value)
     with open(target, "w") as out:
         out.write(f"# seconds per deck line (deck text sha256 {digest}), written by scripts/drc_deck.py "
-                  f"from the parts' logs of a run on {gds}\n")
+                  "from the parts' logs of a run\n")
         for line in sorted(merged):
             out.write(f"{line} {merged[line]:.1f}\n")
 
@@ -256,7 +256,7 @@ def main():
         fail(f"parts {', '.join(sorted(failed))} did not finish; see their logs in {out}")
     elapsed = time.monotonic() - started
 
-    write_seconds([path.with_suffix(".log") for path in files], out / "line_seconds.txt", digest, gds)
+    write_seconds([path.with_suffix(".log") for path in files], out / "line_seconds.txt", digest)
     count, categories = merge([path.with_suffix(".lyrdb") for path in files], out / "bdm.lyrdb", gds)
     print(f"drc_deck: {count} markers of {categories} rules in {out / 'bdm.lyrdb'}; the parts took {elapsed:.0f} s")
 
