@@ -240,18 +240,27 @@ def main():
     print(f"drc_deck: {rules} rule statements of {source} in {parts} parts, {jobs} at a time", flush=True)
 
     # parts, the longest first
+    # A part stopped by a signal, as when the machine runs out of memory with other runs beside it, runs
+    # once more; its first log is kept as part_NN_stopped.log.
     started = time.monotonic()
     failed = []
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
-        runs = {pool.submit(run, path, gds): path for path in files}
-        for done in concurrent.futures.as_completed(runs):
-            path = runs[done]
-            status, seconds = done.result()
-            log = path.with_suffix(".log").read_text().rstrip().split("\n")
-            finished = status == 0 and log[-1].strip() == FINISHED and path.with_suffix(".lyrdb").exists()
-            print(f"drc_deck: {path.name} {'finished' if finished else 'FAILED'} in {seconds:.0f} s", flush=True)
-            if not finished:
-                failed.append(path.name)
+        pending = {pool.submit(run, path, gds): (path, 1) for path in files}
+        while pending:
+            done, _ = concurrent.futures.wait(pending, return_when=concurrent.futures.FIRST_COMPLETED)
+            for future in done:
+                path, attempt = pending.pop(future)
+                status, seconds = future.result()
+                if status < 0 and attempt == 1:
+                    print(f"drc_deck: {path.name} stopped by signal {-status} after {seconds:.0f} s, run again", flush=True)
+                    path.with_suffix(".log").rename(path.with_name(f"{path.stem}_stopped.log"))
+                    pending[pool.submit(run, path, gds)] = (path, 2)
+                    continue
+                log = path.with_suffix(".log").read_text().rstrip().split("\n")
+                finished = status == 0 and log[-1].strip() == FINISHED and path.with_suffix(".lyrdb").exists()
+                print(f"drc_deck: {path.name} {'finished' if finished else 'FAILED'} in {seconds:.0f} s", flush=True)
+                if not finished:
+                    failed.append(path.name)
     if failed:
         fail(f"parts {', '.join(sorted(failed))} did not finish; see their logs in {out}")
     elapsed = time.monotonic() - started
