@@ -294,6 +294,24 @@ drc-windows: $(DRC_DIR)/bdm.lyrdb scripts/drc_windows.py
 	@python3 scripts/drc_windows.py --deck $(DRC_DIR) $(DRC_GRID) $(DRC_DRAWS) > $(DRC_DIR)/windows.txt 2>&1; \
 	    status=$$?; cat $(DRC_DIR)/windows.txt; exit $$status
 
+# The deck on the windows that sign-off's draws left, clip by clip, where the whole-die run takes too
+# long (scripts/drc_clips.py), then judged as the whole-die run is. DRC_DRAWS lists the draws' --out
+# folders, each of a run on the same layout.
+DRC_CLIPS_DIR := $(BUILD)/drc_clips
+DRC_MARGIN ?= 1.0
+
+.PHONY: drc-clips
+drc-clips: $(DRC_GDS) scripts/drc_clips.py scripts/drc_layout.py scripts/drc_deck.py scripts/drc_windows.py
+	@test -n "$(DRC_DRAWS)" || { echo "drc-clips: DRC_DRAWS names no sign-off drc folder"; exit 1; }
+	@rm -rf $(DRC_CLIPS_DIR) && mkdir -p $(DRC_CLIPS_DIR)/judged
+	@sha256sum $(DRC_GDS) $(wildcard $(DRC_DEF)) > $(DRC_CLIPS_DIR)/source.txt
+	@python3 scripts/drc_layout.py $(DRC_GDS) $(DRC_CLIPS_DIR)/bdm.gds $(DRC_LAYERS) $(DRC_CLIPS_DIR)/black_boxes.txt \
+	    $(DRC_MACRO_LEFS) > $(DRC_CLIPS_DIR)/layout.log 2>&1 || { cat $(DRC_CLIPS_DIR)/layout.log; exit 1; }
+	python3 scripts/drc_clips.py $(DRC_DECK) $(DRC_CLIPS_DIR)/bdm.gds $(DRC_CLIPS_DIR)/judged $(DRC_JOBS) $(DRC_MARGIN) \
+	    $(DRC_GRID) $(DRC_DRAWS)
+	@python3 scripts/drc_windows.py --deck $(DRC_CLIPS_DIR)/judged $(DRC_GRID) $(DRC_DRAWS) > $(DRC_CLIPS_DIR)/windows.txt 2>&1; \
+	    status=$$?; cat $(DRC_CLIPS_DIR)/windows.txt; exit $$status
+
 # The window check must fail on the deck's markers with an M2.S.1 marker added in the middle of every
 # window, on a deck run said to be of another layout, and on a marker database cut short.
 DRC_FAILS := $(DRC_DIR)/fails
