@@ -303,7 +303,7 @@ DRC_MARGIN ?= 1.0
 .PHONY: drc-clips
 drc-clips: $(DRC_GDS) scripts/drc_clips.py scripts/drc_layout.py scripts/drc_deck.py scripts/drc_windows.py
 	@test -n "$(DRC_DRAWS)" || { echo "drc-clips: DRC_DRAWS names no sign-off drc folder"; exit 1; }
-	@rm -rf $(DRC_CLIPS_DIR) && mkdir -p $(DRC_CLIPS_DIR)/judged
+	@mkdir -p $(DRC_CLIPS_DIR)/judged
 	@sha256sum $(DRC_GDS) $(wildcard $(DRC_DEF)) > $(DRC_CLIPS_DIR)/source.txt
 	@python3 scripts/drc_layout.py $(DRC_GDS) $(DRC_CLIPS_DIR)/bdm.gds $(DRC_LAYERS) $(DRC_CLIPS_DIR)/black_boxes.txt \
 	    $(DRC_MACRO_LEFS) > $(DRC_CLIPS_DIR)/layout.log 2>&1 || { cat $(DRC_CLIPS_DIR)/layout.log; exit 1; }

@@ -13,6 +13,7 @@ whole-die run, and windows.txt, the windows that the clips judged.
 """
 
 import concurrent.futures
+import hashlib
 import pathlib
 import shutil
 import subprocess
@@ -28,16 +29,22 @@ import drc_deck  # noqa: E402
 import drc_windows  # noqa: E402
 
 
+TAP_REACH = 31.0
+
+
 def fail(message):
     print(f"drc_clips: FAIL, {message}", flush=True)
     raise SystemExit(1)
 
 
-def clip(layout, top, box, target):
-    """Every shape that touches box, whole and flat, into a layout of its own."""
+def clip(layout, top, box, taps, target):
+    """Every shape that touches box, whole and flat, into a layout of its own, with the well taps
+    within TAP_REACH of it: the latch-up rule ACTIVE.LUP.1 looks 30 um around each device for a tap,
+    and a clip without the taps beyond its margin fails it everywhere."""
     out = db.Layout()
     out.dbu = layout.dbu
     cell = out.create_cell(top.name)
+    reach = box.enlarged(int(TAP_REACH / layout.dbu), int(TAP_REACH / layout.dbu))
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         shapes = cell.shapes(out.layer(info))
@@ -45,10 +52,28 @@ def clip(layout, top, box, target):
         while not found.at_end():
             shapes.insert(found.shape(), found.trans())
             found.next()
-    out.write(str(target))
+        if taps:
+            found = top.begin_shapes_rec_touching(index, reach)
+            found.unselect_all_cells()
+            found.select_cells(taps)
+            while not found.at_end():
+                shapes.insert(found.shape(), found.trans())
+                found.next()
+    part = target.with_name(target.stem + "_part.gds")
+    out.write(str(part))
+    part.rename(target)
+
+
+def finished_before(gds):
+    log = gds.with_suffix(".log")
+    return (log.exists() and gds.with_suffix(".lyrdb").exists()
+            and log.read_text().rstrip().split("\n")[-1].strip() == drc_deck.FINISHED)
 
 
 def run(deck, gds):
+    # A clip that a stopped run of the same layout and deck has finished is not run again.
+    if finished_before(gds):
+        return True, 0.0
     started = time.monotonic()
     with open(gds.with_suffix(".log"), "w") as out:
         status = subprocess.run(["nice", "klayout", "-b", "-r", str(deck), "-rd", f"in_gds={gds}",
@@ -85,8 +110,11 @@ def main():
     copies, _ = drc_deck.split(text, 1, {})
     copy = copies[0][0]
     clips_dir = out / "clips"
-    shutil.rmtree(clips_dir, ignore_errors=True)
-    clips_dir.mkdir(parents=True)
+    stamp = hashlib.sha256((gds.parent / "source.txt").read_bytes() + copy.encode() + str(margin).encode()).hexdigest()
+    if not (clips_dir / "stamp.txt").exists() or (clips_dir / "stamp.txt").read_text() != stamp:
+        shutil.rmtree(clips_dir, ignore_errors=True)
+        clips_dir.mkdir(parents=True)
+        (clips_dir / "stamp.txt").write_text(stamp)
     deck = out / "deck_flat.drc"
     deck.write_text(copy)
 
@@ -94,12 +122,16 @@ def main():
     layout.read(str(gds))
     top = layout.top_cell()
     unit = 1 / layout.dbu
+    taps = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("TAPCELL")]
+    if not taps:
+        fail(f"{gds} holds no tap cell")
     files = []
     for column, row in left:
         box = db.Box(int((column * pitch[0] - margin) * unit), int((row * pitch[1] - margin) * unit),
                      int(((column + 1) * pitch[0] + margin) * unit), int(((row + 1) * pitch[1] + margin) * unit))
         path = clips_dir / f"window_{column:02d}_{row:02d}.gds"
-        clip(layout, top, box, path)
+        if not path.exists():
+            clip(layout, top, box, taps, path)
         files.append(((column, row), path))
     print(f"drc_clips: {len(files)} clips written, the deck runs on them {jobs} at a time", flush=True)
 

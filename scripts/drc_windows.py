@@ -37,6 +37,21 @@ def fail(message):
 
 
 def window_of(gds, pitch_x, pitch_y):
+    # Reading a clip takes seconds, so each clip's window is kept beside it, with the clip's size,
+    # date and the pitch it was found for.
+    gds = pathlib.Path(gds)
+    cache = gds.with_name(gds.stem + ".window")
+    key = f"{gds.stat().st_size} {gds.stat().st_mtime_ns} {pitch_x:.6f} {pitch_y:.6f}"
+    if cache.exists():
+        words = cache.read_text().split()
+        if " ".join(words[:4]) == key:
+            return int(words[4]), int(words[5])
+    window = find_window(gds, pitch_x, pitch_y)
+    cache.write_text(f"{key} {window[0]} {window[1]}\n")
+    return window
+
+
+def find_window(gds, pitch_x, pitch_y):
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
@@ -103,7 +118,11 @@ def deck_markers(folder, pitch, grid):
     for item in database.each_item():
         category = database.category_by_id(item.category_id())
         # The deck names M1.S.2 only in its description.
-        rule = category.name().strip() or category.description.split(" : ")[0].strip()
+        rule = (category.name().strip() or category.description).split(" : ")[0].strip()
+        # The deck names LIG.LISD.S.7 twice over, with its description, where sign-off names it once.
+        half = len(rule) // 2
+        if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+            rule = rule[:half]
         values = list(item.each_value())
         if not values:
             fail(f"a {rule} marker in {folder / 'bdm.lyrdb'} has no shape")
