@@ -437,3 +437,37 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,502
      - 79,271
+   * - `scan_enable_1.2 <scan_enable_1.2.rst>`_
+     - 81518c9 (commits 7561a77 to f26e5f7)
+     - three layouts with spares and the scan enable timed in shift mode, partial sign-off runs
+     - +37.4 (extracted)
+     - met
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 12,502
+     - 79,271
+   * - `release_1.2 <release_1.2.rst>`_
+     - 81518c9 (commit f26e5f7)
+     - GDS, whole sign-off PASS, project checks, views, whole sign-off with the release bars PASS
+     - +37.4 (extracted)
+     - met
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 12,502
+     - 79,271
+   * - `drc_windows_f26e5f7 <drc_windows_f26e5f7.rst>`_
+     - 81518c9 (commit f26e5f7)
+     - DRC of the release 1.2 layout, sign-off's default draw and seeds 21 to 23, and the flow's deck
+       on the windows that they left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
