@@ -1351,3 +1351,115 @@ cycles, the views' untried uses):
      - Both modes hold ``scan_en`` by case analysis, as in release 1.0. With the case lifted and the
        1 ns functional clock it reads -37.5 ps at SS (``cells_power_1.1``). The tester's timing of
        ``scan_en`` against the 10 ns shift clock was not studied.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of commit f26e5f7. The RTL is that of release 1.1, unchanged. The base
+layers carry spare cells (see Spare cells), the metal-only ECO stage and its sign-off configuration
+are rehearsed on a patch that keeps the function (see Metal-only ECO), ``scan_en`` is timed in
+shift mode, and the ECO stage repairs hold to 10 ps. Pins, outline and abstract are those of release
+1.0. Its figures come from a clean clone of f26e5f7, where ``make signoff`` (with ``--record``,
+renewing ``runs/signoff.csv``), the project checks, ``make views``, ``make views-check`` and the
+failing checks of the views ran, and then the whole sign-off with the release bars (run record
+``release_1.2``). The whole run gave SIGNOFF PASS (28 checks), the project checks and the views' checks passed, and
+the run with the release bars gave SIGNOFF PASS with 29 checks.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Bar
+     - Release 1.2
+   * - Setup slack at SS (sign-off)
+     - at least +25 ps, and not below the +35.3 ps of release 1.1
+     - +37.4 ps
+   * - Hold slack at FF, both modes (sign-off)
+     - not negative, and not below the +5.2 ps of release 1.1
+     - +9.6 ps in both modes
+   * - Scan enable at the SE pins, shift mode
+     - timed within the scan port budget at SS and FF
+     - hold +16.0 ps at FF, setup +5.05 ns at SS
+   * - Clock skew (sign-off)
+     - not above the 47.8 ps of release 1.1
+     - 42.6 ps
+   * - Hold buffers
+     - at most 5,723
+     - 802 (none at a spare)
+   * - Leakage at SS (``make leakage``)
+     - at most 1.51 mW
+     - 1.167 mW, of which the spares take 0.011 mW
+   * - Power at TT on the workload (sign-off ``power_mw``)
+     - at most 49.07 mW
+     - 30.02 mW (estimate), of which the spares take 0.089 mW
+   * - Cell area (sign-off ``cell_area_um2``)
+     - at most 12,763 um2
+     - 12,501.5 um2, of which the spares take 151.1 um2
+   * - Insertion delay, both clocks
+     - at most 350 ps
+     - 307.5 and 284.4 ps (sign-off parasitics)
+   * - SLVT share
+     - at most 28% of cells
+     - 2.43%
+   * - IR drop
+     - within 3% per rail
+     - 1.14% (estimate)
+   * - Abstract, pin table
+     - those of release 1.0
+     - the same (``make abstract-check``)
+   * - Models against the flat block
+     - never more than 1 ps kinder
+     - at most 0.3 ps kinder
+   * - Spare cells
+     - a module within about 20 um of every register
+     - 74 modules, 1,406 cells, every register within 19.1 um
+   * - Metal-only ECO rehearsal
+     - SIGNOFF PASS with the frozen check, both modes
+     - 29 of 30 checks passed, frozen, equivalence and timing in both modes included; the record
+       check has no figures of its own yet (``eco_rehearsal``)
+   * - DRC over the whole die
+     - every window judged
+     - 182 windows by sign-off's draws, 186 by the flow's deck on clips, no marker outside the stock rules
+
+Checks that were skipped, estimated or left unmet in this release, beyond those of release 1.1 that
+still hold (SRAM figures on typical-only views, power without glitches, the RTL check's random
+cycles, thresholds in LVS, the mutant proofs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - State
+     - Reason
+   * - DRC over the whole die
+     - judged, partly by the flow's deck (``tool:`` row)
+     - Sign-off's draws (the default and seeds 21 to 23) judged 182 of the 368 windows. The other
+       186 were judged by the flow's deck on clips of each window (``make drc-clips``), as sign-off
+       clips its own, with the well taps within 31 um added for the latch-up rule
+       (``drc_windows_f26e5f7``). The deck over the whole die at once (``make drc-deck``) did not
+       finish: its latch-up rule ran over 80 minutes on one core without ending.
+   * - Spares inside a unit's region
+     - partly met
+     - Every register has a module within 19.1 um, and every unit has four modules or more, but a
+       unit's modules are placed where its registers are most dense. Registers of a unit spread over
+       the die can lie up to 89 um from that unit's nearest module (85 writer registers lie beyond
+       20 um), and synthesized AO and OA cells take two to four spare gates each, so one module holds
+       the logic of about ten base gates. The rehearsal moved 14 base gates onto 23 spares.
+   * - Threshold mix
+     - met, with a rise not traced
+     - SLVT cells rose from 451 to 1,928 (2.43% against the 28% limit). The rise starts in setup
+       repair at detailed placement (2,411 SLVT against 497 in release 1.1), and costs 0.09 mW of
+       leakage at SS, more than the spares.
+   * - Models' pessimism bars
+     - passed, bars derived on release 1.1
+     - ``make views-check`` holds the models to 37 ps (setup) and 22 ps (hold) more pessimistic than
+       the flat block, bars derived from the reference register's clock spread of release 1.1. On
+       release 1.2 that spread is 38.2 and 23.3 ps. The largest gaps measured are 23.6 and 13.0 ps.
+   * - Metal-only ECO timing repair
+     - not made
+     - The stage reroutes only and times the functional mode. Sign-off times both modes of the
+       patched layout.
+   * - DRC seeds of release 1.1
+     - corrected
+     - The six seed runs of ``drc_windows_17320c3`` read a stale GDS of an earlier layout, so only
+       the release run's 74 windows judged the release 1.1 layout (correction in that record).

@@ -252,12 +252,43 @@ route of ``tests/cases/eco_disturbed_route.tcl``::
     _018017_ has no wire
     1 wiring faults
 
+Whole sign-off
+--------------
+
+The whole sign-off of the patched layout then ran in the working build on main (on the same
+release layout and the same ``build/eco/rehearsal/final``), with three jobs beside the release run::
+
+    signoff run signoff/bdm_eco.toml -j 3 --out build/signoff-eco
+
+It took 133 minutes. Every check passed but the record check, frozen included (4 of 4 items, with
+``cells_added`` 1, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0, and 46 nets rerouted),
+DRC on the 74 windows of the default draw (58,948 markers in stock rules, none judged), LVS, equiv,
+the RTL check, gate-level simulation, power, IR drop, slack and clocks in both modes::
+
+    PASS  drc          3 of 3 items passed, 7726 s
+    PASS  mutants      2 of 2 items passed, 7988 s
+    PASS  goals        2 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for bdm_eco: run once with --record, and commit it
+    SIGNOFF FAIL bdm_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The configuration takes the name of its file, ``bdm_eco``, which has no rows in ``runs/signoff.csv``.
+A second whole run, with eight jobs and the configuration named ``bdm`` so that the record check
+held the patched layout to the release's figures, took 60 minutes and failed the record check alone::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail excepted_endpoints: 29783, recorded as 29781 (within 0.02)
+    SIGNOFF FAIL bdm (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The patched layout has two more endpoints under the SDC's exceptions than the release (and one more
+timed endpoint), which the record takes exactly; which two was not traced. The patched layout is thus
+not the release's figures to the count, and the name was set back: the configuration needs figures of
+its own, which a first run with ``--record`` writes. That run was not made, so the rehearsal stands at
+29 of 30 checks passed, with ``bdm_eco:record`` in ``signoff/pending``.
+
 Not run
 -------
 
-No whole sign-off was run on the patched layout, so its DRC, LVS, antenna, power, IR drop,
-structure, crossings and gate-level simulation are unjudged, and so is the RTL check, which equiv
-stands in for as long as the function is kept. The stage times only the functional mode, while
-sign-off's slack covers both. The router never stopped on a pin here, so the stage's second route
-after such a stop has not run. A patch that changes the function, with a resynthesized netlist as
-``files.synth``, has not been tried.
+The stage times only the functional mode, while sign-off's slack covers both. The router never
+stopped on a pin here, so the stage's second route after such a stop has not run. A patch that
+changes the function, with a resynthesized netlist as ``files.synth``, has not been tried.

@@ -10,9 +10,9 @@ one flat ASAP7 block with six SRAMs at 1.0 GHz at the slow corner (SS, 0.63 V,
 ports and registers are in [doc/interface.rst](doc/interface.rst), and chip
 integration reads [doc/integration.rst](doc/integration.rst).
 
-![Floorplan of the release 1.1 layout: cells coloured by unit, the six SRAMs on the south edge, samples entering from the west, decisions leaving to the east, configuration and clocks on the north edge](runs/floorplan_17320c3.png)
+![Floorplan of the release 1.2 layout: cells coloured by unit, spare-cell modules as small black squares, the six SRAMs on the south edge, samples entering from the west, decisions leaving to the east, configuration and clocks on the north edge](runs/floorplan_1.2.png)
 
-This is release 1.1, built from commit 17320c3. Every figure below comes from
+This is release 1.2, built from commit f26e5f7. Every figure below comes from
 the layout of that commit, built again from a clean clone, unless the table
 says otherwise.
 
@@ -20,43 +20,49 @@ says otherwise.
 
 | Release | Commit | Layout and sign-off | Build |
 |---|---|---|---|
+| 1.2 | f26e5f7 | [release_1.2](runs/release_1.2.rst) | `git checkout f26e5f7`, then `make signoff`, `make views views-check`, `signoff run signoff/bdm.toml --release` |
 | 1.1 | 17320c3 | [release_1.1](runs/release_1.1.rst) | `git checkout 17320c3`, then `make signoff`, `make views views-check`, `signoff run signoff/bdm.toml --release` |
 | 1.0 | 1ec9fc3 | [release_1.0](runs/release_1.0.rst) | `git checkout 1ec9fc3`, then `make release` after `make signoff` |
 
-Release 1.1 is a drop-in replacement for 1.0: the same function, outline, pin
-order, pin layers and offsets (`make abstract-check` holds its LEF abstract to
-that of 1.0), and Liberty models that never read kinder than the flat block. It
-costs less area and power. The scheduler queues and the six SRAM clocks are
-clock-gated, hold is repaired where the wires are known (the scan chains are
-ordered by clock leaf once the tree is built, the kit's delay cells serve hold
-repair, and the SRAMs are clocked ahead of the registers that feed them), and a
-leakage recovery stage moves cells with setup slack to spare to RVT. The
-specification gives each change with its reason, and
-[cells_power_1.1](runs/cells_power_1.1.rst) compares the two releases line by
+Release 1.2 has the function, outline, pin order, pin layers and offsets of 1.0
+and 1.1 (`make abstract-check`), and its base layers are ready for fixes in
+metal alone. Spare-cell modules (16 gates, a flop and two tie cells each) lie
+over the standard-cell area, with a module within 20 um of every register and
+at least four in each unit's region. A metal-only ECO stage applies a patch to
+the released layout and reroutes only what it touched, and a sign-off
+configuration holds the patched layout to the release's base layers
+([eco_rehearsal](runs/eco_rehearsal.rst)). In shift mode the scan enable is now
+timed from its port to every SE pin and clock-gate test enable, and hold is
+repaired to 10 ps, so that sign-off's hold and setup stay at or above those of
+1.1. [cells_power_1.2](runs/cells_power_1.2.rst) compares 1.1 and 1.2 line by
 line.
 
 ## Targets and results
 
-| Target | Specification | 1.1 | 1.0 | Run |
+| Target | Specification | 1.2 | 1.1 | Run |
 |---|---|---|---|---|
-| Core clock, SS, signed-off timing | 1.0 GHz, at least +25 ps setup | +35.3 ps setup, +5.2 ps hold (FF) | +46.3 ps, +13.2 ps | [release_1.1](runs/release_1.1.rst) |
-| Control clock, SS | 500 MHz | met (slack included above) | met | [release_1.1](runs/release_1.1.rst) |
-| Payload throughput | at least 125.0 Msym/s | 125.0 | 125.0 | bench run `workload`, [release_1.1](runs/release_1.1.rst) |
-| Standard cells | about 50,000 (estimate), at most 100,000 | 71,790 at synthesis, 77,250 routed | 73,066, 89,072 | [cells_power_1.1](runs/cells_power_1.1.rst) |
-| Hold buffers | at most 5,723 (half of 1.0) | 575 | 11,446 | [cells_power_1.1](runs/cells_power_1.1.rst) |
-| Cell area | at most 12,763 um2 | 12,379 um2 | 13,158 um2 | [release_1.1](runs/release_1.1.rst) |
-| Power, TT, workload | at most 49.07 mW | 29.94 mW (estimate) | 50.86 mW | [release_1.1](runs/release_1.1.rst) |
-| Leakage, SS | at most 1.51 mW | 1.080 mW | 1.890 mW | [leakage_1.1](runs/leakage_1.1.rst), [cells_power_1.1](runs/cells_power_1.1.rst) |
-| Outline | 52% at the floorplan, 1.5:1, at most 34,117 um2 | 51.8%, 226.044 by 150.930 um, 34,116.8 um2 | the same | [release_1.1](runs/release_1.1.rst) |
-| Abstract | the pins and outline of 1.0 | the same (`make abstract-check`) | | [views_17320c3](runs/views_17320c3.rst) |
-| Models | never more than 1 ps kinder than the flat block | at most 0.3 ps kinder | up to 14.8 ps kinder | [views_17320c3](runs/views_17320c3.rst) |
-| SLVT share | at most 28% of cells | 0.58% (84.14% RVT) | 2.63% | [release_1.1](runs/release_1.1.rst) |
-| Insertion delay | at most 350 ps on both clocks | 312.8 ps on core_clk, 280.6 ps on ctl_clk on sign-off's parasitics (304.0 and 277.3 ps on the check's own) | 306.7, 303.8 ps | [release_1.1](runs/release_1.1.rst) |
-| Static IR drop | at most 3% per rail | 1.25%, 8.7 mV (estimate) | 1.92% | [release_1.1](runs/release_1.1.rst) |
-| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, LVS passes, DRC passes on the windows judged (233 of 368) | the same, 227 of 368 | [release_1.1](runs/release_1.1.rst), [drc_windows_17320c3](runs/drc_windows_17320c3.rst) |
-| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.3%, 29 of 30 and 19 of 20 | 98.9% and 97.4%, 29 of 30 and 19 of 20 | [release_1.1](runs/release_1.1.rst) |
-| Register file | largest share of the cells (estimate) | 5.3% of the cells; worst read port +30.0 ps at SS | 5.6%, +88.6 ps | [doc/register_file.rst](doc/register_file.rst), [rf_17320c3](runs/rf_17320c3.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | SIGNOFF PASS, 29 checks | [release_1.1](runs/release_1.1.rst) |
+| Core clock, SS, signed-off timing | 1.0 GHz, at least +25 ps setup | +37.4 ps setup, +9.6 ps hold (FF), both modes | +35.3 ps, +5.2 ps | [release_1.2](runs/release_1.2.rst) |
+| Control clock, SS | 500 MHz | met (slack included above) | met | [release_1.2](runs/release_1.2.rst) |
+| Scan enable, shift mode | timed at the 10 ns test clock within the scan port budget | +16.0 ps hold (FF), +5.05 ns setup (SS) at the SE pins | not timed | [scan_enable_1.2](runs/scan_enable_1.2.rst) |
+| Payload throughput | at least 125.0 Msym/s | 125.0 | 125.0 | bench run `workload`, [release_1.2](runs/release_1.2.rst) |
+| Standard cells | about 50,000 (estimate), at most 100,000 | 71,790 at synthesis, 79,271 routed, 1,406 of them spares | 71,790, 77,250 | [cells_power_1.2](runs/cells_power_1.2.rst) |
+| Spare cells | a module within about 20 um of every register, a fix of about 50 gates and 4 bits in each unit | 74 modules, every register within 19.1 um, 4 to 8 modules a unit | none | [spares_1.2](runs/spares_1.2.rst) |
+| Hold buffers | at most 5,723 (half of 1.0) | 802 | 575 | [cells_power_1.2](runs/cells_power_1.2.rst) |
+| Cell area | at most 12,763 um2 | 12,501.5 um2 (spares 151.1) | 12,379 um2 | [release_1.2](runs/release_1.2.rst) |
+| Power, TT, workload | at most 49.07 mW | 30.02 mW (estimate) | 29.94 mW | [release_1.2](runs/release_1.2.rst) |
+| Leakage, SS | at most 1.51 mW | 1.167 mW (spares 0.011) | 1.080 mW | [cells_power_1.2](runs/cells_power_1.2.rst) |
+| Outline | 52% at the floorplan, 1.5:1, at most 34,117 um2 | 51.8%, 226.044 by 150.930 um, 34,116.8 um2 | the same | [release_1.2](runs/release_1.2.rst) |
+| Abstract | the pins and outline of 1.0 | the same (`make abstract-check`) | the same | [release_1.2](runs/release_1.2.rst) |
+| Models | never more than 1 ps kinder than the flat block | at most 0.3 ps kinder | at most 0.3 ps kinder | [release_1.2](runs/release_1.2.rst) |
+| SLVT share | at most 28% of cells | 2.43% (81.82% RVT) | 0.58% | [release_1.2](runs/release_1.2.rst) |
+| Insertion delay | at most 350 ps on both clocks | 307.5 ps on core_clk, 284.4 ps on ctl_clk (sign-off parasitics) | 312.8, 280.6 ps | [release_1.2](runs/release_1.2.rst) |
+| Clock skew | not above 1.1's 47.8 ps | 42.6 ps | 47.8 ps | [release_1.2](runs/release_1.2.rst) |
+| Static IR drop | at most 3% per rail | 1.14%, 8.0 mV (estimate) | 1.25% | [release_1.2](runs/release_1.2.rst) |
+| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, LVS passes, DRC judged on all 368 windows (182 by sign-off, 186 by the flow's deck on clips), no marker outside the stock rules | 0, passes, 74 windows of the 1.1 layout | [release_1.2](runs/release_1.2.rst), [drc_windows_f26e5f7](runs/drc_windows_f26e5f7.rst) |
+| Metal-only ECO | a rehearsed patch signs off with the frozen check | 29 of 30 sign-off checks pass, frozen, equivalence and timing in both modes included; the record check has no figures of its own yet | none | [eco_rehearsal](runs/eco_rehearsal.rst) |
+| Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.3%, 29 of 30 and 19 of 20 | the same | [release_1.2](runs/release_1.2.rst) |
+| Register file | largest share of the cells (estimate) | 5.1% of the cells; worst read port +32.1 ps at SS (flow extraction) | 5.3%, +30.0 ps | [doc/register_file.rst](doc/register_file.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | SIGNOFF PASS, 29 checks | [release_1.2](runs/release_1.2.rst) |
 
 Every run is listed in [runs/runs.rst](runs/runs.rst). Slack on paths through
 the SRAMs, the SRAMs' power and the IR drop rest on the kit's typical-only SRAM
@@ -66,43 +72,56 @@ counts for the six.
 
 ## Status
 
-Release 1.1 is signed off. On a clean clone of 17320c3, `make signoff` gave
+Release 1.2 is signed off. On a clean clone of f26e5f7, `make signoff` gave
 SIGNOFF PASS (28 checks, with `--record` renewing `runs/signoff.csv`) and the
-project checks passed, `make views views-check` passed, and the run with the
-release bars then gave SIGNOFF PASS with 29 checks
-([release_1.1](runs/release_1.1.rst)). CI passed on clean clones of 17320c3
-and 72534ca (21 and 18 minutes). Release 1.0 (1ec9fc3) stays
-signed off and buildable from its commit.
+project checks passed, `make views views-check` passed and its failing checks
+failed as they must, and the run with the release bars then gave SIGNOFF PASS
+with 29 checks ([release_1.2](runs/release_1.2.rst)). CI (`.ci/run`) passed on a clean clone of 995b46a in 22 minutes, beside these runs. Releases 1.0
+(1ec9fc3) and 1.1 (17320c3) stay signed off and buildable from their commits.
 
-Every target of the specification holds, and release 1.1 meets the recovery
-targets by a wide margin: 575 hold buffers (at most 5,723), 1.080 mW of leakage
-at SS (at most 1.51 mW), 29.94 mW at TT (at most 49.07 mW) and 12,379 um2 of
-cells (at most 12,763 um2). The power saving rests on the kit's SRAM model,
-which charges its clock energy at every edge that reaches the macro.
+The rehearsed metal-only ECO moved 14 base gates of the configuration unit's
+write decode onto 23 spares beside them, rerouted 46 nets and changed no base
+layer. Its sign-off with `signoff/bdm_eco.toml` passed 29 of its 30 checks, frozen, equivalence, DRC, LVS and timing in both modes included. The record check failed: the configuration has no recorded figures of its own, and the release's differ by two excepted endpoints, so a first run with `--record` is still to be made (`bdm_eco:record` in `signoff/pending`)
+([eco_rehearsal](runs/eco_rehearsal.rst)).
+
+Every target of the specification holds, and so do the recovery targets of 1.1:
+802 hold buffers (at most 5,723), 1.167 mW of leakage at SS (at most 1.51 mW),
+30.02 mW at TT (at most 49.07 mW) and 12,501.5 um2 of cells (at most 12,763
+um2). The spares take 1,406 cells, 151.1 um2, 0.011 mW of the leakage at SS,
+0.089 mW of the power at TT and no hold buffer
+([cells_power_1.2](runs/cells_power_1.2.rst)).
 
 Open, and listed in `signoff/pending`:
 
-* DRC over the whole die. Seven draws of the sign-off's DRC on the release 1.1
-  layout judged 233 of the 368 windows, with no marker outside the rules that
-  stock blocks break ([drc_windows_17320c3](runs/drc_windows_17320c3.rst)).
-  Covering the die would take some 30 draws.
+* DRC over the whole die, as a `tool:` row. Sign-off's draws (the default and
+  seeds 21 to 23) judged 182 of the 368 windows of the 1.2 layout, and the
+  flow's own KLayout deck judged the other 186 on clips cut as sign-off cuts its
+  own (`make drc-clips`), with no marker outside the rules that sign-off sets
+  aside ([drc_windows_f26e5f7](runs/drc_windows_f26e5f7.rst)). The deck over
+  the whole die at once (`make drc-deck`) does not finish here: its latch-up
+  rule alone ran over 80 minutes without ending.
+* The record of the ECO rehearsal's sign-off configuration (see above).
 * Proofs of the mutants `bdm_engine_start.sv:211` and `bdm_writer.sv:282`, which
-  survive the bench in release 1.1 as in 1.0. Both are argued equivalent, and
-  three attempts each with the equivalence tool gave no answer
-  ([mutants_f8c6ba5](runs/mutants_f8c6ba5.rst)). If the arguments hold, no
-  bench run can catch them.
+  survive the bench as in 1.0 and 1.1. Both are argued equivalent, and three
+  attempts each with the equivalence tool gave no answer
+  ([mutants_f8c6ba5](runs/mutants_f8c6ba5.rst)). They were not tried again for
+  this release.
 
-Known weaknesses: hold at FF keeps only +5.2 ps at sign-off (the ECO repairs to
-5 ps on its own extraction, which read at most 4.2 ps kinder than sign-off's at
-any end near the worst), and setup at SS keeps +35.3 ps, as the leakage
-recovery stage spends slack down to its +30 ps bar on the flow's extraction.
-The `dec_ready` input keeps 85.8 ps of its budget slack, 126 ps less than in
-1.0, about 95 ps of it spent by that stage. LVS traces connectivity only, so it would not see a cell of the wrong
-threshold. The block has 71,790 cells at synthesis against the 50,000
-estimate (limit 100,000). A core reset can answer a window write SLVERR after
-the write has landed, which the interface allows (firmware writes the word
-again). The checks that were skipped, estimated or left unmet are listed in the
-specification's release sections.
+Known weaknesses: a unit's spare modules lie where its registers are densest,
+so registers of a unit spread over the die can be up to 89 um from that unit's
+nearest module, and a synthesized AO or OA cell takes two to four spare gates,
+so a module holds the logic of about ten base gates (the rehearsal moved 14).
+SLVT cells rose from 451 to 1,928 (2.43%), starting in setup repair at
+detailed placement, for a cause not yet traced. The models' pessimism bars of
+`make views-check` were derived from the clock spread of 1.1, which is about
+1 ps larger on 1.2. The metal-only ECO stage repairs no timing and times the
+functional mode only, so sign-off is the judge of a patch. The DRC seed draws
+recorded for 1.1 read a stale GDS of an earlier layout, so only 74 windows of
+the 1.1 layout were judged ([drc_windows_17320c3](runs/drc_windows_17320c3.rst)).
+LVS traces connectivity only, so it would not see a cell of the wrong threshold.
+The block has 71,790 cells at synthesis against the 50,000 estimate (limit
+100,000). The checks that were skipped, estimated or left unmet are listed in
+the specification's release sections.
 
 ## Building and testing
 
