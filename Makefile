@@ -224,11 +224,13 @@ eco-metal-check: $(ECO_LAYOUT)
 # The patch check must fail on each marked line of a patch with wrong names and uses, and on no other,
 # and on the patch applied a second time to its own result, whose spares are then in use. The check of
 # the patched nets must fail on a patch that leaves a net with two drivers and an open input, and the
-# base-layer and route checks on a route after which a base cell has changed and a net lost its wires.
+# base-layer and route checks on a route after which a base cell has changed and a net lost its wires,
+# and the timing check on a patch that takes a critical net through a far spare, leaving no layout.
 ECO_BAD_PATCH := tests/cases/eco_bad_names.patch
 ECO_BAD_NETS := tests/cases/eco_bad_nets.patch
 ECO_DISTURBED := tests/cases/eco_disturbed_route.tcl
-eco-metal-fails: $(ECO_BUILD)/final/bdm.odb $(ECO_BAD_PATCH) $(ECO_BAD_NETS) $(ECO_DISTURBED)
+ECO_SLOW_PATH := tests/cases/eco_slow_path.patch
+eco-metal-fails: $(ECO_BUILD)/final/bdm.odb $(ECO_BAD_PATCH) $(ECO_BAD_NETS) $(ECO_DISTURBED) $(ECO_SLOW_PATH)
 	@if $(MAKE) --no-print-directory eco-metal-check ECO_PATCH=$(ECO_BAD_PATCH) > build/eco/bad_names.out 2>&1; then \
 	    echo "the patch check passed $(ECO_BAD_PATCH)"; exit 1; fi
 	@grep '^$(ECO_BAD_PATCH):' build/eco/bad_names.out
@@ -255,6 +257,12 @@ eco-metal-fails: $(ECO_BUILD)/final/bdm.odb $(ECO_BAD_PATCH) $(ECO_BAD_NETS) $(E
 	    grep -A3 '^FLOW CHECK FAILED check_route' build/eco/disturbed.out | grep -q '^_018017_ has no wire' || \
 	    { echo "the stage failed on a disturbed route, but not on the changed cell and the cut net"; exit 1; }
 	@echo "the base-layer and route checks failed on a disturbed route, as they must"
+	@rm -f build/eco/check/none.odb build/eco/check/none.def
+	@if $(call eco_check,$(ECO_SLOW_PATH),0) > build/eco/slow_path.out 2>&1; then echo "the stage passed $(ECO_SLOW_PATH)"; exit 1; fi
+	@grep -A4 '^FLOW CHECK FAILED check_timing' build/eco/slow_path.out
+	@grep -q '^func: _059388_ setup slack -' build/eco/slow_path.out && ! test -e build/eco/check/none.odb || \
+	    { echo "the stage failed on $(ECO_SLOW_PATH), but not on the detoured net's setup, or left its layout"; exit 1; }
+	@echo "the timing check failed on $(ECO_SLOW_PATH), as it must"
 
 # DRC over the whole die with the flow's KLayout deck, its rules split into parts that run side by
 # side (scripts/drc_deck.py says why). DRC_GDS names another GDS to check, and DRC_DEF the DEF it was

@@ -1112,8 +1112,8 @@ pair on one net is a NAND2, and an ``XOR2x2`` with one input on the
 ``TIEHIx1`` output inverts the other. Inputs left on the tie net read 0, so an
 ``AO22x1`` with its B pair left there is an AND2.
 
-The stage works in this order. The times are those of run ``eco_rehearsal``
-on 8 threads.
+The stage works in this order. The times are those of the stage's run with
+its timing check on 8 threads, recorded in ``eco_rehearsal``.
 
 .. list-table:: Steps of the metal-only ECO
    :header-rows: 1
@@ -1123,30 +1123,33 @@ on 8 threads.
      - Time
    * - load
      - final database, both corners, functional SDC
-     - 39.0 s
+     - 24.5 s
    * - check
      - names, spares and pins of the patch, as described below
-     - 0.004 s
+     - 0.006 s
    * - timing before
      - extraction, setup at SS and hold at FF, slack through every net the
        patch names
-     - 6.4 s
+     - 5.0 s
    * - edits and global route
      - incremental global route around the edits, each touched net checked
        for one driver and no open input of a patched cell, the wires of
        every touched net removed
-     - 1.5 s
+     - 1.2 s
    * - detailed route
      - the touched nets routed again, metal only
-     - 2.8 s
+     - 2.1 s
    * - checks and save
      - base layers as at the start, router report empty, every touched net
        wired, no wiring fault, no more antenna violations than at the start,
        SRAMs and supplies
-     - 3.2 s
+     - 3.3 s
    * - timing after
-     - extraction, the same figures
-     - 0.7 s
+     - extraction, the same figures, then the shift SDC with ``scan_en``
+       timed as the flow's ECO stage times it: worst setup and hold and the
+       slack through every touched net; the stage fails if any of these is
+       negative, and removes the layout it wrote
+     - 26.7 s
 
 The check step fails unless every cell, pin and net that the patch names exists
 and every spare it takes is unused. It also refuses to move a pin on a clock net
@@ -1161,17 +1164,25 @@ and sets it again. If the router stops at a pin that it finds no way into on a
 net the patch did not touch, those nets lose their wires as well and the route
 runs once more.
 
-The stage repairs nothing, because timing repair would add or resize cells,
-which a metal fix cannot do. Where a fix needs more drive, the patch takes a
-spare ``BUFx2`` itself. The router cures antenna violations with metal bridges
+The stage adds and resizes no cell, because a metal fix cannot. The timing
+repair that spares allow is the patch's own: where a fix needs more drive or a
+shorter wire, the patch takes a spare ``BUFx2`` or the spares of a module
+nearer the loads. The stage then judges it: a touched net with negative
+setup or hold slack at either corner in either mode, or a worst slack that turns
+negative in either mode, fails the stage, and no patched layout is left for
+sign-off to read. The router cures antenna violations with metal bridges
 alone. The flow has no metal fill, and the filler cells stay where they are.
 
 ``make eco-metal-check`` runs only the check step against the final layout (or
 ``ECO_LAYOUT``) and changes nothing. ``make eco-metal-fails`` shows the checks
 failing: on a patch with a wrong name or use on each marked line, on the
 rehearsal patch applied to its own result, whose spares are then in use, on a
-patch that leaves a net with two drivers and an open input, and on a route
-after which a base cell has changed and a patched net has lost its wires.
+patch that leaves a net with two drivers and an open input, on a route
+after which a base cell has changed and a patched net has lost its wires, and on
+a patch (``tests/cases/eco_slow_path.patch``) that takes the D input of the
+worst ``core_clk`` endpoint through an inverter pair of a module about 270 um
+away and back, which keeps the function and misses setup by 615 ps on the flow's
+extraction.
 
 The patched layout is signed off with ``signoff/bdm_eco.toml``, which holds the
 settings of ``signoff/bdm.toml`` with the variant's DEF and GDS as the final
@@ -1456,9 +1467,10 @@ cycles, thresholds in LVS, the mutant proofs):
        the flat block, bars derived from the reference register's clock spread of release 1.1. On
        release 1.2 that spread is 38.2 and 23.3 ps. The largest gaps measured are 23.6 and 13.0 ps.
    * - Metal-only ECO timing repair
-     - not made
-     - The stage reroutes only and times the functional mode. Sign-off times both modes of the
-       patched layout.
+     - by the patch, judged by the stage
+     - The stage adds and resizes nothing. It times both modes at both corners on the flow's
+       extraction and fails a patch whose touched nets or worst slack go negative; the repair is the
+       patch's own choice of spares. Sign-off times both modes of the patched layout.
    * - DRC seeds of release 1.1
      - corrected
      - The six seed runs of ``drc_windows_17320c3`` read a stale GDS of an earlier layout, so only

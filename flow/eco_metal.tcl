@@ -388,13 +388,42 @@ set hold_end [slack min]
 puts [format "eco_metal after: setup %.1f ps, hold %.1f ps" $setup_end $hold_end]
 set channel [open $reports/eco_metal.nets w]
 puts $channel "net setup_before hold_before setup_after hold_after"
+set nets_after {}
 foreach name [lsort [concat [dict keys $named_nets] $new_nets]] {
     set before [expr {[dict exists $nets_before $name] ? [dict get $nets_before $name] : {n/a n/a}}]
-    puts $channel "$name $before [net_slacks $name]"
+    dict set nets_after $name [net_slacks $name]
+    puts $channel "$name $before [dict get $nets_after $name]"
 }
 close $channel
 source [file join [file dirname [info script]] report.tcl]
+
+# Shift mode: the tester's SDC with the scan enable timed, as the flow's ECO stage times it.
+read_sdc [file join [file dirname $::env(FLOW_SDC)] bdm_shift.sdc]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set setup_shift [slack max]
+set hold_shift [slack min]
+puts [format "eco_metal after, shift: setup %.1f ps, hold %.1f ps" $setup_shift $hold_shift]
+set nets_shift {}
+foreach name [dict keys $nets_after] { dict set nets_shift $name [net_slacks $name] }
 step_done timing_after
+
+# A metal-only fix repairs timing only as its patch does, with spare buffers or stronger spares on a
+# path, so the stage fails a patch after which a touched net misses setup or hold at either corner in
+# either mode, or the block's worst slack in a mode turns negative. The layout it wrote is removed.
+proc check_timing {} {
+    set faults {}
+    foreach {mode setup hold nets} [list func $::setup_end $::hold_end $::nets_after shift $::setup_shift $::hold_shift $::nets_shift] {
+        if {$setup < 0} { lappend faults [format "%s: worst setup slack %.1f ps" $mode $setup] }
+        if {$hold < 0} { lappend faults [format "%s: worst hold slack %.1f ps" $mode $hold] }
+        dict for {name slacks} $nets {
+            foreach kind {setup hold} value $slacks {
+                if {$value ne "n/a" && $value < 0} { lappend faults "$mode: $name $kind slack $value ps" }
+            }
+        }
+    }
+    return [join $faults \n]
+}
 
 set channel [open $reports/eco_metal.summary w]
 puts $channel "patch $patch_file"
@@ -402,5 +431,11 @@ puts $channel "spares_used [dict size $spares]"
 puts $channel "nets_touched [dict size $touched]"
 puts $channel [format "setup_before_ps %.1f\nsetup_after_ps %.1f\nhold_before_ps %.1f\nhold_after_ps %.1f" \
                    $setup_start $setup_end $hold_start $hold_end]
+puts $channel [format "setup_shift_after_ps %.1f\nhold_shift_after_ps %.1f" $setup_shift $hold_shift]
 foreach {name seconds} $steps { puts $channel "step_${name}_s $seconds" }
 close $channel
+
+if {[catch { run_checks check_timing }]} {
+    file delete $::env(FLOW_OUT) [file rootname $::env(FLOW_OUT)].def
+    error "eco_metal: the patched layout misses timing"
+}
