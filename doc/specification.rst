@@ -1426,8 +1426,8 @@ the run with the release bars gave SIGNOFF PASS with 29 checks.
      - 74 modules, 1,406 cells, every register within 19.1 um
    * - Metal-only ECO rehearsal
      - SIGNOFF PASS with the frozen check, both modes
-     - 29 of 30 checks passed, frozen, equivalence and timing in both modes included; the record
-       check has no figures of its own yet (``eco_rehearsal``)
+     - SIGNOFF PASS (30 checks), frozen, equivalence and timing in both modes included, with the
+       configuration's own record (``eco_rehearsal``)
    * - DRC over the whole die
      - every window judged
      - 182 windows by sign-off's draws, 186 by the flow's deck on clips, no marker outside the stock rules

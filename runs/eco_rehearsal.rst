@@ -222,7 +222,7 @@ Steps
      - 2.8 s
    * - checks and save
      - 3.2 s
-   * - extraction and timing after
+   * - extraction and timing after (functional mode only in this run)
      - 0.7 s
    * - GDS merge
      - about 30 s
@@ -281,14 +281,78 @@ held the patched layout to the release's figures, took 60 minutes and failed the
     SIGNOFF FAIL bdm (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 The patched layout has two more endpoints under the SDC's exceptions than the release (and one more
-timed endpoint), which the record takes exactly; which two was not traced. The patched layout is thus
-not the release's figures to the count, and the name was set back: the configuration needs figures of
-its own, which a first run with ``--record`` writes. That run was not made, so the rehearsal stands at
-29 of 30 checks passed, with ``bdm_eco:record`` in ``signoff/pending``.
+timed endpoint), which the record takes exactly. The configuration needs figures of its own, which a
+first run with ``--record`` writes.
+
+Its own record, and SIGNOFF PASS
+--------------------------------
+
+On the layout rebuilt from the committed files (``make final THREADS=8``, 9 minutes from synthesis,
+DEF md5 cfef9df5 as in the release) and ``make eco-metal`` (DEF md5 c60ca872), the first whole run
+with ``--record`` took 59 minutes on eight jobs, beside the flow's DRC deck on four. Every check passed
+and the run wrote the configuration's 14 figures to ``runs/signoff.csv``; the record check then failed
+only because the pending row ``bdm_eco:record`` had nothing left to cover::
+
+    signoff run signoff/bdm_eco.toml --record -j 8 --out build/signoff-eco
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row bdm_eco:record: remove the row
+    SIGNOFF FAIL bdm_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+With the rows committed and the pending row gone (commit 4560888), a second whole run on the same
+layout took 53 minutes on eight jobs and gave SIGNOFF PASS::
+
+    signoff run signoff/bdm_eco.toml -j 8 --out build/signoff-eco2
+    PASS  frozen       4 of 4 items passed, 424 s
+    PASS  equiv        6 of 6 items passed, 392 s
+    PASS  slack        36 of 36 items passed, 666 s
+    PASS  drc          3 of 3 items passed, 2333 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... setup_slack_ns=0.037382 hold_slack_ns=0.009602 timed_endpoints=75722 exceptions=6 excepted_endpoints=29783 max_delays_ns=1
+    SIGNOFF PASS bdm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Frozen reads 0 changes of base layers, pins, pin order and outline, with 46 nets rerouted. Slack is
+that of the table above in both modes at every corner (setup +37.4 ps at SS, hold +9.6 ps at FF),
+DRC found no marker outside the stock rules on the default draw of 74 windows (58,948 stock markers),
+and the mutants check caught 29 of 30 and 19 of 20.
+
+The two excepted endpoints
+--------------------------
+
+To find them, the release layout's timing checks ran alone (``signoff run signoff/bdm.toml --only
+constrained --out build/so-rel-constrained -j 3``, 35 minutes), and the endpoint lists that sign-off
+writes for each mode were compared with those of the patched layout's run. Functional mode has the
+same endpoints in both. In shift mode the patched layout has one more timed endpoint, ``_122814_/Y``,
+the output of the OA331 that drove the D input of ``u_cfg.lag_clear_queued[12]`` and now has no load.
+A pin with no load ends a path for the timer. Shift mode holds ``scan_mode`` at 1, which lets the
+reset ports reach every register's reset logic, so this pin lies under both exceptions from the
+reset ports in ``constraints/bdm_common.sdc``: the ``set_max_delay`` of line 30 covers 14,885
+endpoints against the release's 14,884, and the ``set_false_path -hold`` of line 35 the same. That
+is the difference of two. The pin drives nothing, so neither exception hides a path that matters.
+
+The stage's timing check
+------------------------
+
+After routing, the stage now also times shift mode, with ``scan_en`` timed as the flow's ECO stage
+times it, and fails, removing the layout it wrote, when a touched net or the worst slack of either
+mode is negative at either corner (see the specification's Metal-only ECO section). On the
+rehearsal the layout it writes is unchanged (DEF md5 c60ca872), and it reads setup +32.1 ps and hold
++10.0 ps in functional mode and setup +82.9 ps and hold +10.0 ps in shift mode on its own extraction.
+``make eco-metal-fails`` (4 minutes 40 s on two threads) now also shows it failing on
+``tests/cases/eco_slow_path.patch``, which keeps the function but takes the D input of the worst
+``core_clk`` endpoint, ``u_engine.g_lane[0].u_lane.acc_q[15]``, through two spare inverters of
+``spare_writer_02``, about 270 um away, and back::
+
+    FLOW CHECK FAILED check_timing
+    func: worst setup slack -615.4 ps
+    func: _059388_ setup slack -615.4 ps
+    func: eco_slow_a setup slack -615.4 ps
+    func: eco_slow_b setup slack -615.4 ps
+    the timing check failed on tests/cases/eco_slow_path.patch, as it must
 
 Not run
 -------
 
-The stage times only the functional mode, while sign-off's slack covers both. The router never
-stopped on a pin here, so the stage's second route after such a stop has not run. A patch that
-changes the function, with a resynthesized netlist as ``files.synth``, has not been tried.
+The router never stopped on a pin here, so the stage's second route after such a stop has not run.
+A patch that changes the function, with a resynthesized netlist as ``files.synth``, has not been
+tried. The stage's timing check reads the flow's extraction, not sign-off's, and it judges only
+slack: slew and capacitance of the rerouted nets are left to sign-off's electrical check.

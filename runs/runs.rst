@@ -392,8 +392,8 @@ router's own count of violations left; sign-off's DRC has not been run.
      - n/a
    * - `eco_rehearsal <eco_rehearsal.rst>`_
      - f26e5f7
-     - metal-only ECO of 14 base gates onto 23 spares, sign-off frozen, equiv, routing, slack and
-       electrical PASS
+     - metal-only ECO of 14 base gates onto 23 spares; whole sign-off of ``bdm_eco`` with its own
+       record: SIGNOFF PASS, 30 checks, frozen and both modes included
      - +37.4 (extracted)
      - met
      - 0

@@ -59,7 +59,7 @@ line.
 | Clock skew | not above 1.1's 47.8 ps | 42.6 ps | 47.8 ps | [release_1.2](runs/release_1.2.rst) |
 | Static IR drop | at most 3% per rail | 1.14%, 8.0 mV (estimate) | 1.25% | [release_1.2](runs/release_1.2.rst) |
 | Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, LVS passes, DRC judged on all 368 windows (182 by sign-off, 186 by the flow's deck on clips), no marker outside the stock rules | 0, passes, 74 windows of the 1.1 layout | [release_1.2](runs/release_1.2.rst), [drc_windows_f26e5f7](runs/drc_windows_f26e5f7.rst) |
-| Metal-only ECO | a rehearsed patch signs off with the frozen check | 29 of 30 sign-off checks pass, frozen, equivalence and timing in both modes included; the record check has no figures of its own yet | none | [eco_rehearsal](runs/eco_rehearsal.rst) |
+| Metal-only ECO | a rehearsed patch signs off with the frozen check | SIGNOFF PASS, 30 checks, frozen, equivalence and timing in both modes included, with its own record | none | [eco_rehearsal](runs/eco_rehearsal.rst) |
 | Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 98.9% and 97.3%, 29 of 30 and 19 of 20 | the same | [release_1.2](runs/release_1.2.rst) |
 | Register file | largest share of the cells (estimate) | 5.1% of the cells; worst read port +32.1 ps at SS (flow extraction) | 5.3%, +30.0 ps | [doc/register_file.rst](doc/register_file.rst) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | SIGNOFF PASS, 29 checks | [release_1.2](runs/release_1.2.rst) |
@@ -81,8 +81,12 @@ with 29 checks ([release_1.2](runs/release_1.2.rst)). CI (`.ci/run`) passed on a
 
 The rehearsed metal-only ECO moved 14 base gates of the configuration unit's
 write decode onto 23 spares beside them, rerouted 46 nets and changed no base
-layer. Its sign-off with `signoff/bdm_eco.toml` passed 29 of its 30 checks, frozen, equivalence, DRC, LVS and timing in both modes included. The record check failed: the configuration has no recorded figures of its own, and the release's differ by two excepted endpoints, so a first run with `--record` is still to be made (`bdm_eco:record` in `signoff/pending`)
-([eco_rehearsal](runs/eco_rehearsal.rst)).
+layer. Its sign-off with `signoff/bdm_eco.toml` gave SIGNOFF PASS with 30
+checks, frozen, equivalence, DRC, LVS and timing in both modes included, after
+a first run with `--record` wrote the configuration's own figures to
+`runs/signoff.csv`. They differ from the release's by two excepted endpoints:
+the open output of a base gate that the patch unloaded, which the reset ports
+reach in shift mode ([eco_rehearsal](runs/eco_rehearsal.rst)).
 
 Every target of the specification holds, and so do the recovery targets of 1.1:
 802 hold buffers (at most 5,723), 1.167 mW of leakage at SS (at most 1.51 mW),
@@ -100,7 +104,6 @@ Open, and listed in `signoff/pending`:
   aside ([drc_windows_f26e5f7](runs/drc_windows_f26e5f7.rst)). The deck over
   the whole die at once (`make drc-deck`) does not finish here: its latch-up
   rule alone ran over 80 minutes without ending.
-* The record of the ECO rehearsal's sign-off configuration (see above).
 * Proofs of the mutants `bdm_engine_start.sv:211` and `bdm_writer.sv:282`, which
   survive the bench as in 1.0 and 1.1. Both are argued equivalent, and three
   attempts each with the equivalence tool gave no answer
@@ -114,8 +117,9 @@ so a module holds the logic of about ten base gates (the rehearsal moved 14).
 SLVT cells rose from 451 to 1,928 (2.43%), starting in setup repair at
 detailed placement, for a cause not yet traced. The models' pessimism bars of
 `make views-check` were derived from the clock spread of 1.1, which is about
-1 ps larger on 1.2. The metal-only ECO stage repairs no timing and times the
-functional mode only, so sign-off is the judge of a patch. The DRC seed draws
+1 ps larger on 1.2. The metal-only ECO stage adds and resizes no cell: its timing
+repair is the patch's own choice of spares, which the stage then times in both
+modes on the flow's extraction and fails if any slack goes negative. The DRC seed draws
 recorded for 1.1 read a stale GDS of an earlier layout, so only 74 windows of
 the 1.1 layout were judged ([drc_windows_17320c3](runs/drc_windows_17320c3.rst)).
 LVS traces connectivity only, so it would not see a cell of the wrong threshold.
@@ -166,7 +170,8 @@ rewires spare cells of the final layout, and writes the patched layout to
 layout with the frozen check (see the specification's Metal-only ECO section,
 and `runs/eco_rehearsal.rst` for the rehearsal patch `eco/rehearsal.patch`).
 `make eco-metal-check` checks a patch's names and spares without changing
-anything, and `make eco-metal-fails` shows the stage's checks failing.
+anything, and `make eco-metal-fails` shows the stage's checks failing, its
+timing check included.
 
 `make bench` runs all 22 testbench cases (the sign-off's bench lists twelve of
 them), `make bench-fourstate` runs them in the four-state simulator, and `make
