@@ -1457,10 +1457,12 @@ cycles, thresholds in LVS, the mutant proofs):
        20 um), and synthesized AO and OA cells take two to four spare gates each, so one module holds
        the logic of about ten base gates. The rehearsal moved 14 base gates onto 23 spares.
    * - Threshold mix
-     - met, with a rise not traced
+     - met, with a rise traced to the spares
      - SLVT cells rose from 451 to 1,928 (2.43% against the 28% limit). The rise starts in setup
        repair at detailed placement (2,411 SLVT against 497 in release 1.1), and costs 0.09 mW of
-       leakage at SS, more than the spares.
+       leakage at SS, more than the spares themselves. The same global placement without the spare
+       modules repeats release 1.1's repair to the cell; with them the repair ends 38 ps further
+       and the tree stage's repair has nothing left to take back (``slvt_rise_1.2``).
    * - Models' pessimism bars
      - passed, bars derived on release 1.1
      - ``make views-check`` holds the models to 37 ps (setup) and 22 ps (hold) more pessimistic than

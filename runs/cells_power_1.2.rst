@@ -235,8 +235,10 @@ against 0.027 mW in 1.1. The rise comes from setup repair at the detailed placem
 left 2,411 SLVT cells in 1.2 against 497 in 1.1 (counted in the stage DEFs). Both start its repair
 at -78 ps, and the first pass resized 4,281 cells to +77.8 ps in 1.2 against 3,382 cells to
 +49.0 ps in 1.1 (from the stage logs). In 1.1 the clock-tree stage then brought the count down to
-300, while in 1.2 it stayed at 2,411 up to the leakage stage, which left 1,928. We did not trace why
-the repair went further in 1.2. The share stays far below the 28% limit, but the SLVT cells now
+300, while in 1.2 it stayed at 2,411 up to the leakage stage, which left 1,928. Run `slvt_rise_1.2
+<slvt_rise_1.2.rst>`_ traced why the repair went further in 1.2: the same global placement without
+the spare modules repeats the repair of 1.1 to the cell (3,382 cells to +49.0 ps, 497 SLVT cells),
+and with them the repair ends at +85.3 ps, so that the tree stage's repair finds nothing to do. The share stays far below the 28% limit, but the SLVT cells now
 cost more leakage than the spares.
 
 Hold buffers
@@ -368,7 +370,7 @@ Not checked
 * Power, the SRAM figures and IR drop are estimates, on the SRAMs' typical-only views and the
   fixed SRAM figures, and power is sign-off's model on the one workload.
 * The hold slacks without buffers rest on placement estimates of the joined nets.
-* The causes of the SLVT rise and of the moves in the ``axil_*`` and ``scan_*`` output slack were
-  not traced.
+* The cause of the moves in the ``axil_*`` and ``scan_*`` output slack was not traced. The SLVT
+  rise was traced later to the spares (``slvt_rise_1.2``).
 * The switching power of the leaf wires to the spare flops' clock pins is in the clock trees and
   was not split out.

@@ -437,6 +437,18 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - 12,502
      - 79,271
+   * - `slvt_rise_1.2 <slvt_rise_1.2.rst>`_
+     - f26e5f7
+     - experiment: the release's global placement without the spare modules, through the clock
+       tree; 497 SLVT cells after detailed placement (2,411 with spares), 262 after the tree
+     - +40.9 (estimate)
+     - +450.5 (estimate)
+     - 0
+     - +0.4 (estimate)
+     - n/a
+     - n/a
+     - 12,339
+     - 77,031
    * - `scan_enable_1.2 <scan_enable_1.2.rst>`_
      - 81518c9 (commits 7561a77 to f26e5f7)
      - three layouts with spares and the scan enable timed in shift mode, partial sign-off runs

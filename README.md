@@ -114,8 +114,11 @@ Known weaknesses: a unit's spare modules lie where its registers are densest,
 so registers of a unit spread over the die can be up to 89 um from that unit's
 nearest module, and a synthesized AO or OA cell takes two to four spare gates,
 so a module holds the logic of about ten base gates (the rehearsal moved 14).
-SLVT cells rose from 451 to 1,928 (2.43%), starting in setup repair at
-detailed placement, for a cause not yet traced. The models' pessimism bars of
+SLVT cells rose from 451 to 1,928 (2.43%): with the spare modules in place, setup
+repair at detailed placement goes 38 ps further than without them and leaves
+2,411 SLVT cells against 497, and the tree stage's repair, which took them back
+in 1.1, then has nothing to do ([slvt_rise_1.2](runs/slvt_rise_1.2.rst)); the
+flow is unchanged for 1.2. The models' pessimism bars of
 `make views-check` were derived from the clock spread of 1.1, which is about
 1 ps larger on 1.2. The metal-only ECO stage adds and resizes no cell: its timing
 repair is the patch's own choice of spares, which the stage then times in both
