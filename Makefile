@@ -210,6 +210,14 @@ $(ECO_BUILD)/final/bdm.def: $(ECO_BUILD)/final/bdm.odb
 $(ECO_BUILD)/final/bdm.gds: $(ECO_BUILD)/final/bdm.odb
 	$(call stream_gds,$(ECO_BUILD)/final/bdm.def)
 
+# picture of the patched layout around its spares: rerouted nets red, tie nets orange, spares taken
+# green; ECO_WINDOW is the window in um (x0 y0 x1 y1)
+ECO_WINDOW ?= 105 95 145 150
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final/bdm.gds scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_BUILD)/final/bdm.gds $(ECO_BUILD)/final/bdm.def \
+	    $(ECO_BUILD)/reports/eco_metal.nets $(ECO_BUILD)/eco.png $(ECO_WINDOW)
+
 # the patch's names and spares against a layout (ECO_LAYOUT, the final one unless given), with no edit
 ECO_LAYOUT ?= $(BUILD)/final/bdm.odb
 eco_check = env ECO_PATCH=$(1) ECO_CHECK_ONLY=$(2) FLOW_VTS="$(FINAL_VTS)" FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_FUNC) \

@@ -122,6 +122,15 @@ check found no change to base layers, pins, pin order or outline. Its figure ``c
 with no connection at all, and the only cell that gained its first connection is
 ``spare_cfg_01_tiehi``.
 
+.. figure:: eco_rehearsal.png
+
+   The patched layout from x = 105 to 145 um and y = 95 to 150 um, drawn by ``make eco-picture``
+   (``scripts/eco_picture.py``) from ``build/eco/rehearsal/final`` of the run below that gave
+   SIGNOFF PASS: the cells' outlines in grey, the 35 rerouted nets of the design and the 9 new nets in
+   red, the tie nets of ``spare_cfg_00`` (lower) and ``spare_cfg_01`` (upper) in orange, and the 23
+   spares taken outlined in green. The long red runs are input nets of the moved gates, which the
+   base gates still load and which now reach the spares too, so they were routed again whole.
+
 Timing
 ------
 
