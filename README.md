@@ -173,8 +173,9 @@ rewires spare cells of the final layout, and writes the patched layout to
 layout with the frozen check (see the specification's Metal-only ECO section,
 and `runs/eco_rehearsal.rst` for the rehearsal patch `eco/rehearsal.patch`).
 `make eco-metal-check` checks a patch's names and spares without changing
-anything, and `make eco-metal-fails` shows the stage's checks failing, its
-timing check included.
+anything, `make eco-metal-fails` shows the stage's checks failing, its
+timing check included, and `make eco-picture` draws the patched nets and the
+spares taken over the layout ([eco_rehearsal.png](runs/eco_rehearsal.png)).
 
 `make bench` runs all 22 testbench cases (the sign-off's bench lists twelve of
 them), `make bench-fourstate` runs them in the four-state simulator, and `make
