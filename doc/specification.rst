@@ -1448,7 +1448,9 @@ cycles, thresholds in LVS, the mutant proofs):
        186 were judged by the flow's deck on clips of each window (``make drc-clips``), as sign-off
        clips its own, with the well taps within 31 um added for the latch-up rule
        (``drc_windows_f26e5f7``). The deck over the whole die at once (``make drc-deck``) did not
-       finish: its latch-up rule ran over 80 minutes on one core without ending.
+       finish: tried again for four and a half hours, 191 of its 279 rule outputs ran, and its
+       latch-up rule ran over four hours on one core without ending. The 142 outputs of the parts
+       that finished met no marker outside sign-off's stock rules but on the SRAMs' own pins.
    * - Spares inside a unit's region
      - partly met
      - Every register has a module within 19.1 um, and every unit has four modules or more, but a

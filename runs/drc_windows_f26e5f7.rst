@@ -85,3 +85,91 @@ Not judged: rules with a reach beyond a window and its margin see only the clip,
 own windows (``ACTIVE.LUP.1`` with the taps added). The SRAM macros are black boxes in the GDS, so
 only their pins and the wires over them are checked. The whole-die run of ``make drc-deck`` was not
 completed on any layout.
+
+The whole-die deck, tried again
+-------------------------------
+
+The deck over the whole die ran once more on the release 1.2 layout, rebuilt from the committed
+files (``make final THREADS=8``, DEF md5 cfef9df5 as above), beside the ECO's sign-off runs::
+
+    make drc-deck DRC_JOBS=4 DRC_PARTS=8
+
+It started at 09:38 with the deck's 279 rule outputs dealt out to eight parts, four at a time. Since
+no part had ended two hours later, parts 7 and 8 were also started by hand at 11:56 with the same
+part files (``klayout -b -r part_07.drc``, likewise part 8). At 14:15, four and a half hours in, the
+state was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rule outputs done
+     - Seconds of the rules done
+     - Longest rules
+     - Markers
+   * - 2
+     - 40 of 40
+     - 2,267
+     - 482 s
+     - none
+   * - 3
+     - 34 of 34
+     - 2,494
+     - 469 s
+     - 17,824 ``V2.M3.AUX.2``, 676 ``M4.S.2`` (on SRAM pins), 3 ``V5.M6.AUX.2``
+   * - 7
+     - 34 of 34
+     - 2,341
+     - 555 s
+     - 306 ``V0.S.1``
+   * - 8
+     - 34 of 34
+     - 5,868
+     - ``GCUT.GATE.EX.1`` 3,712 s
+     - 77 ``GATE.S.1``, 2 ``GATE.ACTIVE.S.4``, 1,194 ``M5.S.5``
+   * - 1
+     - 19 of 35
+     - 10,127, then ``V1.M2.AUX.2`` running
+     - ``LIG.LISD.S.9B`` 4,507 s, ``V0.M1.AUX.3`` 4,197 s
+     - not written
+   * - 6
+     - 18 of 34
+     - 2,629, then ``V1.M1.EN.1`` running, 9,889 s of its steps so far
+     - ``V1.M1.EN.1``
+     - not written
+   * - 4
+     - 6 of 34
+     - 469, then ``ACTIVE.LUP.1`` running since about 09:46
+     - ``ACTIVE.LUP.1``: 4,526 device polygons sized by 30 um, then ``not_interacting`` for over
+       four hours
+     - not written
+   * - 5
+     - 6 of 34
+     - 147, then the second line of ``ACTIVE.LUP.1`` running since about 10:30
+     - as part 4
+     - not written
+
+So 191 of the 279 rule outputs had run over the whole die. ``ACTIVE.LUP.1`` did not end in over four
+hours on either of its two lines, and several enclosure and separation rules of the front end and of
+V0 and V1 each take one to nearly three hours over the whole die, flat on one core. The whole deck
+would take well over a working session here, so the run was stopped before landing.
+
+The four finished parts were merged into one marker database (a scratch folder beside the build, by
+the same merge that ``scripts/drc_deck.py`` does) and judged by ``scripts/drc_windows.py --deck``
+against the release's default draw, run for this again (``signoff run signoff/bdm.toml --only drc
+--out build/drc-12-default -j 4``, PASS, 1,575 s, 74 windows). The check failed::
+
+    stock rules, from the violations.txt of the draws above (15): GATE.ACTIVE.S.4, LIG.LISD.S.7, ...
+    deck over the whole die: 19406 markers, and 676 set aside on black boxes' own pins (M4.S.2 676)
+      in the 294 windows left: GATE.ACTIVE.S.4 1, GATE.S.1 77, M5.S.5 754, V0.S.1 212, V2.M3.AUX.2 13344, V5.M6.AUX.2 3
+    drc_windows: FAIL, 77 markers outside the stock rules lie in 3 windows that no draw judged (GATE.S.1 77)
+
+The script takes the stock rules from the draws it is given, and the default draw alone met no
+``GATE.S.1`` marker. Sign-off's own list of stock rules holds ``GATE.S.1``, and so did the list of
+the four draws above; the clips' judgment met 66 such markers in the windows the draws left. The 77
+lie in three windows: column 7 of the bottom row, at the die's edge (y below 0.3 um), and columns 1
+and 6 of row 9, along the top of the SRAMs (y about 85.5 um). So, by sign-off's
+list, every marker of these 142 rule outputs over the whole die is in a stock rule or on the SRAMs'
+own pins, as on the clips; the script's own verdict with one draw is FAIL, and stands as run. The
+other 137 outputs are judged on the whole die only as far as the clips and the draws judge them, and
+``ACTIVE.LUP.1`` only by the clips with their taps.

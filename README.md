@@ -102,8 +102,13 @@ Open, and listed in `signoff/pending`:
   flow's own KLayout deck judged the other 186 on clips cut as sign-off cuts its
   own (`make drc-clips`), with no marker outside the rules that sign-off sets
   aside ([drc_windows_f26e5f7](runs/drc_windows_f26e5f7.rst)). The deck over
-  the whole die at once (`make drc-deck`) does not finish here: its latch-up
-  rule alone ran over 80 minutes without ending.
+  the whole die at once (`make drc-deck`) does not finish here: tried again on
+  the 1.2 layout for four and a half hours, 191 of its 279 rule outputs ran, the
+  finished parts (142 outputs) met no marker outside sign-off's stock rules but
+  on the SRAMs' own pins, and the latch-up rule ran over four hours without
+  ending. The window script, given only the default draw, took its stock rules
+  from that draw and so failed on 77 `GATE.S.1` markers, a rule of sign-off's
+  stock list; that verdict stands as run.
 * Proofs of the mutants `bdm_engine_start.sv:211` and `bdm_writer.sv:282`, which
   survive the bench as in 1.0 and 1.1. Both are argued equivalent, and three
   attempts each with the equivalence tool gave no answer
