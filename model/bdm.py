@@ -27,12 +27,19 @@ COUNTERS = {0x020: "discarded", 0x024: "dropped", 0x028: "aborted", 0x02C: "skip
 # core cycles around the engine's own filter-state and lag RAM accesses in which
 # the specification does not fix the order against a window access
 RAM_MARGIN = 64
+# core cycles after an idle pick of the channel in which a LAG_CLEAR may still
+# be applied at once
+CLEAR_PICK_MARGIN = 2
 
 # end sequence: edges after E at which the RAMs take tap word i (E+12+i), the
 # burst state or word 14 after them, and lag word k (E+8+2k), while no start
 # sequence shares the filter-state port
 TAP_WRITE_EDGE = 12
 LAG_WRITE_EDGE = 8
+
+
+# window accesses that a short core reset meets, whose answer the testbench judges
+MET_OPS = ("WRITE_MET", "READ_MET")
 
 
 class Ambiguous(Exception):
@@ -166,6 +173,11 @@ class Block:
         self.core_reset_edges = [(1, 21 + release)]
         for low, high in self.core_resets:
             self.core_reset_edges.append((low + 2, high + release))
+        # The control domain sees a core reset through an indication that stays
+        # high for three edges after the domain leaves reset, so that a reset of
+        # one edge still meets two ctl_clk edges.
+        stretch = 0 if self.options.without("reset_seen") else 3
+        self.core_seen_edges = [(low, high + stretch) for low, high in self.core_reset_edges]
         self.ctl_reset_edges = [(1, 22 + 4)]
         for low, high in self.ctl_resets:
             self.ctl_reset_edges.append((low + 4, high + 4))
@@ -514,6 +526,11 @@ class Block:
         # the round robin passes over a length-0 record while no credit is free
         return head.length > 0 or self.credits >= 1
 
+    def other_burst_waiting(self, channel):
+        if self.options.without("continuation_waits"):
+            return False
+        return any(self.pickable(other, True) for other in self.channels if other is not channel)
+
     def burst_waiting(self):
         return self.enable() and any(self.pickable(channel, True) for channel in self.channels)
 
@@ -546,7 +563,7 @@ class Block:
             return
 
         record.history_in = cycle + HISTORY_READ
-        self.touch_ram(record.channel, cycle)
+        self.touch_ram(record, cycle, "pick")
         if any(entry[0] > cycle for entry in self.end_writes):
             self.end_shared = cycle
         taps = [unpack_tap(self.fs_word(16 * record.channel + i) >> (32 * half))
@@ -599,8 +616,8 @@ class Block:
             raise AssertionError("filter-state word %d read before it was written" % address)
         return value
 
-    def touch_ram(self, channel, cycle):
-        self.ram_busy.setdefault(channel, []).append(cycle)
+    def touch_ram(self, record, cycle, moment):
+        self.ram_busy.setdefault(record.channel, []).append((cycle, record.burst, moment))
 
     def engine_step(self, cycle):
         if self.length0 is not None and cycle >= self.engine_free:
@@ -675,9 +692,9 @@ class Block:
                 and not self.options.without("cut_updates"):
             engine["run"].cut()
 
-        # direct continuation
+        # direct continuation, only where the round robin would pick this channel anyway
         if record.burst and not record.last_piece and not record.aborted and channel.queue \
-                and not self.options.without("no_continuation"):
+                and not self.options.without("no_continuation") and not self.other_burst_waiting(channel):
             following = channel.queue[0]
             if following.burst_id == record.burst_id and following.length > 0 and self.enable():
                 channel.queue.pop(0)
@@ -727,7 +744,7 @@ class Block:
             if self.lag_clear_pending & (1 << record.channel):
                 self.clear_lags(record.channel, cycle)
                 self.end_shared = cycle
-        self.touch_ram(record.channel, cycle)
+        self.touch_ram(record, cycle, "end")
         self.log(cycle, "end %s after %d symbols" % (record.describe(), run.symbols))
 
         if record.aborted:
@@ -817,7 +834,7 @@ class Block:
         self.log(cycle, "lag clear ch%d" % channel)
 
     def ram_hazard(self, channel, cycle, what):
-        for moment in self.ram_busy.get(channel, ()):
+        for moment, _, _ in self.ram_busy.get(channel, ()):
             if abs(moment - cycle) <= RAM_MARGIN:
                 self.ambiguous(cycle, "%s on ch%d meets the engine's RAM access at %d"
                                % (what, channel, moment))
@@ -825,18 +842,36 @@ class Block:
         if engine is not None and engine["phase"] == "start" and engine["record"].channel == channel:
             self.ambiguous(cycle, "%s on ch%d during its tap load" % (what, channel))
 
-    def bus_access(self, cycle, op):
+    def window_refused(self, cycle, op, state):
+        """A window access that the core reset indication meets, judged over the edges
+        from the port's first chance to take it to the operation's end."""
+        if op.op in MET_OPS:
+            # the testbench judges these against its own handshakes
+            return False
+        if op.op in ("WRITE_CUT", "READ_CUT"):
+            return self.in_reset(self.core_seen_edges, cycle)
+        if self.options.without("reset_seen") or state is None:
+            return self.in_reset(self.core_seen_edges, cycle)
+        edges = range(state["start"] + 2, state["end"] + 1)
+        seen = [self.in_reset(self.core_seen_edges, edge) for edge in edges]
+        if all(seen):
+            return True
+        if any(seen):
+            self.ambiguous(cycle, "window access %r meets the core reset indication" % op)
+        return self.in_reset(self.core_seen_edges, cycle)
+
+    def bus_access(self, cycle, op, state=None):
         """Returns (response, read data); response 0 OKAY, 2 SLVERR."""
         address = op.addr
-        write = op.op in ("WRITE", "WRITE_ERR", "WRITE_HELD", "WRITE_CUT")
+        write = op.op in ("WRITE", "WRITE_ERR", "WRITE_HELD", "WRITE_CUT", "WRITE_MET")
         strobe = (op.arg & 0xF) if op.op == "WRITE_ERR" else 0xF
-        core_reset = self.in_reset(self.core_reset_edges, cycle)
+        core_reset = self.in_reset(self.core_seen_edges, cycle)
         if write and strobe != 0xF:
             return 2, 0
         if address & 3:
             return 2, 0
         if FS_BASE <= address < 0x2000:
-            if core_reset:
+            if self.window_refused(cycle, op, state):
                 return 2, 0
             lag = address >= LAG_BASE
             word = (address - (LAG_BASE if lag else FS_BASE)) >> 3
@@ -846,12 +881,12 @@ class Block:
             key = (id(ram), word)
             if write:
                 if high:
-                    if op.op == "WRITE_CUT":
+                    if op.op in ("WRITE_CUT", "WRITE_MET"):
                         raise AssertionError("a cut write must be a low half")
                     self.write_hold = op.data
                 else:
                     self.ram_hazard(channel, cycle, "window write")
-                    if op.op == "WRITE_CUT":
+                    if op.op in ("WRITE_CUT", "WRITE_MET"):
                         # a control reset may take it back whole, so later reads allow both words
                         if key in self.either:
                             raise AssertionError("second cut write to word %d" % word)
@@ -862,6 +897,8 @@ class Block:
                 return 0, 0
             either = op.op == "READ_EITHER"
             if high:
+                if op.op == "READ_MET":
+                    raise AssertionError("a read that a core reset meets must be a low half")
                 if isinstance(self.read_hold, tuple) != either:
                     raise AssertionError("high half of word %d read with %s" % (word, op.op))
                 return 0, self.read_hold
@@ -912,8 +949,27 @@ class Block:
             return 0, 0 if core_reset else self.counters[COUNTERS[address]]
         return 2, 0
 
+    def clear_hazard(self, channel, cycle):
+        # The channel's idle record in progress and its own idle end sequence
+        # hold the clear, so against idle records only the pick leaves the
+        # order open. Burst records keep the general margin.
+        if self.options.without("clear_hold"):
+            self.ram_hazard(channel, cycle, "LAG_CLEAR")
+            return
+        for moment, burst, kind in self.ram_busy.get(channel, ()):
+            if burst:
+                near = abs(moment - cycle) <= RAM_MARGIN
+            else:
+                near = kind == "pick" and moment - RAM_MARGIN <= cycle <= moment + CLEAR_PICK_MARGIN
+            if near:
+                self.ambiguous(cycle, "LAG_CLEAR on ch%d meets the engine's RAM access at %d" % (channel, moment))
+        engine = self.engine
+        if engine is not None and engine["phase"] == "start" and engine["record"].channel == channel \
+                and engine["record"].burst:
+            self.ambiguous(cycle, "LAG_CLEAR on ch%d during its tap load" % channel)
+
     def request_lag_clear(self, channel, cycle):
-        self.ram_hazard(channel, cycle, "LAG_CLEAR")
+        self.clear_hazard(channel, cycle)
         engine = self.engine
         if engine is not None and engine["record"].channel == channel and not engine["record"].burst:
             self.lag_clear_pending |= 1 << channel
@@ -951,7 +1007,7 @@ class Block:
                     state["end"] = cycle + 2 + cycle % 2
                     state["result"] = (0, 0)
                 else:
-                    response, data = self.bus_access(cycle, op)
+                    response, data = self.bus_access(cycle, op, state)
                     if op.op == "POLL" and (response != 0 or (data & op.arg) != op.data):
                         retry = cycle + latency
                         state["effect"] = retry + latency // 2

@@ -18,12 +18,14 @@ OPS = {
     "WRITE_CUT": 0x18,
     "READ_CUT": 0x19,
     "READ_EITHER": 0x1A,
+    "WRITE_MET": 0x1B,
+    "READ_MET": 0x1C,
     "FIGURE": 0x20,
 }
 NAMES = {code: name for name, code in OPS.items()}
 TIMED = {"SAMPLE", "READY", "CORE_RESET", "CTL_RESET"}
 BUS = {"WRITE", "WRITE_ERR", "READ", "READ_ERR", "POLL", "READ_MASK", "WAIT_DEC", "WRITE_HELD",
-       "WRITE_CUT", "READ_CUT", "READ_EITHER"}
+       "WRITE_CUT", "READ_CUT", "READ_EITHER", "WRITE_MET", "READ_MET"}
 END_LINE = "F" * 32
 
 

@@ -179,6 +179,14 @@ class Scenario:
         """Read that a control reset may cut, checked only if it is answered."""
         self.bus("READ_CUT", cycle, addr=address)
 
+    def write_met(self, address, data, cycle=0):
+        """Window write of a low half that a short core reset may meet."""
+        self.bus("WRITE_MET", cycle, addr=address, data=data)
+
+    def read_met(self, address, cycle=0):
+        """Window read of a low half that a short core reset may meet."""
+        self.bus("READ_MET", cycle, addr=address)
+
     def read_either(self, address, cycle=0):
         """Read of a word after a cut write: the word as written or as before."""
         self.bus("READ_EITHER", cycle, addr=address)
@@ -329,10 +337,10 @@ class Scenario:
         events = order_events(self.events)
         results = iter(nominal.bus_results)
         for event in events:
-            if event.op in ("READ", "READ_MASK"):
+            if event.op in ("READ", "READ_MASK", "READ_MET"):
                 op, (response, data), _, _ = next(results)
                 assert op.op == event.op and op.addr == event.addr
-                if event.op == "READ":
+                if event.op in ("READ", "READ_MET"):
                     event.data = data
                 else:
                     event.data = data & event.arg
@@ -344,7 +352,8 @@ class Scenario:
                 op, (response, data), _, _ = next(results)
                 assert op.op == event.op and op.addr == event.addr
                 event.data, event.arg = data
-            elif event.op in ("WRITE", "WRITE_ERR", "WRITE_HELD", "WRITE_CUT", "READ_ERR", "POLL", "WAIT_DEC"):
+            elif event.op in ("WRITE", "WRITE_ERR", "WRITE_HELD", "WRITE_CUT", "WRITE_MET", "READ_ERR", "POLL",
+                              "WAIT_DEC"):
                 next(results)
 
         for check in self.checks:

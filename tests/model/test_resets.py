@@ -1,10 +1,12 @@
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
 from model.arith import pack_tap
-from model.bdm import Block, Options
+from model.bdm import Ambiguous, Block, Options
 from model.caseio import Event
 
 IDLE, PREAMBLE, PAYLOAD = 1, 2, 3
@@ -112,3 +114,29 @@ def test_cut_write_leaves_both_whole_words():
     block = run(events, ctrl=0)
     reads = [result[1] for op, result, _, _ in block.bus_results if op.op == "READ_EITHER"]
     assert reads == [(0x33334444, 0), (0x11112222, 0)]
+
+
+def test_one_edge_reset_is_seen_for_four_edges():
+    # port low at edge 1000 only: in reset at 1002, seen by the control domain up to 1005
+    block = Block([Event(1000, "CORE_RESET", arg=1)], Options())
+    assert block.core_reset_edges[1] == (1002, 1003)
+    assert block.core_seen_edges[1] == (1002, 1006)
+
+
+def test_status_and_counters_read_the_indication_after_a_short_reset():
+    # In reset at 999 and 1000. Reads start at 1000 and act at 1003, the last
+    # edge of the indication.
+    reset = Event(997, "CORE_RESET", arg=2)
+    for address, value in ((0x014, 1), (0x020, 0)):
+        block = run([reset, Event(1000, "READ", addr=address)])
+        assert block.bus_results[-1][1] == (0, value)
+
+
+def test_window_read_that_a_short_reset_meets_is_open():
+    # the indication ends within the read's edges, where the answer depends on the handshake
+    events = [Event(1000, "CORE_RESET", arg=1), Event(998, "READ", addr=FS_BASE + 8 * 20)]
+    with pytest.raises(Ambiguous):
+        run(events)
+    met = [Event(1000, "CORE_RESET", arg=1), Event(998, "READ_MET", addr=FS_BASE + 8 * 20)]
+    # the model gives the data of an OKAY answer, and the testbench judges the answer
+    assert run(met).bus_results[-1][1] == (0, 8192)
