@@ -88,7 +88,8 @@ def workload(folder, seed=11):
     streams = []
     figure_channel = 0
     align = 126
-    end_index = first_index + 100
+    quiet = 16
+    end_index = first_index + 100 + quiet
     for channel in range(16):
         stream = Stream(channel, lines[channel], rng, modulations[channel])
         if channel == figure_channel:
@@ -104,6 +105,11 @@ def workload(folder, seed=11):
                 lead = align - len(stream.symbols) - 24
                 spans(stream, rng, lead, idle=(2, 5))
                 stream.burst(6, 18)
+            else:
+                spans(stream, rng, align - len(stream.symbols), idle=(2, 5))
+            # A second piece follows directly only if no other channel has a
+            # burst waiting, so no other burst closes while the first piece runs.
+            stream.gap(quiet)
             spans(stream, rng, end_index - len(stream.symbols), idle=(2, 5))
         stream.gap(2)
         streams.append(stream)
@@ -353,8 +359,10 @@ def predictor(folder, seed=53):
         stream = Stream(channel, line, rng, modulations[channel])
         stream.gap(2 + channel)
         stream.idle(32)
-        stream.gap(2)
-        # channels 6 and 7 end with a piece short enough to be continued directly
+        # Channels 6 and 7 end with a piece short enough to be continued
+        # directly. Their bursts come later, so that no burst of another
+        # channel is waiting when their first pieces end.
+        stream.gap(2 + {6: 48, 7: 56}.get(channel, 0))
         payload = {6: 125, 7: 122}.get(channel, 140 + 4 * channel)
         stream.burst(8, payload)
         stream.gap(3)
@@ -376,6 +384,8 @@ def predictor(folder, seed=53):
     scenario.place(held, GRID_START)
 
     def discard_checks(block):
+        continued = [line.split()[2] for line in block.timeline if " continue " in line]
+        assert continued == ["ch6", "ch7"], continued
         assert block.counters["discarded"] == 1, block.counters
         assert any("discard ch12 four unfinished" in line for line in block.timeline)
         assert grid_cycle(GRID_START, 12, opener) < start
@@ -1312,14 +1322,15 @@ def cut_tail(folder, seed=131):
     # Each 200-symbol burst is sent twice with the same history and starting
     # taps, first with direct continuation and then with a second piece that
     # closes after the first piece ends. The cut falls in the preamble, after
-    # the only payload symbol of the piece, and in the payload. Every first
-    # piece closes before the engine is free, which keeps it busy.
+    # the only payload symbol of the piece, and in the payload. A piece
+    # follows directly only while no other burst waits, so each copy closes
+    # its first piece after the one before has ended its own.
     cut = 24 + 128
     preambles = {}
     for preamble, payload, direct, served, first, second, delay in (
-            (140, 60, 1, 5, 0, 1800, 2904),
-            (127, 73, 2, 6, 4000, 7000, 3104),
-            (16, 184, 3, 7, 9800, 12400, 1600)):
+            (140, 60, 1, 5, 0, 2400, 2904),
+            (127, 73, 2, 6, 8000, 11000, 3104),
+            (16, 184, 3, 7, 16000, 18600, 1600)):
         line = Line(rng, echo=[(0.12, -0.08), (0.03, 0.02)], ingress=40.0,
                     frequency=rng.uniform(-0.4, 0.4), noise=15.0)
         template = Stream(direct, line, rng, modulations[direct])
