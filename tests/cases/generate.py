@@ -1539,6 +1539,51 @@ def held_response(folder, seed=149):
     return scenario
 
 
+def random_taps(rng):
+    taps = [(rng.randint(-600, 600), rng.randint(-600, 600)) for _ in range(24)]
+    taps[8] = (8192 + rng.randint(-800, 800), rng.randint(-800, 800))
+    return taps
+
+
+def continuation_storm(folder, seed=163):
+    scenario = Scenario("continuation_storm", seed)
+    rng = scenario.rng
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise(taps={channel: random_taps(rng) for channel in range(16)})
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    # An admissible schedule at its edge: a quarter preamble and 512-symbol
+    # spans, every channel in time-division order with the bursts starting in
+    # one frame. Continuations that overtook the round robin left channel 15
+    # waiting 35,536 cycles after the first pick, one position short.
+    lines = channel_lines(rng)
+    for channel in range(16):
+        stream = Stream(channel, lines[channel], rng, modulations[channel])
+        stream.gap(24)
+        stream.burst(128, 384)
+        stream.gap(4)
+        place_time_division(scenario, stream, start + 200, list(range(16)))
+
+    def storm_checks(block):
+        assert block.counters == {"discarded": 0, "dropped": 0, "aborted": 0, "skipped": 0}, block.counters
+        assert max(block.max_region) <= 320
+        firsts = sorted((record.picked, record.channel) for record in block.finished if record.first_piece)
+        assert [channel for _, channel in firsts] == list(range(16)), firsts
+        assert not any(" continue " in line for line in block.timeline)
+        for channel in range(16):
+            words = [word.value for word in block.words if (word.value >> 8) & 0xF == channel]
+            assert len(words) == 384 and words[-1] & (1 << 13), (channel, len(words))
+    scenario.checks.append(storm_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    for channel in range(16):
+        for index in range(12):
+            scenario.read_word(FS_BASE, 16 * channel + index)
+    return scenario
+
+
 # resets in the middle of an access
 
 RESET_BURST_PHASES = range(10, 28)
@@ -1756,6 +1801,7 @@ RUNS = {
     "held_response": held_response,
     "core_reset_access": core_reset_access,
     "ctl_reset_access": ctl_reset_access,
+    "continuation_storm": continuation_storm,
 }
 
 
