@@ -1584,6 +1584,56 @@ def continuation_storm(folder, seed=163):
     return scenario
 
 
+LATE_LEADS = range(3, 7)
+LATE_PERIOD = 2400
+
+
+def late_continuation(folder, seed=167):
+    scenario = Scenario("late_continuation", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE, cycle=start)
+
+    # Channel 0 alone, unit taps. Each burst has 128 payload symbols five
+    # cycles apart, then its 129th (with last) arrives LEAD edges before the
+    # end E of the first piece's last slot, in slot 0 to 4 of its word. The
+    # engine is idle, so the piece is picked three edges after its 128th symbol.
+    line = Line(rng, noise=0.0)
+    points = []
+    base = start + 400
+    for lead in LATE_LEADS:
+        for slot in range(5):
+            stream = Stream(0, line, rng)
+            stream.gap(22 + slot)
+            stream.burst(0, 129)
+            stream.gap(3)
+            cycles = [base + 5 * n for n in range(22 + slot + 128)]
+            end = cycles[-1] + 3 + 48 + 128 * 8
+            cycles.append(end - lead)
+            cycles += [end + 20 + 6 * n for n in range(3)]
+            for (kind, first, last, value), cycle in zip(stream.symbols, cycles):
+                scenario.sample(cycle, 0, kind, value, first, last)
+            points.append((lead, slot, end))
+            base += LATE_PERIOD
+
+    def late_checks(block):
+        timeline = "\n".join(block.timeline)
+        bursts = {}
+        for word in block.words:
+            bursts.setdefault(word.burst, []).append(word)
+        assert len(bursts) == len(points)
+        for (lead, slot, end), words in zip(points, bursts.values()):
+            assert "%7d continue ch0" % end in timeline, (lead, slot, end)
+            assert len(words) == 129 and words[-1].value & (1 << 13), (lead, slot)
+            assert not any(word.value & (1 << 13) for word in words[:-1]), (lead, slot)
+            assert words[-1].sent - words[-2].sent == 8, (lead, slot)
+    scenario.checks.append(late_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, [0])
+    return scenario
+
+
 # resets in the middle of an access
 
 RESET_BURST_PHASES = range(10, 28)
@@ -1802,6 +1852,7 @@ RUNS = {
     "core_reset_access": core_reset_access,
     "ctl_reset_access": ctl_reset_access,
     "continuation_storm": continuation_storm,
+    "late_continuation": late_continuation,
 }
 
 
