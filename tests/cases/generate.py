@@ -1634,6 +1634,84 @@ def late_continuation(folder, seed=167):
     return scenario
 
 
+CLEAR_DELAYS = range(2, 14, 2)
+CLEAR_PICK_DELAYS = (0, 12, 24)
+CLEAR_PERIOD = 2400
+
+
+def clear_end_sequence(folder, seed=173):
+    scenario = Scenario("clear_end_sequence", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    scenario.write(MU, mu_word(12, 11, 10))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE | ADAPT_INGRESS, cycle=start)
+
+    # Each point: channel A sends 20 gap and 10 idle symbols, and channel B 20
+    # gap and 20 idle symbols that close so that B is picked at A's end E or
+    # up to 24 edges later (edge P). LAG_CLEAR of B starts 2 to 12 cycles after
+    # P and is taken 4 to 16 edges after it, while A's end sequence runs. The
+    # clear must wait for B's own lag addition, so B's lags and word 14 read
+    # zero, and A keeps its sums.
+    lines = channel_lines(rng)
+    points = []
+    base = start + 400
+    for pick_delay in CLEAR_PICK_DELAYS:
+        for delay in CLEAR_DELAYS:
+            number = len(points)
+            first, second = (2 * number) % 16, (2 * number + 1) % 16
+            span = Stream(first, lines[first], rng)
+            span.gap(20)
+            span.idle(10)
+            span.gap(2)
+            scenario.place(span, base, spacing=6)
+            other = Stream(second, lines[second], rng)
+            other.gap(20)
+            other.idle(20)
+            other.gap(2)
+            scenario.place(other, base + 68 + pick_delay, spacing=6)
+            scenario.write(LAG_CLEAR, 1 << second, cycle=1)
+            clear = scenario.events[-1]
+            scenario.poll(LAG_CLEAR, 1 << second, 0)
+            scenario.read_word(LAG_BASE, 16 * second, cycle=1)
+            readback = scenario.events[-2]
+            for lag in range(1, 16):
+                scenario.read_word(LAG_BASE, 16 * second + lag)
+            scenario.read_word(FS_BASE, 16 * second + 14)
+            for lag in range(16):
+                scenario.read_word(LAG_BASE, 16 * first + lag)
+            scenario.read_word(FS_BASE, 16 * first + 14)
+            points.append((first, second, base, pick_delay, delay, clear, readback))
+            base += CLEAR_PERIOD
+
+    def records_of(block, point):
+        first, second, base = point[:3]
+        found = [[r for r in block.finished if r.channel == channel and not r.burst and r.opened >= base]
+                 for channel in (first, second)]
+        return found[0][0], found[1][0]
+
+    def place_clears(block):
+        for point in points:
+            first, second, base, pick_delay, delay, clear, readback = point
+            span, other = records_of(block, point)
+            assert other.picked == span.ended + pick_delay, (span.describe(), other.describe())
+            clear.cycle = other.picked + delay
+            readback.cycle = other.ended + 160
+    scenario.probes.append(place_clears)
+
+    def clear_checks(block):
+        for point in points:
+            first, second = point[:2]
+            span, other = records_of(block, point)
+            assert other.picked == span.ended + point[3]
+            assert block.lag_ram[16 * second:16 * second + 16] == [0] * 16
+            assert block.fs_ram[16 * second + 14] & 0xFFFFFFFF == 0
+            assert any(block.lag_ram[16 * first:16 * first + 16])
+    scenario.checks.append(clear_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    return scenario
+
+
 # resets in the middle of an access
 
 RESET_BURST_PHASES = range(10, 28)
@@ -1853,6 +1931,7 @@ RUNS = {
     "ctl_reset_access": ctl_reset_access,
     "continuation_storm": continuation_storm,
     "late_continuation": late_continuation,
+    "clear_end_sequence": clear_end_sequence,
 }
 
 
