@@ -4,7 +4,7 @@ module bdm_tb;
 
   localparam int EVENT_DEPTH = 1 << 18;
   localparam int EXPECTED_DEPTH = 1 << 18;
-  localparam int WINDOW_DEPTH = 128;
+  localparam int WINDOW_DEPTH = 512;
   localparam int FIGURE_DEPTH = 16;
 
   localparam int RELEASE_EDGE = 21;
@@ -14,6 +14,7 @@ module bdm_tb;
   localparam int OPERATION_LIMIT = 100000;
   localparam int QUIET_LIMIT = 50000;
   localparam int MAX_WORD_GAP = 8;
+  localparam int MET_LIMIT = 2000;
 
   localparam logic [7:0] OP_SAMPLE = 8'h01;
   localparam logic [7:0] OP_READY = 8'h02;
@@ -30,6 +31,8 @@ module bdm_tb;
   localparam logic [7:0] OP_WRITE_CUT = 8'h18;
   localparam logic [7:0] OP_READ_CUT = 8'h19;
   localparam logic [7:0] OP_READ_EITHER = 8'h1A;
+  localparam logic [7:0] OP_WRITE_MET = 8'h1B;
+  localparam logic [7:0] OP_READ_MET = 8'h1C;
   localparam logic [7:0] OP_FIGURE = 8'h20;
 
   localparam logic [12:0] ADDRESS_ID = 13'h000;
@@ -179,6 +182,11 @@ module bdm_tb;
   int cuts_refused = 0;
   int cuts_core_error = 0;
 
+  // window accesses that a short core reset may meet
+  int met_taken_edge = 0;
+  int mets_answered = 0;
+  int mets_refused = 0;
+
   // configuration registers as last written, read back once the case is done
   logic [31:0] shadow_ctrl = '0;
   logic [31:0] shadow_mu = '0;
@@ -210,7 +218,7 @@ module bdm_tb;
   endfunction
 
   function automatic bit is_axi_op(input logic [7:0] op);
-    return op >= OP_WRITE && op <= OP_READ_EITHER;
+    return op >= OP_WRITE && op <= OP_READ_MET;
   endfunction
 
   function automatic bit is_cut_op(input logic [7:0] op);
@@ -261,6 +269,8 @@ module bdm_tb;
       OP_WRITE_CUT: return "WRITE_CUT";
       OP_READ_CUT: return "READ_CUT";
       OP_READ_EITHER: return "READ_EITHER";
+      OP_WRITE_MET: return "WRITE_MET";
+      OP_READ_MET: return "READ_MET";
       default: return "WAIT_DEC";
     endcase
   endfunction
@@ -474,7 +484,7 @@ module bdm_tb;
       axi_pointer++;
 
       case (operation_code)
-        OP_WRITE, OP_WRITE_ERR, OP_WRITE_HELD, OP_WRITE_CUT: begin
+        OP_WRITE, OP_WRITE_ERR, OP_WRITE_HELD, OP_WRITE_CUT, OP_WRITE_MET: begin
           cut_core_reset = 1'b0;
           if (b_held && operation_code != OP_WRITE_HELD)
             fail({operation_text(), " starts while a write response is held"});
@@ -589,6 +599,48 @@ module bdm_tb;
     endcase
   endfunction
 
+  // The control domain sees a core reset at the ctl_clk edges from three edges after the port first went low to six
+  // after it last was, because the indication is high while the domain is in reset and for three edges after.
+  function automatic bit reset_seen(input int low, input int high);
+    for (int i = 1; i < core_window_count; i++) begin
+      int first;
+      int last;
+      first = core_window_first[i] + 3 > low ? core_window_first[i] + 3 : low;
+      last = core_window_last[i] + 6 < high ? core_window_last[i] + 6 : high;
+      if (first[0])
+        first++;
+      if (first <= last)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A window access that the control domain sees a core reset meet between its taking and its answer must be
+  // refused. Where the reset is seen only within two ctl_clk edges of either (one outside), both answers are
+  // accepted, because the edge at which the control side acts on the indication is the RTL's own.
+  task automatic judge_met(input int edge_number, input logic [1:0] response, output bit refused);
+    int answer_edge;
+    bit under_way;
+    bit near;
+    answer_edge = edge_number - 2;
+    under_way = reset_seen(met_taken_edge + 4, answer_edge - 4);
+    near = reset_seen(met_taken_edge - 2, answer_edge + 2);
+    $display("bench: %s taken at cycle %0d, answered %s at cycle %0d, %s accepted", operation_text(),
+             met_taken_edge, response == RESP_OKAY ? "OKAY" : "SLVERR", answer_edge,
+             under_way ? "SLVERR" : near ? "either answer" : "OKAY");
+    if (response != RESP_OKAY && response != RESP_SLVERR)
+      fail($sformatf("%s answered %0d", operation_text(), response));
+    if (under_way && response == RESP_OKAY)
+      fail($sformatf("%s answered OKAY, expected SLVERR (core reset seen while under way)", operation_text()));
+    if (!near && response != RESP_OKAY)
+      fail($sformatf("%s answered SLVERR, expected OKAY (no core reset seen near it)", operation_text()));
+    refused = response == RESP_SLVERR;
+    if (refused)
+      mets_refused++;
+    else
+      mets_answered++;
+  endtask
+
   // control domain outputs at ctl_clk edge `edge_number`
   task automatic check_ctl(input int edge_number);
     bit aw_handshake;
@@ -665,6 +717,11 @@ module bdm_tb;
         cut_allowed = CUT_DONE;
         cuts_answered++;
       end
+      if (operation_code == OP_WRITE_MET) begin
+        bit refused;
+        judge_met(edge_number, axil_bresp, refused);
+        cut_allowed = refused ? (CUT_DONE | CUT_DROPPED) : CUT_DONE;
+      end
       if (operation_code == OP_WRITE && axil_bresp != RESP_OKAY)
         fail($sformatf("%s answered %0d, expected OKAY", operation_text(), axil_bresp));
       if (operation_code == OP_WRITE_ERR && axil_bresp != RESP_SLVERR)
@@ -705,6 +762,15 @@ module bdm_tb;
           cut_allowed &= matching;
           finish_operation(edge_number);
         end
+        OP_READ_MET: begin
+          bit refused;
+          judge_met(edge_number, axil_rresp, refused);
+          if (refused && axil_rdata != 0)
+            fail($sformatf("%s read 0x%08x with SLVERR, expected zero", operation_text(), axil_rdata));
+          if (!refused && axil_rdata != operation_data)
+            fail($sformatf("%s read 0x%08x, expected 0x%08x", operation_text(), axil_rdata, operation_data));
+          finish_operation(edge_number);
+        end
         OP_READ_ERR: begin
           if (axil_rresp != RESP_SLVERR)
             fail($sformatf("%s answered %0d, expected SLVERR", operation_text(), axil_rresp));
@@ -740,14 +806,20 @@ module bdm_tb;
       ar_pending = 1'b0;
     if ((aw_handshake || w_handshake) && !aw_pending && !w_pending) begin
       b_waiting = 1'b1;
+      met_taken_edge = edge_number;
       if (operation_code == OP_WRITE_CUT)
         cut_taken_edge = edge_number;
     end
-    if (ar_handshake)
+    if (ar_handshake) begin
       r_waiting = 1'b1;
+      met_taken_edge = edge_number;
+    end
     if (aw_handshake || w_handshake || ar_handshake)
       last_progress_edge = edge_number;
 
+    if (operation_active && (operation_code == OP_WRITE_MET || operation_code == OP_READ_MET) &&
+        edge_number - operation_start_edge > MET_LIMIT)
+      fail($sformatf("%s not answered within %0d cycles", operation_text(), MET_LIMIT));
     if (operation_active && operation_code != OP_WAIT_DEC && edge_number - operation_start_edge > OPERATION_LIMIT)
       fail($sformatf("%s not finished after %0d cycles", operation_text(), OPERATION_LIMIT));
   endtask
@@ -928,6 +1000,9 @@ module bdm_tb;
         if (cuts_answered + cuts_pending + cuts_refused + cuts_core_error > 0)
           $display("bench: cut operations %0d answered, %0d taken without a response, %0d not taken, %0d %s",
                    cuts_answered, cuts_pending, cuts_refused, cuts_core_error, "SLVERR in reset");
+        if (mets_answered + mets_refused > 0)
+          $display("bench: window accesses beside a core reset %0d answered OKAY, %0d SLVERR", mets_answered,
+                   mets_refused);
         $display("BENCH PASS");
         $finish;
       end

@@ -1712,6 +1712,50 @@ def clear_end_sequence(folder, seed=173):
     return scenario
 
 
+MET_OFFSETS = range(-10, 21)
+MET_LENGTHS = (1, 2, 3)
+MET_PERIOD = 240
+
+
+def core_reset_window(folder, seed=179):
+    scenario = Scenario("core_reset_window", seed)
+    scenario.initialise()
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE, cycle=start)
+
+    # Word 100 of each window holds a known value, then one low-half access
+    # starts at S (taken at the next ready edge) and core_rst_n is low for 1,
+    # 2 or 3 edges from S-10 to S+20, before the access is taken, while it
+    # crosses and after its answer. The testbench decides from its own
+    # handshakes which answers it accepts. A write is read back as old or new
+    # whole, and a read is followed by an ordinary read of the word.
+    word = 100
+    old = 0x1111222233334444
+    cycle = start + 200
+    for window_base in (FS_BASE, LAG_BASE):
+        address = window_base + 8 * word
+        for kind in ("read", "write"):
+            for length in MET_LENGTHS:
+                for offset in MET_OFFSETS:
+                    scenario.write(address + 4, old >> 32, cycle=cycle)
+                    scenario.write(address, old & 0xFFFFFFFF)
+                    access = cycle + 100
+                    if kind == "read":
+                        scenario.read_met(address, cycle=access)
+                    else:
+                        scenario.write_met(address, 0x5555AAAA, cycle=access)
+                    scenario.core_reset(access + offset, length)
+                    if kind == "read":
+                        scenario.read_word(window_base, word, cycle=access + 80)
+                    else:
+                        scenario.read_either(address, cycle=access + 80)
+                        scenario.read_either(address + 4)
+                    cycle += MET_PERIOD
+    scenario.settle(cycle=cycle)
+    scenario.read(STATUS)
+    return scenario
+
+
 # resets in the middle of an access
 
 RESET_BURST_PHASES = range(10, 28)
@@ -1932,6 +1976,7 @@ RUNS = {
     "continuation_storm": continuation_storm,
     "late_continuation": late_continuation,
     "clear_end_sequence": clear_end_sequence,
+    "core_reset_window": core_reset_window,
 }
 
 
