@@ -88,7 +88,8 @@ def workload(folder, seed=11):
     streams = []
     figure_channel = 0
     align = 126
-    end_index = first_index + 100
+    quiet = 16
+    end_index = first_index + 100 + quiet
     for channel in range(16):
         stream = Stream(channel, lines[channel], rng, modulations[channel])
         if channel == figure_channel:
@@ -104,6 +105,11 @@ def workload(folder, seed=11):
                 lead = align - len(stream.symbols) - 24
                 spans(stream, rng, lead, idle=(2, 5))
                 stream.burst(6, 18)
+            else:
+                spans(stream, rng, align - len(stream.symbols), idle=(2, 5))
+            # A second piece follows directly only if no other channel has a
+            # burst waiting, so no other burst closes while the first piece runs.
+            stream.gap(quiet)
             spans(stream, rng, end_index - len(stream.symbols), idle=(2, 5))
         stream.gap(2)
         streams.append(stream)
@@ -353,8 +359,10 @@ def predictor(folder, seed=53):
         stream = Stream(channel, line, rng, modulations[channel])
         stream.gap(2 + channel)
         stream.idle(32)
-        stream.gap(2)
-        # channels 6 and 7 end with a piece short enough to be continued directly
+        # Channels 6 and 7 end with a piece short enough to be continued
+        # directly. Their bursts come later, so that no burst of another
+        # channel is waiting when their first pieces end.
+        stream.gap(2 + {6: 48, 7: 56}.get(channel, 0))
         payload = {6: 125, 7: 122}.get(channel, 140 + 4 * channel)
         stream.burst(8, payload)
         stream.gap(3)
@@ -376,6 +384,8 @@ def predictor(folder, seed=53):
     scenario.place(held, GRID_START)
 
     def discard_checks(block):
+        continued = [line.split()[2] for line in block.timeline if " continue " in line]
+        assert continued == ["ch6", "ch7"], continued
         assert block.counters["discarded"] == 1, block.counters
         assert any("discard ch12 four unfinished" in line for line in block.timeline)
         assert grid_cycle(GRID_START, 12, opener) < start
@@ -1312,14 +1322,15 @@ def cut_tail(folder, seed=131):
     # Each 200-symbol burst is sent twice with the same history and starting
     # taps, first with direct continuation and then with a second piece that
     # closes after the first piece ends. The cut falls in the preamble, after
-    # the only payload symbol of the piece, and in the payload. Every first
-    # piece closes before the engine is free, which keeps it busy.
+    # the only payload symbol of the piece, and in the payload. A piece
+    # follows directly only while no other burst waits, so each copy closes
+    # its first piece after the one before has ended its own.
     cut = 24 + 128
     preambles = {}
     for preamble, payload, direct, served, first, second, delay in (
-            (140, 60, 1, 5, 0, 1800, 2904),
-            (127, 73, 2, 6, 4000, 7000, 3104),
-            (16, 184, 3, 7, 9800, 12400, 1600)):
+            (140, 60, 1, 5, 0, 2400, 2904),
+            (127, 73, 2, 6, 8000, 11000, 3104),
+            (16, 184, 3, 7, 16000, 18600, 1600)):
         line = Line(rng, echo=[(0.12, -0.08), (0.03, 0.02)], ingress=40.0,
                     frequency=rng.uniform(-0.4, 0.4), noise=15.0)
         template = Stream(direct, line, rng, modulations[direct])
@@ -1525,6 +1536,223 @@ def held_response(folder, seed=149):
     scenario.write(MU, mu_word(13, 12, 11))
     scenario.read(MU)
     scenario.settle()
+    return scenario
+
+
+def random_taps(rng):
+    taps = [(rng.randint(-600, 600), rng.randint(-600, 600)) for _ in range(24)]
+    taps[8] = (8192 + rng.randint(-800, 800), rng.randint(-800, 800))
+    return taps
+
+
+def continuation_storm(folder, seed=163):
+    scenario = Scenario("continuation_storm", seed)
+    rng = scenario.rng
+    modulations = [channel % 3 for channel in range(16)]
+    scenario.initialise(taps={channel: random_taps(rng) for channel in range(16)})
+    scenario.write(MU, mu_word(14, 13, 12))
+    scenario.write(MODULATION, modulation_word(modulations))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ALL_ADAPT, cycle=start)
+
+    # An admissible schedule at its edge: a quarter preamble and 512-symbol
+    # spans, every channel in time-division order with the bursts starting in
+    # one frame. Continuations that overtook the round robin left channel 15
+    # waiting 35,536 cycles after the first pick, one position short.
+    lines = channel_lines(rng)
+    for channel in range(16):
+        stream = Stream(channel, lines[channel], rng, modulations[channel])
+        stream.gap(24)
+        stream.burst(128, 384)
+        stream.gap(4)
+        place_time_division(scenario, stream, start + 200, list(range(16)))
+
+    def storm_checks(block):
+        assert block.counters == {"discarded": 0, "dropped": 0, "aborted": 0, "skipped": 0}, block.counters
+        assert max(block.max_region) <= 320
+        firsts = sorted((record.picked, record.channel) for record in block.finished if record.first_piece)
+        assert [channel for _, channel in firsts] == list(range(16)), firsts
+        assert not any(" continue " in line for line in block.timeline)
+        for channel in range(16):
+            words = [word.value for word in block.words if (word.value >> 8) & 0xF == channel]
+            assert len(words) == 384 and words[-1] & (1 << 13), (channel, len(words))
+    scenario.checks.append(storm_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    for channel in range(16):
+        for index in range(12):
+            scenario.read_word(FS_BASE, 16 * channel + index)
+    return scenario
+
+
+LATE_LEADS = range(3, 7)
+LATE_PERIOD = 2400
+
+
+def late_continuation(folder, seed=167):
+    scenario = Scenario("late_continuation", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE, cycle=start)
+
+    # Channel 0 alone, unit taps. Each burst has 128 payload symbols five
+    # cycles apart, then its 129th (with last) arrives LEAD edges before the
+    # end E of the first piece's last slot, in slot 0 to 4 of its word. The
+    # engine is idle, so the piece is picked three edges after its 128th symbol.
+    line = Line(rng, noise=0.0)
+    points = []
+    base = start + 400
+    for lead in LATE_LEADS:
+        for slot in range(5):
+            stream = Stream(0, line, rng)
+            stream.gap(22 + slot)
+            stream.burst(0, 129)
+            stream.gap(3)
+            cycles = [base + 5 * n for n in range(22 + slot + 128)]
+            end = cycles[-1] + 3 + 48 + 128 * 8
+            cycles.append(end - lead)
+            cycles += [end + 20 + 6 * n for n in range(3)]
+            for (kind, first, last, value), cycle in zip(stream.symbols, cycles):
+                scenario.sample(cycle, 0, kind, value, first, last)
+            points.append((lead, slot, end))
+            base += LATE_PERIOD
+
+    def late_checks(block):
+        timeline = "\n".join(block.timeline)
+        bursts = {}
+        for word in block.words:
+            bursts.setdefault(word.burst, []).append(word)
+        assert len(bursts) == len(points)
+        for (lead, slot, end), words in zip(points, bursts.values()):
+            assert "%7d continue ch0" % end in timeline, (lead, slot, end)
+            assert len(words) == 129 and words[-1].value & (1 << 13), (lead, slot)
+            assert not any(word.value & (1 << 13) for word in words[:-1]), (lead, slot)
+            assert words[-1].sent - words[-2].sent == 8, (lead, slot)
+    scenario.checks.append(late_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    readback_taps(scenario, [0])
+    return scenario
+
+
+CLEAR_DELAYS = range(2, 14, 2)
+CLEAR_PICK_DELAYS = (0, 12, 24)
+CLEAR_PERIOD = 2400
+
+
+def clear_end_sequence(folder, seed=173):
+    scenario = Scenario("clear_end_sequence", seed)
+    rng = scenario.rng
+    scenario.initialise()
+    scenario.write(MU, mu_word(12, 11, 10))
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE | ADAPT_INGRESS, cycle=start)
+
+    # Each point: channel A sends 20 gap and 10 idle symbols, and channel B 20
+    # gap and 20 idle symbols that close so that B is picked at A's end E or
+    # up to 24 edges later (edge P). LAG_CLEAR of B starts 2 to 12 cycles after
+    # P and is taken 4 to 16 edges after it, while A's end sequence runs. The
+    # clear must wait for B's own lag addition, so B's lags and word 14 read
+    # zero, and A keeps its sums.
+    lines = channel_lines(rng)
+    points = []
+    base = start + 400
+    for pick_delay in CLEAR_PICK_DELAYS:
+        for delay in CLEAR_DELAYS:
+            number = len(points)
+            first, second = (2 * number) % 16, (2 * number + 1) % 16
+            span = Stream(first, lines[first], rng)
+            span.gap(20)
+            span.idle(10)
+            span.gap(2)
+            scenario.place(span, base, spacing=6)
+            other = Stream(second, lines[second], rng)
+            other.gap(20)
+            other.idle(20)
+            other.gap(2)
+            scenario.place(other, base + 68 + pick_delay, spacing=6)
+            scenario.write(LAG_CLEAR, 1 << second, cycle=1)
+            clear = scenario.events[-1]
+            scenario.poll(LAG_CLEAR, 1 << second, 0)
+            scenario.read_word(LAG_BASE, 16 * second, cycle=1)
+            readback = scenario.events[-2]
+            for lag in range(1, 16):
+                scenario.read_word(LAG_BASE, 16 * second + lag)
+            scenario.read_word(FS_BASE, 16 * second + 14)
+            for lag in range(16):
+                scenario.read_word(LAG_BASE, 16 * first + lag)
+            scenario.read_word(FS_BASE, 16 * first + 14)
+            points.append((first, second, base, pick_delay, delay, clear, readback))
+            base += CLEAR_PERIOD
+
+    def records_of(block, point):
+        first, second, base = point[:3]
+        found = [[r for r in block.finished if r.channel == channel and not r.burst and r.opened >= base]
+                 for channel in (first, second)]
+        return found[0][0], found[1][0]
+
+    def place_clears(block):
+        for point in points:
+            first, second, base, pick_delay, delay, clear, readback = point
+            span, other = records_of(block, point)
+            assert other.picked == span.ended + pick_delay, (span.describe(), other.describe())
+            clear.cycle = other.picked + delay
+            readback.cycle = other.ended + 160
+    scenario.probes.append(place_clears)
+
+    def clear_checks(block):
+        for point in points:
+            first, second = point[:2]
+            span, other = records_of(block, point)
+            assert other.picked == span.ended + point[3]
+            assert block.lag_ram[16 * second:16 * second + 16] == [0] * 16
+            assert block.fs_ram[16 * second + 14] & 0xFFFFFFFF == 0
+            assert any(block.lag_ram[16 * first:16 * first + 16])
+    scenario.checks.append(clear_checks)
+    scenario.settle(cycle=max(scenario.sample_cycles) + 100)
+    return scenario
+
+
+MET_OFFSETS = range(-10, 21)
+MET_LENGTHS = (1, 2, 3)
+MET_PERIOD = 240
+
+
+def core_reset_window(folder, seed=179):
+    scenario = Scenario("core_reset_window", seed)
+    scenario.initialise()
+    start = enable_cycle(scenario)
+    scenario.write(CTRL, ENABLE, cycle=start)
+
+    # Word 100 of each window holds a known value, then one low-half access
+    # starts at S (taken at the next ready edge) and core_rst_n is low for 1,
+    # 2 or 3 edges from S-10 to S+20, before the access is taken, while it
+    # crosses and after its answer. The testbench decides from its own
+    # handshakes which answers it accepts. A write is read back as old or new
+    # whole, and a read is followed by an ordinary read of the word.
+    word = 100
+    old = 0x1111222233334444
+    cycle = start + 200
+    for window_base in (FS_BASE, LAG_BASE):
+        address = window_base + 8 * word
+        for kind in ("read", "write"):
+            for length in MET_LENGTHS:
+                for offset in MET_OFFSETS:
+                    scenario.write(address + 4, old >> 32, cycle=cycle)
+                    scenario.write(address, old & 0xFFFFFFFF)
+                    access = cycle + 100
+                    if kind == "read":
+                        scenario.read_met(address, cycle=access)
+                    else:
+                        scenario.write_met(address, 0x5555AAAA, cycle=access)
+                    scenario.core_reset(access + offset, length)
+                    if kind == "read":
+                        scenario.read_word(window_base, word, cycle=access + 80)
+                    else:
+                        scenario.read_either(address, cycle=access + 80)
+                        scenario.read_either(address + 4)
+                    cycle += MET_PERIOD
+    scenario.settle(cycle=cycle)
+    scenario.read(STATUS)
     return scenario
 
 
@@ -1745,6 +1973,10 @@ RUNS = {
     "held_response": held_response,
     "core_reset_access": core_reset_access,
     "ctl_reset_access": ctl_reset_access,
+    "continuation_storm": continuation_storm,
+    "late_continuation": late_continuation,
+    "clear_end_sequence": clear_end_sequence,
+    "core_reset_window": core_reset_window,
 }
 
 
