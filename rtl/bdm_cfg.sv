@@ -108,9 +108,9 @@ module bdm_cfg (
   window_state_t write_state;
   window_state_t read_state;
 
-  // Readies and valids are cut by the synchronized reset, which falls without waiting for a clock edge.
-  // The port then makes no handshake from the moment the reset is asserted, and can take a transfer at
-  // the first edge out of it.
+  // The synchronized reset changes at a ctl_clk edge, one edge before the registers here take it.
+  // Gating with it stops every handshake from the cycle it is asserted, and the readies, which reset
+  // high, can take a transfer at the first edge out of it.
   assign axil_awready = aw_ready_reg && rst_n;
   assign axil_wready = w_ready_reg && rst_n;
   assign axil_arready = ar_ready_reg && rst_n;
@@ -161,6 +161,20 @@ module bdm_cfg (
     end
   end
 
+  // A window access is refused when any edge from its handshake on sees the core reset, also if
+  // the indication has fallen before the access leaves the holding registers. The port registers
+  // show a handshake one edge late, so the indication at that edge is kept in reset_last.
+  logic reset_last;
+  logic write_reset_met;
+  logic read_reset_met;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_last <= 1'b0;
+    else
+      reset_last <= core_in_reset;
+  end
+
   // ---------------------------------------------------------------- write path
 
   logic        write_go;
@@ -169,6 +183,8 @@ module bdm_cfg (
   logic        write_window;
   logic        write_low;
   logic        write_csr;
+  logic        write_both;
+  logic        write_reset;
   logic [1:0]  write_result;
 
   assign write_go = aw_full && w_full && !b_valid_reg && write_state == WINDOW_IDLE;
@@ -176,6 +192,8 @@ module bdm_cfg (
   assign write_window = aw_addr[12] && aw_addr[1:0] == 2'b00;
   assign write_low = !aw_addr[2];
   assign write_csr = aw_addr[12:6] == 7'd0 && aw_addr[1:0] == 2'b00 && (aw_addr[5:2] <= 4'h5 || aw_addr[5:4] == 2'b10);
+  assign write_both = (aw_taken || aw_full) && (w_taken || w_full);
+  assign write_reset = core_in_reset || (write_low && write_reset_met);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,20 +228,30 @@ module bdm_cfg (
       if (!write_strobe_ok || !(write_csr || write_window)) begin
         write_done = 1'b1;
         write_result = RESP_SLVERR;
-      end else if (write_window && core_in_reset) begin
+      end else if (write_window && write_reset) begin
         write_done = 1'b1;
         write_result = RESP_SLVERR;
       end else if (!(write_window && write_low)) begin
         write_done = 1'b1;
       end
-    end else if (write_state == WINDOW_WAIT) begin
+    end else if (write_state != WINDOW_IDLE) begin
       if (core_in_reset) begin
         write_done = 1'b1;
         write_result = RESP_SLVERR;
-      end else if (win_wr_ack) begin
+      end else if (write_state == WINDOW_WAIT && win_wr_ack) begin
         write_done = 1'b1;
       end
     end
+  end
+
+  // core reset met by a write, which is taken with the later of its AW and W
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_reset_met <= 1'b0;
+    else if (write_done)
+      write_reset_met <= 1'b0;
+    else if (write_both && (core_in_reset || (reset_last && (aw_taken || w_taken))))
+      write_reset_met <= 1'b1;
   end
 
   // window write of a low half
@@ -237,7 +265,7 @@ module bdm_cfg (
     end else begin
       case (write_state)
         WINDOW_IDLE: begin
-          if (write_go && write_strobe_ok && write_window && write_low && !core_in_reset) begin
+          if (write_go && write_strobe_ok && write_window && write_low && !write_reset) begin
             write_state <= WINDOW_ISSUE;
             win_wr_lag <= aw_addr[11];
             win_wr_addr <= aw_addr[10:3];
@@ -247,8 +275,8 @@ module bdm_cfg (
 
         // the acknowledge of the previous access must have fallen
         WINDOW_ISSUE: begin
-          if (core_in_reset) begin
-            write_state <= WINDOW_WAIT;
+          if (write_done) begin
+            write_state <= WINDOW_IDLE;
           end else if (!win_wr_ack) begin
             write_state <= WINDOW_WAIT;
             win_wr_req <= 1'b1;
@@ -348,6 +376,7 @@ module bdm_cfg (
   logic        read_go;
   logic        read_window;
   logic        read_low;
+  logic        read_reset;
   logic        read_done;
   logic [31:0] read_value;
   logic [1:0]  read_result;
@@ -356,6 +385,7 @@ module bdm_cfg (
   assign read_go = ar_full && !r_valid_reg && read_state == WINDOW_IDLE;
   assign read_window = ar_addr[12] && ar_addr[1:0] == 2'b00;
   assign read_low = !ar_addr[2];
+  assign read_reset = core_in_reset || (read_low && read_reset_met);
   assign lag_clear_busy = lag_clear_req | lag_clear_queued;
 
   always_ff @(posedge clk) begin
@@ -378,7 +408,7 @@ module bdm_cfg (
     read_result = RESP_OKAY;
     if (read_go) begin
       if (read_window) begin
-        if (core_in_reset) begin
+        if (read_reset) begin
           read_done = 1'b1;
           read_result = RESP_SLVERR;
         end else if (!read_low) begin
@@ -405,15 +435,25 @@ module bdm_cfg (
           endcase
         end
       end
-    end else if (read_state == WINDOW_WAIT) begin
+    end else if (read_state != WINDOW_IDLE) begin
       if (core_in_reset) begin
         read_done = 1'b1;
         read_result = RESP_SLVERR;
-      end else if (win_rd_ack) begin
+      end else if (read_state == WINDOW_WAIT && win_rd_ack) begin
         read_done = 1'b1;
         read_value = win_rd_data[31:0];
       end
     end
+  end
+
+  // core reset met by a read
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_reset_met <= 1'b0;
+    else if (read_done)
+      read_reset_met <= 1'b0;
+    else if (((ar_taken || ar_full) && core_in_reset) || (ar_taken && reset_last))
+      read_reset_met <= 1'b1;
   end
 
   // window read of a low half
@@ -427,7 +467,7 @@ module bdm_cfg (
     end else begin
       case (read_state)
         WINDOW_IDLE: begin
-          if (read_go && read_window && read_low && !core_in_reset) begin
+          if (read_go && read_window && read_low && !read_reset) begin
             read_state <= WINDOW_ISSUE;
             win_rd_lag <= ar_addr[11];
             win_rd_addr <= ar_addr[10:3];
@@ -435,8 +475,8 @@ module bdm_cfg (
         end
 
         WINDOW_ISSUE: begin
-          if (core_in_reset) begin
-            read_state <= WINDOW_WAIT;
+          if (read_done) begin
+            read_state <= WINDOW_IDLE;
           end else if (!win_rd_ack) begin
             read_state <= WINDOW_WAIT;
             win_rd_req <= 1'b1;
@@ -468,6 +508,31 @@ module bdm_cfg (
       r_valid_reg <= 1'b1;
       axil_rdata <= read_value;
       axil_rresp <= read_result;
+    end
+  end
+
+  // Checks wait for a reset to have acted, because the synchronized reset itself can start high in
+  // simulation. A window access that waits with its request low is never answered.
+  bit   reset_seen;
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assign in_reset = !rst_n || !reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!in_reset) begin
+      assert (win_wr_req == (write_state == WINDOW_WAIT))
+        else $error("window write waits for an acknowledge without its request");
+      assert (win_rd_req == (read_state == WINDOW_WAIT))
+        else $error("window read waits for an acknowledge without its request");
+      assert (!(write_done && b_valid_reg))
+        else $error("write answered while its response is pending");
+      assert (!(read_done && r_valid_reg))
+        else $error("read answered while its response is pending");
     end
   end
 

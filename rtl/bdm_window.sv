@@ -217,12 +217,19 @@ module bdm_window (
     end
   end
 
-  // core reset seen by the control domain
+  // Hold the indication for three edges after the reset ends, so that ctl_clk samples even a
+  // one-edge reset at two of its edges. The control side answers with SLVERR from either sighting.
+  logic [1:0] reset_tail;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       core_in_reset <= 1'b1;
-    else
-      core_in_reset <= 1'b0;
+      reset_tail <= 2'd3;
+    end else begin
+      core_in_reset <= reset_tail != 2'd0;
+      if (reset_tail != 2'd0)
+        reset_tail <= reset_tail - 2'd1;
+    end
   end
 
 endmodule
