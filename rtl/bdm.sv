@@ -159,8 +159,7 @@ module bdm #(
   logic        eng_lag_we;
   logic [7:0]  eng_lag_addr;
   logic [63:0] eng_lag_wdata;
-  logic        lag_hold;
-  logic [3:0]  lag_channel;
+  logic [15:0] lag_hold;
   logic        fs_ram_ce;
   logic        fs_ram_we;
   logic [7:0]  fs_ram_addr;
@@ -348,8 +347,7 @@ module bdm #(
     .lag_addr          (eng_lag_addr),
     .lag_wdata         (eng_lag_wdata),
     .lag_rdata         (lag_ram_rdata),
-    .lag_hold          (lag_hold),
-    .lag_channel       (lag_channel)
+    .lag_hold          (lag_hold)
   );
 
   bdm_dec_out u_dec_out (
@@ -424,7 +422,6 @@ module bdm #(
     .eng_lag_addr  (eng_lag_addr),
     .eng_lag_wdata (eng_lag_wdata),
     .lag_hold      (lag_hold),
-    .lag_channel   (lag_channel),
     .fs_ram_ce     (fs_ram_ce),
     .fs_ram_we     (fs_ram_we),
     .fs_ram_addr   (fs_ram_addr),

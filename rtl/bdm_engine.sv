@@ -61,8 +61,7 @@ module bdm_engine #(
   output logic [7:0]  lag_addr,
   output logic [63:0] lag_wdata,
   input  logic [63:0] lag_rdata,
-  output logic        lag_hold,
-  output logic [3:0]  lag_channel
+  output logic [15:0] lag_hold
 );
 
   localparam logic [1:0] IDLE = 2'd1;
@@ -709,8 +708,14 @@ module bdm_engine #(
 
   assign eng_dec_word = {2'b00, word_last, word_first, word_channel, word_mod, symbol_bits};
 
-  // lag clears wait for an idle record and its lag addition
-  assign lag_hold = (record_active && !record_burst) || (end_active && !end_burst);
-  assign lag_channel = (end_active && !end_burst) ? end_channel : record_channel;
+  // The idle record in progress and an idle end sequence can be of two channels at once, and a
+  // lag clear of either must wait for that channel's addition.
+  always_comb begin
+    lag_hold = '0;
+    if (record_active && !record_burst)
+      lag_hold[record_channel] = 1'b1;
+    if (end_active && !end_burst)
+      lag_hold[end_channel] = 1'b1;
+  end
 
 endmodule

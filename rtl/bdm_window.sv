@@ -17,8 +17,7 @@ module bdm_window (
   input  logic        eng_lag_we,
   input  logic [7:0]  eng_lag_addr,
   input  logic [63:0] eng_lag_wdata,
-  input  logic        lag_hold,
-  input  logic [3:0]  lag_channel,
+  input  logic [15:0] lag_hold,
 
   // filter-state RAM
   output logic        fs_ram_ce,
@@ -92,7 +91,7 @@ module bdm_window (
 
   always_comb begin
     for (int c = 0; c < 16; c++)
-      clear_ready[c] = lag_clear_req[c] && !lag_clear_ack[c] && !(lag_hold && lag_channel == 4'(c));
+      clear_ready[c] = lag_clear_req[c] && !lag_clear_ack[c] && !lag_hold[c];
   end
 
   always_comb begin
