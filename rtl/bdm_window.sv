@@ -17,8 +17,7 @@ module bdm_window (
   input  logic        eng_lag_we,
   input  logic [7:0]  eng_lag_addr,
   input  logic [63:0] eng_lag_wdata,
-  input  logic        lag_hold,
-  input  logic [3:0]  lag_channel,
+  input  logic [15:0] lag_hold,
 
   // filter-state RAM
   output logic        fs_ram_ce,
@@ -92,7 +91,7 @@ module bdm_window (
 
   always_comb begin
     for (int c = 0; c < 16; c++)
-      clear_ready[c] = lag_clear_req[c] && !lag_clear_ack[c] && !(lag_hold && lag_channel == 4'(c));
+      clear_ready[c] = lag_clear_req[c] && !lag_clear_ack[c] && !lag_hold[c];
   end
 
   always_comb begin
@@ -217,12 +216,19 @@ module bdm_window (
     end
   end
 
-  // core reset seen by the control domain
+  // Hold the indication for three edges after the reset ends, so that ctl_clk samples even a
+  // one-edge reset at two of its edges. The control side answers with SLVERR from either sighting.
+  logic [1:0] reset_tail;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       core_in_reset <= 1'b1;
-    else
-      core_in_reset <= 1'b0;
+      reset_tail <= 2'd3;
+    end else begin
+      core_in_reset <= reset_tail != 2'd0;
+      if (reset_tail != 2'd0)
+        reset_tail <= reset_tail - 2'd1;
+    end
   end
 
 endmodule
