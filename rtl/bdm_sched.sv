@@ -2,7 +2,8 @@
 // While the engine is free and enabled, a record is picked at every edge from the queue heads,
 // bursts first. A picked record starts its first slot 48 edges later and then runs one slot per
 // symbol, 8 edges for idle and payload symbols and 16 for preamble ones; the edge that ends the
-// last slot frees the engine, directly continues the next piece of the burst, or both ends and picks.
+// last slot frees the engine and picks, or directly continues the next piece of the burst when no
+// other channel has a burst record to pick.
 
 module bdm_sched (
   input  logic         clk,
@@ -147,9 +148,11 @@ module bdm_sched (
   logic        preempt;
   logic [30:0] next_piece;
   logic [5:0]  next_word;
+  logic        other_burst;
   logic        cont;
   logic        empty_done;
   logic        free;
+  logic        take;
   logic        pick;
   logic        pick_empty;
   logic        slot_try;
@@ -281,11 +284,20 @@ module bdm_sched (
   assign last_done = boundary && (remaining == 8'd0);
   // An idle span is cut only for a burst that can be picked at the same edge.
   assign preempt = boundary && !eng_rec[BURST] && started && (remaining != 8'd0) && any_burst && cfg_enable;
+  // A continuation would overtake every channel waiting for its turn, so it is taken only when no
+  // other channel has a burst record that can be picked here. Otherwise the piece ends and the pick
+  // cannot return to this channel, since round robin resumes after it.
+  assign other_burst = |(burst_request & ~active_here);
   assign cont = last_done && eng_rec[BURST] && !eng_rec[LAST] && !eng_rec[ABORTED] && cfg_enable
-             && next_piece[BURST] && !next_piece[FIRST] && !next_piece[EMPTY];
+             && next_piece[BURST] && !next_piece[FIRST] && !next_piece[EMPTY] && !other_burst;
   assign empty_done = busy && empty_run && (timer == 6'd1);
   assign free = !busy || (last_done && !cont) || preempt || empty_done;
   assign pick = free && cfg_enable && any_request;
+
+  // At a continuation the round robin grants the continuing channel, whose next piece is then the
+  // only burst record to pick. The record registers load the picked record on either, which keeps
+  // cont off their data path.
+  assign take = (!busy || last_done || preempt || empty_done) && cfg_enable && any_request;
   assign pick_empty = pick && picked[EMPTY];
 
   // slot start and its credits
@@ -306,7 +318,7 @@ module bdm_sched (
   assign take_empty = empty_stage[0];
 
   for (genvar c = 0; c < 16; c++) begin : g_pop
-    assign pop[c] = (pick && grant[c]) || (cont && (current_channel == 4'(c)));
+    assign pop[c] = take && grant[c];
   end
 
   // sequencer
@@ -377,19 +389,21 @@ module bdm_sched (
       eng_adapt_eq <= 1'b0;
       eng_adapt_pred <= 1'b0;
       eng_first_pending <= 1'b0;
-    end else if (pick && !picked[EMPTY]) begin
-      eng_rec <= picked[29:0];
-      eng_mod <= picked_mod;
-      eng_mu_a <= cfg_mu_a;
-      eng_mu_w <= cfg_mu_w;
-      eng_mu_b <= cfg_mu_b;
-      eng_adapt_ingress <= cfg_adapt_ingress;
-      eng_adapt_eq <= cfg_adapt_eq;
-      eng_adapt_pred <= cfg_adapt_pred;
-      eng_first_pending <= picked[FIRST] || !picked_sent;
-    end else if (cont) begin
-      eng_rec <= next_piece[29:0];
-      eng_first_pending <= !current_sent;
+    end else begin
+      if (take && !picked[EMPTY]) begin
+        eng_rec <= picked[29:0];
+        eng_first_pending <= picked[FIRST] || !picked_sent;
+      end
+      // a continued piece keeps the configuration of the first
+      if (pick && !picked[EMPTY]) begin
+        eng_mod <= picked_mod;
+        eng_mu_a <= cfg_mu_a;
+        eng_mu_w <= cfg_mu_w;
+        eng_mu_b <= cfg_mu_b;
+        eng_adapt_ingress <= cfg_adapt_ingress;
+        eng_adapt_eq <= cfg_adapt_eq;
+        eng_adapt_pred <= cfg_adapt_pred;
+      end
     end
   end
   assign rd_rec = eng_rec;
@@ -567,6 +581,8 @@ module bdm_sched (
         else $error("three words on one edge");
       assert (!(pick && cont))
         else $error("pick and continuation on one edge");
+      assert (!cont || (take && (grant == active_here)))
+        else $error("continuation not granted to its own channel");
       assert (!(pick && (grant == 16'd0)))
         else $error("pick without a grant");
       assert (!(slot_go && free && !cont))
