@@ -85,6 +85,10 @@ module bdm #(
   logic [1:0]   wr_ram;
   logic [7:0]   wr_addr;
   logic [127:0] wr_data;
+  logic         ahead_req;
+  logic [1:0]   ahead_ram;
+  logic [7:0]   ahead_addr;
+  logic [127:0] ahead_data;
   logic         rd_req;
   logic [1:0]   rd_ram;
   logic [7:0]   rd_addr;
@@ -102,6 +106,8 @@ module bdm #(
   logic [29:0]  push_rec_b;
   logic [5:0]   push_word_a;
   logic [5:0]   push_word_b;
+  logic         push_kind_a;
+  logic         push_kind_b;
   logic         push_limit;
   logic         unf_active;
   logic [3:0]   unf_channel;
@@ -203,12 +209,18 @@ module bdm #(
     .wr_ram        (wr_ram),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
+    .ahead_req     (ahead_req),
+    .ahead_ram     (ahead_ram),
+    .ahead_addr    (ahead_addr),
+    .ahead_data    (ahead_data),
     .push_valid    (push_valid),
     .push_hold     (push_hold),
     .push_rec_a    (push_rec_a),
     .push_rec_b    (push_rec_b),
     .push_word_a   (push_word_a),
     .push_word_b   (push_word_b),
+    .push_kind_a   (push_kind_a),
+    .push_kind_b   (push_kind_b),
     .push_limit    (push_limit),
     .unf_active    (unf_active),
     .unf_channel   (unf_channel),
@@ -236,6 +248,8 @@ module bdm #(
     .push_rec_b        (push_rec_b),
     .push_word_a       (push_word_a),
     .push_word_b       (push_word_b),
+    .push_kind_a       (push_kind_a),
+    .push_kind_b       (push_kind_b),
     .push_limit        (push_limit),
     .unf_active        (unf_active),
     .unf_channel       (unf_channel),
@@ -301,6 +315,10 @@ module bdm #(
     .wr_ram     (wr_ram),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
+    .ahead_req  (ahead_req),
+    .ahead_ram  (ahead_ram),
+    .ahead_addr (ahead_addr),
+    .ahead_data (ahead_data),
     .hist_valid (hist_valid),
     .hist_index (hist_index),
     .hist_data  (hist_data),

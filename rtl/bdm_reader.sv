@@ -26,6 +26,12 @@ module bdm_reader (
   input  logic [7:0]   wr_addr,
   input  logic [127:0] wr_data,
 
+  // the write the writer registers at this edge
+  input  logic         ahead_req,
+  input  logic [1:0]   ahead_ram,
+  input  logic [7:0]   ahead_addr,
+  input  logic [127:0] ahead_data,
+
   // history
   output logic         hist_valid,
   output logic [4:0]   hist_index,
@@ -71,6 +77,7 @@ module bdm_reader (
   // writer copies
   logic         snoop_hit_ram;
   logic [1:0]   snooped;
+  logic         ahead_hit;
 
   // position
   logic [2:0]   slot;
@@ -204,7 +211,17 @@ module bdm_reader (
   assign next_slot = !advance ? slot : (step_word ? 3'd0 : slot + 3'd1);
   assign next_available = buffer_valid[next_buffer] || returning[next_buffer];
   assign next_data = buffer_valid[next_buffer] ? buffer_data[next_buffer] : return_data;
-  assign next_symbol = symbol_of(next_data[124:0], next_slot);
+
+  // The symbol in hand comes from the newest copy of its word: the write registered at this edge,
+  // then the one registered at the last edge (the buffer copies it only now), then the buffer. A
+  // piece closed at E-4 or E-3 therefore holds its own first symbol at E, in time for the engine to
+  // load it for a continued first slot at E+1. Only the selected slot is built from each copy.
+  assign ahead_hit = ahead_req && ahead_ram == rd_ram && ahead_addr[7:6] == rd_addr[7:6]
+                  && ahead_addr[5:0] == buffer_word[next_buffer]
+                  && (buffer_valid[next_buffer] || buffer_pending[next_buffer]);
+  assign next_symbol = ahead_hit ? symbol_of(ahead_data[124:0], next_slot)
+                     : (snooped[next_buffer] ? symbol_of(wr_data[124:0], next_slot)
+                     : symbol_of(next_data[124:0], next_slot));
   assign head_symbol = symbol_of(head_data[124:0], slot);
 
   // word buffers

@@ -17,6 +17,8 @@ module bdm_sched (
   input  logic [29:0]  push_rec_b,
   input  logic [5:0]   push_word_a,
   input  logic [5:0]   push_word_b,
+  input  logic         push_kind_a,
+  input  logic         push_kind_b,
   input  logic         push_limit,
 
   // unfinished records for the writer's protected region
@@ -104,15 +106,15 @@ module bdm_sched (
   localparam logic [3:0] CREDITS = 4'd8;
 
   // queues
-  logic [32:0] push_body_a;
-  logic [32:0] push_body_b;
+  logic [33:0] push_body_a;
+  logic [33:0] push_body_b;
   logic [15:0] push_here;
   logic [15:0] limit_here;
   logic [15:0] limit_alone;
   logic [15:0] active_here;
   logic [15:0] pop;
   logic [2:0]  count [16];
-  logic [32:0] head_body [16];
+  logic [33:0] head_body [16];
   logic [30:0] head [16];
   logic [15:0] held;
   logic [1:0]  removed [16];
@@ -148,6 +150,7 @@ module bdm_sched (
   logic        preempt;
   logic [30:0] next_piece;
   logic [5:0]  next_word;
+  logic        next_kind;
   logic        other_burst;
   logic        cont;
   logic        empty_done;
@@ -159,6 +162,7 @@ module bdm_sched (
   logic [7:0]  try_length;
   logic        try_aborted;
   logic        try_idle;
+  logic        try_kind;
   logic        try_payload;
   logic        try_last;
   logic [1:0]  need;
@@ -191,9 +195,9 @@ module bdm_sched (
   logic [5:0]  skip_add;
   logic [16:0] skip_next;
 
-  // queue record bodies carry a length-0 flag and the start word on top
-  assign push_body_a = {push_word_a, (push_rec_a[LENGTH +: 8] == 8'd0), push_rec_a[29:4]};
-  assign push_body_b = {push_word_b, (push_rec_b[LENGTH +: 8] == 8'd0), push_rec_b[29:4]};
+  // queue record bodies carry a length-0 flag, the start word and the first symbol's kind bit on top
+  assign push_body_a = {push_kind_a, push_word_a, (push_rec_a[LENGTH +: 8] == 8'd0), push_rec_a[29:4]};
+  assign push_body_b = {push_kind_b, push_word_b, (push_rec_b[LENGTH +: 8] == 8'd0), push_rec_b[29:4]};
 
   for (genvar c = 0; c < 16; c++) begin : g_queue
     assign push_here[c] = (push_valid != 2'b00) && (push_rec_a[3:0] == 4'(c));
@@ -268,11 +272,13 @@ module bdm_sched (
   always_comb begin
     next_piece = '0;
     next_word = '0;
+    next_kind = 1'b0;
     current_sent = 1'b0;
     for (int c = 0; c < 16; c++) begin
       if (current_channel == 4'(c)) begin
         next_piece = nonempty[c] ? head[c] : '0;
         next_word = head_body[c][32:27];
+        next_kind = head_body[c][33];
         current_sent = sent[c];
       end
     end
@@ -300,20 +306,24 @@ module bdm_sched (
   assign take = (!busy || last_done || preempt || empty_done) && cfg_enable && any_request;
   assign pick_empty = pick && picked[EMPTY];
 
-  // slot start and its credits
+  // Slot start and its credits. At the edge that ends a piece only a continued first slot can
+  // start, so the slot fields select on last_done, which settles well before cont.
   assign slot_try = (boundary && (remaining != 8'd0) && !preempt) || cont;
-  assign try_length = cont ? next_piece[LENGTH +: 8] : remaining;
+  assign try_length = last_done ? next_piece[LENGTH +: 8] : remaining;
   assign next_length_less = next_piece[LENGTH +: 8] - 8'd1;
-  assign try_aborted = cont ? next_piece[ABORTED] : eng_rec[ABORTED];
-  assign try_idle = !cont && !eng_rec[BURST];
-  assign try_payload = !try_idle && sym_kind;
+  assign try_aborted = last_done ? next_piece[ABORTED] : eng_rec[ABORTED];
+  assign try_idle = !last_done && !eng_rec[BURST];
+  // A piece closed at E-3 reaches the reader's symbol register only at E, too late for a slot that
+  // starts at E, so a continued first slot takes its kind from the record.
+  assign try_kind = last_done ? next_kind : sym_kind;
+  assign try_payload = !try_idle && try_kind;
   assign try_last = try_length == 8'd1;
   assign need = (try_aborted && try_last) ? 2'd2 : {1'b0, try_payload};
   assign available = {1'b0, credits} + {4'd0, out_xfer};
   assign available_1 = (credits != 4'd0) || out_xfer;
   assign available_2 = (credits > 4'd1) || ((credits == 4'd1) && out_xfer);
   assign slot_go = slot_try && ((need == 2'd0) || ((need == 2'd1) && available_1) || ((need == 2'd2) && available_2));
-  assign slot_length = (try_idle || sym_kind) ? SHORT_SLOT : LONG_SLOT;
+  assign slot_length = (try_idle || try_kind) ? SHORT_SLOT : LONG_SLOT;
   assign take_slot = slot_go ? ({1'b0, try_payload} + {1'b0, try_aborted && try_last}) : 2'd0;
   assign take_empty = empty_stage[0];
 
@@ -423,7 +433,7 @@ module bdm_sched (
       eng_end <= (last_done && !cont) || preempt;
       eng_slot <= slot_go;
       if (slot_go) begin
-        eng_slot_kind <= try_idle ? 2'd1 : (sym_kind ? 2'd3 : 2'd2);
+        eng_slot_kind <= try_idle ? 2'd1 : (try_kind ? 2'd3 : 2'd2);
         eng_slot_last <= try_last;
       end
     end
@@ -583,6 +593,8 @@ module bdm_sched (
         else $error("pick and continuation on one edge");
       assert (!cont || (take && (grant == active_here)))
         else $error("continuation not granted to its own channel");
+      assert (!(eng_cont && eng_slot) || ((eng_slot_kind == 2'd3) == sym_kind))
+        else $error("first slot of a continuation of another kind than the reader's symbol");
       assert (!(pick && (grant == 16'd0)))
         else $error("pick without a grant");
       assert (!(slot_go && free && !cont))

@@ -15,8 +15,8 @@ module bdm_sched_queue (
   input  logic        push_here,
   input  logic [1:0]  push_valid,
   input  logic [1:0]  push_hold,
-  input  logic [32:0] push_rec_a,
-  input  logic [32:0] push_rec_b,
+  input  logic [33:0] push_rec_a,
+  input  logic [33:0] push_rec_b,
   input  logic        limit_here,
 
   // the record in progress is of this channel
@@ -28,26 +28,26 @@ module bdm_sched_queue (
   // view of the queue after this edge
   output logic [2:0]  count,
   output logic        nonempty,
-  output logic [32:0] head,
+  output logic [33:0] head,
   output logic        held,
   output logic [1:0]  removed,
   output logic        idle,
   output logic [5:0]  idle_word
 );
 
-  // record body bits, the start word above the length-0 flag
+  // record body bits, the first symbol's kind bit and the start word above the length-0 flag
   localparam int unsigned BURST = 17;
   localparam int unsigned EMPTY = 26;
 
-  logic [32:0] entry [4];
+  logic [33:0] entry [4];
   logic [2:0]  stored;
   logic        popped;
-  logic [32:0] kept [4];
+  logic [33:0] kept [4];
   logic [2:0]  kept_count;
   logic        held_stored;
-  logic [32:0] held_rec;
+  logic [33:0] held_rec;
 
-  logic [32:0] tail;
+  logic [33:0] tail;
   logic        tail_idle;
   logic        take_a;
   logic        take_b;
@@ -56,9 +56,9 @@ module bdm_sched_queue (
   logic        take_second;
   logic        remove_tail;
   logic        remove_a;
-  logic [32:0] first_rec;
+  logic [33:0] first_rec;
   logic [2:0]  base;
-  logic [32:0] view [4];
+  logic [33:0] view [4];
   logic [2:0]  view_count;
   logic        hold_a;
   logic        hold_b;

@@ -23,6 +23,12 @@ module bdm_writer (
   output logic [7:0]   wr_addr,
   output logic [127:0] wr_data,
 
+  // write registered at the next edge
+  output logic         ahead_req,
+  output logic [1:0]   ahead_ram,
+  output logic [7:0]   ahead_addr,
+  output logic [127:0] ahead_data,
+
   // records into the scheduler's queues, both of one channel, a before b
   output logic [1:0]   push_valid,
   output logic [1:0]   push_hold,
@@ -30,6 +36,8 @@ module bdm_writer (
   output logic [29:0]  push_rec_b,
   output logic [5:0]   push_word_a,
   output logic [5:0]   push_word_b,
+  output logic         push_kind_a,
+  output logic         push_kind_b,
   output logic         push_limit,
 
   // unfinished records held by the scheduler
@@ -87,6 +95,7 @@ module bdm_writer (
   logic [8:0]  piece_start [16];
   logic [4:0]  piece_history [16];
   logic [5:0]  piece_word [16];
+  logic        piece_kind [16];
   logic [8:0]  wp [16];
   logic [5:0]  wp_word [16];
   logic [2:0]  wp_slot [16];
@@ -132,6 +141,7 @@ module bdm_writer (
   logic [8:0]  s_start;
   logic [4:0]  s_history;
   logic [5:0]  s_piece_word;
+  logic        s_piece_kind;
   logic [8:0]  s_wp;
   logic [5:0]  s_word;
   logic [2:0]  s_slot;
@@ -195,6 +205,7 @@ module bdm_writer (
   logic [8:0]  n_start;
   logic [4:0]  n_history;
   logic [5:0]  n_piece_word;
+  logic        n_piece_kind;
   logic [8:0]  n_wp;
   logic [5:0]  n_word;
   logic [2:0]  n_slot;
@@ -312,6 +323,7 @@ module bdm_writer (
   assign s_start = piece_start[sym_channel];
   assign s_history = piece_history[sym_channel];
   assign s_piece_word = piece_word[sym_channel];
+  assign s_piece_kind = piece_kind[sym_channel];
   assign s_wp = wp[sym_channel];
   assign s_word = wp_word[sym_channel];
   assign s_slot = wp_slot[sym_channel];
@@ -415,12 +427,14 @@ module bdm_writer (
     n_first = s_first;
     n_start = s_start;
     n_piece_word = s_piece_word;
+    n_piece_kind = s_piece_kind;
     n_history = s_history;
 
     if (sym_opener) begin
       n_first = 1'b1;
       n_start = s_wp;
       n_piece_word = s_word;
+      n_piece_kind = sym_kind_bit;
       n_history = opener_history;
       n_length = 8'd1;
       if (sym_last) begin
@@ -447,6 +461,7 @@ module bdm_writer (
       if (s_length == 8'd0) begin
         n_start = s_wp;
         n_piece_word = s_word;
+        n_piece_kind = sym_kind_bit;
         n_history = member_history;
       end
       n_length = member_length;
@@ -494,6 +509,7 @@ module bdm_writer (
         first_piece[c] <= 1'b0;
         piece_start[c] <= '0;
         piece_word[c] <= '0;
+        piece_kind[c] <= 1'b0;
         piece_history[c] <= '0;
         wp[c] <= '0;
         wp_word[c] <= '0;
@@ -507,6 +523,7 @@ module bdm_writer (
       first_piece[sym_channel] <= n_first;
       piece_start[sym_channel] <= n_start;
       piece_word[sym_channel] <= n_piece_word;
+      piece_kind[sym_channel] <= n_piece_kind;
       piece_history[sym_channel] <= n_history;
       wp[sym_channel] <= n_wp;
       wp_word[sym_channel] <= n_word;
@@ -542,6 +559,8 @@ module bdm_writer (
       push_rec_b <= '0;
       push_word_a <= '0;
       push_word_b <= '0;
+      push_kind_a <= 1'b0;
+      push_kind_b <= 1'b0;
       push_limit <= 1'b0;
     end else begin
       push_valid <= {a2 || b2_queue || b2_hold, a1 || b1_queue || b1_hold};
@@ -550,6 +569,9 @@ module bdm_writer (
       push_rec_b <= rec_b;
       push_word_a <= ((member_close && (s_length == 8'd0)) || !a1) ? s_word : s_piece_word;
       push_word_b <= s_word;
+      // kind bit of each record's first symbol, which decides the first slot of a continuation
+      push_kind_a <= ((member_close && (s_length == 8'd0)) || !a1) ? sym_kind_bit : s_piece_kind;
+      push_kind_b <= sym_kind_bit;
       push_limit <= limit_reached;
     end
   end
@@ -578,21 +600,25 @@ module bdm_writer (
   end
 
   bdm_writer_pack u_pack (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .store    (pack_store),
-    .write    (pack_write),
-    .fresh    (pack_fresh),
-    .channel  (pack_channel),
-    .slot     (pack_slot),
-    .word     (pack_word),
-    .value    (pack_value),
-    .kind_bit (pack_kind_bit),
-    .wr_req   (wr_req),
-    .wr_ram   (wr_ram),
-    .wr_addr  (wr_addr),
-    .wr_data  (wr_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .store      (pack_store),
+    .write      (pack_write),
+    .fresh      (pack_fresh),
+    .channel    (pack_channel),
+    .slot       (pack_slot),
+    .word       (pack_word),
+    .value      (pack_value),
+    .kind_bit   (pack_kind_bit),
+    .wr_req     (wr_req),
+    .wr_ram     (wr_ram),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .ahead_req  (ahead_req),
+    .ahead_ram  (ahead_ram),
+    .ahead_addr (ahead_addr),
+    .ahead_data (ahead_data)
   );
 
   // counters, 16 bits saturating, one edge behind the judgement

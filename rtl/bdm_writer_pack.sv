@@ -19,7 +19,13 @@ module bdm_writer_pack (
   output logic         wr_req,
   output logic [1:0]   wr_ram,
   output logic [7:0]   wr_addr,
-  output logic [127:0] wr_data
+  output logic [127:0] wr_data,
+
+  // the same write one edge ahead, for the reader
+  output logic         ahead_req,
+  output logic [1:0]   ahead_ram,
+  output logic [7:0]   ahead_addr,
+  output logic [127:0] ahead_data
 );
 
   logic [24:0]  held [64];
@@ -72,6 +78,11 @@ module bdm_writer_pack (
       end
     end
   end
+
+  assign ahead_req = write;
+  assign ahead_ram = channel[3:2];
+  assign ahead_addr = {channel[1:0], word};
+  assign ahead_data = data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
