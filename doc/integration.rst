@@ -70,9 +70,9 @@ Each SRAM is clocked through its own clock gate, which sits at the SRAM's clock 
 levels above the nearest register leaf. The SRAMs therefore see their clock about 73 ps before the
 mean register at SS (59 ps in release 1.1), which gives the SRAM inputs their hold without hold
 buffers. The SRAM figures are estimates because the SRAMs' clock pin loads come from their
-typical-only views. Without derates, ``make check-insertion`` on the sign-off parasitics of the
-same layout gives at most 307.5 ps on ``core_clk`` and 284.4 ps on ``ctl_clk``, within the 350 ps
-limit (run `cells_power_1.2 <../runs/cells_power_1.2.rst>`_).
+typical-only views. ``make check-insertion`` reads the functional constraints, so its figures carry
+their 5% late derate. On the sign-off parasitics of the same layout it gives at most 307.5 ps on
+``core_clk`` and 284.4 ps on ``ctl_clk``, within the 350 ps limit (run `cells_power_1.2 <../runs/cells_power_1.2.rst>`_).
 
 Port timing
 -----------

@@ -153,7 +153,8 @@ interleave in the order the engine processes their spans.
    * - 5..0
      - symbol bits (see the slicer table in :doc:`specification`)
    * - 7..6
-     - modulation: 0 QPSK, 1 16-QAM, 2 64-QAM (3 is sliced as 64-QAM)
+     - the channel's ``MODULATION`` value as sampled at the pick: 0 QPSK,
+       1 16-QAM, 2 64-QAM, 3 (sliced as 64-QAM)
    * - 11..8
      - channel
    * - 12
@@ -182,8 +183,9 @@ write must set all four ``axil_wstrb`` bits, and a write with a strobe low is
 ignored and answered SLVERR. An address outside the map reads zero and answers
 SLVERR, as does an address that is not a multiple of four. A write to a
 read-only register is ignored and answered OKAY. Registers and window halves are
-32 bits. Each of AW, W and AR is registered at the port, and its ready is high
-at most every second ``ctl_clk`` cycle. ``axil_bready`` and ``axil_rready``
+32 bits. Bits to which the address map gives no field read as zero, and writes
+to them are ignored. Each of AW, W and AR is registered at the port, and its
+ready is high at most every second ``ctl_clk`` cycle. ``axil_bready`` and ``axil_rready``
 drive only the enables of the response registers.
 
 .. list-table:: Address map
@@ -225,7 +227,8 @@ drive only the enables of the response registers.
      - ``STATUS``
      - R
      - 1
-     - bit 0 core domain in reset, bit 1 engine busy, bit 2 some record waiting
+     - bit 0 core reset indication (the core domain in reset, and three
+       ``core_clk`` cycles after), bit 1 engine busy, bit 2 some record waiting
    * - 0x020
      - ``DISCARDED``
      - R
@@ -258,7 +261,7 @@ drive only the enables of the response registers.
      - word *w* at ``0x1800 + 8*w``, low half at +0 and high half at +4
 
 The counters and ``STATUS`` bits 1 and 2 live in the core domain. They read
-zero while the core domain is in reset.
+zero while the core reset indication is high.
 
 RAM windows
 ^^^^^^^^^^^
@@ -293,7 +296,8 @@ first and writes it high half first.
      - 0
 
 Taps 0 to 23 are ``a1`` .. ``a8``, ``w0`` .. ``w11`` and ``b1`` .. ``b4``. Words
-12, 13 and 15 are the engine's saved burst state. Lag word ``16c + k`` holds lag
+12, 13 and 15 are the engine's saved burst state. The engine writes zero into
+the bits for which the table names no field. Lag word ``16c + k`` holds lag
 *k* of channel *c*, I in bits 31..0 and Q in bits 63..32.
 
 The RAMs are not cleared by a reset. Firmware writes the taps of every channel,
@@ -314,24 +318,43 @@ Where requests meet
      - The RAM is written, and the engine's write-back at the end of the record
        overwrites it. Firmware changes taps only for channels with no unfinished
        record.
-   * - ``LAG_CLEAR`` for a channel whose idle span is in progress
+   * - ``LAG_CLEAR`` for a channel whose idle span is in progress or in its end
+       sequence (its lag words are written up to *E*\ +38, word 14 later when
+       a start sequence holds the filter-state port)
      - The clear is applied after that span's lag addition, never between its
-       words. Otherwise it is applied in free RAM cycles at once.
-   * - window read, window write and ``LAG_CLEAR`` waiting together
-     - The window serves one at a time: the write, then the read, then the
-       clear. A clear that has started finishes even if the engine's lag
-       addition for that channel becomes due, because that addition comes at
-       least 56 cycles later.
+       words. Otherwise it is applied in free RAM cycles at once. The span in
+       progress of one channel and the end sequence of another hold both
+       channels.
+   * - window write to a lag word or word 14 of a channel whose lag addition is
+       running
+     - A write that lands between the addition's read and write of that word is
+       overwritten by the addition.
+   * - window read, window write and ``LAG_CLEAR`` outstanding together
+     - The window serves one RAM job at a time. A read sees every window write
+       whose response came before the read's AR transfer, and every
+       ``LAG_CLEAR`` whose bit read 0 before that transfer. The order of
+       requests outstanding at the same time is otherwise not fixed. A clear
+       that has started finishes even if the engine's lag addition for that
+       channel becomes due, because that addition comes at least 56 cycles
+       later.
    * - writer and reader on one sample RAM
      - The reader goes first. The write waits in a two-entry holding stage of
        that RAM and goes in at the next free cycle, and a read of a word that is
        still held returns the held data. No slot is ever stalled.
    * - write to ``CTRL``, ``MU`` or ``MODULATION`` while the engine runs
      - The engine samples them when it picks a record, so the record in
-       progress keeps the values it started with.
+       progress keeps the values it started with. A write is in force for the
+       picks after the edge at which its response is given.
    * - window access while the core domain is in reset
-     - Answered SLVERR, reads return zero, the RAM is not touched, and a
-       high-half write is not kept.
+     - The control domain sees the core reset indication at every ``ctl_clk``
+       edge from the one after the core domain enters reset to the fourth
+       ``core_clk`` edge after its last edge in reset. A low-half access whose last
+       transfer (AR, or the later of AW and W) is taken at such an edge, or
+       that is unanswered at one, is answered SLVERR, a read returns zero and
+       the RAM is not touched. A high-half access is refused likewise when the
+       edge that serves it sees the indication, and a refused high-half write
+       is not kept. A refused access leaves both kept halves as they were.
+       Accesses taken later are served normally.
 
 Resets
 ------
@@ -371,9 +394,15 @@ been read. Firmware that was writing a word when the control domain was reset
 therefore writes both halves again.
 
 A core reset that comes while a window access is under way, before it is
-answered, makes the answer SLVERR, as for an access made during the reset. A
-write answered so may still have been carried out, whole, because it can reach
-the RAM at the edge at which the core domain enters reset. Firmware therefore
-writes the word again after any SLVERR from a window. The engine's own RAM
-writes that a core reset cuts are described under clocks and resets in
-:doc:`specification`.
+answered, makes the answer SLVERR, as for an access made during the reset,
+however short the reset. Only a response given at the edge at which the core
+domain enters reset, or earlier, is OKAY. A write answered SLVERR may still have
+been carried out, whole, because it can reach the RAM at the edge at which the
+core domain enters reset. Firmware therefore writes the word again after any
+SLVERR from a window. The engine's own RAM writes that a core reset cuts are
+described under clocks and resets in :doc:`specification`.
+
+A core reset leaves a ``LAG_CLEAR`` request standing, so a clear that the reset
+cuts is made again, whole, after the reset, and its bit reads 1 until then. A
+control reset drops a clear that has not yet started in the core domain, and a
+clear that has started there finishes.

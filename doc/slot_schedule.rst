@@ -370,10 +370,11 @@ write-back holds the taps that its last symbol used. The write-back takes the
 filter-state cycles that the start sequence leaves free, since the start
 sequence has priority on that port. Word 14 of an idle record is read first
 and written with ``min(count + symbols, 2^32 - 1)`` in its low half. An idle
-record that ends before its first slot adds nothing to the lags. ``lag_hold``
-is high while an idle record is in progress and until its end sequence is done.
-It names one channel, the one in its end sequence if there is one, otherwise
-the record in progress.
+record that ends before its first slot adds nothing to the lags. The clear
+hold names two channels at once: that of the idle record in progress, and that
+of the idle record whose end sequence runs, until that sequence has written
+its last word. A ``LAG_CLEAR`` of either channel waits, so it lands after that
+span's lag addition.
 
 Register-file size
 ------------------

@@ -54,7 +54,8 @@ Units
        onto the filter-state and lag RAMs
    * - Reset synchronizers
      - ``u_core_rst_sync``, ``u_ctl_rst_sync``
-     - Two-flop synchronizers, asynchronous assert and synchronous release
+     - Two-flop synchronizers that sample the port on the clock for assertion
+       and release alike, with no asynchronous clear
 
 Number formats
 --------------
@@ -90,7 +91,8 @@ A span is a run of symbols of one channel that the engine processes as a unit.
 A *burst* is opened by a symbol of kind preamble or payload with ``first`` set
 and ends with the symbol that has ``last`` set. Its preamble symbols come before
 its payload symbols. An *idle span* is opened by an idle symbol with ``first``
-set and ends with the idle symbol that has ``last`` set. Gap symbols, and
+set and ends with the next symbol of the span that has ``last`` set, whatever
+its kind. Gap symbols, and
 symbols that arrive while no span is open, are stored as history only.
 
 The writer cuts spans into *pieces* of at most 128 symbols. The 128th symbol of
@@ -250,8 +252,8 @@ closed as aborted in the same way, with no symbol discarded.
 
 After the engine processes an aborted record it sends one more decision word
 with ``aborted`` and ``last`` set (and ``first`` set if the burst had sent no
-word yet), symbol bits zero. A burst with no payload symbol sends no decision
-word unless it is aborted.
+word yet), symbol bits zero, and the modulation sampled for that record. A
+burst with no payload symbol sends no decision word unless it is aborted.
 
 **Bursts across a core reset.** A core reset loses the buffered symbols, the
 records and the per-channel word-sent flags, so a burst whose words had started
@@ -277,7 +279,8 @@ leave open.
 * A gap symbol with ``first`` set is a plain gap. A symbol that is neither a gap
   nor a ``first`` symbol belongs to the open burst, and its stored kind bit
   decides between preamble and payload. An idle ``last`` symbol that is
-  discarded still closes its idle span.
+  discarded still closes its idle span. Any other discarded symbol of an open
+  idle span leaves the span open.
 * A discarded idle opener opens no span, and the idle symbols after it are
   history only.
 * A length-0 record takes the write pointer as its start and the written-symbol
@@ -297,8 +300,10 @@ leave open.
   ``DISCARDED``.
 * The word written at a piece close is written only if it holds a symbol of the
   closed piece.
-* ``DISCARDED``, ``DROPPED`` and ``ABORTED`` follow the judgement by two edges,
-  ``SKIPPED`` its event by three edges, and ``STATUS`` the engine by one.
+* ``DISCARDED``, ``DROPPED`` and ``ABORTED`` count a symbol that arrives at edge
+  *k* from edge *k*\ +3 (the writer registers the increment at *k*\ +2 and the
+  count at *k*\ +3). ``SKIPPED`` follows its event by three edges, and
+  ``STATUS`` the engine by one.
 
 Scheduler and engine timing
 ---------------------------
@@ -312,8 +317,8 @@ symbol arriving at edge *k* is also available from edge *k*\ +3.
 The engine is *free* or *busy*. While it is free and ``ENABLE`` is set, the
 scheduler picks at every edge, in this order of preference:
 
-1. A burst record at the head of a channel's queue, or a held aborted record,
-   taking channels in round-robin order starting after the channel picked last.
+1. A burst record at the head of a channel's queue, taking channels in
+   round-robin order starting after the channel picked last.
 2. Otherwise an idle record, in the same round-robin order.
 
 A record picked at edge *t* starts its first slot at edge *t*\ +48. A slot lasts
@@ -325,10 +330,21 @@ next (tap load, history prefill and whitening).
 The engine samples ``MODULATION``, ``MU`` and the adaptation enables of
 ``CTRL`` when it picks a record and holds them for that record.
 
-**Direct continuation.** When the last slot of a burst piece ends at edge *E*
-and the next piece of the same burst is already available at edge *E*, that
-piece starts its first slot at edge *E* with no span change. Its taps, delay
-lines and pending tap updates carry over as if it were the same piece.
+**Direct continuation.** When the last slot of a burst piece ends at edge *E*,
+the next piece of the same burst is already available at edge *E*, and no burst
+record of another channel can be picked at *E*, that piece starts its first slot
+at edge *E* with no span change. Its taps and delay lines carry over as if it
+were the same piece, and its first slot takes the kind and value of its own
+first symbol. A continuation writes nothing back: the words are written when a
+piece ends without one. When a burst record of another channel can be picked at
+*E*, the piece ends as if no next piece were queued, the scheduler picks at *E*
+in round-robin order, and the next piece waits in its queue for its channel's
+turn. A continuation therefore happens only where round robin would pick the
+same channel again, and it never makes another channel wait longer. For
+example, when the first piece of a long burst of channel 3 ends while channel 9
+has a burst record waiting, channel 9 is picked at *E*, and channel 3's second
+piece waits for its turn. The cut at 128 symbols (below)
+makes the decisions the same either way.
 
 **Idle preemption.** At each slot boundary *S* inside an idle span, if any burst
 record is waiting, the idle span ends there (*E* = *S*). Its unprocessed
@@ -431,12 +447,13 @@ For every symbol of an idle span or a burst::
 Idle spans
 ^^^^^^^^^^
 
-For each idle symbol, when ``ADAPT_INGRESS`` is set::
+For each idle symbol the lag bank adds ``x[n] * conj(x[n-k])`` to lag *k* for
+k = 0..15, in 32-bit registers, and when ``ADAPT_INGRESS`` is set the ingress
+taps are updated::
 
    a_k += (u[n] * conj(x[n-k])) >> mu_a      k = 1..8, then sat16
 
-and the lag bank adds ``x[n] * conj(x[n-k])`` to lag *k* for k = 0..15, in
-32-bit registers. When the span ends, each lag word of the channel becomes
+When the span ends, each lag word of the channel becomes
 ``sat32(lag word + bank)`` for I and Q, and the channel's idle count (word 14)
 grows by the number of symbols processed, saturating at 2^32-1. The bank holds
 up to 128 symbols of 2^23, so it never wraps.
@@ -581,7 +598,10 @@ so the engine keeps up while preamble symbols are at most a quarter of burst
 symbols and spans average 24 symbols or more (8 + 2 + 2 = 12 cycles).
 
 In the worst admissible case all 16 channels close a 128-symbol piece that is
-all preamble while an idle span runs. The last channel waits
+all preamble while an idle span runs. A direct continuation happens only when no
+other channel has a burst record to pick, so it never delays a waiting record,
+and a waiting record waits for at most one piece of every other channel. The
+last channel waits
 ``15 * (48 + 128*16) + 64`` = 31,504 cycles, gains 162 symbols meanwhile, and
 holds 20 + 128 + 162 = 310 of its 320 positions when its record is picked,
 plus up to four positions of word alignment. Once its history is in the engine
@@ -589,12 +609,20 @@ the region shrinks by four words, so the 11 symbols that arrive while the
 record is processed fit as well. The reference model's ``preamble_storm`` run,
 with the bursts starting in the last slot of a word, reaches 312 of the 320
 positions and discards no sample. Without the release of the history words the
-same run discards a sample.
+same run discards a sample. The ``continuation_storm`` run gives every burst
+128 preamble and 384 payload symbols, so that the channels picked first have
+their next pieces queued while the others still wait. The first pieces run in
+round-robin order, channel 15 reaches 313 of its 320 positions, and no sample is
+discarded. Were those queued pieces continued directly, four channels would each
+run a 1,024-cycle payload piece ahead of channel 15, which would then discard a
+sample.
 
 The throughput figure ``payload_msps`` is ``1000 * (N - 1)`` divided by the
 number of cycles between the first and the last of *N* decisions of one
 uninterrupted payload run of a buffered burst with ``dec_ready`` high. A burst
-is buffered when all its pieces are queued before its first slot. With an
+is buffered when all its pieces are queued before its first slot, and its run is
+uninterrupted when no other channel has a burst record to pick as each of its
+pieces ends. With an
 8-cycle slot the figure is exactly 125.0.
 
 Clocks and resets
@@ -602,8 +630,15 @@ Clocks and resets
 
 ``ctl_clk`` is ``core_clk`` divided by two in the chip's clock unit and arrives
 edge-aligned, so every path between the two clocks is timed as synchronous. The
-configuration block reads core-domain status directly, and window accesses
-cross by a request and acknowledge toggle pair.
+configuration block reads core-domain status directly. A window access crosses
+as a request level, raised by the control domain and held until it has seen the
+core domain's acknowledge level, which falls again once the request has fallen.
+The core domain also drives a core reset indication, high at every edge at which
+the core domain is in reset and for the three ``core_clk`` edges after the last
+of them. It is thus high for at least four ``core_clk`` cycles, so at least two
+``ctl_clk`` edges see even a reset of one edge, and the control domain answers
+SLVERR to every window access that is taken or still unanswered at such an edge
+(see :doc:`interface`). ``STATUS`` bit 0 reads this indication.
 
 Each reset port may fall and rise at any time and enters a two-flop
 synchronizer in its own domain that samples it on the clock, for assertion as
@@ -628,8 +663,9 @@ port accepts its first transfer at ``ctl_clk`` edge 3 after ``ctl_rst_n`` rises.
 At power-up the synchronizers are unknown until the port has been sampled low
 at two edges.
 
-While the core domain is in reset, samples are discarded, ``dec_valid`` is low,
-window accesses end with SLVERR and the counters read zero. While the control
+While the core domain is in reset, samples are discarded and ``dec_valid`` is
+low. While the indication is high, window accesses end with SLVERR and the
+counters read zero. While the control
 domain is in reset, the AXI4-Lite port accepts nothing and the registers return
 to their defaults, which clear ``ENABLE`` so that the engine finishes the record
 in progress and picks no other.
