@@ -91,19 +91,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The two trees are balanced to each other, as the crossings between them are timed edge to edge.
-# Buffers at the root of the shallower tree make up the difference, one at a time while it is over 10 ps.
+# Buffers at the root of the tree that starts shallower make up the difference, one at a time while
+# that tree is still more than 10 ps behind. Only that tree takes buffers: one buffer is worth about
+# 24 ps, so buffering whichever tree is behind can swap which tree is ahead at every step and never settle.
+set late_port [expr {[mean_clock_arrival core_clk slow] > [mean_clock_arrival ctl_clk slow] ? "ctl_clk" : "core_clk"}]
 for {set added 0} {$added < 24} {incr added} {
     set core_arrival [mean_clock_arrival core_clk slow]
     set ctl_arrival [mean_clock_arrival ctl_clk slow]
-    set gap [expr {$core_arrival - $ctl_arrival}]
     puts [format "clock tree: mean arrival core_clk %.1f, ctl_clk %.1f" $core_arrival $ctl_arrival]
-    if {abs($gap) <= 10} break
-    set late_port [expr {$gap > 0 ? "ctl_clk" : "core_clk"}]
+    set behind [expr {$late_port eq "ctl_clk" ? $core_arrival - $ctl_arrival : $ctl_arrival - $core_arrival}]
+    if {$behind <= 10} break
     set root [[$block findBTerm $late_port] getNet]
     insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L \
         -buffer_name ${late_port}_balance -net_name ${late_port}_balance
     estimate_parasitics -placement
 }
+if {$added == 24} { error "clock tree: $late_port still more than 10 ps behind after 24 buffers" }
 report_clock_skew
 report_clock_latency -include_internal_latency
 
