@@ -615,15 +615,16 @@ module bdm_tb;
     return 1'b0;
   endfunction
 
-  // A window access that the control domain sees a core reset meet between its taking and its answer must be
-  // refused. Where the reset is seen only within two ctl_clk edges of either (one outside), both answers are
-  // accepted, because the edge at which the control side acts on the indication is the RTL's own.
+  // A window access that the control domain sees a core reset meet from the edge that takes it to its answer must
+  // be refused, also when the indication has fallen before the answer. Where the reset is seen only within two
+  // ctl_clk edges before the taking or around the answer, both answers are accepted, because the edge at which
+  // the control side acts on the indication at the answer is the RTL's own.
   task automatic judge_met(input int edge_number, input logic [1:0] response, output bit refused);
     int answer_edge;
     bit under_way;
     bit near;
     answer_edge = edge_number - 2;
-    under_way = reset_seen(met_taken_edge + 4, answer_edge - 4);
+    under_way = reset_seen(met_taken_edge, answer_edge - 4);
     near = reset_seen(met_taken_edge - 2, answer_edge + 2);
     $display("bench: %s taken at cycle %0d, answered %s at cycle %0d, %s accepted", operation_text(),
              met_taken_edge, response == RESP_OKAY ? "OKAY" : "SLVERR", answer_edge,
