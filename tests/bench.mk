@@ -38,14 +38,17 @@ bench-fourstate: $(BENCH_DIR)/fourstate/files.f
 # The reset-access runs must fail on bad inputs: expected data from a model that moves the reset
 # edge by one or writes a second word or keeps the window halves over a control reset, read-backs
 # that allow only one outcome of a cut write, and a control block whose readies are not cut by
-# its reset or come out of it low.
+# its reset or come out of it low. core_reset_window must fail on a core reset indication held
+# longer and on a control block that forgets the indication seen at the taking edge, each on the
+# check that the other answer was due.
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
 BENCH_BAD_CASES := core_reset_access-write_at_reset core_reset_access-write_stops core_reset_access-address_kept \
 	ctl_reset_access-holds_kept core_reset_access-always_dropped core_reset_access-always_done \
 	ctl_reset_access-always_dropped ctl_reset_access-always_done
 
 bench-reset-fails: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP) $(BENCH_DIR)/readies/obj/V$(BENCH_TOP) \
-		$(BENCH_DIR)/late-readies/obj/V$(BENCH_TOP)
+		$(BENCH_DIR)/late-readies/obj/V$(BENCH_TOP) $(BENCH_DIR)/long-indication/obj/V$(BENCH_TOP) \
+		$(BENCH_DIR)/no-reset-last/obj/V$(BENCH_TOP)
 	rm -rf $(BENCH_BAD_DIR)/cases && mkdir -p $(BENCH_BAD_DIR)/cases
 	python3 -c 'import sys; sys.path.insert(0, "tests/cases"); import generate; \
 		generate.reset_access_variants("$(BENCH_BAD_DIR)/cases")'
@@ -55,6 +58,12 @@ bench-reset-fails: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP) $(BENCH_DIR)/readies/obj/V
 		$(BENCH_DIR)/readies/obj/V$(BENCH_TOP)
 	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/late-readies/logs $(BENCH_PERIOD_NS) "ctl_reset_access" \
 		$(BENCH_DIR)/late-readies/obj/V$(BENCH_TOP)
+	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/long-indication/logs $(BENCH_PERIOD_NS) "core_reset_window" \
+		$(BENCH_DIR)/long-indication/obj/V$(BENCH_TOP)
+	grep -q 'answered SLVERR, expected OKAY' $(BENCH_DIR)/long-indication/logs/core_reset_window.log
+	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/no-reset-last/logs $(BENCH_PERIOD_NS) "core_reset_window" \
+		$(BENCH_DIR)/no-reset-last/obj/V$(BENCH_TOP)
+	grep -q 'answered OKAY, expected SLVERR' $(BENCH_DIR)/no-reset-last/logs/core_reset_window.log
 
 # A simulator reports a failed assertion and still lets the bench print BENCH PASS; the run must
 # count as failed on its exit status alone.
@@ -64,7 +73,7 @@ bench-runner-fails:
 
 # file lists
 .SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f $(BENCH_DIR)/readies/files.f \
-	$(BENCH_DIR)/late-readies/files.f
+	$(BENCH_DIR)/late-readies/files.f $(BENCH_DIR)/long-indication/files.f $(BENCH_DIR)/no-reset-last/files.f
 
 $(BENCH_DIR)/rtl/files.f: rtl/files.f
 	mkdir -p $(@D)
@@ -93,6 +102,24 @@ $(BENCH_DIR)/late-readies/files.f: rtl/files.f rtl/bdm_cfg.sv
 	mkdir -p $(@D)
 	sed -E "s/^(      (aw|w|ar)_ready_reg <= )1'b1;/\11'b0;/" rtl/bdm_cfg.sv > $(@D)/bdm_cfg.sv
 	test "$$(grep -cE "^      (aw|w|ar)_ready_reg <= 1'b0;" $(@D)/bdm_cfg.sv)" = 3
+	sed 's#^rtl/bdm_cfg\.sv$$#$(@D)/bdm_cfg.sv#' $< > $@
+	grep -qx '$(@D)/bdm_cfg.sv' $@
+
+# A copy whose core reset indication stays high for six core_clk edges after the reset, not three.
+# Nine would already refuse the first firmware write after power-up.
+$(BENCH_DIR)/long-indication/files.f: rtl/files.f rtl/bdm_window.sv
+	mkdir -p $(@D)
+	sed -E "s/logic \[1:0\] reset_tail;/logic [2:0] reset_tail;/; s/reset_tail <= 2'd3;/reset_tail <= 3'd6;/; \
+		s/reset_tail != 2'd0/reset_tail != 3'd0/; s/reset_tail - 2'd1/reset_tail - 3'd1/" rtl/bdm_window.sv > $(@D)/bdm_window.sv
+	test "$$(grep -cE "logic \[2:0\] reset_tail|reset_tail.*3'd[016]" $(@D)/bdm_window.sv)" = 5
+	sed 's#^rtl/bdm_window\.sv$$#$(@D)/bdm_window.sv#' $< > $@
+	grep -qx '$(@D)/bdm_window.sv' $@
+
+# a copy whose control block keeps no indication from the edge that takes an access
+$(BENCH_DIR)/no-reset-last/files.f: rtl/files.f rtl/bdm_cfg.sv
+	mkdir -p $(@D)
+	sed -E "s/^(      reset_last <= )core_in_reset;/\11'b0;/" rtl/bdm_cfg.sv > $(@D)/bdm_cfg.sv
+	test "$$(grep -c "^      reset_last <= 1'b0;" $(@D)/bdm_cfg.sv)" = 2
 	sed 's#^rtl/bdm_cfg\.sv$$#$(@D)/bdm_cfg.sv#' $< > $@
 	grep -qx '$(@D)/bdm_cfg.sv' $@
 
