@@ -14,7 +14,7 @@ from model.cases import (  # noqa: E402
     IDLE, LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, PREAMBLE, STATUS, Line, Scenario, Stream,
     clip12, default_taps, grid_cycle, mu_word, readback_taps)
 from model.arith import cmul_conj, to_signed  # noqa: E402
-from model.caseio import Event  # noqa: E402
+from model.caseio import BUS as BUS_OPS, Event  # noqa: E402
 
 GRID_START = 40
 ALL_ADAPT = ENABLE | ADAPT_INGRESS | ADAPT_EQ | ADAPT_PRED
@@ -569,12 +569,50 @@ def window(folder, seed=61):
         assert not missing, "window: no window write at offsets %s from a record end" % missing
     scenario.probes.append(place_marks)
 
+    settle_index = len(scenario.events)
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
     scenario.read_word(FS_BASE, tap_word)
     scenario.read_word(LAG_BASE, 16 * 9 + 2)
     scenario.read_word(FS_BASE, 16 * 9 + 14)
     scenario.read_word(FS_BASE, 16 * 15 + 2)
     readback_taps(scenario, [3, 9])
+
+    # LAG_CLEAR of channel 3, which the sweep leaves out, on lags and an idle
+    # count written just before. Bits 63..32 of word 14 stay 0, as the
+    # engine writes them.
+    for lag in range(16):
+        scenario.write_word(LAG_BASE, 16 * 3 + lag, rng.getrandbits(64) | 1)
+    scenario.write_word(FS_BASE, 16 * 3 + 14, rng.getrandbits(32) | 1)
+    scenario.write(LAG_CLEAR, 1 << 3)
+    scenario.poll(LAG_CLEAR, 1 << 3, 0)
+    for lag in range(16):
+        scenario.read_word(LAG_BASE, 16 * 3 + lag)
+    scenario.read_word(FS_BASE, 16 * 3 + 14)
+
+    # One-edge core resets just before window reads and writes of a tap word,
+    # as in core_reset_window. Some accesses are taken at the last ctl_clk edge
+    # that sees the core reset indication, which has fallen when they leave the
+    # holding registers, and must still be answered SLVERR.
+    address = FS_BASE + 8 * 100
+    old = 0x1111222233334444
+    tail = sum(1 for event in scenario.events[settle_index:] if event.op in BUS_OPS)
+    cycle = max(scenario.sample_cycles) + 26 * tail + 2000
+    for kind in ("read", "write"):
+        for offset in WINDOW_MET_OFFSETS:
+            scenario.write(address + 4, old >> 32, cycle=cycle)
+            scenario.write(address, old & 0xFFFFFFFF)
+            access = cycle + 100
+            if kind == "read":
+                scenario.read_met(address, cycle=access)
+            else:
+                scenario.write_met(address, 0x5555AAAA, cycle=access)
+            scenario.core_reset(access + offset, 1)
+            if kind == "read":
+                scenario.read_word(FS_BASE, 100, cycle=access + 80)
+            else:
+                scenario.read_either(address, cycle=access + 80)
+                scenario.read_either(address + 4)
+            cycle += MET_PERIOD
     return scenario
 
 
@@ -1713,6 +1751,7 @@ def clear_end_sequence(folder, seed=173):
 
 
 MET_OFFSETS = range(-10, 21)
+WINDOW_MET_OFFSETS = range(-6, 1)
 MET_LENGTHS = (1, 2, 3)
 MET_PERIOD = 240
 
