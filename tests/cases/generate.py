@@ -751,6 +751,10 @@ def core_reset(folder, seed=83):
     scenario.write_error(FS_BASE + 8 * (16 * 3 + 5), 0x00200010)
     scenario.read(STATUS)
     scenario.read(DISCARDED)
+    # Control registers are written as usual during the reset.
+    scenario.write(MU, mu_word(11, 10, 9))
+    scenario.read(MU)
+    scenario.write(MU, mu_word(14, 13, 12))
     scenario.read_mask(STATUS, 0x1, cycle=1)
     reset_ops.append(scenario.events[-1])
 
