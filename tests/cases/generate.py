@@ -940,7 +940,11 @@ def aborts(folder, seed=97):
 
     # Idle round robin: channels 3 and 6 close idle spans while one of
     # channel 1 runs, so channel 3 comes next. Its following idle span closes
-    # while that record is in progress and removes nothing.
+    # while that record is in progress and removes nothing. An idle span of
+    # channel 15 closes while that of channel 6 runs, so after channel 6 the
+    # round robin takes channel 15 before it wraps to channel 3. Lag word 0 of
+    # channel 15 is read back when its record would still be waiting behind
+    # channel 3 in the other order.
     order = lone + 2000
     for n in range(24):
         scenario.sample(order + 16 * n, 1, IDLE, lines[1].next(), first=n == 0, last=n == 23)
@@ -950,7 +954,18 @@ def aborts(folder, seed=97):
         scenario.sample(order + 423 + 16 * n, 3, IDLE, lines[3].next(), first=n == 0, last=n == 3)
     for n in range(4):
         scenario.sample(order + 603 + 16 * n, 3, IDLE, lines[3].next(), first=n == 0, last=n == 3)
+    for n in range(4):
+        scenario.sample(order + 701 + 16 * n, 15, IDLE, lines[15].next(), first=n == 0, last=n == 3)
     scenario.sample(order + 1500, 3, GAP, lines[3].next())
+    scenario.sample(order + 1501, 15, GAP, lines[15].next())
+    scenario.read_word(LAG_BASE, 16 * 15, cycle=1)
+    wrap_read = scenario.events[-2]
+
+    def place_wrap_read(block):
+        record = [r for r in block.finished if r.channel == 15 and r.picked > order][0]
+        # the model needs 64 cycles between the record's RAM accesses and the window's
+        wrap_read.cycle = record.ended + 66
+    scenario.probes.append(place_wrap_read)
 
     def abort_checks(block):
         assert block.counters["aborted"] == 6, block.counters
@@ -961,10 +976,13 @@ def aborts(folder, seed=97):
         assert single.start % 5 == 3 and single.length == 1 and single.picked == lone + 3, \
             single.describe()
         late = sorted((r for r in block.finished if r.picked > order), key=lambda r: r.picked)
-        assert [(r.channel, r.burst) for r in late] == [(1, False), (3, False), (6, False), (3, False)], \
+        assert [(r.channel, r.burst) for r in late] == [(1, False), (3, False), (6, False), (15, False), (3, False)], \
             [r.describe() for r in late]
-        assert late[1].picked == late[0].ended and late[3].available < late[1].ended, \
+        assert late[1].picked == late[0].ended and late[4].available < late[1].ended, \
             [(r.describe(), r.available, r.picked, r.ended) for r in late]
+        assert late[3].available < late[2].ended and late[3].picked == late[2].ended and \
+            late[4].picked == late[3].ended, [(r.describe(), r.available, r.picked, r.ended) for r in late]
+        assert wrap_read.cycle + 12 < late[4].ended, (wrap_read.cycle, late[4].ended)
     scenario.checks.append(abort_checks)
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
     readback_taps(scenario, [0, 1, 3, 8])
