@@ -182,9 +182,47 @@ def short_spans(folder, seed=23):
         stream.gap(6)
         scenario.place(stream, GRID_START, first_index)
 
+    # The four channels of each sample RAM in turn at the highest rate
+    # allowed, one symbol every five cycles each and the four in consecutive
+    # cycles. With the engine idle, the first channel closes a burst with the
+    # last slot of a word, so its record is picked and the reader takes the
+    # RAM twice while the next two channels write their own words. The RAM's
+    # holding stage then fills to both entries. Gap symbols first bring every
+    # write pointer to a word boundary.
+    for ram in range(4):
+        rate_start = max(scenario.sample_cycles) + 2000
+        rate_channels = range(4 * ram, 4 * ram + 4)
+        for channel in rate_channels:
+            written = sum(1 for event in scenario.events
+                          if event.op == "SAMPLE" and (event.data >> 24) & 0xF == channel)
+            for n in range(-written % 5):
+                scenario.sample(rate_start - 600 + 16 * n + channel, channel, GAP, lines[channel].next())
+        for offset, channel in enumerate(rate_channels):
+            stream = Stream(channel, lines[channel], rng, modulations[channel])
+            stream.gap(20)
+            if offset == 0:
+                stream.burst(0, 10)
+                stream.gap(15)
+            else:
+                stream.burst(0, 25)
+            stream.gap(3)
+            scenario.place(stream, rate_start + offset, spacing=5)
+        scenario.checks.append(lambda block, start=rate_start, channels=rate_channels:
+                               rate_checks(block, start, channels))
+
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
     readback_taps(scenario, channels)
     return scenario
+
+
+def rate_checks(block, start, channels):
+    """The first record is picked at once and the three others follow it."""
+    records = [r for r in block.finished if r.channel in channels and r.picked > start]
+    first = records[0]
+    assert first.channel == channels[0] and (first.start + first.length) % 5 == 0 and \
+        first.picked == first.available, (first.describe(), first.available, first.picked)
+    assert sorted((r.channel, r.length) for r in records[1:]) == [(c, 25) for c in channels[1:]], \
+        [r.describe() for r in records]
 
 
 def preamble_storm(folder, seed=31, start_index=19):
