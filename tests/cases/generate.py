@@ -14,7 +14,7 @@ from model.cases import (  # noqa: E402
     IDLE, LAG_BASE, LAG_CLEAR, MODULATION, MU, PAYLOAD, PREAMBLE, STATUS, Line, Scenario, Stream,
     clip12, default_taps, grid_cycle, mu_word, readback_taps)
 from model.arith import cmul_conj, to_signed  # noqa: E402
-from model.caseio import Event  # noqa: E402
+from model.caseio import BUS as BUS_OPS, Event  # noqa: E402
 
 GRID_START = 40
 ALL_ADAPT = ENABLE | ADAPT_INGRESS | ADAPT_EQ | ADAPT_PRED
@@ -182,9 +182,47 @@ def short_spans(folder, seed=23):
         stream.gap(6)
         scenario.place(stream, GRID_START, first_index)
 
+    # The four channels of each sample RAM in turn at the highest rate
+    # allowed, one symbol every five cycles each and the four in consecutive
+    # cycles. With the engine idle, the first channel closes a burst with the
+    # last slot of a word, so its record is picked and the reader takes the
+    # RAM twice while the next two channels write their own words. The RAM's
+    # holding stage then fills to both entries. Gap symbols first bring every
+    # write pointer to a word boundary.
+    for ram in range(4):
+        rate_start = max(scenario.sample_cycles) + 2000
+        rate_channels = range(4 * ram, 4 * ram + 4)
+        for channel in rate_channels:
+            written = sum(1 for event in scenario.events
+                          if event.op == "SAMPLE" and (event.data >> 24) & 0xF == channel)
+            for n in range(-written % 5):
+                scenario.sample(rate_start - 600 + 16 * n + channel, channel, GAP, lines[channel].next())
+        for offset, channel in enumerate(rate_channels):
+            stream = Stream(channel, lines[channel], rng, modulations[channel])
+            stream.gap(20)
+            if offset == 0:
+                stream.burst(0, 10)
+                stream.gap(15)
+            else:
+                stream.burst(0, 25)
+            stream.gap(3)
+            scenario.place(stream, rate_start + offset, spacing=5)
+        scenario.checks.append(lambda block, start=rate_start, channels=rate_channels:
+                               rate_checks(block, start, channels))
+
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
     readback_taps(scenario, channels)
     return scenario
+
+
+def rate_checks(block, start, channels):
+    """The first record is picked at once and the three others follow it."""
+    records = [r for r in block.finished if r.channel in channels and r.picked > start]
+    first = records[0]
+    assert first.channel == channels[0] and (first.start + first.length) % 5 == 0 and \
+        first.picked == first.available, (first.describe(), first.available, first.picked)
+    assert sorted((r.channel, r.length) for r in records[1:]) == [(c, 25) for c in channels[1:]], \
+        [r.describe() for r in records]
 
 
 def preamble_storm(folder, seed=31, start_index=19):
@@ -569,12 +607,50 @@ def window(folder, seed=61):
         assert not missing, "window: no window write at offsets %s from a record end" % missing
     scenario.probes.append(place_marks)
 
+    settle_index = len(scenario.events)
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
     scenario.read_word(FS_BASE, tap_word)
     scenario.read_word(LAG_BASE, 16 * 9 + 2)
     scenario.read_word(FS_BASE, 16 * 9 + 14)
     scenario.read_word(FS_BASE, 16 * 15 + 2)
     readback_taps(scenario, [3, 9])
+
+    # LAG_CLEAR of channel 3, which the sweep leaves out, on lags and an idle
+    # count written just before. Bits 63..32 of word 14 stay 0, as the
+    # engine writes them.
+    for lag in range(16):
+        scenario.write_word(LAG_BASE, 16 * 3 + lag, rng.getrandbits(64) | 1)
+    scenario.write_word(FS_BASE, 16 * 3 + 14, rng.getrandbits(32) | 1)
+    scenario.write(LAG_CLEAR, 1 << 3)
+    scenario.poll(LAG_CLEAR, 1 << 3, 0)
+    for lag in range(16):
+        scenario.read_word(LAG_BASE, 16 * 3 + lag)
+    scenario.read_word(FS_BASE, 16 * 3 + 14)
+
+    # One-edge core resets just before window reads and writes of a tap word,
+    # as in core_reset_window. Some accesses are taken at the last ctl_clk edge
+    # that sees the core reset indication, which has fallen when they leave the
+    # holding registers, and must still be answered SLVERR.
+    address = FS_BASE + 8 * 100
+    old = 0x1111222233334444
+    tail = sum(1 for event in scenario.events[settle_index:] if event.op in BUS_OPS)
+    cycle = max(scenario.sample_cycles) + 26 * tail + 2000
+    for kind in ("read", "write"):
+        for offset in WINDOW_MET_OFFSETS:
+            scenario.write(address + 4, old >> 32, cycle=cycle)
+            scenario.write(address, old & 0xFFFFFFFF)
+            access = cycle + 100
+            if kind == "read":
+                scenario.read_met(address, cycle=access)
+            else:
+                scenario.write_met(address, 0x5555AAAA, cycle=access)
+            scenario.core_reset(access + offset, 1)
+            if kind == "read":
+                scenario.read_word(FS_BASE, 100, cycle=access + 80)
+            else:
+                scenario.read_either(address, cycle=access + 80)
+                scenario.read_either(address + 4)
+            cycle += MET_PERIOD
     return scenario
 
 
@@ -713,6 +789,10 @@ def core_reset(folder, seed=83):
     scenario.write_error(FS_BASE + 8 * (16 * 3 + 5), 0x00200010)
     scenario.read(STATUS)
     scenario.read(DISCARDED)
+    # Control registers are written as usual during the reset.
+    scenario.write(MU, mu_word(11, 10, 9))
+    scenario.read(MU)
+    scenario.write(MU, mu_word(14, 13, 12))
     scenario.read_mask(STATUS, 0x1, cycle=1)
     reset_ops.append(scenario.events[-1])
 
@@ -898,7 +978,11 @@ def aborts(folder, seed=97):
 
     # Idle round robin: channels 3 and 6 close idle spans while one of
     # channel 1 runs, so channel 3 comes next. Its following idle span closes
-    # while that record is in progress and removes nothing.
+    # while that record is in progress and removes nothing. An idle span of
+    # channel 15 closes while that of channel 6 runs, so after channel 6 the
+    # round robin takes channel 15 before it wraps to channel 3. Lag word 0 of
+    # channel 15 is read back when its record would still be waiting behind
+    # channel 3 in the other order.
     order = lone + 2000
     for n in range(24):
         scenario.sample(order + 16 * n, 1, IDLE, lines[1].next(), first=n == 0, last=n == 23)
@@ -908,7 +992,18 @@ def aborts(folder, seed=97):
         scenario.sample(order + 423 + 16 * n, 3, IDLE, lines[3].next(), first=n == 0, last=n == 3)
     for n in range(4):
         scenario.sample(order + 603 + 16 * n, 3, IDLE, lines[3].next(), first=n == 0, last=n == 3)
+    for n in range(4):
+        scenario.sample(order + 701 + 16 * n, 15, IDLE, lines[15].next(), first=n == 0, last=n == 3)
     scenario.sample(order + 1500, 3, GAP, lines[3].next())
+    scenario.sample(order + 1501, 15, GAP, lines[15].next())
+    scenario.read_word(LAG_BASE, 16 * 15, cycle=1)
+    wrap_read = scenario.events[-2]
+
+    def place_wrap_read(block):
+        record = [r for r in block.finished if r.channel == 15 and r.picked > order][0]
+        # the model needs 64 cycles between the record's RAM accesses and the window's
+        wrap_read.cycle = record.ended + 66
+    scenario.probes.append(place_wrap_read)
 
     def abort_checks(block):
         assert block.counters["aborted"] == 6, block.counters
@@ -919,10 +1014,13 @@ def aborts(folder, seed=97):
         assert single.start % 5 == 3 and single.length == 1 and single.picked == lone + 3, \
             single.describe()
         late = sorted((r for r in block.finished if r.picked > order), key=lambda r: r.picked)
-        assert [(r.channel, r.burst) for r in late] == [(1, False), (3, False), (6, False), (3, False)], \
+        assert [(r.channel, r.burst) for r in late] == [(1, False), (3, False), (6, False), (15, False), (3, False)], \
             [r.describe() for r in late]
-        assert late[1].picked == late[0].ended and late[3].available < late[1].ended, \
+        assert late[1].picked == late[0].ended and late[4].available < late[1].ended, \
             [(r.describe(), r.available, r.picked, r.ended) for r in late]
+        assert late[3].available < late[2].ended and late[3].picked == late[2].ended and \
+            late[4].picked == late[3].ended, [(r.describe(), r.available, r.picked, r.ended) for r in late]
+        assert wrap_read.cycle + 12 < late[4].ended, (wrap_read.cycle, late[4].ended)
     scenario.checks.append(abort_checks)
     scenario.settle(cycle=max(scenario.sample_cycles) + 100)
     readback_taps(scenario, [0, 1, 3, 8])
@@ -1713,6 +1811,7 @@ def clear_end_sequence(folder, seed=173):
 
 
 MET_OFFSETS = range(-10, 21)
+WINDOW_MET_OFFSETS = range(-6, 1)
 MET_LENGTHS = (1, 2, 3)
 MET_PERIOD = 240
 
