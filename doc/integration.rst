@@ -20,10 +20,10 @@ Clock insertion
 
 The spine balances the block against its neighbours by the clock arrival at the block's registers.
 The table gives the late arrival of the rising edge from each clock pin to the registers and to the
-SRAM clock pins of the release 1.2 layout, on extracted wires with the 5% late derate (``make
-views-check`` on the layout of f26e5f7, run `cells_power_1.2 <../runs/cells_power_1.2.rst>`_). The
+SRAM clock pins of the release 1.3 layout, on extracted wires with the 5% late derate (``make
+views-check`` on the layout of f46d2b7, run `release_1.3 <../runs/release_1.3.rst>`_). The
 ``core_clk`` row of the registers also counts the six SRAM clock pins, so its earliest figure is an
-SRAM's. The two register rows count the 74 spare flops (70 and 4), which sit on the leaves of
+SRAM's. The two register rows count the 80 spare flops (76 and 4), which sit on the leaves of
 their neighbours.
 
 .. list-table::
@@ -40,39 +40,40 @@ their neighbours.
      - FF max (ps)
    * - ``core_clk``
      - registers and SRAMs
-     - 14,429
-     - 190.9
-     - 275.3
-     - 303.6
-     - 108.5
-     - 163.0
-     - 182.1
+     - 14,535
+     - 237.1
+     - 291.1
+     - 309.7
+     - 137.7
+     - 173.1
+     - 182.8
    * - ``core_clk``
      - SRAMs
      - 6
-     - 190.9 (estimate)
-     - 202.1 (estimate)
-     - 206.6 (estimate)
-     - 108.5 (estimate)
-     - 118.7 (estimate)
-     - 122.6 (estimate)
+     - 237.1 (estimate)
+     - 240.1 (estimate)
+     - 242.9 (estimate)
+     - 137.7 (estimate)
+     - 140.4 (estimate)
+     - 143.0 (estimate)
    * - ``ctl_clk``
      - registers
-     - 412
-     - 278.9
-     - 280.4
-     - 281.2
-     - 161.9
-     - 163.1
-     - 164.5
+     - 415
+     - 304.4
+     - 306.1
+     - 308.4
+     - 178.4
+     - 180.7
+     - 182.3
 
 Each SRAM is clocked through its own clock gate, which sits at the SRAM's clock pin and is fed two
-levels above the nearest register leaf. The SRAMs therefore see their clock about 73 ps before the
-mean register at SS (59 ps in release 1.1), which gives the SRAM inputs their hold without hold
+levels above the nearest register leaf. The SRAMs therefore see their clock about 51 ps before the
+mean register at SS (73 ps in release 1.2), which gives the SRAM inputs their hold without hold
 buffers. The SRAM figures are estimates because the SRAMs' clock pin loads come from their
 typical-only views. ``make check-insertion`` reads the functional constraints, so its figures carry
-their 5% late derate. On the sign-off parasitics of the same layout it gives at most 307.5 ps on
-``core_clk`` and 284.4 ps on ``ctl_clk``, within the 350 ps limit (run `cells_power_1.2 <../runs/cells_power_1.2.rst>`_).
+their 5% late derate. On the sign-off parasitics of the same layout it gives at most 311.4 ps on
+``core_clk`` and 310.0 ps on ``ctl_clk``, within the 350 ps limit (run `release_1.3
+<../runs/release_1.3.rst>`_).
 
 Port timing
 -----------
@@ -126,10 +127,10 @@ edge on (a minimum delay of 0) while an output must be held until then.
 
 The slack of each group in functional mode follows, from the flat routed block with extracted wires
 (flat) and from the Liberty models under the integration SDC (model), setup at SS and hold at FF
-(``make views-check`` on the release 1.2 layout, run `cells_power_1.2 <../runs/cells_power_1.2.rst>`_;
+(``make views-check`` on the release 1.3 layout, run `release_1.3 <../runs/release_1.3.rst>`_;
 the method is in `views_0810338 <../runs/views_0810338.rst>`_). No port path starts or ends at an
 SRAM, so none of these figures rests on the SRAMs' typical-only views. The last column gives the
-flat setup of release 1.1 (run `views_17320c3 <../runs/views_17320c3.rst>`_) for comparison.
+flat setup of release 1.2 (run `cells_power_1.2 <../runs/cells_power_1.2.rst>`_) for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -140,81 +141,82 @@ flat setup of release 1.1 (run `views_17320c3 <../runs/views_17320c3.rst>`_) for
      - Setup, model (ps)
      - Hold, flat (ps)
      - Hold, model (ps)
-     - Setup, flat, release 1.1 (ps)
+     - Setup, flat, release 1.2 (ps)
    * - ``smp_*``
      - in
+     - 317.9
+     - 318.2
+     - 22.8
+     - 22.9
      - 311.3
-     - 311.6
-     - 20.5
-     - 20.6
-     - 308.4
    * - ``dec_*``
      - in
+     - 76.6
+     - 76.9
+     - 25.0
+     - 25.7
      - 95.6
-     - 95.9
-     - 25.4
-     - 25.6
-     - 85.8
    * - ``dec_*``
      - out
+     - 228.5
+     - 218.2
+     - 64.4
+     - 58.7
      - 227.5
-     - 217.6
-     - 56.9
-     - 51.7
-     - 224.3
    * - ``axil_*``
      - in
+     - 738.5
+     - 738.6
+     - 20.2
+     - 20.3
      - 748.6
-     - 748.7
-     - 20.8
-     - 20.8
-     - 752.6
    * - ``axil_*``
      - out
+     - 732.6
+     - 702.3
+     - 56.9
+     - 40.0
      - 657.6
-     - 634.0
-     - 53.7
-     - 40.7
-     - 715.1
    * - ``scan_*``
      - in
+     - 232.8
+     - 233.0
+     - 20.2
+     - 20.3
      - 293.5
-     - 293.8
-     - 18.9
-     - 19.0
-     - 303.7
    * - ``scan_*``
      - out
+     - 278.2
+     - 267.8
+     - 44.7
+     - 37.2
      - 259.8
-     - 243.9
-     - 45.1
-     - 39.8
-     - 200.1
    * - resets
      - in
+     - 915.6
+     - 1163.0 (not valid)
+     - none
+     - none
      - 919.4
-     - 1162.3 (not valid)
-     - none
-     - none
-     - 904.8
 
-Every group keeps at least 95 ps of setup and 18 ps of hold. The ``dec_ready`` input has the least
-setup margin, 95.6 ps against 85.8 ps in release 1.1 and 212.2 ps in release 1.0, because the
-leakage recovery stage moves cells with setup to spare to higher thresholds down to a bar of 32 ps
-(30 ps in 1.1), and it does not keep the port paths' margin (the 1.1 layout before that stage gave
-180.6 ps). A ``dec_ready`` that arrives later than its 450 ps budget has 96 ps in hand, where
-release 1.0 left 212 ps.
+Every group keeps at least 76 ps of setup and 20 ps of hold. The ``dec_ready`` input has the least
+setup margin, 76.6 ps against 95.6 ps in release 1.2. The leakage recovery stage moves cells with
+setup to spare to higher thresholds down to a bar of 32 ps and does not keep the port paths' margin
+(on the 1.1 layout this input had 180.6 ps before that stage). The further loss of 19 ps since
+release 1.2 has not been traced. A ``dec_ready`` that arrives later than its 450 ps budget has
+76 ps in hand.
 
-On the inputs the models agree with the flat block to 0.3 ps. On the outputs they read from 5.2 to
-23.6 ps worse than the flat block and never better, because the flat run credits the clock path
-that the launching register shares with the budget's reference register (in release 1.0, for
-instance, 18.1 ps on ``dec_data[7]`` at SS). A model's virtual clock shares no path with the
-block's tree, and at the chip the neighbours' registers share none of it either, so chip timing
-with the models needs no margin of its own on the outputs. The models of release 1.0 lacked the 5%
-derates on their clock-to-output arcs and read the outputs up to 14.8 ps too kindly; the section on
-views below gives the cause and the fix. The reset bound is set with ``-ignore_clock_latency``,
-which the models cannot follow because their clock tree stays in the capture time, so they read it
-by the insertion delay too kindly. Only the flat figure holds for the resets.
+On the inputs the models read at most 0.7 ps kinder than the flat block (``dec_ready``, hold at FF)
+and never more pessimistic. On the outputs they read from 5.7 to 30.3 ps worse than the flat block
+and never better, because the flat run credits the clock path that the launching register shares
+with the budget's reference register (in release 1.0, for instance, 18.1 ps on ``dec_data[7]`` at
+SS). A model's virtual clock shares no path with the block's tree, and at the chip the neighbours'
+registers share none of it either, so chip timing with the models needs no margin of its own on the
+outputs. The models of release 1.0 lacked the 5% derates on their clock-to-output arcs and read the
+outputs up to 14.8 ps too kindly; the section on views below gives the cause and the fix. The reset
+bound is set with ``-ignore_clock_latency``, which the models cannot follow because their clock tree
+stays in the capture time, so they read it by the insertion delay too kindly. Only the flat figure
+holds for the resets.
 
 Pin order
 ---------
@@ -1039,30 +1041,30 @@ In shift mode ``scan_en`` is timed from its port to every SE pin and clock-gate
 test enable under the budget of the other scan ports. It may change from the
 clock edge at the registers (minimum delay 0) up to 4 ns after it (40% of the
 10 ns test clock), both counted from the ``core_clk`` arrival at the register
-nearest the mean. At the block's pins that arrival lies 154 ps (FF) to 258 ps
+nearest the mean. At the block's pins that arrival lies 162 ps (FF) to 271 ps
 (SS) after the rising edge at the ``core_clk`` pin, in sign-off's timing of the
-1.2 layout. The tester's ``scan_en``, as it reaches the block's pin, must
+1.3 layout. The tester's ``scan_en``, as it reaches the block's pin, must
 therefore change no earlier than that arrival and no later than 4 ns after it,
 both measured from the rising edge at the block's ``core_clk`` pin. A change
-between 0.26 and 4.15 ns after that edge suits every corner. Skew between the chip's test clock
-and ``scan_en`` routes counts against this window. Within it the 1.2 layout
-keeps +16.0 ps of hold at FF (+53.2 ps at SS) and +5.05 ns of setup at SS, the
-first at the SE pin of ``u_engine.u_lms.product_iq[22]`` and the second at the
-test enable of the filter-state RAM's clock gate. The whole sign-off run of the
-layout gives these figures, as did its partial run in `scan_enable_1.2
-<../runs/scan_enable_1.2.rst>`_ (see `cells_power_1.2
-<../runs/cells_power_1.2.rst>`_).
+between 0.28 and 4.16 ns after that edge suits every corner. Skew between the chip's test clock
+and ``scan_en`` routes counts against this window. Within it the 1.3 layout
+keeps +14.3 ps of hold at FF (+42.6 ps at SS) and +4.75 ns of setup at SS. The
+worst hold at FF is at the SE pin of ``u_ram_arb.forward_data[4]``, and the
+worst setup at the SE pin of ``u_engine.idle_symbols[1]``. These figures come
+from the whole sign-off run of the layout (run `release_1.3
+<../runs/release_1.3.rst>`_).
 
 Spare cells
 -----------
 
-The 1.2 layout carries 74 spare modules of sixteen gates, one flop and two tie
+The 1.3 layout carries 80 spare modules of sixteen gates, one flop and two tie
 cells each, spread over the block so that a logic fix found after the masks
 are made needs new metal masks only. Their inputs are tied and their outputs
 drive nothing, and the spare flops stay off the scan chains. They add no pin
 and lie on no port path, so the pin table and the timing models do not depend
-on them, and a fix that uses them comes with new views. The spares are listed
-in `spares_1.2 <../runs/spares_1.2.rst>`_.
+on them, and a fix that uses them comes with new views. The 80 modules of the
+1.3 layout are listed in run `release_1.3 <../runs/release_1.3.rst>`_, and no
+register lies farther than 18.9 um from a module.
 
 Power
 -----
@@ -1078,66 +1080,66 @@ block's own grid runs from the M1 and M2 rails through M5 and M6 at 5.4 um and M
 The IR drop figure assumes the chip's bumps 50 um apart for each rail, one source point for each
 bump on the nearest strap of its rail: ``VDD`` at x = 26.8, 80.8, 124.0 and 178.0 um and ``VSS`` at
 x = 45.2, 99.2, 153.2 and 196.4 um, each at y = 25, 75 and 125 um (``[power]`` in
-``signoff/bdm.toml``). With these the static drop on the release 1.2 layout is 1.14% of the supply
-(7.95 mV) on ``VSS`` and 1.11% (7.79 mV) on ``VDD``, so the block uses under two fifths of the 3%
-budget and leaves 1.86% for the chip's grid down to the straps. Release 1.1 dropped 1.25% (8.7 mV)
-and release 1.0 1.92% (13.5 mV).
-A chip grid that feeds the block from fewer points must repeat this analysis.
+``signoff/bdm.toml``). With these the static drop on the release 1.3 layout is 1.32% of the supply
+(9.21 mV) on ``VDD`` and 1.19% (8.30 mV) on ``VSS``, so the block uses under half of the 3% budget
+and leaves 1.68% for the chip's grid down to the straps. Release 1.2 dropped 1.14% (7.95 mV) on
+``VSS``. A chip grid that feeds the block from fewer points must repeat this analysis.
 
-The figures below come from the release 1.2 layout (commit f26e5f7) and the whole sign-off run
-of a clean clone of that commit, which passed every check. They are recorded in `cells_power_1.2
-<../runs/cells_power_1.2.rst>`_. The release 1.1 column is that of run `release_1.1
-<../runs/release_1.1.rst>`_ and `cells_power_1.1 <../runs/cells_power_1.1.rst>`_.
+The figures below come from the release 1.3 layout (commit f46d2b7) and the whole sign-off run of
+that layout in the working build, whose final DEF matches that of a clean clone. The run passed
+every check. They are recorded in run `release_1.3 <../runs/release_1.3.rst>`_. The release 1.2
+column is that of runs `cells_power_1.2 <../runs/cells_power_1.2.rst>`_ and `spares_1.2
+<../runs/spares_1.2.rst>`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.3
      - Release 1.2
-     - Release 1.1
-     - Source of the 1.2 figure
+     - Source of the 1.3 figure
    * - Total power, TT, workload activity
+     - 30.2 mW (estimate)
      - 30.0 mW (estimate)
-     - 29.9 mW (estimate)
      - sign-off power check, whole run
    * - of which the six SRAMs
-     - 17.1 mW (estimate), 16.0 mW of it the fixed SRAM figures
+     - 17.2 mW (estimate), 16.0 mW of it the fixed SRAM figures
      - 17.1 mW (estimate)
      - sign-off power check, from the SRAMs' typical-only views and the SRAM figures of
        ``signoff/bdm.limits.toml``, whole run
    * - of which the clock trees
      - 3.9 mW
-     - 3.8 mW
+     - 3.9 mW
      - sign-off power check, whole run
    * - of which the registers
-     - 6.8 mW
+     - 6.9 mW
      - 6.8 mW
      - sign-off power check, whole run
    * - of which the spare cells
+     - 0.10 mW
      - 0.09 mW
-     - none
      - sign-off's instance table, whole run
    * - Leakage, TT (25 C)
-     - 0.82 mW
      - 0.80 mW
-     - ``make leakage``, run `spares_1.2 <../runs/spares_1.2.rst>`_
+     - 0.82 mW
+     - ``make leakage``, run `release_1.3 <../runs/release_1.3.rst>`_
    * - Leakage, SS (0.63 V, 100 C)
-     - 1.17 mW (limit 1.51 mW)
-     - 1.08 mW
-     - ``make leakage``, run `spares_1.2 <../runs/spares_1.2.rst>`_
+     - 1.09 mW (limit 1.51 mW)
+     - 1.17 mW
+     - ``make leakage``, run `release_1.3 <../runs/release_1.3.rst>`_
    * - Static IR drop
+     - 1.32% (estimate), ``VDD``
      - 1.14% (estimate), ``VSS``
-     - 1.25% (estimate)
      - sign-off IR check with the bump points above, whole run
 
 The activity comes from the ``workload`` bench run on the routed netlist without cell delays, so
 glitch power is left out. The SRAMs' power and the drop they cause rest on the kit's typical-only
 SRAM views and the fixed SRAM figures, so the totals and the drop are estimates. Of the SRAMs'
-17.1 mW, the limits' fixed figures make 16.0 mW whatever the block does. The SRAM model charges its
-clock energy at every clock edge, so the gated SRAM clocks of release 1.1 took the computed part
-from 16.9 to 1.1 mW. Leakage at SS rose by 0.09 mW from release 1.1, in SLVT cells from setup
-repair at detailed placement (1,928 SLVT cells against 451). The spare cells leak 0.01 mW at SS and
-draw 0.09 mW at TT.
+17.2 mW, the limits' fixed figures make 16.0 mW whatever the block does. The SRAM model charges its
+clock energy at every clock edge, which is why the SRAM clocks are gated. The computed part is
+1.2 mW, where the ungated clocks of release 1.0 gave 16.9 mW. Leakage at SS fell by 0.07 mW from
+release 1.2. The SLVT cells leak 0.10 mW less (335 cells against 1,928) and the LVT cells 0.02 mW
+more (14,656 against 12,485). The spare cells leak 0.01 mW at SS and draw 0.10 mW at TT.
 
 Views
 -----
@@ -1188,7 +1190,7 @@ The integration SDC of a mode is the flow's SDC flattened, less two parts. The s
 procedures are dropped because they need the block's registers, and the derates because the models
 carry them. Budgets count from a virtual clock for each clock (``core_clk_registers``,
 ``ctl_clk_registers``), whose source latency is the early and late arrival of the register that the
-flow's budgets count from (236.3 and 274.5 ps on ``core_clk`` at SS in release 1.2). The SDC holds
+flow's budgets count from (251.4 and 290.8 ps on ``core_clk`` at SS in release 1.3). The SDC holds
 these for each corner, and ``bdm_corner`` chooses one (``slow`` unless set before the file is read).
 The clocks must be propagated, as the SDC sets them, because the models carry the clock tree as arcs
 that only a propagated clock takes up. On an ideal clock the timer puts the edge at the registers
@@ -1225,16 +1227,19 @@ flat routed block's on its extracted wires. A model may read at most 1 ps kinder
 block, and at most 37 ps (setup) or 22 ps (hold) more pessimistic. The pessimistic side is left open
 by the common clock path credit described under port timing, which the flat run takes and a model
 cannot. That credit cannot exceed the late minus early clock arrival of the budget's reference
-register, because the shared path is part of that register's own. On the release 1.2 layout this
-spread is 38.2 ps on ``core_clk`` and 34.1 ps on ``ctl_clk`` at SS, and 23.3 ps and 18.9 ps at FF
-(the arrivals that the integration SDC holds), against 37.7, 33.5, 21.3 and 19.1 ps in release 1.1.
-The limits are the larger of each pair rounded up on release 1.0 (37.0 and 21.5 ps), and releases
-1.1 and 1.2 keep them, although the 1.2 spreads exceed both by about 1 ps, because the largest gaps
-lie far inside either. The largest gaps measured on release 1.2 are 23.6 ps for setup and 13.0 ps
-for hold, both on the ``axil_*`` outputs (23.3 and 15.8 ps in 1.1). A model that falls further behind has lost
-accuracy that the credit does not explain. The check also fails on a figure missing on one side, and
-leaves out the reset bound for the reason above. ``make views-check-fails`` shows it failing on the
-models as the timer writes them, which read too kindly, and on an SS model whose late
+register, because the shared path is part of that register's own. On the release 1.3 layout this
+spread is 39.4 ps on ``core_clk`` and 36.5 ps on ``ctl_clk`` at SS, and 21.5 ps and 21.0 ps at FF
+(the arrivals that the integration SDC holds), against 38.2, 34.1, 23.3 and 18.9 ps in release 1.2.
+The limits are the larger of each pair rounded up on release 1.0 (37.0 and 21.5 ps), and later
+releases keep them. On release 1.3 the ``core_clk`` spread at SS exceeds the 37 ps limit by 2.4 ps,
+so a ``core_clk`` output whose gap fell between 37 and 39.4 ps would fail the check although the
+credit could explain it. The FF spreads lie inside the 22 ps limit. The largest gaps measured on
+release 1.3 are 30.3 ps for setup and 16.9 ps for hold, both on the ``axil_*`` outputs (23.6 and
+13.0 ps in 1.2), so they lie inside the limits by 6.7 and 5.1 ps. The ``dec_*`` outputs, on
+``core_clk``, show at most 10.3 ps. A model that falls further behind than the spread of its clock
+has lost accuracy that the credit does not explain. The check also fails on a figure missing on one
+side, and leaves out the reset bound for the reason above. ``make views-check-fails`` shows it
+failing on the models as the timer writes them, which read too kindly, and on an SS model whose late
 clock-to-output arcs are derated by 1.15 instead of 1.05, which reads too pessimistically. The shift
 SDC is only read on the SS model, to find names that match nothing.
 
@@ -1249,7 +1254,7 @@ track (0.048 um) higher, and on one with ``smp_data[3]`` and ``smp_data[4]`` swa
 ``ABSTRACT_LEF=FILE`` points both targets at another LEF. Obstructions are not compared. The
 release 1.1 abstract passes, with the outline and pins of release 1.0 byte for byte, and its
 obstructions add the RVTN and RVTP layers over the whole outline to the LVT and SLVT layers, since
-84% of its cells are RVT. The release 1.2 abstract passes as well (82% RVT).
+84% of its cells are RVT. The release 1.3 abstract passes as well (81% of its cells RVT).
 
 Not checked: the LEF in a parent's placement and routing, the supplies netlist by LVS, the TT model
 (derated like the others but never timed), and the shift mode's timing through any model.
@@ -1259,12 +1264,12 @@ Estimates and checks not run
 
 Every path into or out of an SRAM is timed on the kit's typical-only SRAM views, derated to the
 corners, so the SRAM rows of the clock insertion table, the slack on SRAM paths, the power and the IR
-drop are estimates. No port path of the block touches an SRAM. For release 1.2 the views were
-written and checked on the layout of f26e5f7 (run `cells_power_1.2 <../runs/cells_power_1.2.rst>`_),
-and the sign-off figures above come from the whole sign-off run of a clean clone of that commit,
-which passed every check without the release bars. The release run with the bars has not been made
-for 1.2. The sign-off DRC deck is run on sampled 10 um windows of the die, 74 of the 368 in that
-run.
+drop are estimates. No port path of the block touches an SRAM. For release 1.3 the views were
+written and checked on the layout of f46d2b7 (run `release_1.3 <../runs/release_1.3.rst>`_), and
+the sign-off figures above come from the whole sign-off run of that layout in the working build,
+which passed every check without the release bars. No figure here comes from the run with the
+release bars. The sign-off DRC deck is run on sampled 10 um windows of the die, 74 of the 368 in
+that run.
 The SRAMs are black boxes in DRC and LVS. Not run for the hand-off: the LEF in a parent's placement
 and routing, LVS of the supplies netlist, any timing through the TT model, shift-mode timing
 through a model, and the reset bound through a model.
