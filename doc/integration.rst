@@ -1062,9 +1062,10 @@ cells each, spread over the block so that a logic fix found after the masks
 are made needs new metal masks only. Their inputs are tied and their outputs
 drive nothing, and the spare flops stay off the scan chains. They add no pin
 and lie on no port path, so the pin table and the timing models do not depend
-on them, and a fix that uses them comes with new views. The 80 modules of the
-1.3 layout are listed in run `release_1.3 <../runs/release_1.3.rst>`_, and no
-register lies farther than 18.9 um from a module.
+on them, and a fix that uses them comes with new views. The 1.3 layout has
+1,520 spare cells, and no register lies farther than 18.9 um from a module (run
+`release_1.3 <../runs/release_1.3.rst>`_). Run `spares_1.2
+<../runs/spares_1.2.rst>`_ lists the modules of release 1.2 and their cost.
 
 Power
 -----
