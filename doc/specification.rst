@@ -1515,3 +1515,105 @@ cycles, thresholds in LVS, the mutant proofs):
      - corrected
      - The six seed runs of ``drc_windows_17320c3`` read a stale GDS of an earlier layout, so only
        the release run's 74 windows judged the release 1.1 layout (correction in that record).
+
+Release 1.3
+-----------
+
+Release 1.3 is the layout of commit f46d2b7. Its RTL mends four function defects of release 1.2,
+each shown by a bench run that fails on the RTL of 1.2 and passes on that of 1.3 (run record
+``function_1.3``): a short core reset could leave a window access unanswered or answered OKAY, a
+direct continuation could overtake channels waiting in the round robin and make the worst admissible
+storm discard, a piece closed three to five edges before *E* started with a stale symbol, and a
+``LAG_CLEAR`` beside another channel's idle end sequence landed before its own channel's lag
+addition. The rules above (Direct continuation, Clocks and resets, and the window rows of
+:doc:`interface`) are those of the mended RTL. The layout flow is that of release 1.2 but for the
+balance of the two clock trees, which now buffers only the tree that starts shallower. Pins, outline
+and abstract are those of release 1.0, and the base layers carry 80 spare modules. The figures come
+from the layout of f46d2b7, built in the working build and again in a clean clone to the same final
+DEF, with the whole sign-off, the project checks, ``make views`` and ``make views-check`` run on it
+and then the whole sign-off with the release bars in the clean clone (run record ``release_1.3``).
+
+.. list-table:: Targets of release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Bar
+     - Release 1.3
+   * - Setup slack at SS (sign-off)
+     - at least +25 ps
+     - +37.3 ps
+   * - Hold slack at FF, both modes (sign-off)
+     - not negative
+     - +9.6 ps in both modes
+   * - Scan enable at the SE pins, shift mode
+     - timed within the scan port budget at SS and FF
+     - hold +14.3 ps at FF, setup +4.75 ns at SS
+   * - Clock skew (sign-off)
+     - not above the 47.8 ps of release 1.1
+     - 32.0 ps
+   * - Hold buffers
+     - at most 5,723
+     - 656
+   * - Leakage at SS (``make leakage``)
+     - at most 1.51 mW
+     - 1.094 mW, of which the spares take 0.012 mW
+   * - Power at TT on the workload (sign-off ``power_mw``)
+     - at most 49.07 mW
+     - 30.18 mW (estimate)
+   * - Cell area (sign-off ``cell_area_um2``)
+     - at most 12,763 um2
+     - 12,607.1 um2, of which the spares take 163.3 um2
+   * - Insertion delay, both clocks
+     - at most 350 ps
+     - 311.4 and 310.0 ps (sign-off parasitics)
+   * - SLVT share
+     - at most 28% of cells
+     - 0.42%
+   * - IR drop
+     - within 3% per rail
+     - 1.32% (estimate)
+   * - Abstract, pin table
+     - those of release 1.0
+     - the same (``make abstract-check``)
+   * - Models against the flat block
+     - never more than 1 ps kinder
+     - at most 0.7 ps kinder
+   * - Spare cells
+     - a module within about 20 um of every register
+     - 80 modules, 1,520 cells, every register within 18.9 um
+   * - DRC over the whole die
+     - every window judged
+     - 185 windows by sign-off's draws, 183 by the flow's deck on clips, 11 ``GATE.S.1`` markers
+       outside the draws' stock rules in one window
+
+Checks that were skipped, estimated or left unmet in this release, beyond those of release 1.2 that
+still hold (SRAM figures on typical-only views, power without glitches, the RTL check's random
+cycles, thresholds in LVS, the mutant proofs, spares placed where a unit's registers are densest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - State
+     - Reason
+   * - DRC over the whole die
+     - judged, partly by the flow's deck (``tool:`` row)
+     - Sign-off's draws (the default and seeds 21 to 23) judged 185 of the 368 windows. The other
+       183 were checked by the flow's deck on clips of each window (``make drc-clips``), with the
+       well taps within 31 um added. The window script failed on 11 ``GATE.S.1`` markers in one
+       window, at the abutment of a half-site filler and an ``AO332x1`` cell in row 0: the rule is
+       in sign-off's own stock list, but no draw met it, and the script learns its stock rules from
+       the draws (``drc_windows_f46d2b7``). The deck over the whole die at once was not tried.
+   * - Metal-only ECO rehearsal
+     - not repeated
+     - The rehearsal patch names cells of the release 1.2 netlist. The ECO stage and its sign-off
+       configuration are unchanged, and the 1.3 base layers carry spares placed by the same rule.
+   * - Mutants
+     - passed, three survivors
+     - ``bdm_engine_start.sv:211`` and ``bdm_writer.sv:293`` are argued equivalent as before. The
+       draw of 1.3 also leaves ``bdm_ram_arb.sv:91``, extra reads of sample RAM 3 in cycles that no
+       access uses, argued equivalent and not proved.
+   * - Models' pessimism bars
+     - passed, bars derived on release 1.0
+     - The reference register's clock spread at SS is 39.4 ps on ``core_clk``, 2.4 ps over the 37 ps
+       setup bar. The largest gaps measured are 30.3 ps (setup) and 16.9 ps (hold).

@@ -483,3 +483,39 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - n/a
      - n/a
+   * - `function_1.3 <function_1.3.rst>`_
+     - b0f8e8f
+     - four function defects of release 1.2: bench runs that fail on its RTL and pass on the mended
+       RTL, in both simulators at 24 and 40 entries; synthesis of the mended RTL
+     - -149.5 (synthesis, ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72,865
+   * - `release_1.3 <release_1.3.rst>`_
+     - b0f8e8f (commit f46d2b7)
+     - GDS with the clock-tree balance fixed, whole sign-off PASS with the record, project checks,
+       views, recovery tables; clean clone to the same DEF and whole sign-off with the release bars
+     - +37.3 (extracted)
+     - met
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 12,607
+     - 79,532
+   * - `drc_windows_f46d2b7 <drc_windows_f46d2b7.rst>`_
+     - b0f8e8f (commit f46d2b7)
+     - DRC of the release 1.3 layout, sign-off's default draw and seeds 21 to 23, and the flow's deck
+       on clips of the windows that they left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
