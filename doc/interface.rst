@@ -350,11 +350,14 @@ Where requests meet
        edge from the one after the core domain enters reset to the fourth
        ``core_clk`` edge after its last edge in reset. A low-half access whose last
        transfer (AR, or the later of AW and W) is taken at such an edge, or
-       that is unanswered at one, is answered SLVERR, a read returns zero and
-       the RAM is not touched. A high-half access is refused likewise when the
-       edge that serves it sees the indication, and a refused high-half write
-       is not kept. A refused access leaves both kept halves as they were.
-       Accesses taken later are served normally.
+       that is unanswered at one, is answered SLVERR, and a read returns zero.
+       An access taken at such an edge does not touch the RAM, and a write
+       already under way may have been carried out, whole (see Resets). A
+       high-half access is refused likewise when the edge at which its
+       response is given (``axil_bvalid`` or ``axil_rvalid`` rises) sees the
+       indication, and a refused high-half write is not kept. A refused access
+       leaves both kept halves as they were. Accesses taken later are served
+       normally.
 
 Resets
 ------
@@ -397,10 +400,11 @@ A core reset that comes while a window access is under way, before it is
 answered, makes the answer SLVERR, as for an access made during the reset,
 however short the reset. Only a response given at the edge at which the core
 domain enters reset, or earlier, is OKAY. A write answered SLVERR may still have
-been carried out, whole, because it can reach the RAM at the edge at which the
-core domain enters reset. Firmware therefore writes the word again after any
-SLVERR from a window. The engine's own RAM writes that a core reset cuts are
-described under clocks and resets in :doc:`specification`.
+been carried out, whole, because it can reach the RAM before the core domain
+enters reset, or at that edge, and be answered after it. Firmware therefore
+writes the word again after any SLVERR from a window. The engine's own RAM
+writes that a core reset cuts are described under clocks and resets in
+:doc:`specification`.
 
 A core reset leaves a ``LAG_CLEAR`` request standing, so a clear that the reset
 cuts is made again, whole, after the reset, and its bit reads 1 until then. A

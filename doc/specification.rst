@@ -302,8 +302,9 @@ leave open.
   closed piece.
 * ``DISCARDED``, ``DROPPED`` and ``ABORTED`` count a symbol that arrives at edge
   *k* from edge *k*\ +3 (the writer registers the increment at *k*\ +2 and the
-  count at *k*\ +3). ``SKIPPED`` follows its event by three edges, and
-  ``STATUS`` the engine by one.
+  count at *k*\ +3). ``SKIPPED`` counts a removed idle record three edges
+  after its removal, and an idle span preempted at the slot boundary *S* from
+  edge *S*\ +2. ``STATUS`` follows the engine by one edge.
 
 Scheduler and engine timing
 ---------------------------
