@@ -72,3 +72,119 @@ Every one of the 368 windows was thus checked, 185 by sign-off and 183 by the fl
 Markers on the SRAMs' own pins (1,371) are set aside, since the pins are the LEF's abstract. Not
 judged, as before: rules with a reach beyond a window and its margin see only the clip, and the
 SRAMs are black boxes. The whole-die run of ``make drc-deck`` was not tried on this layout.
+
+Second pass: nine more draws
+----------------------------
+
+The layout was built again from the committed files at 068739c (same RTL and flow as f46d2b7) to the
+same final DEF (md5 f0be8d5e), and sign-off's DRC was run on it thirteen times, each with its own
+``--out``: the default draw and seeds 21 to 23 again (they drew the same 185 windows as above), and
+seeds 24 to 32. Six draws ran side by side with two jobs each, later five, beside the default draw
+and seed 21 with one job each::
+
+    signoff run signoff/bdm.toml --only drc --seed 24 -j 2 --out build/drc-13-s24
+    PASS  drc          3 of 3 items passed, 1487 s
+        note: the deck ran on 74 of the die's 368 windows; --seed draws others
+        note: 58083 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Every draw passed. Seed 24 drew column 7 of the bottom row, and sign-off counted its 11 ``GATE.S.1``
+markers as stock and passed; seed 31 drew that window too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Jobs
+     - Time
+     - Windows not judged before
+     - Judged so far
+   * - default draw
+     - 1
+     - 2,658 s
+     - 74
+     - 74
+   * - seed 21
+     - 1
+     - 2,692 s
+     - 54
+     - 128
+   * - seed 22
+     - 2
+     - 1,439 s
+     - 34
+     - 162
+   * - seed 23
+     - 2
+     - 1,437 s
+     - 23
+     - 185
+   * - seed 24
+     - 2
+     - 1,487 s
+     - 21
+     - 206
+   * - seed 25
+     - 2
+     - 1,491 s
+     - 12
+     - 218
+   * - seed 26
+     - 2
+     - 1,516 s
+     - 8
+     - 226
+   * - seed 27
+     - 2
+     - 1,516 s
+     - 5
+     - 231
+   * - seed 28
+     - 2
+     - 1,483 s
+     - 7
+     - 238
+   * - seed 29
+     - 2
+     - 1,516 s
+     - 4
+     - 242
+   * - seed 30
+     - 2
+     - 1,414 s
+     - 3
+     - 245
+   * - seed 31
+     - 2
+     - 1,404 s
+     - 5
+     - 250
+   * - seed 32
+     - 2
+     - 1,398 s
+     - 3
+     - 253
+
+The gain per draw fell from 21 windows to 3: the draw favours windows with many wires, and most of
+the 115 windows left lie over and beside the SRAMs. The 115 were clipped and checked with the whole
+deck as before::
+
+    make drc-clips DRC_JOBS=12 DRC_DRAWS="build/drc-13-default build/drc-13-s21 ... build/drc-13-s32"
+
+    drc_clips: the draws judged 253 of 368 windows, 115 left
+    drc_clips: 56669 markers in the 115 windows, 26115 in the margins left to their own windows; the clips took 192 s
+    stock rules, from the violations.txt of the draws above (16): GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7,
+      LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2,
+      V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2
+    deck over the whole die: 55802 markers, and 867 set aside on black boxes' own pins (M4.S.2 282, M4.S.3 567, M4.W.5 18)
+      in the 253 windows judged: none
+      in the 115 windows left: LIG.LISD.S.7 96, LIG.S.4-5 564, M1.S.2 569, M4.S.3 2, M4.S.4 2, M4.S.5 106,
+        M5.S.5 36, V0.S.1 29, V1.S.4 13, V2.M3.AUX.2 3086, V4.M5.AUX.2 11212, V5.M6.AUX.2 2527,
+        V6.M7.AUX.2 10220, V7.M8.AUX.2 27340
+    drc_windows: PASS, every marker in the 115 windows left is in a stock rule
+
+The step took 11.4 minutes with twelve jobs. The window check passed: every one of the 368 windows
+was checked, 253 by sign-off's draws and 115 by the flow's deck on clips, and no marker lies outside
+the 16 stock rules that the draws report. The verdict of the first pass stands as run; the second
+pass differs from it only in the draws given. Not judged, as before: rules with a reach beyond a
+window and its margin see only the clip, and the SRAMs are black boxes. The whole-die run of
+``make drc-deck`` was not tried.

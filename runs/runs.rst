@@ -519,3 +519,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - n/a
      - n/a
+   * - `drc_windows_f46d2b7 <drc_windows_f46d2b7.rst>`_ (second pass)
+     - 068739c (layout of f46d2b7)
+     - DRC of the release 1.3 layout, sign-off's default draw and seeds 21 to 32 (253 of 368 windows),
+       and the flow's deck on clips of the 115 left: window check passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
