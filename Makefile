@@ -409,6 +409,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) bench
+	$(MAKE) bench-mutant-fails
 	signoff run signoff/bdm.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS)
 	$(MAKE) ci-flow
 

@@ -18,7 +18,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 -include tools/sim.mk
 
-.PHONY: bench bench-rf24 bench-rf40 bench-fourstate bench-reset-fails bench-runner-fails
+.PHONY: bench bench-rf24 bench-rf40 bench-fourstate bench-reset-fails bench-runner-fails bench-mutant-fails
 
 bench: $(BENCH_DIR)/rtl/obj/V$(BENCH_TOP)
 	$(BENCH_RUN) $(BENCH_DIR)/rtl/logs $(BENCH_PERIOD_NS) "$(BENCH_CASES)" $<
@@ -71,9 +71,16 @@ bench-runner-fails:
 	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/runner/logs $(BENCH_PERIOD_NS) "workload" \
 		sh -c 'echo "Error: assertion failed"; echo "BENCH PASS"; exit 1' run
 
+# One-line mutants of the RTL that a listed run must catch, each on the check named in the grep. The
+# queue mutant writes the second of two records that join a queue at one edge one position low.
+bench-mutant-fails: $(BENCH_DIR)/queue-second/obj/V$(BENCH_TOP)
+	BENCH_EXPECT=fail $(BENCH_RUN) $(BENCH_DIR)/queue-second/logs $(BENCH_PERIOD_NS) "aborts" $<
+	grep -q 'BENCH FAIL at cycle [0-9]*: channel 6 word 41: received' $(BENCH_DIR)/queue-second/logs/aborts.log
+
 # file lists
 .SECONDARY: $(BENCH_DIR)/rf24/files.f $(BENCH_DIR)/rf40/files.f $(BENCH_DIR)/readies/files.f \
-	$(BENCH_DIR)/late-readies/files.f $(BENCH_DIR)/long-indication/files.f $(BENCH_DIR)/no-reset-last/files.f
+	$(BENCH_DIR)/late-readies/files.f $(BENCH_DIR)/long-indication/files.f $(BENCH_DIR)/no-reset-last/files.f \
+	$(BENCH_DIR)/queue-second/files.f
 
 $(BENCH_DIR)/rtl/files.f: rtl/files.f
 	mkdir -p $(@D)
@@ -122,6 +129,15 @@ $(BENCH_DIR)/no-reset-last/files.f: rtl/files.f rtl/bdm_cfg.sv
 	test "$$(grep -c "^      reset_last <= 1'b0;" $(@D)/bdm_cfg.sv)" = 2
 	sed 's#^rtl/bdm_cfg\.sv$$#$(@D)/bdm_cfg.sv#' $< > $@
 	grep -qx '$(@D)/bdm_cfg.sv' $@
+
+# a copy of the span queue that puts the second joining record at the first one's position
+$(BENCH_DIR)/queue-second/files.f: rtl/files.f rtl/bdm_sched_queue.sv
+	mkdir -p $(@D)
+	sed "s/if (take_second \&\& base + 3'd1 == 3'(i)) begin/if (take_second \&\& base + 3'd0 == 3'(i)) begin/" \
+		rtl/bdm_sched_queue.sv > $(@D)/bdm_sched_queue.sv
+	test "$$(diff rtl/bdm_sched_queue.sv $(@D)/bdm_sched_queue.sv | grep -c "^> .*base + 3'd0 == 3'(i)")" = 1
+	sed 's#^rtl/bdm_sched_queue\.sv$$#$(@D)/bdm_sched_queue.sv#' $< > $@
+	grep -qx '$(@D)/bdm_sched_queue.sv' $@
 
 $(BENCH_DIR)/fourstate/files.f: rtl/files.f $(BENCH_MODELS) $(BENCH_FILES)
 	mkdir -p $(@D)

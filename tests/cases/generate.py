@@ -960,6 +960,19 @@ def aborts(folder, seed=97):
     s[14].idle(8)
     s[15].idle(4)
     s[15].burst(4, 20)
+    # Bursts cut by the first symbol of a one-symbol burst, so that the cut record and the
+    # one-symbol record join the channel's queue at the same edge. They close while the 128-symbol
+    # burst of channel 3 holds the engine, behind one record of their channel still waiting
+    # (channel 6) and behind two (channel 7).
+    s[6].gap(21)
+    s[6].burst(0, 1)
+    s[6].burst(0, 1, last=False)
+    s[6].burst(0, 1)
+    s[7].gap(20)
+    s[7].burst(0, 1)
+    s[7].burst(0, 1)
+    s[7].burst(0, 1, last=False)
+    s[7].burst(0, 1)
     for stream in streams.values():
         stream.gap(3)
         scenario.place(stream, GRID_START)
@@ -975,6 +988,13 @@ def aborts(folder, seed=97):
     lone = quiet + 16 * pad
     scenario.sample(lone, 4, PREAMBLE, (1024, 1024), first=True, last=True)
     scenario.sample(lone + 1000, 4, GAP, lines[4].next())
+
+    # The same on channel 10 with the engine idle and the queue empty.
+    empty = Stream(10, lines[10], rng, modulations[10])
+    empty.burst(2, 6, last=False)
+    empty.burst(0, 1)
+    empty.gap(1)
+    scenario.place(empty, lone + 1100, spacing=16)
 
     # Idle round robin: channels 3 and 6 close idle spans while one of
     # channel 1 runs, so channel 3 comes next. Its following idle span closes
@@ -1006,7 +1026,15 @@ def aborts(folder, seed=97):
     scenario.probes.append(place_wrap_read)
 
     def abort_checks(block):
-        assert block.counters["aborted"] == 6, block.counters
+        # the three pairs join behind 1, 2 and 0 waiting records of their channels
+        for channel, length, waits in ((6, 1, 1), (7, 1, 2), (10, 8, 0)):
+            pairs = joined_pairs(block, channel)
+            assert len(pairs) == 1, (channel, [(a.describe(), b.describe()) for a, b, _ in pairs])
+            cut, single, waiting = pairs[0]
+            assert cut.burst and cut.aborted and cut.length == length and single.burst and \
+                single.last_piece and single.length == 1 and waiting == waits, \
+                (cut.describe(), single.describe(), waiting)
+        assert block.counters["aborted"] == 9, block.counters
         assert block.counters["discarded"] == 0
         assert any("preempt ch8" in line for line in block.timeline)
         assert any("length-0" in line for line in block.timeline)
@@ -1027,6 +1055,18 @@ def aborts(folder, seed=97):
     for channel in (1, 3, 6):
         scenario.read_word(FS_BASE, 16 * channel + 14)
     return scenario
+
+
+def joined_pairs(block, channel):
+    """Two records of a channel closed at one edge, and how many of its records still wait then."""
+    records = sorted((r for r in block.finished if r.channel == channel), key=lambda r: r.serial)
+    pairs = []
+    for first, second in zip(records, records[1:]):
+        if first.closed == second.closed:
+            # the pair joins the queue two edges after it closes
+            waiting = [r for r in records if r.closed < first.closed and r.picked > first.closed + 2]
+            pairs.append((first, second, len(waiting)))
+    return pairs
 
 
 def same_channel(folder, seed=101):

@@ -139,7 +139,7 @@ unmet are listed in the specification's release sections.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's unit checks, every
-testbench case, the sign-off's lock, design, bench, mutants and coverage checks,
+testbench case, `make bench-mutant-fails`, the sign-off's lock, design, bench, mutants and coverage checks,
 and the layout flow through detailed placement with its own checks: synthesis,
 floorplan, power grid, scan insertion and stitching, placement with timing
 repair, equivalence of the placed netlist with the RTL, the sign-off's early
@@ -188,7 +188,9 @@ spares taken over the layout ([eco_rehearsal.png](runs/eco_rehearsal.png)).
 them), `make bench-fourstate` runs them in the four-state simulator, and `make
 bench-rf24` and `make bench-rf40` run them at both ends of the register-file
 range. `make bench-reset-fails` and `make bench-runner-fails` show the reset
-checks and the runner failing on bad inputs. `make mutant-proofs` tries to prove
+checks and the runner failing on bad inputs, and `make bench-mutant-fails`
+shows `aborts` failing on a copy of the span queue that writes the second of
+two records joining at one edge one position low. `make mutant-proofs` tries to prove
 the two surviving mutants equivalent.
 
 Required tools:
