@@ -531,3 +531,15 @@ router's own count of violations left; sign-off's DRC has not been run.
      - 0
      - n/a
      - n/a
+   * - `mutant_queue_4deae58 <mutant_queue_4deae58.rst>`_
+     - 4deae58 (RTL of f46d2b7)
+     - span queue mutant bdm_sched_queue.sv:123: aborts catches it in both simulators; design, bench,
+       mutants and coverage checks passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -85,7 +85,7 @@ views and their failing checks passed as they must, and the run with the
 release bars gave SIGNOFF PASS with 28 checks; its lock check had no locked
 folder to compare with there and passed in the working build
 ([release_1.3](runs/release_1.3.rst)).
-CI (`.ci/run`) passed on a clean clone of d6bd70e in 10 minutes with an empty
+CI (`.ci/run`) passed on a clean clone of 4deae58 in 8 minutes with an empty
 home; later commits change only records and documents. Releases 1.0 (1ec9fc3), 1.1 (17320c3) and 1.2 (f26e5f7) stay
 buildable from their commits.
 
